@@ -1,0 +1,514 @@
+Interface of the SHIBATA-IQR node
+==================================
+
+The node has two clocks, five port groups on the core clock, one APB port
+on its own clock and a pass-through bus that only crosses the outline.
+This page gives every port and register at the node's boundary, the link
+and row formats, the resets, and the outcome wherever two requests meet on
+one register or resource. The tile's own ports are at the end, because the
+node's integrators never see them.
+
+Ports
+-----
+
+All ports are on ``clk`` except the APB group (``pclk``) and the reset
+inputs. Budgets are the external delay against the clock at the node's
+registers, as the timing constraints apply them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Budget
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - west
+     -
+     - Core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     -
+     - Core reset, asynchronous, active low, chain-wide
+   * - ``pclk``
+     - in
+     - 1
+     - west
+     -
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - west
+     -
+     - APB reset, asynchronous, active low
+   * - ``channel_row_data``
+     - in
+     - 128
+     - west
+     - 400 ps
+     - Channel-row word (four coefficients)
+   * - ``channel_row_valid``
+     - in
+     - 1
+     - west
+     - 400 ps
+     - Word offered
+   * - ``channel_row_ready``
+     - out
+     - 1
+     - west
+     - 400 ps
+     - Word taken in the cycle that valid and ready are both high
+   * - ``chain_in_data``
+     - in
+     - 128
+     - west
+     - 500 ps
+     - Factor word from the previous node
+   * - ``chain_in_first``
+     - in
+     - 1
+     - west
+     - 500 ps
+     - Marks word 0 of a group
+   * - ``chain_in_valid``
+     - in
+     - 1
+     - west
+     - 500 ps
+     - A word moves in this cycle
+   * - ``chain_in_credit``
+     - out
+     - 1
+     - west
+     - 500 ps
+     - One pulse for each receive FIFO entry freed
+   * - ``chain_out_data``
+     - out
+     - 128
+     - east
+     - 500 ps
+     - Factor word to the next node
+   * - ``chain_out_first``
+     - out
+     - 1
+     - east
+     - 500 ps
+     - Marks word 0 of a group
+   * - ``chain_out_valid``
+     - out
+     - 1
+     - east
+     - 500 ps
+     - A word moves in this cycle
+   * - ``chain_out_credit``
+     - in
+     - 1
+     - east
+     - 500 ps
+     - One pulse for each entry the next node frees
+   * - ``apb_paddr``
+     - in
+     - 12
+     - west
+     - 4 ns
+     - APB4 address (byte address; bits 1:0 ignored)
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - west
+     - 4 ns
+     - APB4 control
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - west
+     - 4 ns
+     - Write data
+   * - ``apb_pstrb``
+     - in
+     - 4
+     - west
+     - 4 ns
+     - Byte strobes of a write
+   * - ``apb_pprot``
+     - in
+     - 3
+     - west
+     - 4 ns
+     - Ignored
+   * - ``apb_prdata``
+     - out
+     - 32
+     - west
+     - 4 ns
+     - Read data
+   * - ``apb_pready``
+     - out
+     - 1
+     - west
+     - 4 ns
+     - Access completes
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - west
+     - 4 ns
+     - Error response
+   * - ``fft_in_data``, ``fft_in_valid``
+     - in
+     - 256, 1
+     - north
+     - 450 ps
+     - Sample bus of the neighbouring block
+   * - ``fft_out_data``, ``fft_out_valid``
+     - out
+     - 256, 1
+     - south
+     - 450 ps
+     - The same bus, two cycles later
+   * - ``scan_en``
+     - in
+     - 1
+     - west
+     -
+     - Scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 17 each
+     - west
+     -
+     - Chains 0 to 15 on ``clk``, chain 16 on ``pclk``
+
+Word formats
+------------
+
+Channel-row words, link words and the tiles' load words share one layout.
+A 128-bit word holds four complex entries in lanes 0 to 3. Lane ``l``
+carries the real part in bits ``32l+15:32l`` and the imaginary part in bits
+``32l+31:32l+16``, both two's complement.
+
+A group's channel rows are 32 words. Word ``4r+q`` holds the coefficients
+of users ``4q`` to ``4q+3`` of row ``r`` (rows 0 to 7), in Q1.15.
+
+A group's factor is 64 words in row-major order. Word ``4j+q`` holds
+``F[j][4q]`` to ``F[j][4q+3]``, the entries of row ``j`` of the inverse
+factor for users ``4q`` to ``4q+3``, in Q6.10 (value = integer / 1024).
+Only the lower triangle is non-zero, but all 64 words are sent.
+
+Channel-row input
+-----------------
+
+A word is taken at the rising edge of ``clk`` where ``channel_row_valid``
+and ``channel_row_ready`` are both high. The source must hold data and
+valid until the word is taken. Words carry no group number: the node
+counts 32 words to a group, from zero after each core reset. Group ``n``
+of the channel rows is folded into group ``n`` of the factors that arrive
+on the chain input (or into the seed, on the first node).
+
+``channel_row_ready`` is low during a core reset, until the core has its
+configuration after the reset, and whenever the channel-row buffer has no
+room for the word. The buffer holds 16 groups, and a group's space is freed
+once its last row has been read.
+
+Chain link
+----------
+
+A word moves in each cycle where ``valid`` is high. There is no ready: the
+sender holds one credit for each entry of the receiver's FIFO, spends one
+for each word, and gets one back for each cycle in which the receiver
+drives ``credit`` high. ``first`` is high on word 0 of each group and low
+on words 1 to 63.
+
+The node's receive FIFO has 16 entries, so a node upstream of it must start
+with 16 credits. A node starts its own chain-out credit count from the
+``CHAIN_CREDITS`` register (reset value 16). A receiver downstream of the
+last node, such as the weight consumer, must provide at least as many
+entries as that register holds, and the register must be set to its depth
+before the first group is sent.
+
+The receiver checks framing as words leave its FIFO. It expects ``first``
+on the first word after a core reset and on every 64th word after that,
+and no ``first`` on the others. A word that breaks this rule is a framing
+error: the node sets ``STATUS.framing_error``, discards that word and
+every later chain-in word (each discarded word still returns its credit),
+and starts no further group. Groups already started complete and are sent.
+Only a core reset clears the error and resumes operation, because once a
+factor group is lost, channel rows and factors can no longer be paired by
+order, here or downstream.
+
+On the first node (``CONTROL.first_node`` set) the chain input is not
+used. Words that arrive are discarded and their credits returned, with no
+framing check.
+
+Pass-through
+------------
+
+``fft_out_data`` and ``fft_out_valid`` equal ``fft_in_data`` and
+``fft_in_valid`` delayed by exactly two ``clk`` cycles. The two stages have
+no reset, no stall and no clock gate, so the bus is unaffected by either
+reset and by the node's traffic. Its value is undefined for the first two
+cycles after power-up.
+
+APB registers
+-------------
+
+The registers are 32 bits wide at word addresses. Accesses have no wait
+states except while the APB side is in reset, when ``apb_pready`` stays
+low. ``apb_pslverr`` is high on an access to an unmapped address and on a
+write to ``STATUS``; such a write changes nothing. Byte strobes select the
+bytes written. Bits not listed read as zero and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Function
+   * - 0x000
+     - ``CONTROL``
+     - 0 ``enable``
+     - RW
+     - 0
+     - Start groups while set. Clearing it lets started groups finish.
+   * -
+     -
+     - 1 ``first_node``
+     - RW
+     - 0
+     - Seed each group from ``NOISE_VARIANCE`` instead of the chain input
+   * - 0x004
+     - ``NOISE_VARIANCE``
+     - 16:0
+     - RW
+     - 0x10000
+     - sigma^2 in unsigned Q1.16. The accepted range is 64 to 65536
+       (2^-10 to 1.0); a value outside it is used as the nearer end.
+   * - 0x008
+     - ``CHAIN_CREDITS``
+     - 5:0
+     - RW
+     - 16
+     - Initial chain-out credits, 1 to 32; 0 is used as 1 and larger
+       values as 32. Taken by the core after each core reset.
+   * - 0x00C
+     - ``STATUS``
+     - 0 ``framing_error``
+     - RO
+     - 0
+     - The chain receiver saw a misframed word (cleared by core reset)
+   * -
+     -
+     - 1 ``core_ready``
+     - RO
+     - 0
+     - The core is out of reset and holds its configuration
+
+Configuration transfer
+~~~~~~~~~~~~~~~~~~~~~~
+
+The core works from its own copy of ``CONTROL``, ``NOISE_VARIANCE`` and
+``CHAIN_CREDITS``. After every APB write, and after every core reset, the
+APB side sends a snapshot of all three registers to the core by a
+four-phase handshake. The core takes the snapshot in one cycle, so it never
+holds a mixture of two writes.
+
+* A write's new value is in the core's copy at most 12 ``pclk`` cycles
+  after the access phase of the write.
+* After a core reset the core holds the reset values (``enable`` low)
+  until the first snapshot arrives, at most 12 ``pclk`` cycles after
+  ``rst_n`` rises. ``STATUS.core_ready`` is then set.
+* The chain-out credit count is loaded from the first snapshot after each
+  core reset and counts from there. Later writes to ``CHAIN_CREDITS`` take
+  effect at the next core reset.
+
+Which group uses which noise variance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a first node each group is seeded from the value of the core's copy of
+``NOISE_VARIANCE`` in the cycle where the group's first channel-row word is
+taken. A group whose first row word is taken 12 or more ``pclk`` cycles
+after a write's access phase therefore uses the new value. A group whose
+first row word is taken earlier uses the old or the new value, never a
+mixture. The value travels with the group, and its seed is formed when the
+group is loaded, so groups waiting in the buffers are not affected by
+later writes.
+
+Resets
+------
+
+Both reset inputs are synchronized inside the node, so they may rise and
+fall at any time. The clocks must run during a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Effect
+   * - ``rst_n`` alone
+     - 16 ``clk`` cycles
+     - Discards every group in flight and every buffered word, clears the
+       framing error and the credit count, and drives
+       ``channel_row_ready``, ``chain_in_credit`` and ``chain_out_valid``
+       low. The APB registers keep their values, and the core takes them
+       again after the reset.
+   * - ``presetn`` alone
+     - 4 ``pclk`` cycles
+     - Returns the APB registers to their reset values and holds
+       ``apb_pready`` low. The core keeps its configuration and its
+       traffic. Until software rewrites the registers, reads return the
+       reset values while the core runs on the values it had.
+   * - both
+     - both of the above
+     - Everything returns to its reset state.
+
+``rst_n`` is a chain-wide reset. The chip must assert it on every node, the
+channel estimator and the consumer together, because credits and group
+order span both ends of each link. No port takes a transfer while the logic
+behind it is in reset: ``channel_row_ready`` and ``chain_in_credit`` stay low
+and chain-in words are ignored during a core reset and for up to four
+``clk`` cycles after ``rst_n`` rises, and ``apb_pready`` stays low during
+an APB reset and for up to three ``pclk`` cycles after ``presetn`` rises.
+
+Outcomes where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - An APB write and the core's read of its copy of the same register
+       in one cycle
+     - The core reads the value it held before the snapshot.
+   * - Two APB writes within one transfer
+     - The second is sent in the next snapshot. The core sees the first
+       value, then the second.
+   * - Channel-row or chain-in write and a buffer read to one SRAM macro
+       in one cycle
+     - The read goes first. The write waits in the buffer's write FIFO,
+       which is why ``channel_row_ready`` can fall while the buffer still
+       has room.
+   * - A stall and an SRAM read in flight
+     - The read completes into a read FIFO that is written whatever the
+       stall and popped only when the pipeline advances. No word is lost
+       or read twice.
+   * - A core reset during a configuration transfer
+     - The transfer is repeated after the reset.
+   * - An APB reset during a configuration transfer
+     - The core keeps either the previous snapshot or the new one.
+   * - A framing error while a group is started
+     - Started groups finish; the misframed group and every later one are
+       dropped.
+
+Throughput
+----------
+
+With both inputs supplied and the chain-out credits returned in time, the
+node completes one group every 256 cycles in steady state. The
+specification's limit is 512.
+
+Tile ports
+----------
+
+The tile ``iqr_tile`` is placed 16 times in a 4 x 4 array. Tile ``k`` holds
+column ``k`` of the inverse factor for two group slots. Every input except
+``stall`` is captured in a register at its pin, and every output leaves a
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - Core clock
+   * - ``rst``
+     - in
+     - 1
+     - Synchronous reset, active high; acts whether or not ``stall`` is high
+   * - ``stall``
+     - in
+     - 1
+     - Hold every register of the tile at the next edge
+   * - ``tile_index``
+     - in
+     - 4
+     - User index ``k``, tied at the node
+   * - ``command_valid``
+     - in
+     - 1
+     - An operation is issued
+   * - ``command_operation``
+     - in
+     - 2
+     - 0 load, 1 rotate, 2 unload, 3 unload and load
+   * - ``command_slot``
+     - in
+     - 1
+     - Group slot 0 or 1
+   * - ``command_entry``
+     - in
+     - 4
+     - Row ``j`` of the factor
+   * - ``rotation_cosine``
+     - in
+     - 18
+     - ``c_j``, Q1.16
+   * - ``rotation_sine_real``, ``rotation_sine_imag``
+     - in
+     - 18 each
+     - ``s_j``, Q1.16
+   * - ``coefficient_valid``, ``coefficient_slot``, ``coefficient_quad``
+     - in
+     - 1, 1, 2
+     - A channel-row word for a slot's next row
+   * - ``coefficient_data``
+     - in
+     - 128
+     - The word; the tile takes lane ``k mod 4`` when the quad is ``k div 4``
+   * - ``load_valid``, ``load_slot``, ``load_quad``
+     - in
+     - 1, 1, 2
+     - A factor word for a slot's next load
+   * - ``load_data``
+     - in
+     - 128
+     - The word, in link format
+   * - ``term_valid``
+     - out
+     - 1
+     - A projection term is on ``term_real`` and ``term_imag``
+   * - ``term_real``, ``term_imag``
+     - out
+     - 24 each
+     - ``F[j][k] conj(h_k)``, Q9.15
+   * - ``term_unload_valid``
+     - out
+     - 1
+     - An unloaded entry is on ``term_unload_data``
+   * - ``term_unload_data``
+     - out
+     - 32
+     - ``F[j][k]`` in link format (one lane)
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - Four scan chains
+
+The tile's behaviour is given in the specification, section Tile.

@@ -1,0 +1,450 @@
+SHIBATA-IQR node specification
+==============================
+
+The node is one stage of a daisy-chained inverse-QR MIMO equalizer. An
+uplink chip for a 64-antenna radio chains eight nodes. Each node owns eight
+antenna rows and 16 users. For each subcarrier group it receives the
+inverse Cholesky factor of the regularized Gram matrix built from the rows
+folded so far, folds its own eight channel rows into it by Givens
+rotations, and passes the factor on. The last node's consumer reads the
+MMSE equalizer weights from the factor with no back-substitution.
+
+The node runs at 1.0 GHz in ASAP7 at the slow corner (SS, 0.63 V, 100 C).
+It is built from a hardened tile, placed 16 times, and a top that holds the
+four SRAM macros, the rotation unit, the sequencer and the link ports.
+Ports, registers and resets are in :doc:`interface`.
+
+Algorithm
+---------
+
+Let ``R`` be the upper-triangular factor with
+``R^H R = sigma^2 I + sum of h^H h`` over the channel rows ``h`` (1 x 16)
+folded so far. The node stores ``F = R^-H``, which is lower triangular, and
+one cross-vector entry ``x_k`` for each user. A row fold takes three
+steps.
+
+1. Projection. ``b = F h^H``, so ``b_j = sum_k F[j][k] conj(h_k)``. Tile
+   ``k`` forms the 16 terms ``F[j][k] conj(h_k)`` of its column and the
+   top adds the 16 tiles' terms for each ``j``.
+2. Rotation parameters. With ``g_0 = 1`` and
+   ``g_j^2 = g_(j-1)^2 + |b_j|^2``, the rotation unit forms the cosine
+   ``c_j = g_(j-1) / g_j`` and the sine ``s_j = b_j / g_j``.
+3. Rotations. Every ``x_k`` starts at zero. For ``j`` = 0 to 15 every tile
+   applies ``(c_j, s_j)`` to its column::
+
+       x_k     <- c_j x_k + conj(s_j) F[j][k]
+       F[j][k] <- c_j F[j][k] - s_j x_k
+
+   where both right-hand sides use the old ``x_k``.
+
+Rotation ``j`` touches only row ``j`` of ``F``, so row ``j`` is final for
+the current channel row as soon as rotation ``j`` is done. The projection
+of the next channel row for entry ``j`` can therefore be formed in the
+same operation, from the freshly rotated entry. After all rows ``F^H F``
+is the inverse of the regularized Gram matrix. The first node seeds
+``F = sigma^-1 I``.
+
+Number formats
+--------------
+
+Every format is two's complement unless marked unsigned. Q\ *m.n* has *m*
+integer bits including the sign and *n* fraction bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Bits
+     - Range used
+   * - Channel coefficient ``h``, each of I and Q
+     - Q1.15
+     - 16
+     - [-1, 1)
+   * - Factor entry ``F`` on the link and in the buffers
+     - Q6.10
+     - 16
+     - [-32, 32)
+   * - Factor entry ``F`` and cross-vector ``x`` in the tile
+     - Q6.12
+     - 18
+     - [-32, 32)
+   * - Tile term ``F conj(h)`` and projection ``b``
+     - Q9.15
+     - 24
+     - [-256, 256)
+   * - Rotation cosine ``c`` and sine ``s``
+     - Q1.16
+     - 18
+     - c in (0, 1], s in [-1, 1]
+   * - Running ``g^2``
+     - unsigned Q20.16
+     - 36
+     - [1, 2^20)
+   * - Running ``g``
+     - unsigned Q10.16
+     - 26
+     - [1, 2^10)
+   * - Noise variance ``sigma^2``
+     - unsigned Q1.16
+     - 17
+     - [2^-10, 1]
+
+The ranges follow from the noise variance. The accepted range of
+``sigma^2`` is 2^-10 to 1, so ``sigma^-1`` is at most 32. Because
+``F^H F`` is at most ``sigma^-2 I``, every row and column of ``F`` has a
+norm of at most ``sigma^-1``, and so does every entry. The rotations are
+unitary on each pair ``(x_k, F[j][k])``, so ``|x_k|`` obeys the same bound.
+A term ``F conj(h)`` has parts below 2 x 32 = 64, and
+``|b_j| <= |F| |h| <= 32 sqrt(32) = 181``, which fits Q9.15. ``g^2`` is one
+plus the sum of ``|b_j|^2``, below 2^16 for in-range inputs; its register
+holds 2^20 for margin, and ``g`` is the square root of it.
+
+Arithmetic
+----------
+
+The reference model (``model/iqr_model.py``) is the normative statement of
+every step below, and the RTL matches it bit for bit. Two operations are
+used throughout:
+
+* ``round_shift(v, n)`` shifts right by ``n`` bits with round-to-nearest,
+  ties to even. A negative ``n`` is a left shift.
+* ``saturate(v, w)`` clamps to the ``w``-bit two's complement range.
+
+Each sum below is formed exactly before it is rounded.
+
+Tile term (Q9.15, 24 bits)::
+
+    term_re = saturate(round_shift(F_re h_re + F_im h_im, 12), 24)
+    term_im = saturate(round_shift(F_im h_re - F_re h_im, 12), 24)
+
+Projection, in the gather: ``b = saturate(sum of 16 terms, 24)`` for each
+part.
+
+Rotation (``c``, ``s`` Q1.16; ``x``, ``F`` Q6.12; all four with the old ``x``)::
+
+    x_re' = saturate(round_shift(c x_re + s_re F_re + s_im F_im, 16), 18)
+    x_im' = saturate(round_shift(c x_im + s_re F_im - s_im F_re, 16), 18)
+    F_re' = saturate(round_shift(c F_re - s_re x_re + s_im x_im, 16), 18)
+    F_im' = saturate(round_shift(c F_im - s_re x_im - s_im x_re, 16), 18)
+
+The cross-vector loop runs through ``c x`` and the rounding adder only. The
+other two products of each ``x`` update depend on ``F`` alone and are
+formed ahead of the loop.
+
+Link conversion: a tile entry leaves as
+``saturate(round_shift(F, 2), 16)`` for each part, and a link entry enters
+as ``F << 2``.
+
+Reciprocal square root. For an unsigned input ``X`` (Q.16, 1 to 2^36 - 1)
+the unit returns a mantissa ``y`` (Q1.16) and an exponent ``e`` with
+``X^-1/2 = y 2^-16 2^-e``:
+
+1. ``n`` is the index of the leading one of ``X``, and
+   ``e = floor((n - 16) / 2)``.
+2. ``M = X >> 2e`` (truncating), or ``X << -2e`` for negative ``e``, so that
+   ``M`` is in [2^16, 2^18).
+3. The seed ``y0 = T[M >> 10]`` comes from a 192-entry table,
+   ``T[i] = floor(2^16 / sqrt((i + 0.5) / 64) + 0.5)`` for ``i`` = 64 to 255.
+4. One Newton step::
+
+       a = round_shift(y0 y0, 16)
+       p = round_shift(M a, 16)
+       y = min(round_shift(y0 (3 * 2^16 - p), 17), 2^16)
+
+The table is generated by ``model/gen_rsqrt_table.py`` into
+``rtl/node/rsqrt_table.svh``.
+
+Rotation parameters, for each row, with ``G = 2^16`` and ``g = 2^16`` at
+``j = 0``::
+
+    E      = round_shift(b_re^2 + b_im^2, 14)
+    G      = min(G + E, 2^36 - 1)
+    (y, e) = rsqrt(G)
+    c_j    = min(round_shift(g y, 16 + e), 2^16)
+    s_re   = saturate(round_shift(b_re y, 15 + e), 18)
+    s_im   = saturate(round_shift(b_im y, 15 + e), 18)
+    g      = round_shift(G y, 16 + e)
+
+The last line updates ``g`` for the next ``j`` only after ``c_j`` is
+formed.
+
+Seed, on the first node. ``v`` is the group's noise variance clamped to
+[64, 65536], ``(y, e) = rsqrt(v)``, and the diagonal link entry is
+``saturate(round_shift(y, 6 + e), 16)`` with a zero imaginary part. Every
+other entry is zero. The seed enters the tile as a link entry would. At
+``v = 64`` the diagonal saturates at 32767.
+
+Accuracy
+~~~~~~~~
+
+The model's own test folds 64 rows through a chain of eight nodes, with
+I and Q of each coefficient drawn with a standard deviation of 0.25, and
+compares ``F^H F`` with ``(sigma^2 I + H^H H)^-1`` in double precision.
+The relative Frobenius error must stay below 2% for ``sigma^2`` from 2^-10
+to 1; a run of the test gave 0.7% to 1.0%. Most of it is the Q6.10 link
+format, whose range is set by ``sigma^-1`` at the first node while the
+final entries are near 0.5.
+
+Tile
+----
+
+A tile holds, for each of its two slots, column ``k`` of ``F`` (16 entries
+of 2 x 18 bits), the cross-vector entry ``x_k``, a pending and an active
+coefficient, and a load staging entry. Its datapath has the twelve 18 x 18
+products of a rotation and the four 18 x 16 products of a projection term.
+
+Operations arrive on the command port with the rotation parameters of the
+same cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Effect on slot ``s``, entry ``j``
+     - Outputs
+   * - 0 load
+     - ``F[j] <- staged entry << 2``
+     - ``term`` of the loaded entry with the active coefficient
+   * - 1 rotate
+     - rotate ``(x, F[j])``
+     - ``term`` of the rotated entry with the active coefficient
+   * - 2 unload
+     - rotate ``(x, F[j])``
+     - ``term_unload`` of the rotated entry
+   * - 3 unload and load
+     - rotate, then ``F[j] <- staged entry << 2``
+     - ``term_unload`` of the rotated entry and ``term`` of the loaded
+       entry with the active coefficient
+
+Rules the tile relies on and the sequencer keeps:
+
+* A rotate, unload or unload-and-load with entry 0 uses ``x = 0``, so each
+  row starts a fresh cross-vector.
+* Every operation with entry 0 first copies the slot's pending coefficient
+  into its active one. A coefficient word in the same cycle goes to the
+  pending one after the copy.
+* A load word for a slot writes the staging entry; an operation in the
+  same cycle uses the staging entry as it was before the write.
+* Two operations of one slot are at least four cycles apart. This is the
+  cross-vector loop latency ``L``, which must be five cycles or fewer. The
+  tile asserts that no operation of a slot arrives while that slot's
+  ``x`` is still in its loop.
+* An operation's outputs appear on the tile's output ports exactly 10
+  unstalled cycles after the cycle in which its command is on the tile's
+  input ports.
+
+``stall`` high in a cycle holds every register of the tile at the end of
+that cycle, the pin registers included. It acts on the enables of the
+tile's clock gates, and the gates drive their registers with no buffer
+after them.
+
+Schedule and throughput
+-----------------------
+
+Two groups are in flight, one in each slot, and group ``n`` uses slot
+``n mod 2``. Each slot issues one operation every four cycles, slot 0 in
+cycles ``4i`` and slot 1 in cycles ``4i + 2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - One row of one slot, 16 operations
+     - 64
+   * - One group in a slot, 8 rows
+     - 512
+   * - Group completion interval, slots alternating
+     - 256
+   * - The same at the allowed ``L = 5``
+     - 320
+   * - Specification's limit
+     - 512
+
+A group runs as rows 1 to 7 of rotate operations and row 8 of unload
+operations. Its projections for row 1 come from a load pass of 16 load
+operations. When the slot's next group is already complete in the buffers
+as row 8 starts, the sequencer fuses that group's load pass into row 8,
+whose operations are then unload-and-load, and the next group's row 1
+follows at once. Otherwise row 8 unloads and the slot waits. A group never
+waits for a later one, so the chain starts from reset and drains at the
+end of a burst.
+
+Group ``n + 1`` starts no earlier than four rows (256 cycles) after group
+``n``, so the two slots reach row 8 at different times and each needs at
+most one load word and one link word a cycle. Groups leave in the order
+they arrived.
+
+The gather, rotation unit and broadcast take about 30 cycles from an
+operation to the rotation parameters of the same entry in the next row,
+well inside the 64 cycles of a row. The rotation unit holds the parameters
+of each slot's next row, one entry per ``j``, until the operation that uses
+them is issued.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Sequencer
+     - ``sequencer``
+     - Group and row schedule; command, coefficient and load broadcast;
+       group noise variance; the global stall register
+   * - Gather
+     - ``gather``
+     - Sum of the 16 tiles' terms for each entry (array rows first), and
+       the unloaded entries into link words
+   * - Rotation unit
+     - ``rotation_unit``
+     - ``|b_j|^2``, running ``g^2`` and ``g`` per slot, reciprocal square
+       root, ``c_j`` and ``s_j``, and the first node's seed
+   * - Channel-row buffer
+     - ``channel_row_buffer``
+     - 16 groups of rows in two SRAM macros
+   * - Chain receiver
+     - ``chain_receiver``
+     - Receive FIFO, credit return, framing check, factor buffer writes
+   * - Factor buffer
+     - ``factor_buffer``
+     - 8 groups of incoming factors in two SRAM macros
+   * - Chain transmitter
+     - ``chain_transmitter``
+     - Unloaded words out, credit counter, east-edge output registers
+   * - APB registers
+     - ``apb_registers``
+     - Registers on ``pclk`` and the configuration transfer to ``clk``
+   * - Pass-through
+     - ``pass_through``
+     - Two stages of the 257-bit sample bus
+   * - Wrappers
+     - ``sram_256x128``, ``clock_gate``, ``synchronizer``
+     - Every SRAM, clock gate and synchronizer of the RTL
+
+The stall is one register in the sequencer. It rises when the chain-out
+FIFO has no more room than the unloaded words already in flight in the
+gather, and it holds every tile and every pipeline register of the top's
+datapath in the next cycle. Buffer writes from the ports, SRAM read
+capture, the chain transmitter and the pass-through are never stalled.
+
+Memories
+--------
+
+Both buffers are pairs of ``fakeram_256x128`` single-port macros, 256
+words of 128 bits each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Content
+     - Words
+   * - Channel-row
+     - 16 groups x 8 rows x 4 words
+     - 512
+   * - Factor
+     - 8 groups x 64 words
+     - 512
+
+Even word addresses are in one macro and odd ones in the other, so a read
+stream and a write stream of one word a cycle can share the pair. A write
+that meets a read of its macro waits in a write FIFO of four words. Read
+data is captured in a register that is always clocked and then in a read
+FIFO deep enough for every read in flight; the FIFO is written whatever
+the stall and popped only when the pipeline advances. ``ce_in`` is low
+while the pipeline is stalled, so no new read starts.
+
+The kit's simulation model of the macro ORs each write into the old word
+and starts from X. The project's own model, ``rtl/model/fakeram_256x128.v``,
+overwrites on a write and is named as the macro's model everywhere.
+
+The macros' timing views are typical-only, so every figure that rests on
+them is an estimate. Sign-off derates them by 10%, and SRAM paths are
+designed for a clock-to-output of 330 ps, the kit's SS to TT ratio of about
+1.45 applied to the typical view.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 1.0 ns
+     - Core, tiles, SRAMs, links, pass-through
+   * - ``pclk``
+     - 10 ns
+     - APB registers, asynchronous to ``clk``
+
+Uncertainty is 30 ps for setup and 8 ps for hold. Timing is signed off at
+SS with 5% on-chip variation, and hold also at FF. ``rst_n`` and
+``presetn`` are each synchronized in their own domain by the
+``synchronizer`` wrapper, and every register with a reset uses it
+synchronously, since ASAP7's scan flops have no asynchronous reset. The
+tile receives a registered active-high ``rst``.
+
+The modes are ``func`` and ``shift`` (``scan_en`` high, both clocks at
+10 ns). Every register is on a scan chain and every clock gate has
+``scan_en`` on its test enable.
+
+Levels and floorplan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+   * - Tile
+     - ``iqr_tile``
+     - ``u_tile_0`` to ``u_tile_15``
+   * - Node
+     - ``iqr_node``
+     - the top
+
+The outline is a rectangle. A strip on the west holds the four SRAMs in one
+column at the west edge, mirrored so that their pins face east, with the
+top logic in a column between them and the array. The 4 x 4 tile array lies
+east of the strip with channels of 10 um at most. Tile ``k`` sits at array
+row ``k div 4`` (north first) and column ``k mod 4`` (west first), all in
+R0. Channel rows enter the north SRAM pair and chain words the south pair.
+The pass-through's first stage sits in the channel between tile rows 0 and
+1 and its second between rows 2 and 3.
+
+Tile pins are all on the west edge on M4, with ``clk`` at mid-height. Tiles
+route on M1 to M5 and the top on M1 to M7, with M8 and M9 for power.
+
+Port budgets at the tile boundary
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Top
+     - Tile
+     - Sum
+   * - Stall register to the tile's clock-gate clock pins
+     - 0.55 ns
+     - 0.25 ns
+     - 0.80 ns
+   * - Broadcasts into the tile
+     - 0.65 ns
+     - 0.20 ns
+     - 0.85 ns
+   * - Tile ``term_`` outputs to the gather registers
+     - 0.70 ns
+     - 0.15 ns
+     - 0.85 ns
+
+Each sum leaves 0.15 ns of the 1.0 ns period for the 100 ps of skew
+allowed across the levels, clock-path derates, and, for the stall, the
+clock gate's clock arriving about one gate delay ahead of its registers.
