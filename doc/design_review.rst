@@ -1,0 +1,118 @@
+Design review
+=============
+
+The plan was checked against the requirements by working concrete cases
+through it: bandwidth at group boundaries, start-up and drain, stalls
+against SRAM reads, memory models, link resets and framing, credit counts,
+the pass-through under reset, and the timing budgets across the tile
+boundary. Each row below is a fault that a case showed, the fix that is now
+in the specification, and the test or run that covers it. Sound on the same
+reading: the fold algorithm in floating point, the 512-word buffer sizes,
+64 cycles a row at ``L = 4``, the tile area, pin counts on both levels, M6
+track use over a tile row, and the SRAM paths with their 10% derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With both slots on the same row, both reach row 8 together. Unload
+       then needs 128 link words in 64 cycles and the loads 8 words every
+       4 cycles, so groups complete about 574 cycles apart, over the
+       512-cycle limit.
+     - high
+     - Slot 1 runs four rows (256 cycles) behind slot 0, so group
+       boundaries alternate and each needs one load word and one link
+       word a cycle. Buffer words interleave across the two macros by
+       address parity.
+     - Bench run ``workload``: ``FIGURE cycles_per_group``, link busy back
+       to back
+   * - DR-2
+     - A load fused into the unload of the group two behind it leaves
+       groups 0 and 1 with nothing to load them, and at the end of a burst
+       the last groups never leave. A finite burst hangs.
+     - high
+     - Separate load pass, fused into row 8 only when the next group is
+       already complete in the buffers.
+     - Bench run ``burst``: one group, then a burst that ends, checked to
+       the last word under a watchdog
+   * - DR-3
+     - SRAM read data lives one cycle. A stall in the cycle of a load read
+       drops the word or captures X, which spreads through ``x_k`` to the
+       group.
+     - high
+     - Read data goes to an always-clocked capture register and a read
+       FIFO outside the stall; ``ce_in`` is low while stalled.
+     - Bench run ``stalls``: random stalls from withheld credits during
+       loads and coefficient reads, bit-exact
+   * - DR-4
+     - The kit's SRAM model ORs each write into the old word and starts
+       at X, so reused addresses return the OR of two groups.
+     - high
+     - The project's own overwrite model of ``fakeram_256x128``, named as
+       the macro's model.
+     - Bench run ``workload`` over 40 groups, so every buffer address is
+       rewritten, bit-exact
+   * - DR-5
+     - A reset at one end of a link loses or duplicates credits, and a
+       reset in mid-group shifts every later group, since nothing marks a
+       group's first word.
+     - high
+     - ``rst_n`` is chain-wide; ``first`` marks word 0; a misframed word
+       is detected; no credits during reset.
+     - Bench runs ``core_reset`` and ``misframe``
+   * - DR-6
+     - The last node feeds the consumer, not a node. With a consumer FIFO
+       of 8 and a fixed count of 16 credits, words are dropped.
+     - medium
+     - Initial credits come from ``CHAIN_CREDITS``, reset to the node's
+       own FIFO depth of 16.
+     - Bench run ``credits``: five credits against a five-entry downstream
+   * - DR-7
+     - A synchronous reset on the pass-through stages cuts the neighbour's
+       sample stream at every core reset.
+     - medium
+     - The pass-through stages have no reset and no stall.
+     - Pass-through checker in every bench run, through both resets and
+       stalls
+   * - DR-8
+     - The tile boundary budgets (0.95 ns each) left no room for 100 ps of
+       skew or the clock gate's early clock; about 840 ps remained.
+     - high
+     - Stall 0.55 + 0.25 ns to the clock gate's clock pin, broadcasts
+       0.65 + 0.20 ns, gather 0.70 + 0.15 ns; clock gates drive their
+       registers unbuffered.
+     - Tile constraints; flat timing across the hierarchy at SS (not yet
+       run)
+   * - R2-1
+     - A stall during a streaming SRAM read: A is in the capture register,
+       B on the macro output, and the stall rises. The capture register
+       takes B and A is lost.
+     - high
+     - The read FIFO after the capture register is deep enough for every
+       read in flight, written whatever the stall and popped only when the
+       pipeline advances.
+     - Bench run ``stalls`` (stalls in every phase of load streams)
+   * - R2-2
+     - Recovery from a framing error by dropping words up to the next
+       ``first`` loses one factor group, so every later factor is folded
+       with the wrong channel rows, here and downstream.
+     - high
+     - A framing error halts the node: flag set, every later chain-in word
+       discarded with its credit returned, no further group started. Only
+       the chain-wide core reset resumes.
+     - Bench run ``misframe``
+   * - R2-3
+     - Seeds made ahead of time from an old noise variance are folded into
+       groups whose rows come after a new value was written, and two
+       correct designs could disagree.
+     - medium
+     - A group takes the noise variance current when its first row word is
+       taken; the seed is formed at load time. A write is in force 12
+       ``pclk`` cycles after its access phase.
+     - Bench run ``first_node``
