@@ -1,0 +1,195 @@
+// The APB registers live on pclk and are reset by the synchronized presetn. After every write,
+// and while the core reports that it has no configuration, we copy all three registers into a
+// snapshot and hand it to clk with a four-phase request and acknowledge. The snapshot is held
+// while the request is high, and the core takes it in a single cycle, so it never sees half of
+// a write.
+
+module apb_registers (
+  input  logic        pclk,
+  input  logic        presetn,
+  input  logic [11:0] apb_paddr,
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  input  logic [31:0] apb_pwdata,
+  input  logic [3:0]  apb_pstrb,
+  input  logic [2:0]  apb_pprot,
+  output logic [31:0] apb_prdata,
+  output logic        apb_pready,
+  output logic        apb_pslverr,
+  input  logic        clk,
+  input  logic        rst,
+  output logic        config_valid,
+  output logic        config_load,
+  output logic        config_enable,
+  output logic        config_first_node,
+  output logic [16:0] config_noise_variance,
+  output logic [5:0]  config_credits,
+  input  logic        status_framing_error
+);
+
+  localparam logic [1:0]  CONTROL_OFFSET = 2'd0;
+  localparam logic [1:0]  NOISE_VARIANCE_OFFSET = 2'd1;
+  localparam logic [1:0]  CHAIN_CREDITS_OFFSET = 2'd2;
+  localparam logic [1:0]  STATUS_OFFSET = 2'd3;
+  localparam logic [16:0] NOISE_VARIANCE_RESET = 17'h10000;
+  localparam logic [5:0]  CHAIN_CREDITS_RESET = 6'd16;
+
+  // APB reset and status crossings
+  logic apb_active;
+  logic acknowledge;
+  logic acknowledge_pclk;
+  logic framing_error_pclk;
+  logic core_ready_pclk;
+
+  synchronizer u_preset_sync (
+    .clk      (pclk),
+    .data_in  (presetn),
+    .data_out (apb_active)
+  );
+
+  synchronizer #(
+    .WIDTH (3)
+  ) u_pclk_sync (
+    .clk      (pclk),
+    .data_in  ({acknowledge, status_framing_error, config_valid}),
+    .data_out ({acknowledge_pclk, framing_error_pclk, core_ready_pclk})
+  );
+
+  // Access decode
+  logic       mapped;
+  logic [1:0] offset;
+  logic       access_error;
+  logic       register_write;
+
+  assign mapped = apb_paddr[11:4] == 8'd0;
+  assign offset = apb_paddr[3:2];
+  assign access_error = !mapped || (apb_pwrite && offset == STATUS_OFFSET);
+  assign register_write = apb_psel && apb_penable && apb_active && apb_pwrite && !access_error;
+
+  assign apb_pready = apb_active;
+  assign apb_pslverr = apb_psel && apb_penable && access_error;
+
+  // Registers
+  logic        control_enable;
+  logic        control_first_node;
+  logic [16:0] noise_variance;
+  logic [5:0]  chain_credits;
+
+  always_ff @(posedge pclk) begin
+    if (!apb_active) begin
+      control_enable <= 1'b0;
+      control_first_node <= 1'b0;
+      noise_variance <= NOISE_VARIANCE_RESET;
+      chain_credits <= CHAIN_CREDITS_RESET;
+    end else if (register_write) begin
+      case (offset)
+        CONTROL_OFFSET: begin
+          if (apb_pstrb[0]) begin
+            control_enable <= apb_pwdata[0];
+            control_first_node <= apb_pwdata[1];
+          end
+        end
+        NOISE_VARIANCE_OFFSET: begin
+          if (apb_pstrb[0])
+            noise_variance[7:0] <= apb_pwdata[7:0];
+          if (apb_pstrb[1])
+            noise_variance[15:8] <= apb_pwdata[15:8];
+          if (apb_pstrb[2])
+            noise_variance[16] <= apb_pwdata[16];
+        end
+        CHAIN_CREDITS_OFFSET: begin
+          if (apb_pstrb[0])
+            chain_credits <= apb_pwdata[5:0];
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // Read data
+  always_comb begin
+    apb_prdata = 32'd0;
+    if (mapped) begin
+      case (offset)
+        CONTROL_OFFSET: apb_prdata[1:0] = {control_first_node, control_enable};
+        NOISE_VARIANCE_OFFSET: apb_prdata[16:0] = noise_variance;
+        CHAIN_CREDITS_OFFSET: apb_prdata[5:0] = chain_credits;
+        default: apb_prdata[1:0] = {core_ready_pclk, framing_error_pclk};
+      endcase
+    end
+  end
+
+  // Transfer request
+  // An APB reset can drop the request before the acknowledge, but never within a pclk
+  // period of raising it. That is long enough for the core to take the snapshot, because
+  // pclk is ten times slower than clk.
+  logic        request;
+  logic        write_pending;
+  logic        start_transfer;
+  logic [24:0] snapshot;
+
+  assign start_transfer = apb_active && !request && !acknowledge_pclk && (write_pending || !core_ready_pclk);
+
+  always_ff @(posedge pclk) begin
+    if (!apb_active) begin
+      request <= 1'b0;
+      write_pending <= 1'b0;
+    end else begin
+      if (start_transfer)
+        request <= 1'b1;
+      else if (acknowledge_pclk)
+        request <= 1'b0;
+
+      if (register_write)
+        write_pending <= 1'b1;
+      else if (start_transfer)
+        write_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (start_transfer)
+      snapshot <= {control_enable, control_first_node, noise_variance, chain_credits};
+  end
+
+  // Core side
+  logic request_clk;
+  logic take_snapshot;
+
+  synchronizer u_request_sync (
+    .clk      (clk),
+    .data_in  (request),
+    .data_out (request_clk)
+  );
+
+  assign take_snapshot = request_clk && !acknowledge;
+
+  // The acknowledge has no reset and simply follows the request, so a core reset never
+  // breaks a handshake. A snapshot that lands during the reset is dropped, and because
+  // config_valid stays low the APB side sends another one.
+  always_ff @(posedge clk) begin
+    acknowledge <= request_clk;
+  end
+
+  // The copies change at the edge that raises config_load, and config_valid follows a cycle
+  // later. So config_load && !config_valid marks the first snapshot after a reset while its
+  // values are already on the outputs.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      config_load <= 1'b0;
+      config_valid <= 1'b0;
+      config_enable <= 1'b0;
+      config_first_node <= 1'b0;
+      config_noise_variance <= NOISE_VARIANCE_RESET;
+      config_credits <= CHAIN_CREDITS_RESET;
+    end else begin
+      config_load <= take_snapshot;
+      if (config_load)
+        config_valid <= 1'b1;
+      if (take_snapshot)
+        {config_enable, config_first_node, config_noise_variance, config_credits} <= snapshot;
+    end
+  end
+
+endmodule
