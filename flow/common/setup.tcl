@@ -1,0 +1,49 @@
+# Kit, design and constraints for a layout step
+
+set out $::env(OUT)
+
+# The level's settings are written as make assignments (export NAME = value),
+# so that the check scripts and make read the same file.
+set file [open $::env(FLOW_DIR)/config.mk]
+foreach line [split [read $file] \n] {
+    if {[regexp {^\s*export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
+        set ::env($name) $value
+    }
+}
+close $file
+
+proc read_kit {} {
+    foreach lef $::env(LEF_FILES) { read_lef $lef }
+    foreach lib $::env(LIB_FILES) { read_liberty $lib }
+}
+
+proc read_constraints {} {
+    set_dont_use $::env(DONT_USE)
+    read_sdc $::env(SDC)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+proc set_layers {} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+# A stage starts from the netlist or from the database of the stage before.
+proc open_netlist {netlist top} {
+    read_kit
+    read_verilog $netlist
+    link_design $top
+    read_constraints
+}
+
+proc open_stage {name} {
+    foreach lib $::env(LIB_FILES) { read_liberty $lib }
+    read_db $::out/$name.odb
+    read_constraints
+    set_layers
+}
+
+proc save_stage {name} {
+    write_db $::out/$name.odb
+    write_def $::out/$name.def
+}

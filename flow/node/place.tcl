@@ -1,0 +1,89 @@
+# Node global placement and scan chains
+
+source flow/common/setup.tcl
+source flow/common/scan.tcl
+source flow/common/checks.tcl
+source flow/common/report.tcl
+source flow/node/scan.tcl
+
+open_stage pdn
+
+set block [ord::get_db_block]
+
+proc microns {dbu} { ord::dbu_to_microns $dbu }
+proc dbu {microns} { ord::microns_to_dbu $microns }
+
+# Keeps the matching instances inside a box that other cells may share.
+proc hold_in_region {name pattern box} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region {*}[lmap value $box { dbu $value }]
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[regexp $pattern [$inst getName]]} { $group addInst $inst; incr count }
+    }
+    if {!$count} { error "no instance matches $pattern" }
+    puts "region $name: $count instances"
+}
+
+proc tile_box {index} {
+    set box [[[ord::get_db_block] findInst u_tile_$index] getBBox]
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { microns $value }
+}
+
+# pass-through stages
+# Each stage is held to a band of rows in the middle of its channel, across
+# the whole array, and its pins are spread over the same width in bus order,
+# so the placer lines the flops up under them. The rest of the channel is
+# left for other cells.
+set array_left [lindex [tile_box 0] 0]
+set array_right [lindex [tile_box 3] 2]
+set core [$block getCoreArea]
+set core_bottom [microns [$core yMin]]
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set band [expr {$::env(PASS_THROUGH_ROWS) * $row_height}]
+
+proc channel_band {upper lower} {
+    global array_left array_right core_bottom row_height band
+    set middle [expr {([lindex [tile_box $lower] 3] + [lindex [tile_box $upper] 1]) / 2}]
+    set bottom [expr {$core_bottom + round(($middle - $band / 2 - $core_bottom) / $row_height) * $row_height}]
+    list $array_left $bottom $array_right [expr {$bottom + $band}]
+}
+
+hold_in_region first_stage {^u_pass_through\.first_stage_} [channel_band 0 4]
+hold_in_region second_stage {^u_pass_through\.second_stage_} [channel_band 8 12]
+
+# chain-out registers in the east strip, beside their pins
+set pins_low [microns [$core yMax]]
+set pins_high [microns [$core yMin]]
+foreach bterm [$block getBTerms] {
+    if {![string match chain_out_* [$bterm getName]]} continue
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set pins_low [expr {min($pins_low, [microns [$box yMin]])}]
+    set pins_high [expr {max($pins_high, [microns [$box yMax]])}]
+}
+set reach $::env(EAST_REGISTER_REACH)
+hold_in_region chain_out {^u_chain_transmitter\.(chain_out_|credit_returned)} \
+    [list [expr {$array_right + $::env(MACRO_HALO)}] [expr {max($pins_low - $reach, [microns [$core yMin]])}] \
+        [microns [$core xMax]] [expr {min($pins_high + $reach, [microns [$core yMax]])}]]
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left $::env(CELL_PAD_IN_SITES) \
+    -pad_right $::env(CELL_PAD_IN_SITES)
+
+# The legalizer keeps every other cell out of a region, but the placer's
+# timing repair drops buffers into them. The regions have done their work
+# once the cells are spread, so they are removed here.
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
+# Chains follow the placement, so they are cut after it.
+stitch_node_chains $::env(SCAN_CORE_CHAINS) $::env(SCAN_IN) $::env(SCAN_OUT)
+
+check_supply_pins
+check_macros
+check_constraints $out/placed_setup.txt
+report_stage placed
+
+save_stage placed
+write_verilog $out/placed.v

@@ -1,0 +1,37 @@
+# Tile layout settings
+
+# floorplan
+export CORE_UTILIZATION = 58
+export CORE_ASPECT_RATIO = 1
+export CORE_MARGIN = 1.08
+export PLACE_SITE = asap7sc7p5t
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE = 25
+export MACRO_ORIENTATIONS = R0
+
+# pins
+export PIN_LAYER = M4
+export PIN_STEP_TRACKS = 2
+export PIN_GROUP_GAP_TRACKS = 8
+
+# power grid
+export PDN_PIN_LAYER = M5
+export PDN_STRAP_WIDTH = 0.12
+export PDN_STRAP_SPACING = 0.072
+export PDN_STRAP_PITCH = 10.8
+export PDN_STRAP_OFFSET = 2.7
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M5
+
+# placement
+export PLACE_DENSITY = 0.72
+export CELL_PAD_IN_SITES = 0
+
+# scan
+export SCAN_CHAINS = 4
+export SCAN_ENABLE = scan_en
+export SCAN_IN = scan_in
+export SCAN_OUT = scan_out

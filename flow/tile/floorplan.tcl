@@ -1,0 +1,33 @@
+# Tile floorplan: outline, rows, taps, pins and scan flops
+
+source flow/common/setup.tcl
+source flow/common/pins.tcl
+source flow/common/scan.tcl
+source flow/common/checks.tcl
+
+open_netlist $out/synth.v iqr_tile
+
+# outline
+initialize_floorplan -site $::env(PLACE_SITE) -utilization $::env(CORE_UTILIZATION) \
+    -aspect_ratio $::env(CORE_ASPECT_RATIO) -core_space $::env(CORE_MARGIN)
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set_layers
+
+# taps
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) \
+    -endcap_master $::env(TAP_CELL_NAME)
+
+# pins
+source flow/tile/pins.tcl
+
+# scan flops
+swap_scan_flops $::env(SCAN_ENABLE)
+tie_clock_gate_tests $::env(SCAN_ENABLE)
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+check_supply_pins
+save_stage floorplan

@@ -1,0 +1,28 @@
+# Tile global placement and scan chains
+
+source flow/common/setup.tcl
+source flow/common/scan.tcl
+source flow/common/checks.tcl
+source flow/common/report.tcl
+
+open_stage pdn
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left $::env(CELL_PAD_IN_SITES) \
+    -pad_right $::env(CELL_PAD_IN_SITES)
+
+# Chains follow the placement, so they are cut after it.
+stitch_scan_chains $::env(SCAN_CHAINS) $::env(SCAN_IN) $::env(SCAN_OUT)
+
+check_supply_pins
+check_macros
+check_constraints $out/placed_setup.txt
+report_stage placed
+
+# paths through the tile's port budgets
+set file $out/placed_ports.txt
+report_checks -from [get_ports stall] -format end -group_path_count 3 -digits 1 > $file
+report_checks -from [get_ports {command_* rotation_* coefficient_* load_*}] -format end -group_path_count 3 -digits 1 >> $file
+report_checks -to [get_ports term_*] -format end -group_path_count 3 -digits 1 >> $file
+
+save_stage placed
+write_verilog $out/placed.v

@@ -1,0 +1,200 @@
+#!/usr/bin/env python3
+"""Holds a placed layout and its flow settings to the floorplan and scan targets."""
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+from layout_data import Def, kind, lef_macros, netlist_cells
+
+UTILIZATION_TOLERANCE = 1.0
+ASPECT_TOLERANCE = 0.1
+# Global placement leaves cells off the site grid, a few nm past the core edge.
+EDGE_TOLERANCE = 0.01
+ALLOWED_LAYERS = ["M1", "M2", "M3", "M4", "M5"]
+
+# Port groups of the tile's west edge, north to south.
+TILE_PIN_ORDER = [
+    ("coefficient_", r"coefficient_"),
+    ("command_", r"command_"),
+    ("rotation_", r"rotation_"),
+    ("stall, rst, tile_index", r"(stall|rst|tile_index)\b"),
+    ("clk", r"clk$"),
+    ("scan_en", r"scan_en$"),
+    ("term_", r"term_(valid|real|imag)"),
+    ("term_unload_", r"term_unload_"),
+    ("load_", r"load_"),
+    ("scan_in, scan_out", r"scan_(in|out)\["),
+]
+
+
+def read_settings(path):
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"\s*export\s+(\w+)\s*=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, passed, what, detail):
+        self.failures += not passed
+        print(f"{'PASS' if passed else 'FAIL'}  {what}: {detail}")
+
+
+def check_outline(layout, settings, macros, synth, report):
+    x0, y0, x1, y1 = layout.core()
+    core_area = (x1 - x0) * (y1 - y0)
+    synth_area = sum(macros[cell][1] * macros[cell][2] for cell in netlist_cells(synth) if cell in macros)
+    utilization = 100 * synth_area / core_area
+    target = float(settings["CORE_UTILIZATION"])
+    report.check(abs(utilization - target) <= UTILIZATION_TOLERANCE, "start utilization",
+                 f"{utilization:.1f}% of a {x1 - x0:.2f} x {y1 - y0:.2f} um core "
+                 f"({synth_area:.0f} um2 synthesized), target {target:g}% +- {UTILIZATION_TOLERANCE:g}")
+
+    aspect = (y1 - y0) / (x1 - x0)
+    wanted = float(settings["CORE_ASPECT_RATIO"])
+    report.check(abs(aspect - wanted) <= ASPECT_TOLERANCE, "core aspect ratio",
+                 f"{aspect:.3f}, target {wanted:g} +- {ASPECT_TOLERANCE:g}")
+
+    placed_area = 0.0
+    outside = []
+    for name, cell, status, x, y, orient in layout.components:
+        if status is None or cell not in macros:
+            continue
+        width, height = macros[cell][1], macros[cell][2]
+        if orient in ("R90", "R270", "MXR90", "MYR90"):
+            width, height = height, width
+        if not kind(cell, macros) == "physical":
+            placed_area += width * height
+        if (x < x0 - EDGE_TOLERANCE or y < y0 - EDGE_TOLERANCE
+                or x + width > x1 + EDGE_TOLERANCE or y + height > y1 + EDGE_TOLERANCE):
+            outside.append(name)
+    report.check(not outside, "keep-out between core and die edge",
+                 f"{len(outside)} cells outside the core" + (f", such as {outside[:3]}" if outside else ""))
+    print(f"      placed utilization {100 * placed_area / core_area:.1f}% (scan flops and placement buffers included)")
+
+
+def check_pins(layout, settings, report):
+    die_x0, die_y0, die_x1, die_y1 = layout.die
+    layer = settings["PIN_LAYER"]
+    signals = [pin for pin in layout.pins if pin["use"] not in ("POWER", "GROUND")]
+    unplaced = [pin["name"] for pin in signals if pin["x"] is None]
+    report.check(not unplaced, "pins placed", f"{len(signals) - len(unplaced)} of {len(signals)}")
+    placed = [pin for pin in signals if pin["x"] is not None]
+
+    off_layer = [pin["name"] for pin in placed if pin["layer"] != layer]
+    report.check(not off_layer, f"pins on {layer}",
+                 f"{len(off_layer)} elsewhere" + (f", such as {off_layer[:3]}" if off_layer else ""))
+    west = [pin["name"] for pin in placed if pin["x"] - die_x0 > 0.5]
+    report.check(not west, "pins on the west edge",
+                 f"{len(west)} elsewhere" + (f", such as {west[:3]}" if west else ""))
+
+    clock = [pin for pin in placed if pin["name"] == "clk"]
+    middle = (die_y0 + die_y1) / 2
+    if clock:
+        offset = clock[0]["y"] - middle
+        report.check(abs(offset) <= 0.05, "clk at mid-height", f"{offset:+.3f} um from the middle")
+    else:
+        report.check(False, "clk at mid-height", "no clk pin")
+
+    order = sorted(placed, key=lambda pin: -pin["y"])
+    groups = []
+    for pin in order:
+        label = next((label for label, pattern in TILE_PIN_ORDER if re.match(pattern, pin["name"])), "other")
+        if not groups or groups[-1] != label:
+            groups.append(label)
+    wanted = [label for label, _ in TILE_PIN_ORDER]
+    report.check(groups == wanted, "pin groups, north to south", " | ".join(groups))
+
+
+def check_layers(layout, settings, report):
+    lowest = settings["MIN_ROUTING_LAYER"]
+    highest = settings["MAX_ROUTING_LAYER"]
+    in_range = lowest in ALLOWED_LAYERS and highest in ALLOWED_LAYERS
+    report.check(in_range, "signal routing layers", f"{lowest} to {highest}, allowed {ALLOWED_LAYERS[0]} to {ALLOWED_LAYERS[-1]}")
+    used = set(re.findall(r"\b(M\d+|Pad)\b", layout.special_text))
+    report.check(used <= set(ALLOWED_LAYERS), "power grid layers", ", ".join(sorted(used)) or "none")
+    supply = [pin for pin in layout.pins if pin["use"] in ("POWER", "GROUND")]
+    layers = {pin["layer"] for pin in supply}
+    report.check(bool(supply) and layers == {settings["PDN_PIN_LAYER"]}, "supply pins",
+                 f"{len(supply)} on {', '.join(sorted(str(layer) for layer in layers)) or 'no layer'}")
+
+
+def check_chains(layout, settings, macros, report):
+    count = int(settings["SCAN_CHAINS"])
+    nets_of_pin = {}
+    pins_of_net = defaultdict(list)
+    for entry in layout.nets_text.split(";"):
+        name = re.match(r"\s*-\s+(\S+)", entry)
+        if not name:
+            continue
+        for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry):
+            nets_of_pin[(inst, pin)] = name.group(1)
+            pins_of_net[name.group(1)].append((inst, pin))
+    flops = {name for name, cell, *_ in layout.components if kind(cell, macros) == "flop"}
+    plain = [name for name, cell, *_ in layout.components if cell.startswith("DFF")]
+    report.check(not plain, "flops with scan", f"{len(plain)} without" + (f", such as {plain[:3]}" if plain else ""))
+
+    chained = set()
+    lengths = []
+    broken = []
+    for chain in range(count):
+        net = nets_of_pin.get(("PIN", f"{settings['SCAN_IN']}[{chain}]"))
+        length = 0
+        end = f"{settings['SCAN_OUT']}[{chain}]"
+        while net is not None:
+            if ("PIN", end) in pins_of_net[net]:
+                break
+            following = [inst for inst, pin in pins_of_net[net] if pin == "SI"]
+            if len(following) != 1 or following[0] in chained:
+                broken.append(f"chain {chain} after {length} flops")
+                net = None
+                break
+            chained.add(following[0])
+            length += 1
+            net = nets_of_pin.get((following[0], "QN"))
+        if net is None and not (broken and broken[-1].startswith(f"chain {chain}")):
+            broken.append(f"chain {chain} has no path to {end}")
+        lengths.append(length)
+    report.check(not broken, f"{count} chains from scan_in to scan_out", ", ".join(broken) or "all closed")
+    report.check(lengths and max(lengths) - min(lengths) <= 1, "chains balanced",
+                 ", ".join(str(length) for length in lengths) + " flops")
+    missing = flops - chained
+    report.check(not missing, "every flop on a chain",
+                 f"{len(chained)} of {len(flops)}" + (f", missing {sorted(missing)[:3]}" if missing else ""))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level", choices=["tile"])
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--synth", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    args = parser.parse_args()
+
+    for path in [args.def_file, args.settings, args.synth, *args.lef]:
+        if not Path(path).is_file():
+            sys.exit(f"check_floorplan: missing {path}")
+    settings = read_settings(args.settings)
+    macros = lef_macros(args.lef)
+    layout = Def(args.def_file)
+
+    report = Report()
+    check_outline(layout, settings, macros, args.synth, report)
+    check_pins(layout, settings, report)
+    check_layers(layout, settings, report)
+    check_chains(layout, settings, macros, report)
+    print(f"check_floorplan: {report.failures} failed")
+    sys.exit(1 if report.failures else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,64 @@
+# Tile partition
+include = "signoff/iqr_tile.limits.toml"
+design = "designs/iqr_tile.json"
+
+[files]
+synth = "build/iqr_tile/synth.v"
+def = "build/iqr_tile/placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/iqr_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/iqr_tile.shift.sdc"]
+
+# broadcasts and the other inputs registered at their pins, 0.20 ns inside
+[[timing.port]]
+name = ["rst", "tile_index*", "command_*", "rotation_*", "coefficient_*", "load_*"]
+modes = ["func"]
+input_ns = [0.0, 0.8]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# stall, 0.25 ns to the clock gates
+[[timing.port]]
+name = ["stall"]
+modes = ["func"]
+input_ns = [0.0, 0.75]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# terms to the gather, 0.15 ns inside
+[[timing.port]]
+name = ["term_*"]
+modes = ["func"]
+output_ns = [0.0, 0.85]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# The scan ports join only scan paths at the node, so in this mode they get
+# the node's budget for its other ports.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# every port in scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement, and the RTL only declares the ports with scan_out tied low"
