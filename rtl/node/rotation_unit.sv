@@ -312,7 +312,7 @@ module rotation_unit (
 
   // Two projections of one slot must be at least four cycles apart. The norm
   // loop needs three.
-  projection_spacing : assert property (@(posedge clk) disable iff (rst)
+  projection_spacing : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !projection_valid || stall
     || !(stage1_valid && stage1_slot == projection_slot)
     && !(stage2_valid && stage2_slot == projection_slot)

@@ -172,6 +172,6 @@ module rsqrt (
     end
   end
 
-  operand_range : assert property (@(posedge clk) disable iff (rst) !operand_valid || stall || operand >= 36'd64);
+  operand_range : assert property (@(posedge clk) disable iff (rst !== 1'b0) !operand_valid || stall || operand >= 36'd64);
 
 endmodule

@@ -590,53 +590,26 @@ module iqr_tile (
   assign unused_scan_in = scan_in;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // ---------------------------------------------------------------------------------
-  // Assertions (simulation only)
-  // ---------------------------------------------------------------------------------
+  // loop latency
+  // An operation of a slot arrives only when the slot's previous one has left
+  // stage 3, and takes its x operand only when no earlier x write of the slot is
+  // still in stages 4 to 6, so L = 4 and every operation sees the previous x.
+  slot_spacing: assert property (@(posedge clk) disable iff (rst_q !== 1'b0)
+    (command_valid_q
+      && ((stage_valid[1] && s1_q.control.slot == pins_q.command.slot)
+        || (stage_valid[2] && s2_q.control.slot == pins_q.command.slot)
+        || (stage_valid[3] && s3_q.control.slot == pins_q.command.slot))) !== 1'b1);
 
-`ifndef SYNTHESIS
-  bit armed;  // set by the first reset; the checks start after it
-  initial armed = 1'b0;
-  always @(posedge clk) if (rst_q === 1'b1) armed <= 1'b1;
+  cross_written: assert property (@(posedge clk) disable iff (rst_q !== 1'b0)
+    (stage_valid[2] && s2_q.control.op != OP_LOAD && s2_q.control.entry != 4'd0
+      && ((stage_valid[3] && s3_q.control.op != OP_LOAD && s3_q.control.slot == s2_q.control.slot)
+        || (stage_valid[4] && s4_q.control.op != OP_LOAD && s4_q.control.slot == s2_q.control.slot)
+        || (stage_valid[5] && s5_q.control.op != OP_LOAD && s5_q.control.slot == s2_q.control.slot))) !== 1'b1);
 
-  // (1) Loop latency. An operation of a slot arrives (pin registers) only when the
-  // slot's previous operation is at least four unstalled cycles ahead, and when it
-  // takes its x operand (stage 3) no earlier operation of the slot that writes x is
-  // still in stages 4 to 6, so the x it uses is the one the previous operation wrote.
-  always @(posedge clk) begin
-    if (armed && !rst_q && command_valid_q) begin
-      assert (!(stage_valid[1] && s1_q.control.slot == pins_q.command.slot)
-           && !(stage_valid[2] && s2_q.control.slot == pins_q.command.slot)
-           && !(stage_valid[3] && s3_q.control.slot == pins_q.command.slot))
-        else $error("iqr_tile: operation of slot %0d within 4 cycles of the previous one",
-                    pins_q.command.slot);
-    end
-    if (armed && !rst_q && stage_valid[2] && s2_q.control.op != OP_LOAD
-        && s2_q.control.entry != 4'd0) begin
-      assert (!(stage_valid[3] && s3_q.control.op != OP_LOAD && s3_q.control.slot == s2_q.control.slot)
-           && !(stage_valid[4] && s4_q.control.op != OP_LOAD && s4_q.control.slot == s2_q.control.slot)
-           && !(stage_valid[5] && s5_q.control.op != OP_LOAD && s5_q.control.slot == s2_q.control.slot))
-        else $error("iqr_tile: x of slot %0d used before the previous operation wrote it",
-                    s2_q.control.slot);
-    end
-  end
-
-  // (2) Stall: in a cycle with stall high (and no reset) no register changes; checked
-  // on the valid bits (pipeline and outputs) and the x of both slots.
-  bit                    held;
-  initial held = 1'b0;
-  logic [VALID_BITS+1:0] held_valid;
-  entry_t                held_cross [2];
-  always @(posedge clk) begin
-    if (held) begin
-      assert ({valid_q, output_valid_n_q} === held_valid
-              && cross_q[0] === held_cross[0] && cross_q[1] === held_cross[1])
-        else $error("iqr_tile: a register changed in a stalled cycle");
-    end
-    held          <= armed && stall === 1'b1 && rst_q === 1'b0;
-    held_valid    <= {valid_q, output_valid_n_q};
-    held_cross[0] <= cross_q[0];
-    held_cross[1] <= cross_q[1];
-  end
-`endif
+  // stall hold
+  stall_holds: assert property (@(posedge clk) disable iff (rst_q !== 1'b0)
+    !($past(stall) === 1'b1 && $past(rst_q) === 1'b0)
+    || ({valid_q, output_valid_n_q} === $past({valid_q, output_valid_n_q})
+      && cross_q[0] === $past(cross_q[0])
+      && cross_q[1] === $past(cross_q[1])));
 endmodule
