@@ -81,14 +81,20 @@ module chain_transmitter (
 
   // East-edge registers
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       chain_out_valid <= 1'b0;
-    else
+      chain_out_first <= 1'b0;
+    end
+    else begin
       chain_out_valid <= send;
+      chain_out_first <= send && entries[read_pointer][128];
+    end
   end
 
+  // Data follows the FIFO head with no reset; first is a control output and
+  // must be known after reset, so it is qualified by the send above.
   always_ff @(posedge clk) begin
-    {chain_out_first, chain_out_data} <= entries[read_pointer];
+    chain_out_data <= entries[read_pointer][127:0];
   end
 
 endmodule
