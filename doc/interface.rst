@@ -339,8 +339,9 @@ On a first node each group is seeded from the value of the core's copy of
 ``NOISE_VARIANCE`` in the cycle where the group's first channel-row word is
 taken. A group whose first row word is taken 12 or more ``pclk`` cycles
 after a write's access phase therefore uses the new value. A group whose
-first row word is taken earlier uses the old or the new value, never a
-mixture. The value travels with the group, and its seed is formed when the
+first row word is taken earlier uses the old value or any value written since, never a
+mixture. After an APB reset during a transfer, groups may use the old or
+the new value until the next write. The value travels with the group, and its seed is formed when the
 group is loaded, so groups waiting in the buffers are not affected by
 later writes.
 
@@ -372,6 +373,14 @@ fall at any time. The clocks must run during a reset.
    * - both
      - both of the above
      - Everything returns to its reset state.
+
+The synchronizers set the timing at the pins. ``channel_row_ready``,
+``chain_in_credit`` and ``chain_out_valid`` are low from the sixth ``clk``
+edge after ``rst_n`` falls, and ``apb_pready`` is low from the fourth
+``pclk`` edge after ``presetn`` falls. After ``rst_n`` rises,
+``channel_row_ready`` is high within 12 ``pclk`` plus 4 ``clk`` cycles
+(the first snapshot), and ``STATUS.core_ready`` reads 1 within 15 ``pclk``
+cycles, three more for its own synchronizer.
 
 ``rst_n`` is a chain-wide reset. The chip must assert it on every node, the
 channel estimator and the consumer together, because credits and group

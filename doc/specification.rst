@@ -271,16 +271,19 @@ follows at once. Otherwise row 8 unloads and the slot waits. A group never
 waits for a later one, so the chain starts from reset and drains at the
 end of a burst.
 
-Group ``n + 1`` starts no earlier than four rows (256 cycles) after group
-``n``, so the two slots reach row 8 at different times and each needs at
-most one load word and one link word a cycle. Groups leave in the order
+Group ``n + 1`` starts no earlier than 64 issue rounds (four rows) after
+group ``n``. Because slot 1 issues two cycles after slot 0, starts
+alternate 254 and 258 cycles apart, 256 on average. The two slots reach
+row 8 at different times, and each needs at most one load word and one
+link word a cycle. Groups leave in the order
 they arrived.
 
-The gather, rotation unit and broadcast take about 30 cycles from an
-operation to the rotation parameters of the same entry in the next row,
-well inside the 64 cycles of a row. The rotation unit holds the parameters
-of each slot's next row, one entry per ``j``, until the operation that uses
-them is issued.
+From an operation to the rotation parameters of the same entry in the
+next row takes about 30 cycles: 10 in the tile, 4 in the gather, 11 in the
+rotation unit and the broadcast registers. That is well inside the 64
+cycles of a row. The parameters wait in a FIFO of 12 entries per slot
+until the operation that uses them is issued. At most 10 are ever held,
+because a slot issues without pause within a row.
 
 Top units
 ---------
@@ -354,9 +357,18 @@ Even word addresses are in one macro and odd ones in the other, so a read
 stream and a write stream of one word a cycle can share the pair. A write
 that meets a read of its macro waits in a write FIFO of four words. Read
 data is captured in a register that is always clocked and then in a read
-FIFO deep enough for every read in flight; the FIFO is written whatever
-the stall and popped only when the pipeline advances. ``ce_in`` is low
-while the pipeline is stalled, so no new read starts.
+FIFO deep enough for every read in flight. The FIFO is written whatever
+the stall and popped only when the pipeline advances, and a read is issued
+only when its FIFO entry is reserved. ``ce_in`` is low while the pipeline
+is stalled, so no new read starts. The channel-row buffer's read FIFO
+holds 4 words (one row of coefficients is fetched at a time) and the
+factor buffer's 5, the least that sustains one word a cycle, since an
+entry is reserved for five cycles from request to pop.
+
+The chain receiver's FIFO has 16 entries and one output register, where
+the framing check is made. A credit is returned when a word moves into
+that register or is discarded, so the sender never sees more than 16
+entries.
 
 The kit's simulation model of the macro ORs each write into the old word
 and starts from X. The project's own model, ``rtl/model/fakeram_256x128.v``,
