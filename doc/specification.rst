@@ -434,6 +434,53 @@ The pass-through's first stage sits in the channel between tile rows 0 and
 Tile pins are all on the west edge on M4, with ``clk`` at mid-height. Tiles
 route on M1 to M5 and the top on M1 to M7, with M8 and M9 for power.
 
+Size and tile count
+-------------------
+
+The first full-size synthesis at the slow corner replaced the plan's
+estimates. Cell counts are from the synthesized netlists before scan and
+placement (buffers and ties included).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Synthesized
+     - Of which flops
+     - Cell area
+   * - Tile
+     - 24,000
+     - 17,809
+     - 3,822
+     - 2,847 um2
+   * - Top (tiles as black boxes, SRAMs excluded)
+     - 17,000
+     - 36,327
+     - 13,383
+     - 6,673 um2
+   * - Node, 16 tiles
+     - 400,000
+     - 321,271
+     -
+     -
+
+The tile is smaller than planned because the multipliers map to compact
+adder trees. The top is larger, mostly in registers that the
+specification asks for: the receive and transmit FIFOs (16 entries of 129
+bits each), the parameter FIFOs, the SRAM read paths and the rotation
+unit's pipeline. It stays within the 1.5 times the planned 34,000 cells
+that the limits allow at synthesis.
+
+The tile count may be 12 to 16. Sixteen tiles give the count nearest
+400,000 (about 321,000 synthesized, more once placed), so the count stays
+at 16, one tile per user.
+
+The tile's outline follows from its synthesized area at the starting
+utilization of 58%: 2,847 / 0.58 gives about 4,900 um2 of core, a square
+of 70.0 um on the placement grid, and with 1.08 um of margin each side the
+die is 72.2 um square.
+
 Port budgets at the tile boundary
 ---------------------------------
 

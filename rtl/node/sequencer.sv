@@ -441,8 +441,9 @@ module sequencer (
   // zero except lane j mod 4 of word j div 4.
   always_comb begin
     feed_word = '0;
-    if (feed_quad == feed_entry[3:2])
-      feed_word[32*feed_entry[1:0] +: 16] = feed_seed;
+    for (int lane = 0; lane < 4; lane++)
+      if (feed_quad == feed_entry[3:2] && feed_entry[1:0] == 2'(lane))
+        feed_word[32*lane +: 16] = feed_seed;
   end
 
   assign variance_group = feed_group[3:0];
