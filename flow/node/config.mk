@@ -26,17 +26,53 @@ export PIN_GROUP_GAP_TRACKS = 8
 export PDN_PIN_LAYER = M9
 export PDN_TILE_PIN_LAYER = M5
 export PDN_STRAP_PITCH = 5.4
+export PDN_CORE_M5_PITCH = 1.35
+export PDN_CORE_M6_PITCH = 2.7
 export PDN_UPPER_PITCH = 10.8
+export PDN_TOP_WIDTH = 2.0
+export PDN_TOP_PITCH = 7.2
+
+# static drop, typical corner
+export SUPPLY_VOLTS = 0.7
+export IR_LIMIT_PCT = 2.0
+export SRAM_POWER_MW = 3.0
+# The tile's placed netlist at default activity, until its own run gives one.
+export TILE_POWER_MW = 21
+export BUMP_PITCH = 30
+export BUMP_SIZE = 16
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
+# clock tree
+# The tile's own insertion at SS (TILE_CLOCK_MIN to TILE_CLOCK_MAX, in ps)
+# is the one that the tile's tree report gives.
+export CLOCK_INSERTION = 595
+export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_R
+export SRAM_CLOCK_CELL = BUFx4_ASAP7_75t_R
+export SRAM_CLOCK_SIZES = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+export SRAM_CLOCK_CANDIDATES = 3
+export SRAM_CLOCK_ROUNDS = 3
+export SRAM_CLOCK_DELAY = 25
+export SRAM_CLOCK_WIRE = 0.3
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 60
+export TILE_CLOCK_MIN = 180
+export TILE_CLOCK_MAX = 227
+export CTS_SETUP_MARGIN = 10
+export HOLD_MARGIN = 10
+
 # placement
 export PLACE_DENSITY = 0.65
 export CELL_PAD_IN_SITES = 0
 export PASS_THROUGH_ROWS = 6
+export BROADCAST_WIDTH = 12
+export BROADCAST_SPAN = 30
+export SETUP_MARGIN = 0
+export TILE_STALL_BUDGET = 550
+export TILE_INPUT_BUDGET = 650
 
 # scan
 export SCAN_CORE_CHAINS = 16

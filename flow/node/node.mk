@@ -6,6 +6,7 @@ iqr_node_FLOW := flow/node
 # The tile's abstract and its timing view at the slow corner
 TILE_LEF ?= $(TILE)/iqr_tile.lef
 TILE_LIB ?= $(TILE)/iqr_tile_ss.lib
+TILE_FAST_LIB ?= $(subst _ss.lib,_ff.lib,$(TILE_LIB))
 
 NODE_VIEWS := $(SRAM_LEF) $(SRAM_LIB) $(TILE_LEF) $(TILE_LIB)
 NODE_COMMON := flow/common/setup.tcl flow/common/checks.tcl flow/common/report.tcl flow/common/pins.tcl \
@@ -28,24 +29,52 @@ $(NODE)/pdn.odb: $(NODE)/pdn.hash
 	$(call layout,iqr_node,flow/node/pdn.tcl,pdn)
 
 $(NODE)/placed.hash: $(NODE)/pdn.odb FORCE
-	$(call stamp,$@,$< $(NODE_COMMON) flow/node/place.tcl flow/node/scan.tcl)
+	$(call stamp,$@,$< $(NODE_COMMON) flow/node/place.tcl flow/node/scan.tcl flow/node/tile_nets.tcl)
 $(NODE)/placed.odb: $(NODE)/placed.hash
 	$(call layout,iqr_node,flow/node/place.tcl,placed)
 
 $(NODE)/placed.def $(NODE)/placed.v: $(NODE)/placed.odb ;
+
+# clock tree, with hold repair at the fast corner as well
+$(NODE)/cts.hash: $(NODE)/placed.odb FORCE
+	$(call stamp,$@,$< $(NODE_COMMON) flow/node/cts.tcl,$(CTS_ARGS) $(FAST_LIB_FILES))
+$(NODE)/cts.odb: $(NODE)/cts.hash
+	$(call layout,iqr_node,flow/node/cts.tcl,cts)
+$(NODE)/cts.odb: private LIB_FILES += $(SRAM_LIB) $(TILE_LIB)
+$(NODE)/cts.odb: private LEF_FILES += $(SRAM_LEF) $(TILE_LEF)
+$(NODE)/cts.odb: private FAST_LIB_FILES += $(SRAM_LIB) $(TILE_FAST_LIB)
+$(NODE)/cts.def: $(NODE)/cts.odb ;
 
 $(NODE)/placed_congestion.txt: $(NODE)/placed.odb flow/common/congestion.tcl
 	$(call layout,iqr_node,flow/common/congestion.tcl,placed,_congestion)
 	@grep -E "^Total|GRT-9011" $(NODE)/placed_congestion.log | tee $@
 $(NODE)/placed_congestion.txt: private LIB_FILES += $(SRAM_LIB) $(TILE_LIB)
 
-$(NODE)/placed.png: $(NODE)/placed.def flow/common/picture.tcl
-	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > $(NODE)/picture.log 2>&1 \
-		|| { tail -20 $(NODE)/picture.log; exit 1; }
+# static drop at the bumps, typical corner
+$(NODE)/placed_ir.txt: $(NODE)/placed.odb flow/node/ir.tcl
+	$(call layout,iqr_node,flow/node/ir.tcl,placed,_ir)
+	@grep "^ir:" $(NODE)/placed_ir.log | tee $@
+$(NODE)/placed_ir.txt: private LIB_FILES += $(SRAM_LIB) $(TILE_LIB)
+
+# sign-off of constraints and taps on the placed node
+$(NODE)/early.pass: $(NODE)/placed.def $(wildcard constraints/iqr_node.*.sdc) signoff/iqr_node.toml signoff/iqr_node.limits.toml
+	signoff run signoff/iqr_node.toml -j $(THREADS) --early $< --out $(BUILD)/signoff/iqr_node_early
+	touch $@
+
+# Picture of the placed node for the run records. The power grid would
+# cover everything, so the picture is drawn from a copy of the DEF without it.
+PICTURE_RESOLUTION := 0.6
+$(NODE)/placed.png: $(NODE)/placed.def flow/node/picture.tcl
+	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $< > $(NODE)/placed_cells.def
+	DEF=$(NODE)/placed_cells.def IMAGE=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit flow/node/picture.tcl > $(NODE)/picture.log 2>&1 || { tail -20 $(NODE)/picture.log; exit 1; }
 $(NODE)/placed.png: private LEF_FILES += $(SRAM_LEF) $(TILE_LEF)
 
-.PHONY: node-floorplan node-pdn node-place node-picture
+.PHONY: node-floorplan node-pdn node-place node-cts node-ir node-early node-picture
 node-floorplan: $(NODE)/floorplan.odb
 node-pdn: $(NODE)/pdn.odb
 node-place: $(NODE)/placed.odb $(NODE)/placed_congestion.txt
+node-cts: $(NODE)/cts.odb
+node-ir: $(NODE)/placed_ir.txt
+node-early: $(NODE)/early.pass
 node-picture: $(NODE)/placed.png

@@ -11,11 +11,21 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins $::env(PDN_PIN_LAYER)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_STRAP_PITCH) -offset 2.7
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN_STRAP_PITCH) -offset 1.35
+# The top's logic draws several watts per mm2, and most of its drop was in
+# the rails between straps, so M5 and M6 are four and two times as dense
+# here as over the macros.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_CORE_M5_PITCH) \
+    -offset [expr {$::env(PDN_CORE_M5_PITCH) / 2}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN_CORE_M6_PITCH) \
+    -offset [expr {$::env(PDN_CORE_M6_PITCH) / 2}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.288 -pitch $::env(PDN_UPPER_PITCH) -offset 4.32
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch $::env(PDN_UPPER_PITCH) -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $::env(PDN_UPPER_PITCH) -offset 5.4
+# M8 and M9 carry nothing else, so they are made as wide as the rules allow
+# and closer together. At 1.6 um every 10.8 um they spread a bump's current
+# too thinly over the top logic.
+add_pdn_stripe -grid core -layer M8 -width $::env(PDN_TOP_WIDTH) -spacing 1.0 -pitch $::env(PDN_TOP_PITCH) \
+    -offset [expr {$::env(PDN_TOP_PITCH) / 2}]
+add_pdn_stripe -grid core -layer M9 -width $::env(PDN_TOP_WIDTH) -spacing 1.0 -pitch $::env(PDN_TOP_PITCH) \
+    -offset [expr {$::env(PDN_TOP_PITCH) / 2}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -1,10 +1,11 @@
-# Node global placement and scan chains
+# Node placement, scan chains and setup repair
 
 source flow/common/setup.tcl
 source flow/common/scan.tcl
 source flow/common/checks.tcl
 source flow/common/report.tcl
 source flow/node/scan.tcl
+source flow/node/tile_nets.tcl
 
 open_stage pdn
 
@@ -68,6 +69,18 @@ hold_in_region chain_out {^u_chain_transmitter\.(chain_out_|credit_returned)} \
     [list [expr {$array_right + $::env(MACRO_HALO)}] [expr {max($pins_low - $reach, [microns [$core yMin]])}] \
         [microns [$core xMax]] [expr {min($pins_high + $reach, [microns [$core yMax]])}]]
 
+# broadcast registers
+# The sequencer's command, rotation, coefficient and load registers, the
+# stall and the tile reset feed all 16 tiles, whose pins are on their west
+# edges. They are held at the array's west side around mid-height, so that
+# the farthest tile pin is about 360 um away.
+set array_bottom [lindex [tile_box 12] 1]
+set array_top [lindex [tile_box 0] 3]
+set middle [expr {($array_bottom + $array_top) / 2}]
+set span $::env(BROADCAST_SPAN)
+hold_in_region broadcast [broadcast_pattern] \
+    [list [expr {$array_left - $::env(BROADCAST_WIDTH)}] [expr {$middle - $span}] $array_left [expr {$middle + $span}]]
+
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left $::env(CELL_PAD_IN_SITES) \
     -pad_right $::env(CELL_PAD_IN_SITES)
 
@@ -77,13 +90,37 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left $::env(
 foreach group [$block getGroups] { odb::dbGroup_destroy $group }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
+# The legalizer takes a partial blockage for a full one and would push every
+# repeater out of the channels, so the channel and hold-strip blockages go
+# too, once the placer has kept them part empty.
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
+}
+
 # Chains follow the placement, so they are cut after it.
 stitch_node_chains $::env(SCAN_CORE_CHAINS) $::env(SCAN_IN) $::env(SCAN_OUT)
+
+# tile budgets
+estimate_parasitics -placement
+set budget_pins [hold_tile_budgets]
+
+# repair
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+detailed_placement
+
+# Legalizing can stretch a few wires that repair had just made short, so
+# the repair runs once more on the legal placement.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+detailed_placement
+unset_path_exceptions -to $budget_pins
 
 check_supply_pins
 check_macros
 check_constraints $out/placed_setup.txt
 report_stage placed
+report_tile_budgets $out/placed_report.txt
 
 save_stage placed
 write_verilog $out/placed.v

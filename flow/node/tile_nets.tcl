@@ -1,0 +1,56 @@
+# Nets into the tiles and their budgets
+
+proc broadcast_pattern {} {
+    return {^u_sequencer\.((command|rotation|coefficient|load)_(valid|operation|slot|entry|cosine|sine_real|sine_imag|quad|data)|stall)(\\|\[|\$)|^tile_rst}
+}
+
+# Paths into the tiles meet their library setup with room to spare, but the
+# specification gives the top only part of the period up to a tile pin
+# (TILE_STALL_BUDGET for the stall, TILE_INPUT_BUDGET for the other
+# registered inputs). Repairs are held to these by path delays on the pins,
+# which count the pin's setup and the uncertainty against the limit, so
+# both are added back. Returns the pins, to take the path delays off later.
+proc hold_tile_budgets {} {
+    set period [get_property [get_clocks clk] period]
+    set held {}
+    foreach name [budget_pin_names] {
+        set path [find_timing_paths -to [get_pins u_tile_0/$name] -path_delay max]
+        if {$path eq ""} continue
+        set budget [expr {$name eq "stall" ? $::env(TILE_STALL_BUDGET) : $::env(TILE_INPUT_BUDGET)}]
+        set pins [get_pins u_tile_*/$name]
+        set_max_delay [expr {$budget + $period - [get_property $path required]}] -to $pins
+        lappend held {*}$pins
+    }
+    return $held
+}
+
+# Latest arrival at the tile pins against the budgets, under ideal clocks
+proc report_tile_budgets {file} {
+    set channel [open $file a]
+    puts $channel "\ntile budgets (ps)"
+    foreach group {stall inputs} budget [list $::env(TILE_STALL_BUDGET) $::env(TILE_INPUT_BUDGET)] {
+        set worst -1e9
+        set where ""
+        foreach name [budget_pin_names] {
+            if {($name eq "stall") != ($group eq "stall")} continue
+            foreach path [find_timing_paths -to [get_pins u_tile_*/$name] -path_delay max -endpoint_path_count 1 -group_path_count 16] {
+                set arrival [get_property $path arrival]
+                if {$arrival > $worst} { set worst $arrival; set where [get_full_name [$path endpoint]] }
+            }
+        }
+        puts $channel [format "%-7s budget %4.0f  worst %6.1f  %s  %s" $group $budget $worst \
+            [expr {$worst <= $budget ? "met" : "missed"}] $where]
+    }
+    close $channel
+}
+
+proc budget_pin_names {} {
+    set names {}
+    foreach iterm [[[ord::get_db_block] findInst u_tile_0] getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[regexp {^(clk|scan_en|scan_in|tile_index)} $name]} continue
+        lappend names $name
+    }
+    return $names
+}
