@@ -4,7 +4,8 @@ design = "designs/iqr_tile.json"
 
 [files]
 synth = "build/iqr_tile/synth.v"
-def = "build/iqr_tile/placed.def"
+def = "build/iqr_tile/routed.def"
+gds = "build/iqr_tile/iqr_tile.gds"
 
 [[mode]]
 name = "func"
@@ -62,3 +63,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement, and the RTL only declares the ports with scan_out tied low"
+
+# The tile on its own, against cycle vectors from the reference model. The
+# node bench reads term_valid and term_unload_valid of tiles 0 and 15 only.
+[[extra_bench]]
+top = "iqr_tile_tb"
+files = ["tb/iqr_tile_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+case=schedule", "+case=random +seed=2", "+case=stalls +seed=3", "+case=resets +seed=4"]

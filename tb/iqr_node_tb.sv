@@ -594,6 +594,26 @@ module iqr_node_tb;
     background_apb = 0;
     while (apb.busy) @(posedge pclk);
     status_check(CORE_READY);
+
+    stalled_seeds();
+  endtask
+
+  // A first node under the same back-pressure. Seeds are formed at the end of a row 8,
+  // while unloads are stalled, and every group gets another noise variance than the
+  // one before, so that a seed taken from the previous group is seen.
+  task automatic stalled_seeds();
+    logic [31:0] variances[3] = '{32'd64, 32'd1000, 32'd65536};
+    int          first = $urandom_range(2);
+
+    reg_write(CONTROL, ENABLE | FIRST_NODE);
+    for (int g = 0; g < FIRST_NODE_GROUPS; g++) begin
+      reg_write(NOISE_VARIANCE, variances[(first + g) % 3]);
+      repeat (13) @(posedge pclk);
+      send_seeded_group(g);
+      while (rows.words.size() > 0) @(posedge clk);
+    end
+    wait_drained(FIRST_NODE_GROUPS * 3000);
+    status_check(CORE_READY);
   endtask
 
   task automatic run_drain();
