@@ -50,3 +50,12 @@ define prove
 		|| { tail -30 equiv.log; exit 1; }
 	@tail -5 $(BUILD)/$(1)/equiv/equiv.log
 endef
+
+# The tree builder copies clock gates until each drives its own cluster of
+# flops with no buffer behind it, and holds skew to 30 ps.
+CTS_ARGS := -clone_clock_gates -max_skew 30
+export CTS_ARGS
+
+# repair on extracted wires after detailed routing
+POST_ROUTE_TCL := tools/hooks/routed_repair.tcl
+export POST_ROUTE_TCL
