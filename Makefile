@@ -107,6 +107,8 @@ $(TILE)/placed.odb: $(TILE)/placed.hash
 
 $(TILE)/placed.def $(TILE)/placed.v: $(TILE)/placed.odb ;
 
+include flow/tile/tile.mk
+
 $(TILE)/congestion.hash: $(TILE)/placed.odb FORCE
 	$(call stamp,$@,$< flow/common/setup.tcl flow/common/congestion.tcl flow/tile/config.mk)
 $(TILE)/placed_congestion.txt: $(TILE)/congestion.hash
@@ -141,11 +143,14 @@ $(BUILD)/early/iqr_node.pass: $(BUILD)/early/iqr_node.hash
 	touch $@
 
 include flow/node/node.mk
+include scripts/checks.mk
 
 .PHONY: all synth tile-synth node-synth tile-floorplan tile-pdn tile-place tile-equiv tile-picture \
-	early check-floorplan model-tests design-checks ci clean
+	early check-floorplan model-tests design-checks ci clean signoff
 
 all: tile-place tile-equiv node-synth
+
+signoff: tile-signoff
 
 synth: tile-synth node-synth
 tile-synth: $(TILE)/synth.v

@@ -12,8 +12,12 @@ set_timing_derate -late 1.05
 set_case_analysis 0 [get_ports scan_en]
 
 # The top drives every tile pin from a repeater close by and loads each
-# output with one, so the node's own port figures are used here too.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# output with one, so the node's own port figures are used here too. The
+# tile's timing views are written without the driving cell, because the node
+# times its repeater itself and would otherwise count it twice.
+if {![info exists ::timing_view]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # port budgets, from the mean clock arrival at the tile's registers

@@ -1,8 +1,10 @@
 # Stage reports
 
-proc report_stage {name} {
+# Wires are estimated from the placement unless the caller names the
+# global routes or has read extracted parasitics (extracted).
+proc report_stage {name {wires placement}} {
     set file $::out/${name}_report.txt
-    estimate_parasitics -placement
+    if {$wires ne "extracted"} { estimate_parasitics -$wires }
     report_design_area > $file
     report_wns -digits 1 >> $file
     report_tns -digits 1 >> $file

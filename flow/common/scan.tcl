@@ -147,3 +147,12 @@ proc drive_port {name net} {
     $bterm connect $net
     remove_dangling_ties
 }
+
+# Every mode holds the scan enable constant, so repairs pass its net by and
+# its slew goes unchecked. Its buffer tree is repaired with the case analysis
+# lifted for the moment, then the functional value is set again.
+proc repair_design_with_scan_enable {port} {
+    unset_case_analysis [get_ports $port]
+    repair_design
+    set_case_analysis 0 [get_ports $port]
+}

@@ -19,6 +19,9 @@ proc read_kit {} {
 
 proc read_constraints {} {
     set_dont_use $::env(DONT_USE)
+    # Synthesis must not pick scan flops, but once they are swapped in, the
+    # layout may size them (SCAN_FLOP_SIZES).
+    if {[info exists ::env(SCAN_FLOP_SIZES)]} { unset_dont_use $::env(SCAN_FLOP_SIZES) }
     read_sdc $::env(SDC)
     source $::env(PLATFORM_DIR)/setRC.tcl
 }
@@ -38,6 +41,17 @@ proc open_netlist {netlist top} {
 
 proc open_stage {name} {
     foreach lib $::env(LIB_FILES) { read_liberty $lib }
+    read_db $::out/$name.odb
+    read_constraints
+    set_layers
+}
+
+# Slow and fast corners in one session, for hold repair after the tree. The
+# fast libraries come from FAST_LIB_FILES.
+proc open_stage_corners {name} {
+    define_corners ss ff
+    foreach lib $::env(LIB_FILES) { read_liberty -corner ss $lib }
+    foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner ff $lib }
     read_db $::out/$name.odb
     read_constraints
     set_layers

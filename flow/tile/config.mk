@@ -25,13 +25,24 @@ export PDN_STRAP_OFFSET = 2.7
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M5
+export ROUTING_LAYER_ADJUSTMENT = 0.2
+export ROUTE_SETUP_MARGIN = 5
+export FILL_CELLS = FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL
 
 # placement
 export PLACE_DENSITY = 0.72
 export CELL_PAD_IN_SITES = 0
+export PLACE_SETUP_MARGIN = 10
+
+# clock tree
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CLOCK_GATE_MIN_DRIVE = 5
+export CTS_SETUP_MARGIN = 10
+export HOLD_MARGIN = 2
 
 # scan
 export SCAN_CHAINS = 4
 export SCAN_ENABLE = scan_en
 export SCAN_IN = scan_in
 export SCAN_OUT = scan_out
+export SCAN_FLOP_SIZES = SDFH*

@@ -1,4 +1,4 @@
-# Tile global placement and scan chains
+# Tile placement, scan chains and repair on estimated wires
 
 source flow/common/setup.tcl
 source flow/common/scan.tcl
@@ -12,6 +12,17 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left $::env(
 
 # Chains follow the placement, so they are cut after it.
 stitch_scan_chains $::env(SCAN_CHAINS) $::env(SCAN_IN) $::env(SCAN_OUT)
+
+# repair, with a buffer at each port
+buffer_ports
+estimate_parasitics -placement
+repair_design_with_scan_enable $::env(SCAN_ENABLE)
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
+detailed_placement
+optimize_mirroring
+check_placement
 
 check_supply_pins
 check_macros

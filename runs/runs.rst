@@ -1,0 +1,165 @@
+Tile runs
+=========
+
+Each row is one run of the tile flow from ``make tile-route`` or an earlier
+target, with the figures of the last stage it reached. Slack and hold are at
+the slow and fast corners of the stage's own timing (estimated wires before
+routing, extracted ones after it), in ps. The area is the design area of
+the stage report in um2. Runs that decided something have a record of their
+own, named by its title in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+     - Commit or note
+   * - place-0
+     - global placement
+     - -52.2
+     - -630.8
+     - -8.5 (ideal)
+     - 0
+     -
+     - 3225
+     - 981a819, before any repair
+   * - place-1
+     - detailed placement
+     - +0.8
+     - 0.0
+     - -8.6 (ideal)
+     -
+     -
+     - 3250
+     - repair after global and detailed placement, see Placement timing
+   * - cts-1
+     - clock tree
+     - -22.7
+     - -4064.5
+     - +0.2
+     -
+     -
+     - 3476
+     - gates copied, no buffer behind a gate, see Clock tree and the stall budget
+   * - cts-2
+     - clock tree
+     - -17.4
+     - -1267.8
+     - +0.6
+     -
+     -
+     - 3472
+     - gates set to SLVT, at least x4
+   * - route-1
+     - routed
+     - -20.6
+     - -907.8
+     - -1.8
+     - 0
+     - 0
+     - 3508
+     - sign-off setup -14.6, slew on scan_en, 32 ports without a buffer,
+       see Routing and sign-off timing
+   * - route-2
+     - routed
+     - -12.8
+     - -254.1
+     - +1.1
+     - 0
+     - 0
+     - 3511
+     - port buffers, scan_en tree, hold margin 4 ps; sign-off setup -12.7
+   * - route-3
+     - routed
+     - -5.4
+     - -110.6
+     - -0.7
+     - 0
+     - 0
+     - 3517
+     - repair on extracted wires, hold margin 2 ps; sign-off setup -5.2
+       (stall only), hold +0.4
+   * - route-4
+     - routed
+     - +5.6
+     - 0.0
+     - +2.2
+     - 0
+     - 0
+     - 3531
+     - SLVT tree buffers, gates at least x5; sign-off setup +5.6, hold +2.2
+
+Node runs
+=========
+
+Rows for the node are kept the same way, from ``make node-place`` and
+``make node-cts``. Slack and hold are in ps, at SS on estimated wires, and
+hold after the tree is the worse of SS and FF. The tile views named are the
+ones that the run read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+     - Commit or note
+   * - node-place-0
+     - global placement
+     - -218.8
+     - -11,585
+     - +4.4 (ideal)
+     - 0
+     -
+     - 95,252
+     - 981a819, stand-in tile abstract, no repair
+   * - node-place-1
+     - detailed placement
+     - -15.8
+     - -24.1
+     - +10.9 (ideal)
+     - 0
+     -
+     - 95,663
+     - stand-in tile, repair, channel blockages removed, :doc:`node_place`
+   * - node-place-2
+     - detailed placement
+     - 0.0
+     - 0.0
+     - +9.7 (ideal)
+     - 0
+     -
+     - 100,358
+     - placed-tile views, tile budgets held, denser M5 and M6; early
+       sign-off passed
+   * - node-place-3
+     - detailed placement
+     - 0.0
+     - 0.0
+     - +9.1 (ideal)
+     - 0
+     -
+     - 100,403
+     - tree-stage tile views, M8 and M9 at 7.2 um, second repair round;
+       drop estimate 1.30% VDD, 1.31% VSS; early sign-off passed
+   * - node-cts-1
+     - clock tree
+     - -63.6
+     - -350.7
+     - +10.0
+     -
+     -
+     - 99,707
+     - insertion 610.8 ps mean, 553 to 623 ps over both levels; nine scan
+       input ends open, :doc:`node_cts`
