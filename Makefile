@@ -169,9 +169,11 @@ check-floorplan: $(TILE)/placed.def
 model-tests:
 	python3 -m pytest -q model
 
+# RTL, bench, coverage and mutants of both levels, each in its own folder
+CHECK_THREADS := 8
 design-checks:
-	signoff run signoff/iqr_tile.toml --only lock,design,bench
-	signoff run signoff/iqr_node.toml --only lock,design,bench
+	signoff run signoff/iqr_tile.toml --only lock,design,bench,coverage,mutants -j $(CHECK_THREADS) --out $(BUILD)/ci/iqr_tile
+	signoff run signoff/iqr_node.toml --only lock,design,bench,coverage,mutants -j $(CHECK_THREADS) --out $(BUILD)/ci/iqr_node
 
 ci:
 	$(MAKE) model-tests
@@ -180,6 +182,8 @@ ci:
 	$(MAKE) tile-equiv
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) tile-scan-sim
+	$(MAKE) tile-xcheck
 
 clean:
 	rm -rf $(TILE) $(BUILD)/iqr_node $(BUILD)/early
