@@ -39,8 +39,8 @@ track use over a tile row, and the SRAM paths with their 10% derate.
      - high
      - Separate load pass, fused into row 8 only when the next group is
        already complete in the buffers.
-     - Bench run ``burst``: one group, then a burst that ends, checked to
-       the last word under a watchdog
+     - Bench run ``drain``: one group, then a burst of five that ends,
+       checked to the last word under a watchdog
    * - DR-3
      - SRAM read data lives one cycle. A stall in the cycle of a load read
        drops the word or captures X, which spreads through ``x_k`` to the
@@ -65,7 +65,7 @@ track use over a tile row, and the SRAM paths with their 10% derate.
      - high
      - ``rst_n`` is chain-wide; ``first`` marks word 0; a misframed word
        is detected; no credits during reset.
-     - Bench runs ``core_reset`` and ``misframe``
+     - Bench runs ``core_reset`` and ``framing``
    * - DR-6
      - The last node feeds the consumer, not a node. With a consumer FIFO
        of 8 and a fixed count of 16 credits, words are dropped.
@@ -87,8 +87,8 @@ track use over a tile row, and the SRAM paths with their 10% derate.
      - Stall 0.55 + 0.25 ns to the clock gate's clock pin, broadcasts
        0.65 + 0.20 ns, gather 0.70 + 0.15 ns; clock gates drive their
        registers unbuffered.
-     - Tile constraints; flat timing across the hierarchy at SS (not yet
-       run)
+     - Tile constraints and the tile's sign-off run (stall path met,
+       setup +5.6 ps at SS); flat timing across the hierarchy not yet run
    * - R2-1
      - A stall during a streaming SRAM read: A is in the capture register,
        B on the macro output, and the stall rises. The capture register
@@ -97,7 +97,8 @@ track use over a tile row, and the SRAM paths with their 10% derate.
      - The read FIFO after the capture register is deep enough for every
        read in flight, written whatever the stall and popped only when the
        pipeline advances.
-     - Bench run ``stalls`` (stalls in every phase of load streams)
+     - Bench runs ``stalls`` (seeds 1 and 5): withheld credits stall the
+       node in every phase of load and coefficient streams, bit-exact
    * - R2-2
      - Recovery from a framing error by dropping words up to the next
        ``first`` loses one factor group, so every later factor is folded
@@ -106,7 +107,7 @@ track use over a tile row, and the SRAM paths with their 10% derate.
      - A framing error halts the node: flag set, every later chain-in word
        discarded with its credit returned, no further group started. Only
        the chain-wide core reset resumes.
-     - Bench run ``misframe``
+     - Bench run ``framing``
    * - R2-3
      - Seeds made ahead of time from an old noise variance are folded into
        groups whose rows come after a new value was written, and two
@@ -115,4 +116,4 @@ track use over a tile row, and the SRAM paths with their 10% derate.
      - A group takes the noise variance current when its first row word is
        taken; the seed is formed at load time. A write is in force 12
        ``pclk`` cycles after its access phase.
-     - Bench run ``first_node``
+     - Bench run ``seeding``

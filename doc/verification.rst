@@ -1,0 +1,183 @@
+Verification
+============
+
+The node is checked against a bit-exact Python model. The model states
+every rounding and saturation of :doc:`specification`, writes the test
+vectors, and is itself compared with the exact MMSE factor. The
+self-checking testbench was written from :doc:`interface` and the
+specification by an engineer who did not write the RTL, and it reads the
+model's vectors rather than computing results of its own.
+
+Reference model
+---------------
+
+``python3 -m pytest -q model`` runs 40 tests in about 6 s: rounding ties,
+saturation, word packing, the reciprocal square root against double
+precision over its whole input range (worst relative error 3.39e-5), the
+seed over and beyond the accepted noise-variance range, and an eight-node
+chain compared with ``(sigma^2 I + H^H H)^-1``. The chain's relative
+Frobenius error was 0.71% to 0.98% for ``sigma^2`` of 2^-10, 2^-5 and 1,
+against the specification's 2%. One test regenerates the vectors and
+compares them with the committed ones. Each test was seen to fail on a
+deliberately broken copy of the model or of a vector file.
+
+Vectors
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Content
+   * - ``tests/cases/workload``
+     - 40 groups in chain mode; input factors are the output of 1 to 7
+       upstream nodes
+   * - ``tests/cases/first_node``
+     - 8 groups of rows, with the expected output for noise variances 64,
+       1000 and 65536
+   * - ``tests/cases/extreme``
+     - 8 groups of full-scale rows and factors; every saturation that can
+       clip does (rotation, gather, link), and the ``g^2`` and cosine clamps
+       act
+   * - ``tests/cases/tile``
+     - operation streams for the tile bench, with the expected outputs of
+       every cycle
+
+Three saturations cannot clip for any input, because their operands are
+bounded below the limit: the tile term (at most 2^21 against 2^23), the
+sine (``|b| / g`` below 1) and, outside a first node, the seed.
+
+Node bench
+----------
+
+``tb/iqr_node_tb.sv`` has twelve runs, selected by ``+test=``. The
+pass-through, the reset-time protocol, chain-out credits and
+``apb_pslverr`` are checked in every run. Together the runs take 17 s in
+the simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it shows
+   * - ``workload``
+     - 40 groups bit-exact; ``FIGURE cycles_per_group 256`` over groups 10
+       to 30; the activity for power
+   * - ``seeding``
+     - first node at noise variance 65536, 64 and 1000, and the rule of
+       which group takes a new value
+   * - ``stalls`` (two seeds)
+     - withheld credits and bursty inputs on chain and first-node traffic,
+       stalls in every phase of SRAM read streams
+   * - ``drain``
+     - one group, then a burst of five; the node drains
+   * - ``core_reset``
+     - core reset in mid-traffic with the link partners reset too
+   * - ``apb_reset``
+     - APB reset in mid-traffic; traffic unaffected, reset values read back,
+       the first access after the reset waits
+   * - ``both_resets``
+     - both resets from a random traffic state
+   * - ``reset_sweep``
+     - minimum-length resets, alone and together, at every offset of a
+       configuration transfer, and an access in the first cycle after each
+   * - ``framing``
+     - a misframed chain word halts the node; credits still return; a core
+       reset recovers
+   * - ``credits``
+     - 5, 0 and 40 programmed credits against a downstream of that depth
+   * - ``extreme``
+     - saturating vectors and noise variances at and beyond both ends
+
+Tile bench
+----------
+
+The node reads the valid outputs of tiles 0 and 15 only, since the tiles
+run in lockstep. ``tb/iqr_tile_tb.sv`` therefore checks the tile on its
+own against ``tests/cases/tile``, every output in every cycle, with the
+four operations mixed, random stalls, and resets in mid-stream. It is an
+extra bench of the tile's sign-off configuration.
+
+Coverage and mutants
+--------------------
+
+Figures from ``signoff run --only lock,design,bench,coverage,mutants`` on
+commit 5d16bb0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants caught
+     - Control mutants caught
+   * - Node
+     - 99.9%
+     - 99.6%
+     - 28 of 30
+     - 18 of 20
+   * - Tile
+     - 100%
+     - 100%
+     - 29 of 30
+     - 19 of 20
+
+The bars are 90% for coverage and 85% and 70% for mutants. Survivors that
+no legal test reaches:
+
+* Tile: the F write enables of slot 1, entries 1 and 3, stuck on. They
+  change F only when a reset cuts an operation in stages 7 and 8, after
+  which the specification leaves F undefined and every slot is reloaded.
+* Node: the seed's Newton-step tie logic (no normalized mantissa gives a
+  tie, checked over all of them with the model), ``tile_rst`` held low
+  (the same reset clears the stall, and the tiles drain within the 16-cycle
+  minimum reset), and two gather registers updated during a stall, which
+  only shows with operations in consecutive cycles, which the schedule
+  never issues.
+
+At a release only a design's own bench counts, and the node bench alone
+catches 24 of the tile's 30 mutants (80%, under the 85% bar), because tile
+5's valid outputs are not observed at the node.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Make target
+     - Result
+   * - Scan shift through every chain (walking one, walking zero, random)
+     - ``tile-scan-sim``, ``node-scan-sim``
+     - tile: 4 chains of 955 and 956 flops; node: 16 chains of 4,654 and
+       4,655 flops and the ``pclk`` chain of 60, all pass on the placed
+       netlists
+   * - Four-state reset check: control outputs known after reset
+     - ``tile-xcheck``, ``node-xcheck``
+     - tile passes; node failed on ``chain_out_first``, fixed in the RTL
+   * - Floorplan and scan targets of the placed tile
+     - ``check-floorplan``
+     - passes
+   * - SLVT share of cells
+     - part of synthesis
+     - tile 13.8% synthesized, 15.6% routed; node top 3.0% synthesized
+
+Each was seen to fail on a bad input (a cut or crossed chain, a wrong
+length or polarity, untied test enables, an unreset control output, pins
+on the wrong layer, a lowered SLVT limit).
+
+Known weaknesses
+----------------
+
+* Gate-level simulation from a random start fails before reset has acted:
+  with the core reset register starting low, the node's internal
+  assertions (for example ``parameters_in_order`` in the sequencer) see
+  unreset state in the first cycle. The RTL bench from the same start
+  fails the same way. It is in the pending list.
+* The scan checks are functional, with no delays, and do not exercise the
+  capture cycle.
+* The node's flat timing across the hierarchy, and the clock skew and
+  insertion across both levels on the routed node, are not yet measured
+  by a script of our own.
