@@ -117,7 +117,14 @@ module factor_buffer (
     end
   end
 
-  framed_in_order: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // Checks start after the first reset, so that a random power-up state
+  // is never judged. The register has no load in the netlist.
+  logic checks_armed = 1'b0;
+  always @(posedge clk)
+    if (rst === 1'b1)
+      checks_armed <= 1'b1;
+
+  framed_in_order: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1)
     !take || word_first == (take_word == '0));
 
 endmodule

@@ -185,7 +185,14 @@ module gather (
   assign push_first = unload_first;
   assign push_data = unload_words[0];
 
-  unload_spacing: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // Checks start after the first reset, so that a random power-up state
+  // is never judged. The register has no load in the netlist.
+  logic checks_armed = 1'b0;
+  always @(posedge clk)
+    if (rst === 1'b1)
+      checks_armed <= 1'b1;
+
+  unload_spacing: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1)
     stall || !capture_unload || unload_left <= 3'd1);
 
 endmodule

@@ -824,10 +824,17 @@ module iqr_node (
 
   assign scan_out[16] = 1'b0;
 
+  // Checks start after the first reset, so that a random power-up state
+  // is never judged. The register has no load in the netlist.
+  logic checks_armed = 1'b0;
+  always @(posedge clk)
+    if (rst === 1'b1)
+      checks_armed <= 1'b1;
+
   // checks
-  chain_out_never_full: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  chain_out_never_full: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1)
     !push_valid || free_count != '0);
-  tiles_in_step: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  tiles_in_step: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1)
     term_valid[0] == term_valid[15] && term_unload_valid[0] == term_unload_valid[15]);
 
 endmodule

@@ -47,9 +47,16 @@ module register_fifo #(
 
   assign head = storage[read_pointer];
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // Checks start after the first reset, so that a random power-up state
+  // is never judged. The register has no load in the netlist.
+  logic checks_armed = 1'b0;
+  always @(posedge clk)
+    if (rst === 1'b1)
+      checks_armed <= 1'b1;
+
+  no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1)
     !(push && !pop && count == COUNT_BITS'(DEPTH)));
-  no_underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  no_underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1)
     !(pop && count == '0));
 
 endmodule

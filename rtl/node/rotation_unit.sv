@@ -310,9 +310,16 @@ module rotation_unit (
     end
   end
 
+  // Checks start after the first reset, so that a random power-up state
+  // is never judged. The register has no load in the netlist.
+  logic checks_armed = 1'b0;
+  always @(posedge clk)
+    if (rst === 1'b1)
+      checks_armed <= 1'b1;
+
   // Two projections of one slot must be at least four cycles apart. The norm
   // loop needs three.
-  projection_spacing : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  projection_spacing : assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1)
     !projection_valid || stall
     || !(stage1_valid && stage1_slot == projection_slot)
     && !(stage2_valid && stage2_slot == projection_slot)

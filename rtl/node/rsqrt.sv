@@ -172,6 +172,13 @@ module rsqrt (
     end
   end
 
-  operand_range : assert property (@(posedge clk) disable iff (rst !== 1'b0) !operand_valid || stall || operand >= 36'd64);
+  // Checks start after the first reset, so that a random power-up state
+  // is never judged. The register has no load in the netlist.
+  logic checks_armed = 1'b0;
+  always @(posedge clk)
+    if (rst === 1'b1)
+      checks_armed <= 1'b1;
+
+  operand_range : assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1) !operand_valid || stall || operand >= 36'd64);
 
 endmodule

@@ -534,11 +534,18 @@ module sequencer (
     end
   end
 
-  parameters_in_order: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // Checks start after the first reset, so that a random power-up state
+  // is never judged. The register has no load in the netlist.
+  logic checks_armed = 1'b0;
+  always @(posedge clk)
+    if (rst === 1'b1)
+      checks_armed <= 1'b1;
+
+  parameters_in_order: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1)
     stall || !parameter_valid || parameter_entry == parameter_expected[parameter_slot]);
-  parameters_present: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  parameters_present: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1)
     !issue_rotates || parameter_count[issue_slot] != '0);
-  load_in_group: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  load_in_group: assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_armed !== 1'b1)
     !issue_loads || (feed_state == FEED_ARMED && feed_issued == {1'b0, issue_entry}
                      && feed_group[0] == issue_slot));
 

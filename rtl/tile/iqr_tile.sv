@@ -590,24 +590,31 @@ module iqr_tile (
   assign unused_scan_in = scan_in;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Checks start after the first reset, so that a random power-up state
+  // is never judged. The register has no load in the netlist.
+  logic checks_armed = 1'b0;
+  always @(posedge clk)
+    if (rst_q === 1'b1)
+      checks_armed <= 1'b1;
+
   // loop latency
   // An operation of a slot arrives only when the slot's previous one has left
   // stage 3, and takes its x operand only when no earlier x write of the slot is
   // still in stages 4 to 6, so L = 4 and every operation sees the previous x.
-  slot_spacing: assert property (@(posedge clk) disable iff (rst_q !== 1'b0)
+  slot_spacing: assert property (@(posedge clk) disable iff (rst_q !== 1'b0 || checks_armed !== 1'b1)
     (command_valid_q
       && ((stage_valid[1] && s1_q.control.slot == pins_q.command.slot)
         || (stage_valid[2] && s2_q.control.slot == pins_q.command.slot)
         || (stage_valid[3] && s3_q.control.slot == pins_q.command.slot))) !== 1'b1);
 
-  cross_written: assert property (@(posedge clk) disable iff (rst_q !== 1'b0)
+  cross_written: assert property (@(posedge clk) disable iff (rst_q !== 1'b0 || checks_armed !== 1'b1)
     (stage_valid[2] && s2_q.control.op != OP_LOAD && s2_q.control.entry != 4'd0
       && ((stage_valid[3] && s3_q.control.op != OP_LOAD && s3_q.control.slot == s2_q.control.slot)
         || (stage_valid[4] && s4_q.control.op != OP_LOAD && s4_q.control.slot == s2_q.control.slot)
         || (stage_valid[5] && s5_q.control.op != OP_LOAD && s5_q.control.slot == s2_q.control.slot))) !== 1'b1);
 
   // stall hold
-  stall_holds: assert property (@(posedge clk) disable iff (rst_q !== 1'b0)
+  stall_holds: assert property (@(posedge clk) disable iff (rst_q !== 1'b0 || checks_armed !== 1'b1)
     !($past(stall) === 1'b1 && $past(rst_q) === 1'b0)
     || ({valid_q, output_valid_n_q} === $past({valid_q, output_valid_n_q})
       && cross_q[0] === $past(cross_q[0])
