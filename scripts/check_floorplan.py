@@ -142,17 +142,41 @@ def check_chains(layout, settings, macros, report):
     plain = [name for name, cell, *_ in layout.components if cell.startswith("DFF")]
     report.check(not plain, "flops with scan", f"{len(plain)} without" + (f", such as {plain[:3]}" if plain else ""))
 
+    # Repair puts buffers and inverters on scan nets, so a link is followed
+    # through them to the next scan input or to the chain's output pin.
+    cell_of = {name: cell for name, cell, *_ in layout.components}
+
+    def reached(net):
+        pins = []
+        seen = set()
+        pending = [net]
+        while pending:
+            current = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in pins_of_net[current]:
+                if inst == "PIN" or pin == "SI":
+                    pins.append((inst, pin))
+                elif pin == "A" and cell_of.get(inst, "").startswith(("BUF", "INV", "HB")):
+                    output = nets_of_pin.get((inst, "Y"))
+                    if output is not None:
+                        pending.append(output)
+        return pins
+
     chained = set()
     lengths = []
     broken = []
     for chain in range(count):
-        net = nets_of_pin.get(("PIN", f"{settings['SCAN_IN']}[{chain}]"))
+        start = f"{settings['SCAN_IN']}[{chain}]"
+        net = nets_of_pin.get(("PIN", start))
         length = 0
         end = f"{settings['SCAN_OUT']}[{chain}]"
         while net is not None:
-            if ("PIN", end) in pins_of_net[net]:
+            loads = [(inst, pin) for inst, pin in reached(net) if (inst, pin) != ("PIN", start)]
+            if ("PIN", end) in loads:
                 break
-            following = [inst for inst, pin in pins_of_net[net] if pin == "SI"]
+            following = [inst for inst, pin in loads if pin == "SI"]
             if len(following) != 1 or following[0] in chained:
                 broken.append(f"chain {chain} after {length} flops")
                 net = None
