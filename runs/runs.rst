@@ -98,9 +98,10 @@ own, named by its title in the last column.
 Node runs
 =========
 
-Rows for the node are kept the same way, from ``make node-place`` and
-``make node-cts``. Slack and hold are in ps, at SS on estimated wires, and
-hold after the tree is the worse of SS and FF. The tile views named are the
+Rows for the node are kept the same way, from ``make node-place``,
+``make node-cts`` and ``make node-route``. Slack and hold are in ps, at SS
+on estimated wires before routing and on extracted ones after it, and hold
+after the tree is the worse of SS and FF. The tile views named are the
 ones that the run read.
 
 .. list-table::
@@ -163,3 +164,98 @@ ones that the run read.
      - 99,707
      - insertion 610.8 ps mean, 553 to 623 ps over both levels; nine scan
        input ends open, :doc:`node_cts`
+   * - node-cts-2
+     - clock tree
+     - 0.0
+     - 0.0
+     - +10.0
+     -
+     -
+     - 99,689
+     - routed-tile views (third tile route), scan input nets on M5 to M7 by the
+       router's layer command; mean 592.8 ps estimated
+   * - node-route-1
+     - routed
+     - 0.0
+     - 0.0
+     - +7.7
+     - 0
+     - 0
+     - 101,976
+     - first route, extracted wires from here on; mean 566.0 ps extracted
+       against 593.5 ps estimated
+   * - node-route-2
+     - routed
+     - -17.7
+     - -17.7
+     - +6.1
+     - 0
+     - 0
+     - 102,030
+     - fourth tile route's views, root aimed 27 ps high; one SRAM hung on a
+       trunk net at 428 ps, :doc:`node_route`
+   * - node-route-3
+     - routed
+     - 0.0
+     - 0.0
+     - +5.7
+     - 0
+     - 0
+     - 102,077
+     - SRAM buffers within 40 um; spread 92.5 ps over both levels
+   * - node-route-4
+     - routed
+     - -12.0
+     - -16.8
+     - +6.2
+     - 0
+     - 0
+     - 101,954
+     - tile leaf buffers taken out, on stale tile figures; scan input to
+       u_tile_15 fails
+   * - node-route-5
+     - routed
+     - -22.2
+     - -22.2
+     - +9.1
+     - 0
+     - 0
+     - 102,192
+     - scan input nets on M6 and M7
+   * - node-route-6
+     - routed
+     - -11.5
+     - -11.5
+     - +6.9
+     - 0
+     - 0
+     - 102,013
+     - scan input repeaters taken out and placed anew
+   * - node-route-7
+     - routed
+     - 0.0
+     - 0.0
+     - +5.8
+     - 0
+     - 0
+     - 102,003
+     - tile figures 135 to 153 ps, leaf buffers only sized; mean 611.3 ps
+   * - node-route-8
+     - routed
+     - 0.0
+     - 0.0
+     - +5.8
+     - 0
+     - 0
+     - 102,003
+     - root buffers trimmed by flavour on extracted wires; mean 596.1 ps,
+       spread 54.1 ps; whole sign-off, :doc:`node_signoff`
+   * - node-route-9
+     - routed
+     - 0.0
+     - 0.0
+     - +9.6
+     - 0
+     - 0
+     - 101,972
+     - a buffer at each port; mean 595.3 ps, spread 85.4 ps

@@ -2,12 +2,16 @@
 include = "signoff/iqr_node.limits.toml"
 design = "designs/iqr_node.json"
 
-# The tile's views come from its own layout; -D tile_views=DIR points at others.
+# The tile's views come from its own layout; -D tile_views=DIR points at
+# others, and -D layout=DIR at a copy of the node's routed DEF and GDS.
 [vars]
 tile_views = "build/iqr_tile"
+layout = "build/iqr_node"
 
 [files]
 synth = "build/iqr_node/synth.v"
+def = "$layout/routed.def"
+gds = "$layout/iqr_node.gds"
 
 [[mode]]
 name = "func"
@@ -26,11 +30,52 @@ reason = "the top's chains are stitched after placement, and the RTL only declar
 [[macro]]
 name = "iqr_tile"
 lef = "$tile_views/iqr_tile.lef"
+gds = "$tile_views/iqr_tile.gds"
 lib = { slow = "$tile_views/iqr_tile_ss.lib", typical = "$tile_views/iqr_tile_tt.lib", fast = "$tile_views/iqr_tile_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/model/fakeram_256x128.v"]
+
+# clk and pclk crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset enters only through u_reset_synchronizer, which drives rst and tile_rst"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "the APB reset enters only through u_apb_registers.u_preset_sync on pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_registers.request*"]
+reason = "request of the four-phase handshake, from pclk into u_request_sync on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_registers.acknowledge*", "u_apb_registers.config_valid*", "u_chain_receiver.framing_error*"]
+reason = "acknowledge and the two status bits, from clk into u_pclk_sync on pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_registers.snapshot*"]
+reason = "the snapshot is held while the request is high, and clk loads it only on take_snapshot, which follows u_request_sync"
+
+# APB read data above bit 16, which no register fills
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[17]", "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[22]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
+reason = "the widest register, the noise variance, has 17 bits, so the upper read data is always 0"
+
+# APB inputs that the register map never reads
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot", "apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "apb_pstrb[3]"]
+reason = "APB4 signals that the node ignores: no register checks protection, addresses are word aligned, and no register has bits above 16"
 
 # Bumps on a 30 um chessboard of VDD and VSS sites, 16 um pads; each feeds
 # its net's M9 straps under the pad at three points. The points are the

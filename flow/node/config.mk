@@ -36,8 +36,8 @@ export PDN_TOP_PITCH = 7.2
 export SUPPLY_VOLTS = 0.7
 export IR_LIMIT_PCT = 2.0
 export SRAM_POWER_MW = 3.0
-# The tile's placed netlist at default activity, until its own run gives one.
-export TILE_POWER_MW = 21
+# The tile's power on its own sign-off workload
+export TILE_POWER_MW = 8
 export BUMP_PITCH = 30
 export BUMP_SIZE = 16
 
@@ -45,22 +45,33 @@ export BUMP_SIZE = 16
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+export SCAN_INPUT_LAYERS = M6-M7
+export ROUTING_LAYER_ADJUSTMENT = 0.2
+export ROUTE_SETUP_MARGIN = 5
+export PORT_BUFFER_CELL = BUFx3_ASAP7_75t_SL
+export FILL_CELLS = FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL
 
 # clock tree
-# The tile's own insertion at SS (TILE_CLOCK_MIN to TILE_CLOCK_MAX, in ps)
-# is the one that the tile's tree report gives.
+# The tile's own insertion (TILE_CLOCK_MIN to TILE_CLOCK_MAX, in ps) is the
+# late arrival at its registers at SS, from its clk pin, on the routed tile's
+# extracted wires.
 export CLOCK_INSERTION = 595
+# The routed tree came out 27 to 31 ps faster on extracted wires than the
+# placement estimate gave, so the root delay aims that much higher.
+export CLOCK_EXTRACTION_OFFSET = 30
 export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_R
+export CLOCK_DELAY_SIZES = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 export SRAM_CLOCK_CELL = BUFx4_ASAP7_75t_R
 export SRAM_CLOCK_SIZES = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 export SRAM_CLOCK_CANDIDATES = 3
 export SRAM_CLOCK_ROUNDS = 3
 export SRAM_CLOCK_DELAY = 25
 export SRAM_CLOCK_WIRE = 0.3
+export SRAM_CLOCK_REACH = 40
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 60
-export TILE_CLOCK_MIN = 180
-export TILE_CLOCK_MAX = 227
+export TILE_CLOCK_MIN = 135
+export TILE_CLOCK_MAX = 153
 export CTS_SETUP_MARGIN = 10
 export HOLD_MARGIN = 10
 

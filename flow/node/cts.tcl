@@ -3,6 +3,8 @@
 source flow/common/setup.tcl
 source flow/common/checks.tcl
 source flow/common/report.tcl
+source flow/node/tile_nets.tcl
+source flow/node/clock_arrivals.tcl
 
 open_stage_corners placed
 
@@ -27,39 +29,15 @@ clock_tree_synthesis {*}$::env(CTS_ARGS) -sink_clustering_size $::env(CTS_CLUSTE
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 set_propagated_clock [all_clocks]
 
-# Nets of the core clock from its port, through buffers and inverters, and
-# through clock gates too if asked. With true_only, only the nets that carry
-# the clock unbroken by inverters.
-proc core_clock_nets {through_gates {true_only 0}} {
-    set found [list [[[ord::get_db_block] findBTerm clk] getNet]]
-    set inverted [list 0]
-    for {set index 0} {$index < [llength $found]} {incr index} {
-        foreach iterm [[lindex $found $index] getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set cell [[[$iterm getInst] getMaster] getName]
-            if {![regexp {^(BUF|INV|CKINV|ICG)} $cell]} continue
-            if {[string match ICG* $cell] && (!$through_gates || [[$iterm getMTerm] getName] ne "CLK")} continue
-            set parity [expr {[lindex $inverted $index] ^ [regexp {^(INV|CKINV)} $cell]}]
-            foreach output [[$iterm getInst] getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ni $found} {
-                    lappend found [$output getNet]
-                    lappend inverted $parity
-                }
-            }
-        }
-    }
-    if {!$true_only} { return $found }
-    set nets {}
-    foreach net $found parity $inverted { if {!$parity} { lappend nets $net } }
-    return $nets
-}
-
 # Each SRAM gets a buffer of its own, which joins the ungated net that
 # clocks the SRAM closest to the registers' mean arrival. The SRAMs must
 # never be gated. Hung on a leaf net directly, they came up to 100 ps late,
 # and their wire slowed that leaf's registers too. Nets are ranked by their
 # arrival plus a guess for the buffer and its wire, the best few are tried,
-# and the guess is corrected by what the first of them gave.
+# and the guess is corrected by what the first of them gave. Only nets
+# driven within SRAM_CLOCK_REACH are taken. A trunk net 150 um away was
+# estimated on time, but extracted it clocked its SRAM 165 ps early with a
+# 300 ps edge.
 proc ranked_tree_nets {pin target offset} {
     lassign [$pin getAvgXY] found x y
     set nets {}
@@ -68,56 +46,13 @@ proc ranked_tree_nets {pin target offset} {
         if {$driver eq "NULL"} continue
         lassign [[$driver getInst] getLocation] driver_x driver_y
         set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+        if {$distance > $::env(SRAM_CLOCK_REACH)} continue
         set output [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
         set guess [expr {[pin_arrival $output] + $offset + $::env(SRAM_CLOCK_WIRE) * $distance}]
         lappend nets [list $net [expr {abs($guess - $target)}] $driver_x $driver_y $guess]
     }
     lsort -real -index 1 $nets
 }
-
-# Clock arrival at SS over the core clock's register and SRAM pins and the
-# registers inside the tiles (the tile's pin plus its own insertion, from
-# its tree report). Returns mean, least, most and count, for all of them
-# and for each kind.
-proc clock_arrivals {} {
-    set groups {registers {} srams {} tiles {}}
-    foreach net [core_clock_nets 1] {
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set master [[$iterm getInst] getMaster]
-            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-            switch -glob [$master getName] {
-                SDFH* { dict lappend groups registers [pin_arrival $pin] }
-                fakeram_256x128 { dict lappend groups srams [pin_arrival $pin] }
-                iqr_tile {
-                    set arrival [pin_arrival $pin]
-                    dict lappend groups tiles [expr {$arrival + $::env(TILE_CLOCK_MIN)}] [expr {$arrival + $::env(TILE_CLOCK_MAX)}]
-                }
-            }
-        }
-    }
-    set summary [list all [spread [concat {*}[dict values $groups]]]]
-    dict for {kind arrivals} $groups { lappend summary $kind [spread $arrivals] }
-    return $summary
-}
-
-proc spread {values} {
-    if {![llength $values]} { return {0 0 0 0} }
-    list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::min {*}$values] \
-        [tcl::mathfunc::max {*}$values] [llength $values]
-}
-
-proc format_arrivals {summary} {
-    set lines {}
-    dict for {kind figures} $summary {
-        lassign $figures mean low high count
-        lappend lines [format "%-9s %5d pins  mean %6.1f  min %6.1f  max %6.1f  spread %5.1f ps" \
-            $kind $count $mean $low $high [expr {$high - $low}]]
-    }
-    join $lines \n
-}
-
-proc pin_arrival {pin} { get_property $pin arrival_max_rise }
 
 estimate_parasitics -placement
 lassign [dict get [clock_arrivals] registers] target low high count
@@ -126,8 +61,9 @@ if {!$count} { error "cts: no register found behind the clock port" }
 set buffer_cell [[ord::get_db] findMaster $::env(SRAM_CLOCK_CELL)]
 foreach pin $srams {
     set name [[$pin getInst] getName]
-    set buffer [odb::dbInst_create $block $buffer_cell sram_clock_[string map {. _} $name]]
-    set net [odb::dbNet_create $block [$buffer getName]]
+    # The netlist reader of sign-off refuses a cell and a net of one name.
+    set buffer [odb::dbInst_create $block $buffer_cell sram_clock_buffer_[string map {. _} $name]]
+    set net [odb::dbNet_create $block sram_clock_[string map {. _} $name]]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     $pin connect $net
@@ -170,6 +106,33 @@ foreach pin $srams {
 }
 global_connect
 
+# tile clock pins
+# The tree builder clocks each tile pin from a leaf buffer of its own, and
+# balances the tiles only loosely against the clock tree path of their view.
+# Each leaf buffer is sized so that the tile's registers come closest to the
+# top's mean arrival. Taking the buffer out was tried too, but the tile pin
+# then loaded the trunk net above it and doubled the top's own skew.
+estimate_parasitics -placement
+set tile_insertion [expr {($::env(TILE_CLOCK_MIN) + $::env(TILE_CLOCK_MAX)) / 2.0}]
+set tile_target [expr {[lindex [dict get [clock_arrivals] registers] 0] - $tile_insertion}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "iqr_tile"} continue
+    set net [[$inst findITerm clk] getNet]
+    set buffer [[$net getFirstOutput] getInst]
+    if {[llength [$net getITerms]] != 2 || ![string match BUF* [[$buffer getMaster] getName]]} continue
+    set tile_pin [get_pins [$inst getName]/clk]
+    set best_cell [$buffer getMaster]
+    set best_miss [expr {abs([pin_arrival $tile_pin] - $tile_target)}]
+    foreach cell $::env(CLOCK_DELAY_SIZES) {
+        $buffer swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -placement
+        set miss [expr {abs([pin_arrival $tile_pin] - $tile_target)}]
+        if {$miss < $best_miss} { set best_miss $miss; set best_cell [$buffer getMaster] }
+    }
+    $buffer swapMaster $best_cell
+    puts [format "cts: %s by %s, %.1f ps from its target" [$inst getName] [$best_cell getName] $best_miss]
+}
+
 estimate_parasitics -placement
 set summary [clock_arrivals]
 puts "cts: bare tree\n[format_arrivals $summary]"
@@ -177,8 +140,10 @@ puts "cts: bare tree\n[format_arrivals $summary]"
 # root delay
 # The tree alone is faster than the planned insertion delay, so buffers go
 # between the clock port and the tree, one at a time, until the mean
-# arrival reaches CLOCK_INSERTION. The last one is taken back if that
-# leaves the mean closer to it.
+# arrival reaches CLOCK_INSERTION plus what routing takes off the estimate.
+# A BUFx4 there moves the mean by 20 to 30 ps, so the chain is then sized
+# buffer by buffer among CLOCK_DELAY_SIZES, once as it is and once without
+# its last buffer, and the closer of the two is kept.
 proc take_back {buffer} {
     set input [[$buffer findITerm A] getNet]
     set output [[$buffer findITerm Y] getNet]
@@ -191,27 +156,57 @@ proc take_back {buffer} {
     odb::dbNet_destroy $output
 }
 
-set root [[$block findBTerm clk] getNet]
-set step 0
-set mean [lindex [dict get $summary all] 0]
-while {$mean < $::env(CLOCK_INSERTION)} {
-    set before $summary
-    insert_buffer -net [$root getName] -buffer_cell $::env(CLOCK_DELAY_CELL) \
-        -buffer_name clock_delay_$step -net_name clock_delay_$step
-    set buffer [[lindex [$root getITerms] 0] getInst]
+proc mean_arrival {} {
     estimate_parasitics -placement
-    set summary [clock_arrivals]
-    set shortfall [expr {$::env(CLOCK_INSERTION) - $mean}]
-    set mean [lindex [dict get $summary all] 0]
-    if {$mean - $::env(CLOCK_INSERTION) > $shortfall} {
-        take_back $buffer
-        estimate_parasitics -placement
-        set summary $before
-        set mean [lindex [dict get $summary all] 0]
-        break
-    }
-    incr step
+    lindex [dict get [clock_arrivals] all] 0
 }
+
+# Sizes each buffer in turn to the mean closest to the target. Returns the
+# miss and the cells chosen.
+proc size_chain {buffers target} {
+    set miss [expr {abs([mean_arrival] - $target)}]
+    set cells {}
+    foreach buffer $buffers {
+        set best_cell [$buffer getMaster]
+        foreach cell $::env(CLOCK_DELAY_SIZES) {
+            $buffer swapMaster [[ord::get_db] findMaster $cell]
+            set trial [expr {abs([mean_arrival] - $target)}]
+            if {$trial < $miss} { set miss $trial; set best_cell [$buffer getMaster] }
+        }
+        $buffer swapMaster $best_cell
+        lappend cells [$best_cell getName]
+    }
+    list $miss $cells
+}
+
+proc add_root_buffer {root cell} {
+    set step [llength $::buffers]
+    insert_buffer -net [$root getName] -buffer_cell $cell -buffer_name clock_delay_$step -net_name clock_delay_$step
+    lappend ::buffers [[lindex [$root getITerms] 0] getInst]
+}
+
+set target [expr {$::env(CLOCK_INSERTION) + $::env(CLOCK_EXTRACTION_OFFSET)}]
+set root [[$block findBTerm clk] getNet]
+set buffers {}
+set mean [lindex [dict get $summary all] 0]
+while {$mean < $target} {
+    add_root_buffer $root $::env(CLOCK_DELAY_CELL)
+    set mean [mean_arrival]
+}
+if {[llength $buffers]} {
+    lassign [size_chain $buffers $target] full_miss full_cells
+    take_back [lindex $buffers end]
+    set buffers [lrange $buffers 0 end-1]
+    lassign [size_chain $buffers $target] short_miss short_cells
+    if {$full_miss < $short_miss} {
+        add_root_buffer $root [lindex $full_cells end]
+        foreach buffer $buffers cell $full_cells { $buffer swapMaster [[ord::get_db] findMaster $cell] }
+    }
+}
+foreach buffer $buffers { puts "cts: root buffer [$buffer getName] [[$buffer getMaster] getName]" }
+set step [llength $buffers]
+estimate_parasitics -placement
+set summary [clock_arrivals]
 puts "cts: $step root buffers\n[format_arrivals $summary]"
 
 set file $out/cts_clock.txt
@@ -230,32 +225,36 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 
-# The core scan inputs cross the whole array to the tiles' first chains.
-# On placement estimates, which price every wire at the average layer,
-# the farthest miss their port budget by about 100 ps, and setup repair
-# then stalls on them and leaves the rest. They are set aside here and
-# left to the repair on global routes, where they run on M5 to M7.
-# Their cells are kept as they are meanwhile, so that repair does not trade
-# them for area.
-set scan_ports [get_ports -quiet scan_in*]
-set scan_pins [get_pins -quiet u_tile_*/scan_in*]
-set scan_cells {}
-foreach path [find_timing_paths -from $scan_ports -to $scan_pins -path_delay max -group_path_count 64 -endpoint_path_count 1] {
-    foreach point [get_property $path points] {
-        set pin [get_full_name [get_property $point pin]]
-        if {[regexp {^(.*)/[^/]+$} $pin -> name] && ![string match u_tile_* $name]} { lappend scan_cells $name }
+# scan inputs
+# The core scan inputs cross the whole array to the tiles' first chain pins
+# on a 500 ps port budget, and the tile's clock pin is early by its own tree.
+# On the average layer that the estimates price, the farthest miss by about
+# 90 ps, so their nets are kept on SCAN_INPUT_LAYERS. That takes a command
+# of the router's own, which the layer hook holds. The repeaters that
+# placement spaced for the lower layers are taken out first, so that repair
+# spaces them anew for the upper ones.
+if {![info exists ::env(NET_LAYERS_TCL)]} {
+    error "cts: NET_LAYERS_TCL names no layer hook, and the scan inputs would miss their budget"
+}
+set repeaters {}
+foreach net [scan_input_nets] {
+    foreach pin [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match BUF* [get_property [get_lib_cells -of_objects $cell] name]]} { lappend repeaters $cell }
     }
 }
-set scan_cells [get_cells [lsort -unique $scan_cells]]
-set_dont_touch $scan_cells
-set_false_path -setup -from $scan_ports -to $scan_pins
+# remove_buffers with no argument would take out every buffer, the tree too.
+if {[llength $repeaters]} { remove_buffers $repeaters }
+set layer_nets [scan_input_nets]
+set layer_range $::env(SCAN_INPUT_LAYERS)
+source $::env(NET_LAYERS_TCL)
+puts "cts: [llength $layer_nets] scan input nets on $layer_range"
+estimate_parasitics -placement
 
 repair_design
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(CTS_SETUP_MARGIN)
 detailed_placement
-unset_path_exceptions -setup -from $scan_ports -to $scan_pins
-unset_dont_touch $scan_cells
 
 check_supply_pins
 check_macros

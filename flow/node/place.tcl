@@ -100,6 +100,9 @@ foreach blockage [$block getBlockages] {
 # Chains follow the placement, so they are cut after it.
 stitch_node_chains $::env(SCAN_CORE_CHAINS) $::env(SCAN_IN) $::env(SCAN_OUT)
 
+# repair, with a buffer at each port
+buffer_ports
+
 # tile budgets
 estimate_parasitics -placement
 set budget_pins [hold_tile_budgets]

@@ -54,3 +54,16 @@ proc budget_pin_names {} {
     }
     return $names
 }
+
+# Nets on the worst path from each core scan input to its tile's first
+# chain pin, buffers included
+proc scan_input_nets {} {
+    set nets {}
+    foreach path [find_timing_paths -from [get_ports scan_in*] -to [get_pins u_tile_*/scan_in*] \
+            -path_delay max -group_path_count 64 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+            lappend nets [get_full_name [get_nets -of_objects [get_property $point pin]]]
+        }
+    }
+    lsort -unique $nets
+}
