@@ -15,9 +15,12 @@ The routed tile, 72.2 um square (`runs/iqr_tile.png`); the placed node is in
 `runs/iqr_node.png`.
 
 **Status: not signed off.** The tile has passed every sign-off check except
-gate-level simulation from one random start. The node is placed and has a
-clock tree, but is not yet routed or signed off. Figures below are from
-commit c0d2e68 and the runs named in each row.
+gate-level simulation from one random start, whose cause is fixed in the RTL
+but not yet re-run in full. The node is routed with its GDS and has had one
+full sign-off run: timing, clocks, drop and gate-level simulation pass, and
+the open items are in `signoff/pending`. Tile figures are from commit
+c0d2e68 and node figures from commit 41c980f, each in the run named in its
+row.
 
 ## Targets and results
 
@@ -25,20 +28,21 @@ commit c0d2e68 and the runs named in each row.
 | --- | --- | --- | --- |
 | Tile setup at SS, 5% OCV, extracted | slack >= 0 | +5.6 ps | tile sign-off, `runs/iqr_tile_route.rst` |
 | Tile hold at FF | slack >= 0 | +2.2 ps | tile sign-off |
-| Node setup at SS after the clock tree (estimated wires) | slack >= 0 | -63.6 ps, 9 scan-input paths | `runs/node_cts.rst` |
+| Node setup at SS, 5% OCV, extracted | slack >= 0 | +24.3 ps | node sign-off, `runs/node_route.rst` |
+| Node hold at FF | slack >= 0 | +5.2 ps | node sign-off |
 | Node setup at global placement | within 50 ps | 0.0 ps | `runs/node_place.rst` |
 | Throughput | <= 512 cycles a group | 256 | bench run `workload` |
 | Cross-vector loop | <= 5 cycles | 4, by assertion | tile bench and node bench |
 | Stall holds every tile in the next cycle | required | by assertion and bench | tile bench `stalls` |
-| Clock insertion, every register and SRAM pin, both levels | 595 ps | 611 ps mean (553 to 623) | `runs/node_cts.rst` (estimate, unrouted) |
-| Clock skew across the hierarchy | <= 100 ps | 70 ps | `runs/node_cts.rst` (estimate, unrouted) |
+| Clock insertion, every register and SRAM pin, both levels | 595 ps | 596.1 ps mean at SS, extracted | `runs/node_route.rst` (own measurement) |
+| Clock skew across the hierarchy | <= 100 ps | 54.1 ps | `runs/node_route.rst` (own measurement; flat timing not run) |
 | SLVT share of cells | <= 32% | tile 15.6% routed, top 3.0% synthesized | `scripts/cell_counts.py` |
 | Static IR drop, tile | <= 1% | 0.76% | tile sign-off |
-| Static IR drop, node | <= 2% | 1.30% VDD, 1.31% VSS | `flow/node/ir.tcl` (estimate, not sign-off's) |
+| Static IR drop, node | <= 2% | 1.62% | node sign-off, 3 mW per SRAM |
 | Tile utilization at start | 58% | 58.1% (72.1% routed) | tile floorplan |
 | Channels between tiles | <= 10 um | 10.000 um (columns), 9.892 um (rows) | node floorplan |
 | Tile cells | 24,000 planned | 17,809 synthesized, 20,641 placed | tile sign-off |
-| Top cells | 17,000 planned (limit 34,000 x 1.5 at synthesis) | 36,331 synthesized | node synthesis |
+| Top cells | 17,000 planned (limit 34,000 x 1.5 at synthesis) | 36,331 synthesized, 89,133 placed | node sign-off |
 | Tile count | 12 to 16 | 16 | `doc/specification.rst`, Size and tile count |
 | Coverage, lines and branches | >= 90% | node 99.9% / 99.6%, tile 100% / 100% | sign-off `coverage` on 5d16bb0 |
 | Mutants caught (all / control) | >= 85% / 70% | node 93% / 90%, tile 97% / 95% | sign-off `mutants` on 5d16bb0 |
@@ -76,16 +80,22 @@ Closed:
   the period at SS.
 - Tile clock tree, routing, GDS, LEF, Liberty at SS, TT and FF, SPEF and a
   full sign-off run.
+- Node clock tree balanced across both levels, routing on M2 to M7, GDS,
+  and a full sign-off run.
 - Own scan-shift and four-state checks of both placed netlists.
 
 Open (each with its figure in `signoff/pending` where sign-off reports it):
 
 - Gate-level simulation from a random start: the node's internal
   assertions fire before reset has acted (tile sign-off `gatesim`).
-- Node: nine scan-input paths after the clock tree, insertion 611 ps
-  against 595, then routing, GDS and the node's full sign-off.
-- Flat timing across the hierarchy, and skew and insertion measured on the
-  routed node.
+- Node: one port without a buffer (`channel_row_valid`) in the last
+  routed layout; a full node run on a passing tile report; its figures in
+  `runs/signoff.csv`. The first full run also failed structure, crossings,
+  DRC and LVS, which pass on the next layout (`--only` run).
+- Flat timing across the hierarchy (both netlists with each tile's SPEF) is
+  not yet scripted; skew and insertion across both levels come from the
+  node flow's own measurement.
+- `make signoff` covers the tile; the node's sign-off is `make node-signoff`.
 - RTL freeze and the outline are not yet declared.
 
 Run records are in `runs/`, with `runs/runs.rst` as the table of runs.
