@@ -1,4 +1,4 @@
-# Pin placement helpers
+# Pin placement procedures
 
 # Ports whose names match any of the patterns, bus bits from the highest index down.
 proc ports_matching {patterns} {
