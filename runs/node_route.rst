@@ -2,13 +2,15 @@ Node clock tree closure and routing
 ===================================
 
 The node's clock now reaches its registers, SRAMs and the registers inside
-the tiles at a mean of 595.3 ps at SS on extracted wires, against the
-planned 595 ps, and the whole spread over both levels is 85.4 ps. The node
+the tiles at a mean of 595.2 ps at SS on extracted wires, against the
+planned 595 ps, and the whole spread over both levels is 87.2 ps. The node
 routes on M2 to M7 with no router violation and meets setup at SS and hold
 at SS and FF on extracted wires. These runs read the routed tile's views
-(its fourth routing run, with the SLVT tree). The last run, node-route-9,
-differs from the one that went through the whole sign-off (node-route-8)
-only by a buffer at each port, which sign-off asked for.
+(its fourth routing run, with the SLVT tree). The run that went through the
+whole sign-off is node-route-8. Node-route-9 adds a buffer at each port,
+which sign-off asked for, and node-route-10 puts back the two that setup
+repair took out at the tree. Its figures are those of node-route-9 within
+3 ps.
 
 Scan inputs
 -----------
@@ -106,13 +108,16 @@ than our own count comes from.
 Routing
 -------
 
-Global routing takes M2 to M7 with a 0.2 adjustment, and repair on its
-wires runs at SS and FF with hold repair at FF. ``scan_en`` is repaired with
-its case analysis lifted. Detailed routing ends with no violation, and the
-router's repair on extracted wires runs after it. ASAP7 has no antenna
-rules, so the antenna check only confirms that nothing is left. Fill goes in
-last. The step writes the routed DEF and database, the final netlist without
-fill, and the SPEF.
+Placement puts a buffer at every port. Setup repair at the tree took two of
+them out again (``channel_row_valid`` and ``scan_en``), so the routing step
+first gives every input that drives anything but a lone buffer a new one,
+kept from later repairs. Global routing takes M2 to M7 with a 0.2
+adjustment, and repair on its wires runs at SS and FF with hold repair at
+FF. ``scan_en`` is repaired with its case analysis lifted. Detailed routing
+ends with no violation, and the router's repair on extracted wires runs
+after it. ASAP7 has no antenna rules, so the antenna check only confirms
+that nothing is left. Fill goes in last. The step writes the routed DEF and
+database, the final netlist without fill, and the SPEF.
 
 .. list-table::
    :header-rows: 1

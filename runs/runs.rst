@@ -259,3 +259,13 @@ ones that the run read.
      - 0
      - 101,972
      - a buffer at each port; mean 595.3 ps, spread 85.4 ps
+   * - node-route-10
+     - routed
+     - 0.0
+     - 0.0
+     - +9.5
+     - 0
+     - 0
+     - 102,026
+     - buffers of channel_row_valid and scan_en put back after the tree;
+       mean 595.2 ps, spread 87.2 ps

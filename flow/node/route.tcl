@@ -32,7 +32,7 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     set loads [$net getITerms]
     if {![llength $loads]} continue
-    if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
     set name [string map {[ _ ] _} [$bterm getName]]
     insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER_CELL) \
         -buffer_name port_buffer_$name -net_name port_$name
