@@ -5,7 +5,9 @@ The first whole sign-off of the node ran on node-route-8, with the routed
 tile's views, and took 38 minutes on 8 cores. It passed 23 checks, among
 them timing at every corner, the clocks, routing, power and the static
 drop, and failed seven. Five of the seven came from our side and are
-mended. The later runs covered only the checks that the mends touch.
+mended. The later runs covered only the checks that the mends touch, and
+on the last layout (node-route-10) every one of them passed. A whole run on
+that layout has not been made.
 
 .. code-block:: text
 
@@ -91,9 +93,13 @@ Later runs
    * - iqr_node_iter2
      - node-route-10
      - slack, electrical, clocks
-     - see below
+     - all passed, 18 min; setup +17.6 ps, hold +8.5 ps (electrical
+       failed only on our stale pending row, since removed)
+   * - iqr_node_iter3
+     - node-route-10
+     - electrical, structure, crossings, routing, drc, lvs
+     - all passed, 29 min
 
 The drc check ran on 280 of the die's 1,400 windows of 10 um. It found
 409,561 markers of 14 rules that stock blocks break too, which it does not
-judge. Node-route-10 differs from node-route-9 by the two port buffers, and
-its GDS has not been through drc and lvs.
+judge.
