@@ -59,3 +59,7 @@ export CTS_ARGS
 # repair on extracted wires after detailed routing
 POST_ROUTE_TCL := tools/hooks/routed_repair.tcl
 export POST_ROUTE_TCL
+
+# router layer ranges for the node's scan-input nets
+NET_LAYERS_TCL := tools/hooks/net_layers.tcl
+export NET_LAYERS_TCL
