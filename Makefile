@@ -150,7 +150,10 @@ include scripts/checks.mk
 
 all: tile-place tile-equiv node-synth
 
-signoff: tile-signoff
+# The node's levels check reads the tile's report, so the two run in turn.
+signoff:
+	$(MAKE) tile-signoff
+	$(MAKE) node-signoff
 
 synth: tile-synth node-synth
 tile-synth: $(TILE)/synth.v
