@@ -34,8 +34,8 @@ row.
 | Throughput | <= 512 cycles a group | 256 | bench run `workload` |
 | Cross-vector loop | <= 5 cycles | 4, by assertion | tile bench and node bench |
 | Stall holds every tile in the next cycle | required | by assertion and bench | tile bench `stalls` |
-| Clock insertion, every register and SRAM pin, both levels | 595 ps | 596.1 ps mean at SS, extracted | `runs/node_route.rst` (own measurement) |
-| Clock skew across the hierarchy | <= 100 ps | 54.1 ps | `runs/node_route.rst` (own measurement; flat timing not run) |
+| Clock insertion, every register and SRAM pin, both levels | 595 ps | 596.1 ps mean at SS, extracted (node-route-8); 595.2 ps on node-route-10 | `runs/node_route.rst` (own measurement) |
+| Clock skew across the hierarchy | <= 100 ps | 54.1 ps (node-route-8); 87.2 ps on node-route-10 | `runs/node_route.rst` (own measurement; flat timing not run) |
 | SLVT share of cells | <= 32% | tile 15.6% routed, top 3.0% synthesized | `scripts/cell_counts.py` |
 | Static IR drop, tile | <= 1% | 0.76% | tile sign-off |
 | Static IR drop, node | <= 2% | 1.62% | node sign-off, 3 mW per SRAM |
@@ -61,7 +61,7 @@ shift and four-state reset checks. `.ci/run` installs what it needs and
 calls it.
 
 `make signoff` rebuilds the tile to GDS, writes its views and runs the
-sign-off command on it. Other targets: `tile-route`, `tile-views`,
+sign-off command on it, then does the same for the node. Other targets: `tile-route`, `tile-views`,
 `node-place`, `node-cts`, `netlist-checks`.
 
 The project needs the installed `signoff` command, the project's sign-off.
@@ -88,14 +88,16 @@ Open (each with its figure in `signoff/pending` where sign-off reports it):
 
 - Gate-level simulation from a random start: the node's internal
   assertions fire before reset has acted (tile sign-off `gatesim`).
-- Node: one port without a buffer (`channel_row_valid`) in the last
-  routed layout; a full node run on a passing tile report; its figures in
-  `runs/signoff.csv`. The first full run also failed structure, crossings,
-  DRC and LVS, which pass on the next layout (`--only` run).
+- Node: the full sign-off ran on node-route-8 and failed structure,
+  crossings, DRC, LVS and electrical. On node-route-10 those checks, slack
+  and clocks pass in partial runs (`runs/node_signoff.rst`), but no full
+  run has been made on it, nor one on a passing tile report, and the
+  node's figures are not in `runs/signoff.csv`.
 - Flat timing across the hierarchy (both netlists with each tile's SPEF) is
   not yet scripted; skew and insertion across both levels come from the
   node flow's own measurement.
-- `make signoff` covers the tile; the node's sign-off is `make node-signoff`.
+- `make signoff` runs the tile's sign-off and then the node's; it has not
+  been run from a clean checkout.
 - RTL freeze and the outline are not yet declared.
 
 Run records are in `runs/`, with `runs/runs.rst` as the table of runs.
