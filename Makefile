@@ -146,14 +146,25 @@ include flow/node/node.mk
 include scripts/checks.mk
 
 .PHONY: all synth tile-synth node-synth tile-floorplan tile-pdn tile-place tile-equiv tile-picture \
-	early check-floorplan model-tests design-checks ci clean signoff
+	early check-floorplan check-node-floorplan slvt-share model-tests design-checks ci clean signoff signoff-scripts
 
 all: tile-place tile-equiv node-synth
 
 # The node's levels check reads the tile's report, so the two run in turn.
+# Every step runs even after a failure, and the failures are listed at the end.
 signoff:
-	$(MAKE) tile-signoff
-	$(MAKE) node-signoff
+	@failed=""; for target in tile-signoff node-signoff signoff-scripts; do \
+		$(MAKE) $$target || failed="$$failed $$target"; done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
+# the project's own checks of both routed levels
+ROUTED_CHECKS := $(BUILD)/checks/routed
+signoff-scripts:
+	@failed=""; for target in flat-timing check-floorplan check-node-floorplan slvt-share; do \
+		$(MAKE) $$target || failed="$$failed $$target"; done; \
+	$(MAKE) -k netlist-checks CHECKS=$(ROUTED_CHECKS) TILE_CHECK_NETLIST=$(TILE)/final.v \
+		NODE_CHECK_NETLIST=$(NODE)/final.v || failed="$$failed netlist-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff-scripts: failed:$$failed"; exit 1; fi
 
 synth: tile-synth node-synth
 tile-synth: $(TILE)/synth.v
@@ -168,6 +179,17 @@ early: $(BUILD)/early/iqr_tile.pass $(BUILD)/early/iqr_node.pass
 check-floorplan: $(TILE)/placed.def
 	python3 scripts/check_floorplan.py tile --def $< --settings $(iqr_tile_FLOW)/config.mk \
 		--synth $(TILE)/synth.v --lef $(LEF_FILES)
+
+check-node-floorplan: $(BUILD)/iqr_node/routed.def $(TILE_LEF)
+	python3 scripts/check_floorplan.py node --def $< --settings $(iqr_node_FLOW)/config.mk \
+		--lef $(LEF_FILES) $(SRAM_LEF) $(TILE_LEF)
+
+# SLVT share of the routed tile, the routed top, and the node with its tiles
+slvt-share: $(TILE)/final.v $(BUILD)/iqr_node/final.v $(TILE_LEF)
+	python3 scripts/cell_counts.py --max-slvt $(MAX_SLVT_PCT) $(TILE)/final.v $(LEF_FILES)
+	python3 scripts/cell_counts.py --max-slvt $(MAX_SLVT_PCT) $(BUILD)/iqr_node/final.v $(LEF_FILES) $(SRAM_LEF) $(TILE_LEF)
+	python3 scripts/cell_counts.py --max-slvt $(MAX_SLVT_PCT) $(BUILD)/iqr_node/final.v $(LEF_FILES) $(SRAM_LEF) $(TILE_LEF) \
+		--block iqr_tile=$(TILE)/final.v | tail -1
 
 model-tests:
 	python3 -m pytest -q model

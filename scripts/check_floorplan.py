@@ -195,16 +195,61 @@ def check_chains(layout, settings, macros, report):
                  f"{len(chained)} of {len(flops)}" + (f", missing {sorted(missing)[:3]}" if missing else ""))
 
 
+def check_array(layout, settings, macros, report):
+    """Tile array of the node: 4 x 4 in R0, tile k at row k div 4 from the north
+    and column k mod 4 from the west, with no channel wider than TILE_CHANNEL."""
+    limit = float(settings["TILE_CHANNEL"])
+    tiles = {}
+    for name, cell, status, x, y, orient in layout.components:
+        match = re.fullmatch(r"u_tile_(\d+)", name)
+        if cell == "iqr_tile" and match:
+            tiles[int(match.group(1))] = (status, x, y, orient)
+    report.check(sorted(tiles) == list(range(16)), "16 tiles", f"{len(tiles)} found")
+    if sorted(tiles) != list(range(16)):
+        return
+    width, height = macros["iqr_tile"][1], macros["iqr_tile"][2]
+    unplaced = [index for index, (status, *_ ) in tiles.items() if status not in ("PLACED", "FIXED")]
+    report.check(not unplaced, "tiles placed", f"{16 - len(unplaced)} of 16")
+    turned = [index for index, (*_, orient) in tiles.items() if orient != "N"]
+    report.check(not turned, "tiles in R0", f"{len(turned)} turned" + (f", such as u_tile_{turned[0]}" if turned else ""))
+
+    misplaced = []
+    for index, (_, x, y, _) in tiles.items():
+        row, column = divmod(index, 4)
+        west = [tiles[other][1] for other in tiles if other % 4 == column]
+        north = [tiles[other][2] for other in tiles if other // 4 == row]
+        if any(abs(value - x) > EDGE_TOLERANCE for value in west) or any(abs(value - y) > EDGE_TOLERANCE for value in north):
+            misplaced.append(index)
+        if column and not tiles[index - 1][1] < x:
+            misplaced.append(index)
+        if row and not tiles[index - 4][2] > y:
+            misplaced.append(index)
+    report.check(not misplaced, "tile k at row k div 4 from the north, column k mod 4 from the west",
+                 f"{len(set(misplaced))} out of place")
+
+    across = [tiles[index][1] - (tiles[index - 1][1] + width) for index in range(16) if index % 4]
+    down = [tiles[index - 4][2] - (tiles[index][2] + height) for index in range(4, 16)]
+    for label, gaps in (("columns", across), ("rows", down)):
+        report.check(max(gaps) <= limit + EDGE_TOLERANCE and min(gaps) >= 0, f"channels between tile {label}",
+                     f"{min(gaps):.3f} to {max(gaps):.3f} um, limit {limit:g} um")
+    x0, y0, x1, y1 = layout.die
+    core = layout.core()
+    print(f"      die {x1 - x0:.3f} x {y1 - y0:.3f} um, core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, "
+          f"tile {width:.3f} x {height:.3f} um")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("level", choices=["tile"])
+    parser.add_argument("level", choices=["tile", "node"])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
-    parser.add_argument("--synth", required=True)
+    parser.add_argument("--synth", help="the tile's synthesized netlist, for its start utilization")
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
 
-    for path in [args.def_file, args.settings, args.synth, *args.lef]:
+    if args.level == "tile" and not args.synth:
+        sys.exit("check_floorplan: the tile needs --synth")
+    for path in [args.def_file, args.settings, *([args.synth] if args.synth else []), *args.lef]:
         if not Path(path).is_file():
             sys.exit(f"check_floorplan: missing {path}")
     settings = read_settings(args.settings)
@@ -212,10 +257,13 @@ def main():
     layout = Def(args.def_file)
 
     report = Report()
-    check_outline(layout, settings, macros, args.synth, report)
-    check_pins(layout, settings, report)
-    check_layers(layout, settings, report)
-    check_chains(layout, settings, macros, report)
+    if args.level == "tile":
+        check_outline(layout, settings, macros, args.synth, report)
+        check_pins(layout, settings, report)
+        check_layers(layout, settings, report)
+        check_chains(layout, settings, macros, report)
+    else:
+        check_array(layout, settings, macros, report)
     print(f"check_floorplan: {report.failures} failed")
     sys.exit(1 if report.failures else 0)
 

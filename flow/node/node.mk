@@ -13,6 +13,9 @@ NODE_COMMON := flow/common/setup.tcl flow/common/checks.tcl flow/common/report.t
 	flow/common/scan.tcl flow/node/config.mk $(wildcard constraints/iqr_node.*.sdc) tools/tools.mk $(NODE_VIEWS)
 NODE_STAGES := $(NODE)/floorplan.odb $(NODE)/pdn.odb $(NODE)/placed.odb
 
+# The stamps hash the tile's views, so the views must be made first.
+$(foreach stage,floorplan pdn placed cts routed,$(NODE)/$(stage).hash): $(TILE_LEF) $(TILE_LIB) $(TILE_FAST_LIB)
+
 # Only the layout stages read the macros' views; private keeps them out of
 # synthesis, which sees the tile as a black box.
 $(NODE_STAGES): private LEF_FILES += $(SRAM_LEF) $(TILE_LEF)
@@ -59,7 +62,7 @@ $(NODE)/routed.def $(NODE)/final.v $(NODE)/routed.spef: $(NODE)/routed.odb ;
 # GDS with the tiles' own layout. The kit has no layout of the SRAM, so
 # its cell stays empty. The reader looks for relative LEF paths beside the
 # DEF, so the tile's views are given by their full paths.
-$(NODE)/gds.hash: $(NODE)/routed.def FORCE
+$(NODE)/gds.hash: $(NODE)/routed.def $(TILE)/iqr_tile.gds FORCE
 	$(call stamp,$@,$< scripts/def_to_gds.py flow/node/merge_cells.py $(CELL_GDS) $(TILE)/iqr_tile.gds $(PLATFORM_DIR)/KLayout/asap7.lyt)
 $(NODE)/iqr_node.gds: $(NODE)/gds.hash
 	$(GDS_PYTHON) scripts/def_to_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -107,7 +110,7 @@ runs/iqr_node.png: $(NODE)/routed_picture.hash
 runs/iqr_node.png: private LEF_FILES += $(SRAM_LEF) $(TILE_LEF)
 
 # sign-off of the routed node, after the tile's own
-$(BUILD)/signoff/iqr_node/report.json: $(NODE)/synth.v $(NODE)/routed.def $(NODE)/iqr_node.gds FORCE
+$(BUILD)/signoff/iqr_node/report.json: $(NODE)/synth.v $(NODE)/routed.def $(NODE)/iqr_node.gds $(TILE_VIEWS) FORCE
 	signoff run signoff/iqr_node.toml --out $(BUILD)/signoff/iqr_node -j $(THREADS)
 
 .PHONY: node-floorplan node-pdn node-place node-cts node-route node-gds node-ir node-early node-picture \
@@ -123,3 +126,36 @@ node-route: $(NODE)/routed.odb
 node-gds: $(NODE)/iqr_node.gds
 node-routed-picture: runs/iqr_node.png
 node-signoff: $(BUILD)/signoff/iqr_node/report.json
+
+# Flat timing of the routed node with each tile's netlist and parasitics, a
+# session for each corner and mode, and the clock arrivals of both levels
+FLAT := $(BUILD)/checks/flat
+FLAT_RUNS := ss_func ff_func ss_shift ff_shift
+FLAT_INPUTS := $(NODE)/final.v $(NODE)/routed.spef $(TILE)/final.v $(TILE)/routed.spef
+FLAT_LEFS := $(LEF_FILES) $(SRAM_LEF)
+CLOCK_INSERTION := $(shell sed -n 's/^export CLOCK_INSERTION = *//p' flow/node/config.mk)
+INSERTION_TOLERANCE := 10
+MAX_SKEW := 100
+
+$(FLAT)/inputs.hash: $(FLAT_INPUTS) FORCE
+	$(call stamp,$@,$(FLAT_INPUTS) flow/node/flat_timing.tcl flow/node/clock_arrivals.tcl \
+		$(wildcard constraints/iqr_node.*.sdc) $(SRAM_LIB),$(LIB_FILES) $(FAST_LIB_FILES))
+$(FLAT)/%.txt: $(FLAT)/inputs.hash
+	$(call layout,iqr_node,flow/node/flat_timing.tcl,flat,_$*)
+$(FLAT)/%.txt: export TIMING_CORNER = $(word 1,$(subst _, ,$*))
+$(FLAT)/%.txt: export TIMING_MODE = $(word 2,$(subst _, ,$*))
+$(FLAT)/%.txt: export TIMING_REPORT = $@
+$(FLAT)/%.txt: export TIMING_SDC = constraints/iqr_node.$(word 2,$(subst _, ,$*)).sdc
+$(FLAT)/%.txt: export TIMING_LEFS = $(FLAT_LEFS)
+$(FLAT)/%.txt: export TIMING_LIBS = $(if $(filter ss_%,$*),$(LIB_FILES),$(FAST_LIB_FILES)) $(SRAM_LIB)
+$(FLAT)/%.txt: export TILE_NETLIST = $(TILE)/final.v
+$(FLAT)/%.txt: export NODE_NETLIST = $(NODE)/final.v
+$(FLAT)/%.txt: export TILE_SPEF = $(TILE)/routed.spef
+$(FLAT)/%.txt: export NODE_SPEF = $(NODE)/routed.spef
+
+$(FLAT)/result.txt: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).txt) scripts/check_flat_timing.py flow/node/config.mk
+	python3 scripts/check_flat_timing.py $(filter %.txt,$^) --tiles 16 --insertion $(or $(CLOCK_INSERTION),missing) \
+		--insertion-tolerance $(INSERTION_TOLERANCE) --max-skew $(MAX_SKEW) --out $@.new && mv $@.new $@
+
+.PHONY: flat-timing
+flat-timing: $(FLAT)/result.txt

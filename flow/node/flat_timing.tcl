@@ -1,0 +1,168 @@
+# Flat timing of the routed node with its 16 routed tiles, one corner and one mode
+
+source flow/node/clock_arrivals.tcl
+
+set out $::env(OUT)
+set corner $::env(TIMING_CORNER)
+set mode $::env(TIMING_MODE)
+set report_file $::env(TIMING_REPORT)
+
+# The tile is linked from its own netlist, so neither its abstract nor its
+# timing view is read.
+foreach lef $::env(TIMING_LEFS) { read_lef $lef }
+foreach lib $::env(TIMING_LIBS) { read_liberty $lib }
+read_verilog $::env(TILE_NETLIST)
+read_verilog $::env(NODE_NETLIST)
+link_design -hier iqr_node
+
+# tiles, with the top's nets on their ports
+set netlist [open $::env(NODE_NETLIST)]
+set text [read $netlist]
+close $netlist
+set tiles [lmap {match name} [regexp -all -inline -line {^\s*iqr_tile\s+(\S+)\s*\(} $text] { set name }]
+set tiles [lsort -dictionary $tiles]
+if {[llength $tiles] != 16} { error "flat_timing: [llength $tiles] tiles in $::env(NODE_NETLIST), 16 expected" }
+
+proc port_nets {text tile pattern} {
+    set start [string first " $tile (" $text]
+    set body [string range $text $start [string first ";" $text $start]]
+    set nets {}
+    foreach {match port connection} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $body] {
+        if {![regexp "^($pattern)\$" $port]} continue
+        foreach net [regexp -all -inline {[^\s{},]+} $connection] { lappend nets $net }
+    }
+    return $nets
+}
+
+# DR-8 paths: the stall, the broadcasts into the tiles and the tiles' terms
+# into the gather
+set groups [dict create stall {} broadcast {} gather {}]
+foreach tile $tiles {
+    dict lappend groups stall {*}[port_nets $text $tile stall]
+    dict lappend groups broadcast {*}[port_nets $text $tile {command_\w+|rotation_\w+|coefficient_\w+}]
+    dict lappend groups gather {*}[port_nets $text $tile {term_\w+}]
+}
+dict for {group nets} $groups {
+    set nets [lsort -unique $nets]
+    if {![llength $nets]} { error "flat_timing: no nets found for the $group paths" }
+    dict set groups $group $nets
+}
+
+# parasitics of the top, then of each tile at its place
+read_spef $::env(NODE_SPEF)
+foreach tile $tiles { read_spef -path $tile $::env(TILE_SPEF) }
+
+# The tree is built, so the port budgets count from its mean arrival.
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+
+set report [open $report_file w]
+puts $report "corner $corner"
+puts $report "mode $mode"
+puts $report "cells [llength [[ord::get_db_block] getInsts]]"
+puts $report "tiles [llength $tiles]"
+
+# check_setup prints nothing when every endpoint is constrained.
+with_output_to_variable unconstrained { check_setup -unconstrained_endpoints }
+if {[string trim $unconstrained] eq ""} {
+    puts $report "unconstrained 0"
+} elseif {[regexp {There (?:is|are) (\d+) unconstrained endpoints?} $unconstrained -> count]} {
+    puts $report "unconstrained $count"
+} else {
+    error "flat_timing: unread check_setup output:\n$unconstrained"
+}
+
+# Every driver with a load must carry parasitics from one of the two SPEF
+# files. The adders' unused carry outputs drive no net and are left out.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannotated drivers} \
+        $annotation -> count listed partial]} {
+    error "flat_timing: no count of unannotated drivers in:\n$annotation"
+}
+set unannotated {}
+foreach pin [regexp -all -inline {\S+} $listed] {
+    set net [get_nets -quiet -of_objects [get_pins $pin]]
+    if {![llength $net]} continue
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} { lappend unannotated $pin }
+}
+puts $report "unannotated [llength $unannotated] of $count, partially $partial [lrange $unannotated 0 4]"
+
+proc worst {args} {
+    set ends [find_timing_paths {*}$args -group_path_count 1 -sort_by_slack]
+    if {![llength $ends]} { return "none" }
+    format %.1f [get_property [lindex $ends 0] slack]
+}
+
+foreach {check delay} {setup max hold min} {
+    puts $report "$check [worst -path_delay $delay]"
+    dict for {group nets} $groups {
+        puts $report "$check.$group [worst -path_delay $delay -through [get_nets $nets]]"
+    }
+}
+
+# clock arrivals at every register and SRAM clock pin of both levels
+proc clock_nets {port} {
+    set found [dict create [[[ord::get_db_block] findBTerm $port] getNet] 1]
+    set pending [dict keys $found]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set cell [[[$iterm getInst] getMaster] getName]
+            if {![regexp {^(BUF|INV|CKINV|ICG)} $cell]} continue
+            if {[string match ICG* $cell] && [[$iterm getMTerm] getName] ne "CLK"} continue
+            foreach output [[$iterm getInst] getITerms] {
+                set next [$output getNet]
+                if {[$output isOutputSignal] && $next ne "NULL" && ![dict exists $found $next]} {
+                    dict set found $next 1
+                    lappend pending $next
+                }
+            }
+        }
+    }
+    return $found
+}
+
+if {$corner eq "ss" && $mode eq "func"} {
+    set core_nets [clock_nets clk]
+    set apb_nets [clock_nets pclk]
+    set kinds [dict create top {} tile {} sram {}]
+    set unreached {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            set iterm [$inst findITerm CLK]
+            set kind [expr {[string match u_tile_* [$inst getName]] ? "tile" : "top"}]
+        } elseif {$master eq "fakeram_256x128"} {
+            set iterm [$inst findITerm clk]
+            set kind sram
+        } else {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [dict exists $apb_nets $net]} continue
+        if {$net eq "NULL" || ![dict exists $core_nets $net]} {
+            lappend unreached [$inst getName]
+            continue
+        }
+        dict lappend kinds $kind [pin_arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
+    }
+    dict for {kind arrivals} $kinds {
+        lassign [spread $arrivals] mean low high count
+        puts $report [format "clock.%s %d %.1f %.1f %.1f" $kind $count $mean $low $high]
+    }
+    lassign [spread [concat {*}[dict values $kinds]]] mean low high count
+    puts $report [format "clock.all %d %.1f %.1f %.1f" $count $mean $low $high]
+    puts $report "clock.unreached [llength $unreached] [lrange $unreached 0 4]"
+}
+close $report
+
+# worst paths for the record
+foreach delay {max min} {
+    report_checks -path_delay $delay -format full_clock_expanded -fields {slew cap fanout} -digits 1
+    dict for {group nets} $groups {
+        puts "flat_timing: worst $delay path through the $group nets"
+        report_checks -path_delay $delay -through [get_nets $nets] -fields {slew cap fanout} -digits 1
+    }
+}

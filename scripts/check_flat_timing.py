@@ -1,0 +1,102 @@
+#!/usr/bin/env python3
+"""Holds the node's flat timing reports to slack, annotation and clock targets."""
+
+import argparse
+import sys
+from pathlib import Path
+
+GROUPS = ["", ".stall", ".broadcast", ".gather"]
+CLOCK_KINDS = ["top", "tile", "sram", "all"]
+
+
+def read_report(path):
+    figures = {}
+    for line in Path(path).read_text().splitlines():
+        key, _, value = line.partition(" ")
+        if not key or not value:
+            raise SystemExit(f"check_flat_timing: unreadable line in {path}: {line!r}")
+        figures[key] = value
+    return figures
+
+
+def number(figures, key, path):
+    if key not in figures:
+        raise SystemExit(f"check_flat_timing: {path} has no {key}")
+    try:
+        return float(figures[key].split()[0])
+    except ValueError:
+        raise SystemExit(f"check_flat_timing: {path}: {key} is {figures[key]!r}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("reports", nargs="+", help="one report a corner and mode, named CORNER_MODE.txt")
+    parser.add_argument("--tiles", type=int, required=True)
+    parser.add_argument("--insertion", type=float, required=True, help="mean clock arrival wanted, ps")
+    parser.add_argument("--insertion-tolerance", type=float, required=True, help="ps")
+    parser.add_argument("--max-skew", type=float, required=True, help="ps")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    lines = []
+    failures = 0
+
+    def check(passed, what, detail):
+        nonlocal failures
+        failures += not passed
+        lines.append(f"{'PASS' if passed else 'FAIL'}  {what}: {detail}")
+
+    wanted = {f"{corner}_{mode}" for corner in ("ss", "ff") for mode in ("func", "shift")}
+    given = {Path(path).stem: path for path in args.reports}
+    check(set(given) == wanted, "reports", ", ".join(sorted(given)) + f"; wanted {', '.join(sorted(wanted))}")
+
+    clocks = None
+    for run in sorted(given):
+        path = given[run]
+        figures = read_report(path)
+        cells = int(number(figures, "cells", path))
+        tiles = int(number(figures, "tiles", path))
+        check(tiles == args.tiles, f"{run} tiles linked from their netlist", f"{tiles}, wanted {args.tiles}")
+        unannotated = figures.get("unannotated", "")
+        parts = unannotated.split()
+        if len(parts) < 5 or parts[3] != "partially":
+            raise SystemExit(f"check_flat_timing: {path}: unannotated is {unannotated!r}")
+        check(parts[0] == "0" and parts[4] == "0", f"{run} parasitics",
+              f"{parts[0]} loaded drivers without parasitics, {parts[4]} partly, of {cells} cells")
+        check(number(figures, "unconstrained", path) == 0, f"{run} endpoints",
+              f"{figures['unconstrained']} unconstrained")
+        for delay in ("setup", "hold"):
+            for group in GROUPS:
+                slack = number(figures, delay + group, path)
+                check(slack >= 0, f"{run} {delay}{' ' + group[1:] if group else ''}", f"{slack:+.1f} ps")
+        if "clock.all" in figures:
+            clocks = (run, figures)
+
+    check(clocks is not None, "clock arrivals", "reported" if clocks else "no report holds them")
+    if clocks:
+        run, figures = clocks
+        unreached = figures.get("clock.unreached", "").split()
+        if not unreached:
+            raise SystemExit(f"check_flat_timing: {given[run]} has no clock.unreached")
+        check(unreached[0] == "0", "every register and SRAM on the core clock's tree",
+              f"{unreached[0]} off it" + (f", such as {' '.join(unreached[1:3])}" if unreached[0] != "0" else ""))
+        for kind in CLOCK_KINDS:
+            values = figures.get(f"clock.{kind}", "").split()
+            if len(values) != 4:
+                raise SystemExit(f"check_flat_timing: {given[run]}: clock.{kind} is {values!r}")
+            count, mean, low, high = int(values[0]), *map(float, values[1:])
+            lines.append(f"      {kind:<5} {count:6d} pins, mean {mean:.1f} ps, {low:.1f} to {high:.1f} ps")
+            if kind == "all":
+                check(abs(mean - args.insertion) <= args.insertion_tolerance, f"insertion at SS ({run})",
+                      f"mean {mean:.1f} ps, wanted {args.insertion:g} +- {args.insertion_tolerance:g} ps")
+                check(high - low <= args.max_skew, f"skew across both levels ({run})",
+                      f"{high - low:.1f} ps over {count} pins, limit {args.max_skew:g} ps")
+
+    lines.append(f"check_flat_timing: {failures} failed")
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
