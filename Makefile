@@ -12,6 +12,11 @@ BUILD := build
 SIGNOFF_HOME := /opt/signoff
 EQUIV_WALL_S := 1800
 
+# Sign-off runs on its own cores. SIGNOFF_FLAGS=--record writes the run's
+# figures to runs/signoff.csv.
+SIGNOFF_THREADS := 8
+SIGNOFF_FLAGS :=
+
 # kit
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 VT := RVT LVT SLVT

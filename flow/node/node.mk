@@ -111,7 +111,7 @@ runs/iqr_node.png: private LEF_FILES += $(SRAM_LEF) $(TILE_LEF)
 
 # sign-off of the routed node, after the tile's own
 $(BUILD)/signoff/iqr_node/report.json: $(NODE)/synth.v $(NODE)/routed.def $(NODE)/iqr_node.gds $(TILE_VIEWS) FORCE
-	signoff run signoff/iqr_node.toml --out $(BUILD)/signoff/iqr_node -j $(THREADS)
+	signoff run signoff/iqr_node.toml --out $(BUILD)/signoff/iqr_node -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 .PHONY: node-floorplan node-pdn node-place node-cts node-route node-gds node-ir node-early node-picture \
 	node-routed-picture node-signoff

@@ -58,7 +58,7 @@ endif
 
 # sign-off of the routed tile
 $(BUILD)/signoff/iqr_tile/report.json: $(TILE)/synth.v $(TILE)/routed.def $(TILE)/iqr_tile.gds FORCE
-	signoff run signoff/iqr_tile.toml --out $(BUILD)/signoff/iqr_tile -j $(THREADS)
+	signoff run signoff/iqr_tile.toml --out $(BUILD)/signoff/iqr_tile -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 .PHONY: tile-cts tile-route tile-gds tile-views tile-routed-picture tile-signoff
 tile-cts: $(TILE)/cts.odb
