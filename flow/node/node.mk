@@ -110,7 +110,7 @@ runs/iqr_node.png: $(NODE)/routed_picture.hash
 runs/iqr_node.png: private LEF_FILES += $(SRAM_LEF) $(TILE_LEF)
 
 # sign-off of the routed node, after the tile's own
-$(BUILD)/signoff/iqr_node/report.json: $(NODE)/synth.v $(NODE)/routed.def $(NODE)/iqr_node.gds $(TILE_VIEWS) FORCE
+node-signoff: $(NODE)/synth.v $(NODE)/routed.def $(NODE)/iqr_node.gds $(TILE_VIEWS)
 	signoff run signoff/iqr_node.toml --out $(BUILD)/signoff/iqr_node -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 .PHONY: node-floorplan node-pdn node-place node-cts node-route node-gds node-ir node-early node-picture \
@@ -125,7 +125,6 @@ node-picture: $(NODE)/placed.png
 node-route: $(NODE)/routed.odb
 node-gds: $(NODE)/iqr_node.gds
 node-routed-picture: runs/iqr_node.png
-node-signoff: $(BUILD)/signoff/iqr_node/report.json
 
 # Flat timing of the routed node with each tile's netlist and parasitics, a
 # session for each corner and mode, and the clock arrivals of both levels

@@ -56,8 +56,9 @@ ifeq ($(VIEW_STAGE),routed)
 TILE_VIEWS += $(foreach corner,$(VIEW_CORNERS),$(TILE)/iqr_tile_$(corner).spef)
 endif
 
-# sign-off of the routed tile
-$(BUILD)/signoff/iqr_tile/report.json: $(TILE)/synth.v $(TILE)/routed.def $(TILE)/iqr_tile.gds FORCE
+# Sign-off of the routed tile. The target is phony, so that make keeps the
+# report of a failed run, which the node's levels check reads.
+tile-signoff: $(TILE)/synth.v $(TILE)/routed.def $(TILE)/iqr_tile.gds
 	signoff run signoff/iqr_tile.toml --out $(BUILD)/signoff/iqr_tile -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 .PHONY: tile-cts tile-route tile-gds tile-views tile-routed-picture tile-signoff
@@ -66,4 +67,3 @@ tile-route: $(TILE)/routed.odb
 tile-gds: $(TILE)/iqr_tile.gds
 tile-views: $(TILE_VIEWS)
 tile-routed-picture: runs/iqr_tile.png
-tile-signoff: $(BUILD)/signoff/iqr_tile/report.json
