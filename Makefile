@@ -158,7 +158,7 @@ all: tile-place tile-equiv node-synth
 # The node's levels check reads the tile's report, so the two run in turn.
 # Every step runs even after a failure, and the failures are listed at the end.
 signoff:
-	@failed=""; for target in tile-signoff node-signoff signoff-scripts; do \
+	@failed=""; for target in tile-signoff node-signoff handoff signoff-scripts; do \
 		$(MAKE) $$target || failed="$$failed $$target"; done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 

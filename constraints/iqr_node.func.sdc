@@ -17,7 +17,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # scan held off, since the chains shift only in the shift mode
 set_case_analysis 0 [get_ports scan_en]
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The node's timing views are written without the driving cell, because the
+# chip times its own drivers and would otherwise count them twice.
+if {![info exists ::timing_view]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # port budgets, from the mean clock arrival at the registers

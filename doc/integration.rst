@@ -4,6 +4,53 @@ Integration notes
 These notes are for the team that places eight nodes on the uplink chip.
 Port and register details are in :doc:`interface`.
 
+Outline and views
+-----------------
+
+The node is a block of 390.420 x 344.790 um. Its signal pins are on the
+west and east edges on M4 (M6 where they pass over an SRAM) and on the
+north and south edges on M7, with ``clk`` on the west edge at mid-height.
+It routes on M1 to M7 and owns M8 and M9, where ``VDD`` and ``VSS`` come
+as full-height straps 2 um wide on M9 for the chip's bumps. The static drop
+inside the node was judged with bumps 30 um apart of 16 um, and each SRAM
+at 3 mW.
+
+``make handoff`` writes the views of both levels from the routed layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Node
+     - Tile
+   * - Layout
+     - ``build/iqr_node/iqr_node.gds``
+     - ``build/iqr_tile/iqr_tile.gds``
+   * - Abstract
+     - ``build/iqr_node/iqr_node.lef``
+     - ``build/iqr_tile/iqr_tile.lef``
+   * - Timing at SS, TT and FF
+     - ``build/iqr_node/iqr_node_{ss,tt,ff}.lib``
+     - ``build/iqr_tile/iqr_tile_{ss,tt,ff}.lib``
+   * - Netlist
+     - ``build/iqr_node/final.v``
+     - ``build/iqr_tile/final.v``
+   * - Parasitics
+     - ``build/iqr_node/routed.spef``
+     - ``build/iqr_tile/iqr_tile_{ss,tt,ff}.spef``
+   * - Constraints
+     - ``build/iqr_node/iqr_node.sdc``
+     - ``build/iqr_tile/iqr_tile.sdc``
+
+Each timing view is written in a session of its own corner, after the
+clock tree, without the SDC's driving cell, so the chip counts its own
+drivers once. The clock at every register and SRAM of the node arrives
+595 ps after the ``clk`` pin at SS (594.4 ps mean, 82.1 ps spread in the
+flat run of both levels), so nodes that share a clock trunk line up. The
+timing model leaves out the path exceptions between ``clk`` and ``pclk``,
+which makes it tighter than the node on those paths. The SRAM's only view
+is typical, and serves every corner with a 10% derate.
+
 Chain
 -----
 

@@ -158,3 +158,24 @@ $(FLAT)/result.txt: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).txt) scripts/check
 
 .PHONY: flat-timing
 flat-timing: $(FLAT)/result.txt
+
+# Views for the chip, one session a corner. The SRAM has a typical view
+# only, which serves every corner.
+NODE_VIEW_LIBS_ss = $(LIB_FILES) $(SRAM_LIB) $(TILE)/iqr_tile_ss.lib
+NODE_VIEW_LIBS_ff = $(FAST_LIB_FILES) $(SRAM_LIB) $(TILE)/iqr_tile_ff.lib
+NODE_VIEW_LIBS_tt = $(TYPICAL_LIB_FILES) $(SRAM_LIB) $(TILE)/iqr_tile_tt.lib
+
+$(NODE)/views.hash: $(NODE)/routed.odb $(NODE)/routed.spef $(TILE_VIEWS) FORCE
+	$(call stamp,$@,$< $(NODE)/routed.spef $(NODE_COMMON) $(TILE_VIEWS) flow/node/views.tcl,$(FAST_LIB_FILES) $(TYPICAL_LIB_FILES))
+$(NODE)/iqr_node_%.lib: $(NODE)/views.hash
+	$(call layout,iqr_node,flow/node/views.tcl,views,_$*)
+$(NODE)/iqr_node_%.lib: export VIEW_CORNER = $*
+$(NODE)/iqr_node_%.lib: export VIEW_LIBS = $(NODE_VIEW_LIBS_$*)
+$(NODE)/iqr_node.lef $(NODE)/iqr_node.sdc: $(NODE)/iqr_node_ss.lib ;
+
+NODE_HANDOFF := $(NODE)/iqr_node.gds $(NODE)/iqr_node.lef $(NODE)/iqr_node.sdc $(NODE)/final.v $(NODE)/routed.spef \
+	$(foreach corner,ss ff tt,$(NODE)/iqr_node_$(corner).lib)
+
+.PHONY: node-views handoff
+node-views: $(NODE_HANDOFF)
+handoff: $(TILE_VIEWS) $(TILE)/iqr_tile.gds $(TILE)/final.v $(NODE_HANDOFF)
