@@ -6,7 +6,8 @@ through it: bandwidth at group boundaries, start-up and drain, stalls
 against SRAM reads, memory models, link resets and framing, credit counts,
 the pass-through under reset, and the timing budgets across the tile
 boundary. Each row below is a fault that a case showed, the fix that is now
-in the specification, and the test or run that covers it. Sound on the same
+in the specification, and the test or run that covers it. The bench runs
+named are part of the bench check in the sign-off runs of both levels. Sound on the same
 reading: the fold algorithm in floating point, the 512-word buffer sizes,
 64 cycles a row at ``L = 4``, the tile area, pin counts on both levels, M6
 track use over a tile row, and the SRAM paths with their 10% derate.
@@ -87,8 +88,11 @@ track use over a tile row, and the SRAM paths with their 10% derate.
      - Stall 0.55 + 0.25 ns to the clock gate's clock pin, broadcasts
        0.65 + 0.20 ns, gather 0.70 + 0.15 ns; clock gates drive their
        registers unbuffered.
-     - Tile constraints and the tile's sign-off run (stall path met,
-       setup +5.6 ps at SS); flat timing across the hierarchy not yet run
+     - Flat timing of the routed node with its routed tiles
+       (``make flat-timing``): setup at SS through the stall +140.1 ps,
+       the broadcasts +124.1 ps and the gather +401.1 ps; hold at FF
+       +138.1, +71.7 and +20.7 ps. The tile's sign-off run holds the
+       budgets at its ports (setup +5.6 ps at SS)
    * - R2-1
      - A stall during a streaming SRAM read: A is in the capture register,
        B on the macro output, and the stall rises. The capture register

@@ -434,6 +434,25 @@ The pass-through's first stage sits in the channel between tile rows 0 and
 Tile pins are all on the west edge on M4, with ``clk`` at mid-height. Tiles
 route on M1 to M5 and the top on M1 to M7, with M8 and M9 for power.
 
+The node's outline follows from the tile and the SRAMs. The tile is
+72.219 um square (see Size and tile count). Its pitch is the tile plus
+the 10 um channel, rounded down to the site and row grid, which gives
+82.188 um across (channels of 9.969 um) and 82.080 um down (9.861 um), and
+an array of 318.783 x 318.459 um. The SRAM column (four 16.72 x 84 um
+macros on a pitch of 85.32 um) is 339.96 um tall, so it sets the core
+height at 340.470 um with one spare row. Across, the core holds the SRAM
+strip (17.820 um with its halo), the top's logic column (37.422 um, for
+7,644 um2 of cells at 60%), the array and a 12.042 um strip on the east
+for the chain-out and sample-bus registers, 386.100 um in all. A margin of
+2.16 um on each side makes the die 390.420 x 344.790 um.
+
+The clock tree puts every register and SRAM clock pin of both levels at
+595 ps from the ``clk`` port at SS, so that the node lines up with its
+neighbours on the chain. We hold the mean arrival over all those pins to
+595 ps within 10 ps, and the spread between the earliest and the latest
+pin to 100 ps. The top pads its branches to the tiles' own insertion, and
+flat timing across both levels measures the result.
+
 Size and tile count
 -------------------
 

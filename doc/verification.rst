@@ -143,41 +143,64 @@ catches 24 of the tile's 30 mutants (80%, under the 85% bar), because tile
 Own checks
 ----------
 
+``make signoff-scripts`` runs these on the routed netlists and layouts of
+both levels, after the sign-off runs of ``make signoff``. Results are from
+the clean-checkout run of ``make signoff`` named in the README.
+
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Make target
      - Result
+   * - Flat timing of the node with its 16 tiles (each tile's netlist and
+       parasitics in its place), SS and FF in both modes, with the DR-8
+       stall, broadcast and gather paths
+     - ``flat-timing``
+     - setup +13.8 ps at SS (stall +140.1, broadcasts +124.1, gather
+       +401.1); hold +2.2 ps at FF (stall +138.1, broadcasts +71.7, gather
+       +20.7); every loaded driver annotated, no unconstrained endpoint
+   * - Clock arrival at every register and SRAM clock pin of both levels,
+       at SS: mean 595 +- 10 ps, spread 100 ps at most
+     - ``flat-timing``
+     - 74,479 pins, mean 594.4 ps, 564.8 to 646.9 ps (82.1 ps); top
+       registers 595.2 ps, tile registers 594.2 ps, SRAMs 599.7 ps
    * - Scan shift through every chain (walking one, walking zero, random)
-     - ``tile-scan-sim``, ``node-scan-sim``
+     - ``netlist-checks`` (``tile-scan-sim``, ``node-scan-sim``)
      - tile: 4 chains of 955 and 956 flops; node: 16 chains of 4,654 and
-       4,655 flops and the ``pclk`` chain of 60, all pass on the placed
+       4,655 flops and the ``pclk`` chain of 60; all pass on the routed
        netlists
    * - Four-state reset check: control outputs known after reset
-     - ``tile-xcheck``, ``node-xcheck``
-     - tile passes; node failed on ``chain_out_first``, fixed in the RTL
-   * - Floorplan and scan targets of the placed tile
+     - ``netlist-checks`` (``tile-xcheck``, ``node-xcheck``)
+     - both pass on the routed netlists
+   * - Floorplan and scan targets of the placed tile, with its start
+       utilization of 58%
      - ``check-floorplan``
-     - passes
-   * - SLVT share of cells
-     - part of synthesis
-     - tile 13.8% synthesized, 15.6% routed; node top 3.0% synthesized
+     - 58.1% of a 70.04 x 69.93 um core; passes
+   * - Tile array of the routed node: order, R0, channels of 10 um at most
+     - ``check-node-floorplan``
+     - channels 9.969 um between columns, 9.861 um between rows; passes
+   * - SLVT share of cells, 32% at most
+     - ``slvt-share``
+     - routed tile 15.6%, routed top 18.7%, node with its tiles 16.3%
 
-Each was seen to fail on a bad input (a cut or crossed chain, a wrong
+Each was seen to fail on a bad input: a cut or crossed chain, a wrong
 length or polarity, untied test enables, an unreset control output, pins
-on the wrong layer, a lowered SLVT limit).
+on the wrong layer, a lowered SLVT limit, a tile parasitics file without
+50 of its nets (800 loaded drivers unannotated over the 16 tiles), a
+report with a line missing, a skew limit lowered to 60 ps, and a node
+layout with one tile moved 3 um east (a 12.969 um channel).
+
+Flat timing links the node with ``link_design -hier``, so that each
+tile's parasitics can be read at its instance path. For three scan nets of
+each tile the reader sums the top's and the tile's entries into one net
+(48 warnings); every other net carries one entry.
 
 Known weaknesses
 ----------------
 
-* Gate-level simulation from a random start fails before reset has acted:
-  with the core reset register starting low, the node's internal
-  assertions (for example ``parameters_in_order`` in the sequencer) see
-  unreset state in the first cycle. The RTL bench from the same start
-  fails the same way. It is in the pending list.
 * The scan checks are functional, with no delays, and do not exercise the
   capture cycle.
-* The node's flat timing across the hierarchy, and the clock skew and
-  insertion across both levels on the routed node, are not yet measured
-  by a script of our own.
+* Hold inside the tiles has little margin: the worst hold path of the
+  flat run is a tile's own, at +2.2 ps at FF, the same figure as the
+  tile's sign-off.

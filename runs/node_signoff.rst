@@ -6,8 +6,9 @@ tile's views, and took 38 minutes on 8 cores. It passed 23 checks, among
 them timing at every corner, the clocks, routing, power and the static
 drop, and failed seven. Five of the seven came from our side and are
 mended. The later runs covered only the checks that the mends touch, and
-on the last layout (node-route-10) every one of them passed. A whole run on
-that layout has not been made.
+on the last layout (node-route-10) every one of them passed. The whole run
+on that layout, from a clean checkout, passed; it is in
+:doc:`release_signoff`.
 
 .. code-block:: text
 

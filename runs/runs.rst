@@ -94,6 +94,16 @@ own, named by its title in the last column.
      - 0
      - 3531
      - SLVT tree buffers, gates at least x5; sign-off setup +5.6, hold +2.2
+   * - route-release
+     - routed
+     - +5.6
+     - 0.0
+     - +2.2
+     - 0
+     - 0
+     - 3531
+     - clean checkout of 627f6d7, identical to route-4; sign-off passed,
+       :doc:`release_signoff`
 
 Node runs
 =========
@@ -269,3 +279,14 @@ ones that the run read.
      - 102,026
      - buffers of channel_row_valid and scan_en put back after the tree;
        mean 595.2 ps, spread 87.2 ps
+   * - node-release
+     - routed
+     - 0.0
+     - 0.0
+     - +9.5
+     - 0
+     - 0
+     - 102,026
+     - clean checkout of 627f6d7, identical to node-route-10; sign-off
+       passed (setup +17.6 ps, hold +8.5 ps), flat timing across both
+       levels 594.4 ps mean, 82.1 ps spread, :doc:`release_signoff`

@@ -233,9 +233,7 @@ def check_array(layout, settings, macros, report):
         report.check(max(gaps) <= limit + EDGE_TOLERANCE and min(gaps) >= 0, f"channels between tile {label}",
                      f"{min(gaps):.3f} to {max(gaps):.3f} um, limit {limit:g} um")
     x0, y0, x1, y1 = layout.die
-    core = layout.core()
-    print(f"      die {x1 - x0:.3f} x {y1 - y0:.3f} um, core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, "
-          f"tile {width:.3f} x {height:.3f} um")
+    print(f"      die {x1 - x0:.3f} x {y1 - y0:.3f} um, tile {width:.3f} x {height:.3f} um")
 
 
 def main():

@@ -11,44 +11,64 @@ the link ports.
 
 ![Routed tile](runs/iqr_tile.png)
 
-The routed tile, 72.2 um square (`runs/iqr_tile.png`); the placed node is in
-`runs/iqr_node.png`.
+The routed tile, 72.2 um square (`runs/iqr_tile.png`); the routed node,
+390.4 x 344.8 um, is in `runs/iqr_node.png`.
 
-**Status: not signed off.** The tile has passed every sign-off check except
-gate-level simulation from one random start, whose cause is fixed in the RTL
-but not yet re-run in full. The node is routed with its GDS and has had one
-full sign-off run: timing, clocks, drop and gate-level simulation pass, and
-the open items are in `signoff/pending`. Tile figures are from commit
-c0d2e68 and node figures from commit 41c980f, each in the run named in its
-row.
+**Status: signed off at both levels.** `make signoff` from a clean
+checkout of commit 627f6d7 rebuilt the tile and the node from the RTL to
+GDS, and the sign-off command gave SIGNOFF PASS for the tile and for the
+node. The project's own checks (flat timing across both levels, clock
+arrivals, floorplan, SLVT share, scan shift and four-state reset checks)
+passed in the same run. Every figure below is from that run
+(`runs/release_signoff.rst`) unless its row names another. The RTL is
+frozen (see below).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Tile setup at SS, 5% OCV, extracted | slack >= 0 | +5.6 ps | tile sign-off, `runs/iqr_tile_route.rst` |
+| Tile setup at SS, 5% OCV, extracted | slack >= 0 | +5.6 ps | tile sign-off |
 | Tile hold at FF | slack >= 0 | +2.2 ps | tile sign-off |
-| Node setup at SS, 5% OCV, extracted | slack >= 0 | +24.3 ps | node sign-off, `runs/node_route.rst` |
-| Node hold at FF | slack >= 0 | +5.2 ps | node sign-off |
-| Node setup at global placement | within 50 ps | 0.0 ps | `runs/node_place.rst` |
+| Node setup at SS, 5% OCV, extracted | slack >= 0 | +17.6 ps | node sign-off |
+| Node hold at FF | slack >= 0 | +8.5 ps | node sign-off |
+| Flat setup and hold across both levels, SS and FF, both modes | slack >= 0 | setup +13.8 ps at SS, hold +2.2 ps at FF | `make flat-timing` |
+| DR-8 paths, flat, setup at SS | slack >= 0 | stall +140.1 ps, broadcasts +124.1 ps, gather +401.1 ps | `make flat-timing` |
+| Clock insertion, every register and SRAM pin, both levels | 595 ps | 594.4 ps mean at SS over 74,479 pins | `make flat-timing` |
+| Clock skew across the hierarchy | <= 100 ps | 82.1 ps | `make flat-timing` |
 | Throughput | <= 512 cycles a group | 256 | bench run `workload` |
 | Cross-vector loop | <= 5 cycles | 4, by assertion | tile bench and node bench |
 | Stall holds every tile in the next cycle | required | by assertion and bench | tile bench `stalls` |
-| Clock insertion, every register and SRAM pin, both levels | 595 ps | 596.1 ps mean at SS, extracted (node-route-8); 595.2 ps on node-route-10 | `runs/node_route.rst` (own measurement) |
-| Clock skew across the hierarchy | <= 100 ps | 54.1 ps (node-route-8); 87.2 ps on node-route-10 | `runs/node_route.rst` (own measurement; flat timing not run) |
-| SLVT share of cells | <= 32% | tile 15.6% routed, top 3.0% synthesized | `scripts/cell_counts.py` |
+| SLVT share of cells | <= 32% | tile 15.6%, top 18.7%, node with tiles 16.3%, routed | `make slvt-share` |
 | Static IR drop, tile | <= 1% | 0.76% | tile sign-off |
-| Static IR drop, node | <= 2% | 1.62% | node sign-off, 3 mW per SRAM |
-| Tile utilization at start | 58% | 58.1% (72.1% routed) | tile floorplan |
-| Channels between tiles | <= 10 um | 10.000 um (columns), 9.892 um (rows) | node floorplan |
+| Static IR drop, node | <= 2% | 1.62% at the bumps, 3 mW per SRAM | node sign-off |
+| Node power, workload run | | 185.2 mW | node sign-off |
+| Tile utilization at start | 58% | 58.1% (72.1% routed) | `make check-floorplan` |
+| Channels between tiles | <= 10 um | 9.969 um (columns), 9.861 um (rows) | `make check-node-floorplan` |
 | Tile cells | 24,000 planned | 17,809 synthesized, 20,641 placed | tile sign-off |
-| Top cells | 17,000 planned (limit 34,000 x 1.5 at synthesis) | 36,331 synthesized, 89,133 placed | node sign-off |
+| Top cells | 17,000 planned (limit 34,000 x 1.5 at synthesis) | 36,317 synthesized, 87,484 placed | node sign-off |
+| Node cells with 16 tiles | about 400,000 | 321,163 synthesized, 443,283 in the routed netlists (fill and taps included) | node sign-off, flat timing |
 | Tile count | 12 to 16 | 16 | `doc/specification.rst`, Size and tile count |
-| Coverage, lines and branches | >= 90% | node 99.9% / 99.6%, tile 100% / 100% | sign-off `coverage` on 5d16bb0 |
-| Mutants caught (all / control) | >= 85% / 70% | node 93% / 90%, tile 97% / 95% | sign-off `mutants` on 5d16bb0 |
+| Coverage, lines and branches | >= 90% | node 99.9% / 99.6%, tile 100% / 100% | sign-off `coverage` |
+| Mutants caught (all / control) | >= 85% / 70% | node 93% / 90%, tile 97% / 95% | sign-off `mutants` |
 
-SRAM timing rests on the macro's typical-only view, so every node timing
-figure that crosses an SRAM is an estimate.
+SRAM timing rests on the macro's typical-only view, derated by 10%, so
+every node timing figure that crosses an SRAM is an estimate.
+
+## RTL freeze and outline
+
+The RTL is frozen as of commit 627f6d7. From here an RTL change needs a
+reason from a report, a review or a failing test, stated in its commit.
+
+The outline is fixed with it. The tile's core holds its 2,847 um2 of
+synthesized cells at the starting utilization of 58%, which gives a core
+of 4,898 um2 (rows of 70.038 x 69.930 um) and, with 1.08 um of margin, a
+die of 72.219 x 72.219 um. The node's 4 x 4 array keeps channels of 10 um
+at most on the placement grid (82.188 um and 82.080 um pitches, an array
+of 318.783 x 318.459 um). The SRAM column sets the core height, and the
+SRAM strip, the top's logic column, the array and an east strip for the
+chain-out registers set its width: a core of 386.100 x 340.470 um and a die
+of 390.420 x 344.790 um. `doc/specification.rst` (Levels and floorplan)
+gives the steps.
 
 ## Running
 
@@ -60,9 +80,13 @@ the node's synthesized netlist, the floorplan check, and the tile's scan
 shift and four-state reset checks. `.ci/run` installs what it needs and
 calls it.
 
-`make signoff` rebuilds the tile to GDS, writes its views and runs the
-sign-off command on it, then does the same for the node. Other targets: `tile-route`, `tile-views`,
-`node-place`, `node-cts`, `netlist-checks`.
+`make signoff` rebuilds both levels to GDS and runs, in turn, the sign-off
+command on the tile, on the node, the hand-off views (`make handoff`: GDS,
+LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels) and
+the own checks (`make signoff-scripts`). It runs every step even after a
+failure and lists the failures at the end. `SIGNOFF_FLAGS=--record`
+writes the figures to `runs/signoff.csv`. Other targets: `tile-route`,
+`node-route`, `flat-timing`, `netlist-checks`.
 
 The project needs the installed `signoff` command, the project's sign-off.
 Only SIGNOFF PASS is signed off. The synthesis, place-and-route, simulation
@@ -76,28 +100,21 @@ Closed:
 - Specification, interface, integration notes and review table in `doc/`.
 - Bit-exact model and its vectors, full-size RTL of both levels, the node
   bench written from the specification, and a tile bench.
-- Both levels synthesized at full size; both placed at 1.0 GHz within 5% of
-  the period at SS.
-- Tile clock tree, routing, GDS, LEF, Liberty at SS, TT and FF, SPEF and a
-  full sign-off run.
-- Node clock tree balanced across both levels, routing on M2 to M7, GDS,
-  and a full sign-off run.
-- Own scan-shift and four-state checks of both placed netlists.
+- Both levels synthesized, placed, clocked, routed and signed off (SIGNOFF
+  PASS), from a clean checkout, with GDS and the views for the chip.
+- Flat timing across both levels with the DR-8 paths, and clock insertion
+  and skew over every register and SRAM clock pin.
+- Own scan-shift and four-state checks of both routed netlists, floorplan
+  and SLVT checks.
+- RTL freeze and the outline.
 
-Open (each with its figure in `signoff/pending` where sign-off reports it):
+Open:
 
-- Gate-level simulation from a random start: the node's internal
-  assertions fire before reset has acted (tile sign-off `gatesim`).
-- Node: the full sign-off ran on node-route-8 and failed structure,
-  crossings, DRC, LVS and electrical. On node-route-10 those checks, slack
-  and clocks pass in partial runs (`runs/node_signoff.rst`), but no full
-  run has been made on it, nor one on a passing tile report, and the
-  node's figures are not in `runs/signoff.csv`.
-- Flat timing across the hierarchy (both netlists with each tile's SPEF) is
-  not yet scripted; skew and insertion across both levels come from the
-  node flow's own measurement.
-- `make signoff` runs the tile's sign-off and then the node's; it has not
-  been run from a clean checkout.
-- RTL freeze and the outline are not yet declared.
+- The release bars (`signoff run --release`) have not been applied. At a
+  release only a level's own bench counts, and the node bench alone catches
+  24 of the tile's 30 mutants (80%, under the 85% bar), so the tile would
+  fail them (`doc/verification.rst`, Coverage and mutants).
+- Hold inside the tile has 2.2 ps at FF, the same in the flat run.
+- The scan checks are functional, without delays or a capture cycle.
 
 Run records are in `runs/`, with `runs/runs.rst` as the table of runs.
