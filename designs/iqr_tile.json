@@ -19,54 +19,21 @@
     "sync": true
   },
   "bench": {
-    "top": "iqr_node_tb",
+    "top": "iqr_tile_tb",
     "files": [
-      "rtl/common/sram_256x128.sv",
-      "rtl/common/synchronizer.sv",
-      "rtl/node/apb_registers.sv",
-      "rtl/node/buffer_memory.sv",
-      "rtl/node/chain_receiver.sv",
-      "rtl/node/chain_transmitter.sv",
-      "rtl/node/channel_row_buffer.sv",
-      "rtl/node/factor_buffer.sv",
-      "rtl/node/gather.sv",
-      "rtl/node/iqr_node.sv",
-      "rtl/node/pass_through.sv",
-      "rtl/node/register_fifo.sv",
-      "rtl/node/rotation_unit.sv",
-      "rtl/node/rsqrt.sv",
-      "rtl/node/seed_unit.sv",
-      "rtl/node/sequencer.sv",
-      "rtl/model/fakeram_256x128.v",
-      "tb/row_source.sv",
-      "tb/chain_source.sv",
-      "tb/chain_sink.sv",
-      "tb/apb_master.sv",
-      "tb/pass_through_check.sv",
-      "tb/iqr_node_tb.sv"
+      "tb/iqr_tile_tb.sv"
     ],
-    "inc": [
-      "rtl/node"
-    ],
+    "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/tile"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "instance": "dut.u_tile_5",
     "plusargs": [
-      "+test=workload",
-      "+test=seeding",
-      "+test=stalls +seed=1",
-      "+test=drain",
-      "+test=core_reset +seed=2",
-      "+test=apb_reset +seed=3",
-      "+test=both_resets +seed=4",
-      "+test=reset_sweep",
-      "+test=framing",
-      "+test=credits",
-      "+test=extreme",
-      "+test=stalls +seed=5"
+      "+case=schedule",
+      "+case=random +seed=2",
+      "+case=stalls +seed=3",
+      "+case=resets +seed=4"
     ]
   },
   "spec": "doc/specification.rst",

@@ -64,10 +64,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement, and the RTL only declares the ports with scan_out tied low"
 
-# The tile on its own, against cycle vectors from the reference model. The
-# node bench reads term_valid and term_unload_valid of tiles 0 and 15 only.
-[[extra_bench]]
-top = "iqr_tile_tb"
-files = ["tb/iqr_tile_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+case=schedule", "+case=random +seed=2", "+case=stalls +seed=3", "+case=resets +seed=4"]
+# The tile's own bench replays the model's operation streams. Its power is
+# that of the regular schedule, the rate at which the node drives it.
+[power]
+workload = "case=schedule"
