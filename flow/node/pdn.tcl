@@ -36,8 +36,11 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # tiles, whose own grid ends in M5 straps
+# Each tile draws its whole current through the vias from these M6 straps to
+# its seven M5 pin straps a net, so the straps are twice as dense as over
+# the SRAMs.
 define_pdn_grid -macro -name tile -cells iqr_tile -halo $::env(MACRO_HALO) -grid_over_boundary
-add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN_STRAP_PITCH) -offset 1.35
+add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN_TILE_M6_PITCH) -offset 1.35
 add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing 0.288 -pitch $::env(PDN_UPPER_PITCH) -offset 4.32
 add_pdn_connect -grid tile -layers [list $::env(PDN_TILE_PIN_LAYER) M6]
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
