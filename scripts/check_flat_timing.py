@@ -57,6 +57,9 @@ def main():
         cells = int(number(figures, "cells", path))
         tiles = int(number(figures, "tiles", path))
         check(tiles == args.tiles, f"{run} tiles linked from their netlist", f"{tiles}, wanted {args.tiles}")
+        pins = {group: int(number(figures, f"pins.{group}", path)) for group in ("stall", "broadcast", "gather")}
+        check(pins["stall"] == tiles and all(count and count % tiles == 0 for count in pins.values()),
+              f"{run} tile pins of the DR-8 paths", ", ".join(f"{count} {group}" for group, count in pins.items()))
         unannotated = figures.get("unannotated", "")
         parts = unannotated.split()
         if len(parts) < 5 or parts[3] != "partially":

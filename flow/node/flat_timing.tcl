@@ -15,7 +15,7 @@ read_verilog $::env(TILE_NETLIST)
 read_verilog $::env(NODE_NETLIST)
 link_design -hier iqr_node
 
-# tiles, with the top's nets on their ports
+# tile instances
 set netlist [open $::env(NODE_NETLIST)]
 set text [read $netlist]
 close $netlist
@@ -23,29 +23,16 @@ set tiles [lmap {match name} [regexp -all -inline -line {^\s*iqr_tile\s+(\S+)\s*
 set tiles [lsort -dictionary $tiles]
 if {[llength $tiles] != 16} { error "flat_timing: [llength $tiles] tiles in $::env(NODE_NETLIST), 16 expected" }
 
-proc port_nets {text tile pattern} {
-    set start [string first " $tile (" $text]
-    set body [string range $text $start [string first ";" $text $start]]
-    set nets {}
-    foreach {match port connection} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $body] {
-        if {![regexp "^($pattern)\$" $port]} continue
-        foreach net [regexp -all -inline {[^\s{},]+} $connection] { lappend nets $net }
+# DR-8 paths through the tiles' boundary pins: the stall, the broadcasts
+# into the tiles and the tiles' terms into the gather
+set groups [dict create stall {stall} broadcast {command_* rotation_* coefficient_*} gather {term_*}]
+dict for {group ports} $groups {
+    set pins {}
+    foreach tile $tiles {
+        foreach port $ports { lappend pins {*}[get_pins -quiet $tile/$port] }
     }
-    return $nets
-}
-
-# DR-8 paths: the stall, the broadcasts into the tiles and the tiles' terms
-# into the gather
-set groups [dict create stall {} broadcast {} gather {}]
-foreach tile $tiles {
-    dict lappend groups stall {*}[port_nets $text $tile stall]
-    dict lappend groups broadcast {*}[port_nets $text $tile {command_\w+|rotation_\w+|coefficient_\w+}]
-    dict lappend groups gather {*}[port_nets $text $tile {term_\w+}]
-}
-dict for {group nets} $groups {
-    set nets [lsort -unique $nets]
-    if {![llength $nets]} { error "flat_timing: no nets found for the $group paths" }
-    dict set groups $group $nets
+    if {![llength $pins]} { error "flat_timing: no tile pins found for the $group paths" }
+    dict set groups $group $pins
 }
 
 # parasitics of the top, then of each tile at its place
@@ -62,6 +49,7 @@ puts $report "corner $corner"
 puts $report "mode $mode"
 puts $report "cells [llength [[ord::get_db_block] getInsts]]"
 puts $report "tiles [llength $tiles]"
+dict for {group pins} $groups { puts $report "pins.$group [llength $pins]" }
 
 # check_setup prints nothing when every endpoint is constrained.
 with_output_to_variable unconstrained { check_setup -unconstrained_endpoints }
@@ -96,8 +84,8 @@ proc worst {args} {
 
 foreach {check delay} {setup max hold min} {
     puts $report "$check [worst -path_delay $delay]"
-    dict for {group nets} $groups {
-        puts $report "$check.$group [worst -path_delay $delay -through [get_nets $nets]]"
+    dict for {group pins} $groups {
+        puts $report "$check.$group [worst -path_delay $delay -through $pins]"
     }
 }
 
@@ -161,8 +149,8 @@ close $report
 # worst paths for the record
 foreach delay {max min} {
     report_checks -path_delay $delay -format full_clock_expanded -fields {slew cap fanout} -digits 1
-    dict for {group nets} $groups {
-        puts "flat_timing: worst $delay path through the $group nets"
-        report_checks -path_delay $delay -through [get_nets $nets] -fields {slew cap fanout} -digits 1
+    dict for {group pins} $groups {
+        puts "flat_timing: worst $delay path through the tiles' $group pins"
+        report_checks -path_delay $delay -through $pins -fields {slew cap fanout} -digits 1
     }
 }
