@@ -89,9 +89,9 @@ track use over a tile row, and the SRAM paths with their 10% derate.
        0.65 + 0.20 ns, gather 0.70 + 0.15 ns; clock gates drive their
        registers unbuffered.
      - Flat timing of the routed node with its routed tiles
-       (``make flat-timing``): setup at SS through the stall +140.1 ps,
-       the broadcasts +124.1 ps and the gather +401.1 ps; hold at FF
-       +138.1, +71.7 and +20.7 ps. The tile's sign-off run holds the
+       (``make flat-timing``): setup at SS through the tiles' stall pins
+       +182.3 ps, broadcast pins +110.4 ps and term pins +329.7 ps; hold
+       at FF +104.6, +60.6 and +21.5 ps. The tile's sign-off run holds the
        budgets at its ports (setup +5.6 ps at SS)
    * - R2-1
      - A stall during a streaming SRAM read: A is in the capture register,

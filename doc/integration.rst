@@ -45,7 +45,7 @@ at 3 mW.
 Each timing view is written in a session of its own corner, after the
 clock tree, without the SDC's driving cell, so the chip counts its own
 drivers once. The clock at every register and SRAM of the node arrives
-595 ps after the ``clk`` pin at SS (594.4 ps mean, 82.1 ps spread in the
+595 ps after the ``clk`` pin at SS (590.2 ps mean, 48.1 ps spread in the
 flat run of both levels), so nodes that share a clock trunk line up. The
 timing model leaves out the path exceptions between ``clk`` and ``pclk``,
 which makes it tighter than the node on those paths. The SRAM's only view

@@ -92,17 +92,20 @@ the simulator.
 Tile bench
 ----------
 
-The node reads the valid outputs of tiles 0 and 15 only, since the tiles
-run in lockstep. ``tb/iqr_tile_tb.sv`` therefore checks the tile on its
-own against ``tests/cases/tile``, every output in every cycle, with the
-four operations mixed, random stalls, and resets in mid-stream. It is an
-extra bench of the tile's sign-off configuration.
+``tb/iqr_tile_tb.sv`` is the tile's own bench in its sign-off. It checks
+the tile against ``tests/cases/tile``, every output in every cycle, over
+four runs: the regular schedule (``case=schedule``, which also gives the
+tile's power), the four operations mixed at random, random stalls, and
+resets in mid-stream. The node bench tests all 16 tiles again in the
+node's sign-off, but it cannot stand in for the tile's own bench, because
+the node reads the valid outputs of tiles 0 and 15 only (the tiles run in
+lockstep), and at a release only a level's own bench counts.
 
 Coverage and mutants
 --------------------
 
-Figures from ``signoff run --only lock,design,bench,coverage,mutants`` on
-commit 5d16bb0.
+Figures from the sign-off runs of each level's own bench in the
+clean-checkout run named in the README.
 
 .. list-table::
    :header-rows: 1
@@ -117,7 +120,7 @@ commit 5d16bb0.
      - 99.6%
      - 28 of 30
      - 18 of 20
-   * - Tile
+   * - Tile (its own bench)
      - 100%
      - 100%
      - 29 of 30
@@ -136,10 +139,6 @@ no legal test reaches:
   only shows with operations in consecutive cycles, which the schedule
   never issues.
 
-At a release only a design's own bench counts, and the node bench alone
-catches 24 of the tile's 30 mutants (80%, under the 85% bar), because tile
-5's valid outputs are not observed at the node.
-
 Own checks
 ----------
 
@@ -155,16 +154,16 @@ the clean-checkout run of ``make signoff`` named in the README.
      - Result
    * - Flat timing of the node with its 16 tiles (each tile's netlist and
        parasitics in its place), SS and FF in both modes, with the DR-8
-       stall, broadcast and gather paths
+       paths through the tiles' stall, broadcast and term pins
      - ``flat-timing``
-     - setup +13.8 ps at SS (stall +140.1, broadcasts +124.1, gather
-       +401.1); hold +2.2 ps at FF (stall +138.1, broadcasts +71.7, gather
-       +20.7); every loaded driver annotated, no unconstrained endpoint
+     - setup +9.5 ps at SS (stall +182.3, broadcasts +110.4, gather
+       +329.7); hold +2.2 ps at FF (stall +104.6, broadcasts +60.6, gather
+       +21.5); every loaded driver annotated, no unconstrained endpoint
    * - Clock arrival at every register and SRAM clock pin of both levels,
        at SS: mean 595 +- 10 ps, spread 100 ps at most
      - ``flat-timing``
-     - 74,479 pins, mean 594.4 ps, 564.8 to 646.9 ps (82.1 ps); top
-       registers 595.2 ps, tile registers 594.2 ps, SRAMs 599.7 ps
+     - 74,479 pins, mean 590.2 ps, 562.4 to 610.5 ps (48.1 ps); top
+       registers 594.0 ps, tile registers 589.4 ps, SRAMs 585.4 ps
    * - Scan shift through every chain (walking one, walking zero, random)
      - ``netlist-checks`` (``tile-scan-sim``, ``node-scan-sim``)
      - tile: 4 chains of 955 and 956 flops; node: 16 chains of 4,654 and
@@ -182,13 +181,14 @@ the clean-checkout run of ``make signoff`` named in the README.
      - channels 9.969 um between columns, 9.861 um between rows; passes
    * - SLVT share of cells, 32% at most
      - ``slvt-share``
-     - routed tile 15.6%, routed top 18.7%, node with its tiles 16.3%
+     - routed tile 15.6%, routed top 19.4%, node with its tiles 16.4%
 
 Each was seen to fail on a bad input: a cut or crossed chain, a wrong
 length or polarity, untied test enables, an unreset control output, pins
 on the wrong layer, a lowered SLVT limit, a tile parasitics file without
 50 of its nets (800 loaded drivers unannotated over the 16 tiles), a
-report with a line missing, a skew limit lowered to 60 ps, and a node
+report with a line missing, a report counting 15 stall pins, a skew limit
+lowered to 60 ps, and a node
 layout with one tile moved 3 um east (a 12.969 um channel).
 
 Flat timing links the node with ``link_design -hier``, so that each
@@ -201,6 +201,11 @@ Known weaknesses
 
 * The scan checks are functional, with no delays, and do not exercise the
   capture cycle.
+* The node bench cannot see how the tiles' valid outputs behave. Run as
+  the tile's only bench (through ``u_tile_5``, and again through
+  ``u_tile_0``), it caught 24 of the tile's 30 mutants, under the 85% bar;
+  the survivors were the valid and output-register logic. The tile's own
+  bench carries those checks.
 * Hold inside the tiles has little margin: the worst hold path of the
   flat run is a tile's own, at +2.2 ps at FF, the same figure as the
   tile's sign-off.

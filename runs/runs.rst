@@ -102,8 +102,8 @@ own, named by its title in the last column.
      - 0
      - 0
      - 3531
-     - clean checkout of 627f6d7, identical to route-4; sign-off passed,
-       :doc:`release_signoff`
+     - clean checkouts of 627f6d7 to 7f5c563, identical to route-4; sign-off
+       passed, on the tile's own bench from 1370157, :doc:`release_signoff`
 
 Node runs
 =========
@@ -279,7 +279,7 @@ ones that the run read.
      - 102,026
      - buffers of channel_row_valid and scan_en put back after the tree;
        mean 595.2 ps, spread 87.2 ps
-   * - node-release
+   * - node-release-2
      - routed
      - 0.0
      - 0.0
@@ -288,5 +288,26 @@ ones that the run read.
      - 0
      - 102,026
      - clean checkout of 627f6d7, identical to node-route-10; sign-off
-       passed (setup +17.6 ps, hold +8.5 ps), flat timing across both
-       levels 594.4 ps mean, 82.1 ps spread, :doc:`release_signoff`
+       passed (setup +17.6 ps, hold +8.5 ps, drop 1.62%), flat timing
+       594.4 ps mean, 82.1 ps spread, :doc:`release_signoff`
+   * - node-release-3
+     - routed
+     - 0.0
+     - 0.0
+     - +9.5
+     - 0
+     - 0
+     - 102,026
+     - 1370157, the same layout; sign-off failed ir only, 2.02% at the tiles
+       with each tile at its own 9.99 mW
+   * - node-release-4
+     - routed
+     - 0.0
+     - 0.0
+     - +9.7
+     - 0
+     - 0
+     - 102,017
+     - 7f5c563, M6 over the tiles at 2.7 um; sign-off passed (setup
+       +12.2 ps, hold +9.3 ps, drop 1.23%), flat timing 590.2 ps mean,
+       48.1 ps spread, :doc:`release_signoff`

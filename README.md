@@ -15,13 +15,14 @@ The routed tile, 72.2 um square (`runs/iqr_tile.png`); the routed node,
 390.4 x 344.8 um, is in `runs/iqr_node.png`.
 
 **Status: signed off at both levels.** `make signoff` from a clean
-checkout of commit 627f6d7 rebuilt the tile and the node from the RTL to
+checkout of commit 7f5c563 rebuilt the tile and the node from the RTL to
 GDS, and the sign-off command gave SIGNOFF PASS for the tile and for the
-node. The project's own checks (flat timing across both levels, clock
-arrivals, floorplan, SLVT share, scan shift and four-state reset checks)
-passed in the same run. Every figure below is from that run
-(`runs/release_signoff.rst`) unless its row names another. The RTL is
-frozen (see below).
+node. The hand-off views and the project's own checks (flat timing across
+both levels, clock arrivals, floorplan, SLVT share, scan shift and
+four-state reset checks) passed in the same run. Every figure below is
+from that run (`runs/release_signoff.rst`), with the flat timing rerun in
+the same build at commit 7611b5c, unless its row names another. The RTL
+is frozen (see below).
 
 ## Targets and results
 
@@ -29,35 +30,36 @@ frozen (see below).
 | --- | --- | --- | --- |
 | Tile setup at SS, 5% OCV, extracted | slack >= 0 | +5.6 ps | tile sign-off |
 | Tile hold at FF | slack >= 0 | +2.2 ps | tile sign-off |
-| Node setup at SS, 5% OCV, extracted | slack >= 0 | +17.6 ps | node sign-off |
-| Node hold at FF | slack >= 0 | +8.5 ps | node sign-off |
-| Flat setup and hold across both levels, SS and FF, both modes | slack >= 0 | setup +13.8 ps at SS, hold +2.2 ps at FF | `make flat-timing` |
-| DR-8 paths, flat, setup at SS | slack >= 0 | stall +140.1 ps, broadcasts +124.1 ps, gather +401.1 ps | `make flat-timing` |
-| Clock insertion, every register and SRAM pin, both levels | 595 ps | 594.4 ps mean at SS over 74,479 pins | `make flat-timing` |
-| Clock skew across the hierarchy | <= 100 ps | 82.1 ps | `make flat-timing` |
+| Node setup at SS, 5% OCV, extracted | slack >= 0 | +12.2 ps | node sign-off |
+| Node hold at FF | slack >= 0 | +9.3 ps | node sign-off |
+| Flat setup and hold across both levels, SS and FF, both modes | slack >= 0 | setup +9.5 ps at SS, hold +2.2 ps at FF | `make flat-timing` |
+| DR-8 paths through the tiles' pins, flat, setup at SS | slack >= 0 | stall +182.3 ps, broadcasts +110.4 ps, gather +329.7 ps | `make flat-timing` |
+| Clock insertion, every register and SRAM pin, both levels | 595 ps | 590.2 ps mean at SS over 74,479 pins | `make flat-timing` |
+| Clock skew across the hierarchy | <= 100 ps | 48.1 ps | `make flat-timing` |
 | Throughput | <= 512 cycles a group | 256 | bench run `workload` |
 | Cross-vector loop | <= 5 cycles | 4, by assertion | tile bench and node bench |
 | Stall holds every tile in the next cycle | required | by assertion and bench | tile bench `stalls` |
-| SLVT share of cells | <= 32% | tile 15.6%, top 18.7%, node with tiles 16.3%, routed | `make slvt-share` |
-| Static IR drop, tile | <= 1% | 0.76% | tile sign-off |
-| Static IR drop, node | <= 2% | 1.62% at the bumps, 3 mW per SRAM | node sign-off |
-| Node power, workload run | | 185.2 mW | node sign-off |
+| SLVT share of cells | <= 32% | tile 15.6%, top 19.4%, node with tiles 16.4%, routed | `make slvt-share` |
+| Static IR drop, tile | <= 1% | 0.79% | tile sign-off |
+| Static IR drop, node | <= 2% | 1.23% at the bumps, 3 mW per SRAM, 9.99 mW per tile | node sign-off |
+| Power | | tile 9.99 mW (regular schedule), node 217.9 mW | sign-off |
 | Tile utilization at start | 58% | 58.1% (72.1% routed) | `make check-floorplan` |
 | Channels between tiles | <= 10 um | 9.969 um (columns), 9.861 um (rows) | `make check-node-floorplan` |
 | Tile cells | 24,000 planned | 17,809 synthesized, 20,641 placed | tile sign-off |
-| Top cells | 17,000 planned (limit 34,000 x 1.5 at synthesis) | 36,317 synthesized, 87,484 placed | node sign-off |
-| Node cells with 16 tiles | about 400,000 | 321,163 synthesized, 443,283 in the routed netlists (fill and taps included) | node sign-off, flat timing |
+| Top cells | 17,000 planned (limit 34,000 x 1.5 at synthesis) | 36,317 synthesized, 87,507 placed | node sign-off |
+| Node cells with 16 tiles | about 400,000 | 321,163 synthesized, 443,306 in the routed netlists (fill and taps included) | node sign-off, flat timing |
 | Tile count | 12 to 16 | 16 | `doc/specification.rst`, Size and tile count |
 | Coverage, lines and branches | >= 90% | node 99.9% / 99.6%, tile 100% / 100% | sign-off `coverage` |
-| Mutants caught (all / control) | >= 85% / 70% | node 93% / 90%, tile 97% / 95% | sign-off `mutants` |
+| Mutants caught (all / control) | >= 85% / 70% | node 93% / 90%, tile 97% / 95% (each on its own bench) | sign-off `mutants` |
 
 SRAM timing rests on the macro's typical-only view, derated by 10%, so
 every node timing figure that crosses an SRAM is an estimate.
 
 ## RTL freeze and outline
 
-The RTL is frozen as of commit 627f6d7. From here an RTL change needs a
-reason from a report, a review or a failing test, stated in its commit.
+The RTL is frozen as of commit 7f5c563 (its last change is 5e78e77). From
+here an RTL change needs a reason from a report, a review or a failing
+test, stated in its commit.
 
 The outline is fixed with it. The tile's core holds its 2,847 um2 of
 synthesized cells at the starting utilization of 58%, which gives a core
@@ -110,10 +112,10 @@ Closed:
 
 Open:
 
-- The release bars (`signoff run --release`) have not been applied. At a
-  release only a level's own bench counts, and the node bench alone catches
-  24 of the tile's 30 mutants (80%, under the 85% bar), so the tile would
-  fail them (`doc/verification.rst`, Coverage and mutants).
+- The release bars (`signoff run --release`) have not been applied to the
+  last layouts. An earlier release run of the tile failed mutants while
+  the node bench was its only bench; the tile is now signed off on its own
+  bench, which catches 29 of 30.
 - Hold inside the tile has 2.2 ps at FF, the same in the flat run.
 - The scan checks are functional, without delays or a capture cycle.
 
