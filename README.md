@@ -21,8 +21,10 @@ node. The hand-off views and the project's own checks (flat timing across
 both levels, clock arrivals, floorplan, SLVT share, scan shift and
 four-state reset checks) passed in the same run. Every figure below is
 from that run (`runs/release_signoff.rst`), with the flat timing rerun in
-the same build at commit 7611b5c, unless its row names another. The RTL
-is frozen (see below).
+the same build at commit 7611b5c, unless its row names another. With the release bars (`signoff run --release`, nothing open, locked
+limits compared, figures within 2% of `runs/signoff.csv`) both levels
+also gave SIGNOFF PASS, on the same layouts rebuilt in the working tree.
+The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -109,13 +111,10 @@ Closed:
 - Own scan-shift and four-state checks of both routed netlists, floorplan
   and SLVT checks.
 - RTL freeze and the outline.
+- Release runs of both levels (`--release`): SIGNOFF PASS.
 
 Open:
 
-- The release bars (`signoff run --release`) have not been applied to the
-  last layouts. An earlier release run of the tile failed mutants while
-  the node bench was its only bench; the tile is now signed off on its own
-  bench, which catches 29 of 30.
 - Hold inside the tile has 2.2 ps at FF, the same in the flat run.
 - The scan checks are functional, without delays or a capture cycle.
 
