@@ -97,9 +97,11 @@ the tile against ``tests/cases/tile``, every output in every cycle, over
 four runs: the regular schedule (``case=schedule``, which also gives the
 tile's power), the four operations mixed at random, random stalls, and
 resets in mid-stream. The node bench tests all 16 tiles again in the
-node's sign-off, but it cannot stand in for the tile's own bench, because
-the node reads the valid outputs of tiles 0 and 15 only (the tiles run in
-lockstep), and at a release only a level's own bench counts.
+node's sign-off, but it cannot stand in for the tile's own bench. The
+node's logic never reads the tiles' valid outputs, since the gather follows
+its own schedule; only an assertion compares those of tiles 0 and 15, and
+mutants run without assertions. At a release only a level's own bench
+counts.
 
 Coverage and mutants
 --------------------
@@ -204,8 +206,8 @@ Known weaknesses
 * The node bench cannot see how the tiles' valid outputs behave. Run as
   the tile's only bench (through ``u_tile_5``, and again through
   ``u_tile_0``), it caught 24 of the tile's 30 mutants, under the 85% bar;
-  the survivors were the valid and output-register logic. The tile's own
-  bench carries those checks.
+  the survivors were mostly the valid and output-register logic, which no
+  node port shows. The tile's own bench carries those checks.
 * Hold inside the tiles has little margin: the worst hold path of the
   flat run is a tile's own, at +2.2 ps at FF, the same figure as the
   tile's sign-off.

@@ -19,10 +19,13 @@ commit 7611b5c, which changed only how the DR-8 paths are picked out.
      - What followed
    * - release-1
      - 86a34fa
-     - tile FAIL: gatesim passed, but its stale pending row failed the run;
-       the node did not start, since nothing built the tile's views
-     - pending row removed; node stages made to wait for the views; the
-       sign-off targets made phony, so that make keeps a failed report
+     - tile FAIL on gatesim, whose runs all passed but whose stale pending
+       row failed the check, and on record, which lacked three new
+       figures; make stopped there and deleted the tile's report
+     - pending row removed; runs recorded with ``--record``; the sign-off
+       targets made phony, so that make keeps a failed report. Reading the
+       node's rules showed that nothing would have built the tile's views
+       for it, and the node stages now wait for them
    * - release-2
      - 627f6d7
      - tile and node SIGNOFF PASS, every own check passed; layouts byte for

@@ -16,6 +16,8 @@ read_verilog $::env(NODE_NETLIST)
 link_design -hier iqr_node
 
 # tile instances
+# Linking with hierarchy gives each tile a module of its own name, so the
+# instances are read from the netlist instead.
 set netlist [open $::env(NODE_NETLIST)]
 set text [read $netlist]
 close $netlist
