@@ -99,3 +99,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_cycles_per_group"
 max = 512
+
+# The outline fixed at RTL freeze, 390.420 x 344.790 um
+[[goal]]
+figure = "die_area_um2"
+min = 134600
+max = 134620

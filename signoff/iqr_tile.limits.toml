@@ -30,3 +30,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# The outline fixed at RTL freeze, 72.219 um square
+[[goal]]
+figure = "die_area_um2"
+min = 5215
+max = 5216
