@@ -1,33 +1,9 @@
-// Hardened tile of the SHIBATA-IQR node: column k = tile_index of the inverse factor F
-// for two group slots, the cross-vector entry x_k of each slot, and the datapath of one
-// Givens rotation and one projection term a cycle. Behaviour: doc/specification.rst,
-// section "Tile"; ports: doc/interface.rst, "Tile ports"; arithmetic bit-exact to
-// model/iqr_model.py (rotate, projection_term, internal_to_link, link_to_internal).
-//
-// Pipeline (stage n is the logic of the n-th cycle after the command is on the pins;
-// s<n> is the register at its end; the output registers are loaded at the end of
-// stage 9, so results are on the ports 10 unstalled cycles after the command):
-//   pins  every input but stall, scan_en and scan_in in a register at its pin
-//   1     slot state writes (pending, active, staging); F[slot][entry] and staging read
-//   2     s*F and c*F: six 18x18 products, each as two 18x9 products of the halves of
-//         c or s (a whole 18x18 product does not fit a cycle at the slow corner)
-//   3     P = conj(s) F terms summed, c F joined; x operand: 0 at entry 0, else
-//         x[slot], or the x leaving stage 7 of the slot's previous operation (bypass)
-//   4     c*x and s*x: six 18x18 products as halves
-//   5     c x + P and c F - s x sums; active coefficient read
-//   6     round_shift 16 and saturate to 18 bits: new x and rotated F
-//   7     x[slot] written; rotated or loaded entry chosen; link conversion for unload
-//   8     F[slot][entry] written; F h products: the four 18x16 products, each as two
-//         18x8 products of the halves of h
-//   9     term sums and round_shift 12; output registers (holding the complement)
-// Cross-vector loop: s3 x operand -> c*x -> + P -> round, saturate -> bypass -> s3,
-// four registers, so L = 4: an operation of a slot may follow the previous one of the
-// same slot after 4 cycles and uses its x.
-//
-// Every register sits behind clock_gate instances (iqr_tile_reg) whose enables hold
-// ~stall, so a stall holds the whole tile; stall reaches clock-gate enables only. The
-// one exception is the pin register of rst, which follows rst in every cycle so that a
-// reset acts during a stall (the registers it clears have rst in their gate enables).
+// Hardened tile of the SHIBATA-IQR node. It holds one column of the inverse factor F
+// and the cross-vector entry for each of two group slots, and each cycle applies one
+// Givens rotation to them and forms one projection term, in nine stages whose results
+// reach the ports ten unstalled cycles after the command. The cross-vector update is a
+// loop of four registers, so operations of one slot follow each other four cycles
+// apart or more; stall holds every register through the enables of its clock gates.
 module iqr_tile (
   input  logic         clk,
   input  logic         rst,
@@ -155,7 +131,8 @@ module iqr_tile (
   endfunction
 
   // ---------------------------------------------------------------------------------
-  // Reset pin register and the run (not stalled) condition
+  // Reset pin register and the run (not stalled) condition. The pin register of rst
+  // is the one register that is not stalled, so that a reset acts during a stall.
   // ---------------------------------------------------------------------------------
 
   logic rst_q;
@@ -184,7 +161,7 @@ module iqr_tile (
   assign {command_valid_q, coefficient_valid_q, load_valid_q, stage_valid[8:1]} = valid_q;
 
   // ---------------------------------------------------------------------------------
-  // Pin registers
+  // Pin registers: every input but stall, scan_en and scan_in
   // ---------------------------------------------------------------------------------
 
   typedef struct packed {
@@ -300,7 +277,8 @@ module iqr_tile (
   );
 
   // ---------------------------------------------------------------------------------
-  // Stage 2: the products of F, ahead of the loop
+  // Stage 2: the products of F, ahead of the loop: six 18x18 products, each as two
+  // 18x9 products of the halves of c or s
   // ---------------------------------------------------------------------------------
 
   typedef struct packed {
@@ -371,7 +349,7 @@ module iqr_tile (
   );
 
   // ---------------------------------------------------------------------------------
-  // Stage 4: the products of x (loop)
+  // Stage 4: the products of x (loop): six 18x18 products as halves
   // ---------------------------------------------------------------------------------
 
   typedef struct packed {
