@@ -56,10 +56,6 @@ endef
 CTS_ARGS := -clone_clock_gates -max_skew 30
 export CTS_ARGS
 
-# repair on extracted wires after detailed routing
-POST_ROUTE_TCL := tools/hooks/routed_repair.tcl
-export POST_ROUTE_TCL
-
 # router layer ranges for the node's scan-input nets
 NET_LAYERS_TCL := tools/hooks/net_layers.tcl
 export NET_LAYERS_TCL
