@@ -185,7 +185,7 @@ check-floorplan: $(TILE)/placed.def
 	python3 scripts/check_floorplan.py tile --def $< --settings $(iqr_tile_FLOW)/config.mk \
 		--synth $(TILE)/synth.v --lef $(LEF_FILES)
 
-check-node-floorplan: $(BUILD)/iqr_node/routed.def $(TILE_LEF)
+check-node-floorplan: $(BUILD)/iqr_node/final.def $(TILE_LEF)
 	python3 scripts/check_floorplan.py node --def $< --settings $(iqr_node_FLOW)/config.mk \
 		--lef $(LEF_FILES) $(SRAM_LEF) $(TILE_LEF)
 

@@ -3,14 +3,14 @@ include = "signoff/iqr_node.limits.toml"
 design = "designs/iqr_node.json"
 
 # The tile's views come from its own layout; -D tile_views=DIR points at
-# others, and -D layout=DIR at a copy of the node's routed DEF and GDS.
+# others, and -D layout=DIR at a copy of the node's final DEF and GDS.
 [vars]
 tile_views = "build/iqr_tile"
 layout = "build/iqr_node"
 
 [files]
 synth = "build/iqr_node/synth.v"
-def = "$layout/routed.def"
+def = "$layout/final.def"
 gds = "$layout/iqr_node.gds"
 
 [[mode]]

@@ -4,7 +4,7 @@ design = "designs/iqr_tile.json"
 
 [files]
 synth = "build/iqr_tile/synth.v"
-def = "build/iqr_tile/routed.def"
+def = "build/iqr_tile/final.def"
 gds = "build/iqr_tile/iqr_tile.gds"
 
 [[mode]]

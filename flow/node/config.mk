@@ -52,6 +52,10 @@ export ROUTE_SETUP_MARGIN = 5
 export PORT_BUFFER_CELL = BUFx3_ASAP7_75t_SL
 export FILL_CELLS = FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL
 
+# ECO
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 5
+
 # clock tree
 # The tile's own insertion (TILE_CLOCK_MIN to TILE_CLOCK_MAX, in ps) is the
 # late arrival at its registers at SS, from its clk pin, on the routed tile's

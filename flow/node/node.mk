@@ -14,7 +14,7 @@ NODE_COMMON := flow/common/setup.tcl flow/common/checks.tcl flow/common/report.t
 NODE_STAGES := $(NODE)/floorplan.odb $(NODE)/pdn.odb $(NODE)/placed.odb
 
 # The stamps hash the tile's views, so the views must be made first.
-$(foreach stage,floorplan pdn placed cts routed,$(NODE)/$(stage).hash): $(TILE_LEF) $(TILE_LIB) $(TILE_FAST_LIB)
+$(foreach stage,floorplan pdn placed cts routed eco,$(NODE)/$(stage).hash): $(TILE_LEF) $(TILE_LIB) $(TILE_FAST_LIB)
 
 # Only the layout stages read the macros' views; private keeps them out of
 # synthesis, which sees the tile as a black box.
@@ -51,23 +51,36 @@ $(NODE)/cts.def: $(NODE)/cts.odb ;
 # routing and fill, with repair at SS and FF
 $(NODE)/routed.hash: $(NODE)/cts.odb FORCE
 	$(call stamp,$@,$< $(NODE_COMMON) flow/node/route.tcl flow/node/tile_nets.tcl flow/node/clock_arrivals.tcl \
-		$(NET_LAYERS_TCL) $(POST_ROUTE_TCL),$(FAST_LIB_FILES))
+		$(NET_LAYERS_TCL),$(FAST_LIB_FILES))
 $(NODE)/routed.odb: $(NODE)/routed.hash
 	$(call layout,iqr_node,flow/node/route.tcl,routed)
 $(NODE)/routed.odb: private LIB_FILES += $(SRAM_LIB) $(TILE_LIB)
 $(NODE)/routed.odb: private LEF_FILES += $(SRAM_LEF) $(TILE_LEF)
 $(NODE)/routed.odb: private FAST_LIB_FILES += $(SRAM_LIB) $(TILE_FAST_LIB)
-$(NODE)/routed.def $(NODE)/final.v $(NODE)/routed.spef: $(NODE)/routed.odb ;
+$(NODE)/routed.def $(NODE)/routed.v $(NODE)/routed.spef: $(NODE)/routed.odb ;
+
+# ECO on the routed database, and what it changed
+$(NODE)/eco.hash: $(NODE)/routed.odb FORCE
+	$(call stamp,$@,$< $(NODE)/routed.spef $(NODE_COMMON) flow/common/eco.tcl flow/node/eco.tcl flow/node/tile_nets.tcl \
+		$(NET_LAYERS_TCL) scripts/eco_changes.py,$(FAST_LIB_FILES))
+$(NODE)/final.odb: $(NODE)/eco.hash
+	$(call layout,iqr_node,flow/node/eco.tcl,eco)
+	python3 scripts/eco_changes.py --level iqr_node --before $(NODE)/routed.def --after $(NODE)/final.def \
+		--timing $(NODE)/eco_timing.txt --out $(NODE)/eco_report.txt
+$(NODE)/final.odb: private LIB_FILES += $(SRAM_LIB) $(TILE_LIB)
+$(NODE)/final.odb: private LEF_FILES += $(SRAM_LEF) $(TILE_LEF)
+$(NODE)/final.odb: private FAST_LIB_FILES += $(SRAM_LIB) $(TILE_FAST_LIB)
+$(NODE)/final.def $(NODE)/final.v $(NODE)/final.spef $(NODE)/eco_report.txt: $(NODE)/final.odb ;
 
 # GDS with the tiles' own layout. The kit has no layout of the SRAM, so
 # its cell stays empty. The reader looks for relative LEF paths beside the
 # DEF, so the tile's views are given by their full paths.
-$(NODE)/gds.hash: $(NODE)/routed.def $(TILE)/iqr_tile.gds FORCE
+$(NODE)/gds.hash: $(NODE)/final.def $(TILE)/iqr_tile.gds FORCE
 	$(call stamp,$@,$< scripts/def_to_gds.py flow/node/merge_cells.py $(CELL_GDS) $(TILE)/iqr_tile.gds $(PLATFORM_DIR)/KLayout/asap7.lyt)
 $(NODE)/iqr_node.gds: $(NODE)/gds.hash
 	$(GDS_PYTHON) scripts/def_to_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--lef $(LEF_FILES) $(SRAM_LEF) $(abspath $(TILE_LEF)) --cells $(CELL_GDS) $(abspath $(TILE)/iqr_tile.gds) \
-		--allow-empty fakeram_256x128 --top iqr_node $(NODE)/routed.def $@ > $(NODE)/gds.log 2>&1 \
+		--allow-empty fakeram_256x128 --top iqr_node $(NODE)/final.def $@ > $(NODE)/gds.log 2>&1 \
 		|| { tail -20 $(NODE)/gds.log; exit 1; }
 	$(GDS_PYTHON) flow/node/merge_cells.py $@ >> $(NODE)/gds.log 2>&1 || { tail -5 $(NODE)/gds.log; exit 1; }
 	@tail -2 $(NODE)/gds.log
@@ -98,10 +111,10 @@ $(NODE)/placed.png: $(NODE)/placed.def flow/node/picture.tcl
 $(NODE)/placed.png: private LEF_FILES += $(SRAM_LEF) $(TILE_LEF)
 
 # picture of the routed node for runs/, kept under 200 kB
-$(NODE)/routed_picture.hash: $(NODE)/routed.def FORCE
+$(NODE)/routed_picture.hash: $(NODE)/final.def FORCE
 	$(call stamp,$@,$< flow/node/picture.tcl scripts/png_palette.py)
 runs/iqr_node.png: $(NODE)/routed_picture.hash
-	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(NODE)/routed.def > $(NODE)/routed_cells.def
+	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(NODE)/final.def > $(NODE)/routed_cells.def
 	DEF=$(NODE)/routed_cells.def IMAGE=$(NODE)/routed.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/node/picture.tcl > $(NODE)/routed_picture.log 2>&1 \
 		|| { tail -20 $(NODE)/routed_picture.log; exit 1; }
@@ -110,10 +123,10 @@ runs/iqr_node.png: $(NODE)/routed_picture.hash
 runs/iqr_node.png: private LEF_FILES += $(SRAM_LEF) $(TILE_LEF)
 
 # sign-off of the routed node, after the tile's own
-node-signoff: $(NODE)/synth.v $(NODE)/routed.def $(NODE)/iqr_node.gds $(TILE_VIEWS)
+node-signoff: $(NODE)/synth.v $(NODE)/final.def $(NODE)/iqr_node.gds $(TILE_VIEWS)
 	signoff run signoff/iqr_node.toml --out $(BUILD)/signoff/iqr_node -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
-.PHONY: node-floorplan node-pdn node-place node-cts node-route node-gds node-ir node-early node-picture \
+.PHONY: node-floorplan node-pdn node-place node-cts node-route node-eco node-gds node-ir node-early node-picture \
 	node-routed-picture node-signoff
 node-floorplan: $(NODE)/floorplan.odb
 node-pdn: $(NODE)/pdn.odb
@@ -123,6 +136,7 @@ node-ir: $(NODE)/placed_ir.txt
 node-early: $(NODE)/early.pass
 node-picture: $(NODE)/placed.png
 node-route: $(NODE)/routed.odb
+node-eco: $(NODE)/final.odb
 node-gds: $(NODE)/iqr_node.gds
 node-routed-picture: runs/iqr_node.png
 
@@ -130,7 +144,7 @@ node-routed-picture: runs/iqr_node.png
 # session for each corner and mode, and the clock arrivals of both levels
 FLAT := $(BUILD)/checks/flat
 FLAT_RUNS := ss_func ff_func ss_shift ff_shift
-FLAT_INPUTS := $(NODE)/final.v $(NODE)/routed.spef $(TILE)/final.v $(TILE)/routed.spef
+FLAT_INPUTS := $(NODE)/final.v $(NODE)/final.spef $(TILE)/final.v $(TILE)/final.spef
 FLAT_LEFS := $(LEF_FILES) $(SRAM_LEF)
 CLOCK_INSERTION := $(shell sed -n 's/^export CLOCK_INSERTION = *//p' flow/node/config.mk)
 INSERTION_TOLERANCE := 10
@@ -149,8 +163,8 @@ $(FLAT)/%.txt: export TIMING_LEFS = $(FLAT_LEFS)
 $(FLAT)/%.txt: export TIMING_LIBS = $(if $(filter ss_%,$*),$(LIB_FILES),$(FAST_LIB_FILES)) $(SRAM_LIB)
 $(FLAT)/%.txt: export TILE_NETLIST = $(TILE)/final.v
 $(FLAT)/%.txt: export NODE_NETLIST = $(NODE)/final.v
-$(FLAT)/%.txt: export TILE_SPEF = $(TILE)/routed.spef
-$(FLAT)/%.txt: export NODE_SPEF = $(NODE)/routed.spef
+$(FLAT)/%.txt: export TILE_SPEF = $(TILE)/final.spef
+$(FLAT)/%.txt: export NODE_SPEF = $(NODE)/final.spef
 
 $(FLAT)/result.txt: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).txt) scripts/check_flat_timing.py flow/node/config.mk
 	python3 scripts/check_flat_timing.py $(filter %.txt,$^) --tiles 16 --insertion $(or $(CLOCK_INSERTION),missing) \
@@ -165,17 +179,17 @@ NODE_VIEW_LIBS_ss = $(LIB_FILES) $(SRAM_LIB) $(TILE)/iqr_tile_ss.lib
 NODE_VIEW_LIBS_ff = $(FAST_LIB_FILES) $(SRAM_LIB) $(TILE)/iqr_tile_ff.lib
 NODE_VIEW_LIBS_tt = $(TYPICAL_LIB_FILES) $(SRAM_LIB) $(TILE)/iqr_tile_tt.lib
 
-$(NODE)/views.hash: $(NODE)/routed.odb $(NODE)/routed.spef $(TILE_VIEWS) FORCE
-	$(call stamp,$@,$< $(NODE)/routed.spef $(NODE_COMMON) $(TILE_VIEWS) flow/node/views.tcl,$(FAST_LIB_FILES) $(TYPICAL_LIB_FILES))
+$(NODE)/views.hash: $(NODE)/final.odb $(NODE)/final.spef $(TILE_VIEWS) FORCE
+	$(call stamp,$@,$< $(NODE)/final.spef $(NODE_COMMON) $(TILE_VIEWS) flow/node/views.tcl,$(FAST_LIB_FILES) $(TYPICAL_LIB_FILES))
 $(NODE)/iqr_node_%.lib: $(NODE)/views.hash
 	$(call layout,iqr_node,flow/node/views.tcl,views,_$*)
 $(NODE)/iqr_node_%.lib: export VIEW_CORNER = $*
 $(NODE)/iqr_node_%.lib: export VIEW_LIBS = $(NODE_VIEW_LIBS_$*)
 $(NODE)/iqr_node.lef $(NODE)/iqr_node.sdc: $(NODE)/iqr_node_ss.lib ;
 
-NODE_HANDOFF := $(NODE)/iqr_node.gds $(NODE)/iqr_node.lef $(NODE)/iqr_node.sdc $(NODE)/final.v $(NODE)/routed.spef \
+NODE_HANDOFF := $(NODE)/iqr_node.gds $(NODE)/iqr_node.lef $(NODE)/iqr_node.sdc $(NODE)/final.v $(NODE)/final.spef \
 	$(foreach corner,ss ff tt,$(NODE)/iqr_node_$(corner).lib)
 
 .PHONY: node-views handoff
 node-views: $(NODE_HANDOFF)
-handoff: $(TILE_VIEWS) $(TILE)/iqr_tile.gds $(TILE)/final.v $(NODE_HANDOFF)
+handoff: $(TILE_VIEWS) $(TILE)/iqr_tile.gds $(TILE)/final.v $(TILE)/final.spef $(NODE_HANDOFF)

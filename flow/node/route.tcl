@@ -1,4 +1,4 @@
-# Node routing on M2 to M7, fill, final netlist and parasitics
+# Node routing on M2 to M7, fill, routed netlist and parasitics
 
 source flow/common/setup.tcl
 source flow/common/scan.tcl
@@ -57,7 +57,6 @@ report_stage global_routed global_routing
 # detailed route
 detailed_route -output_drc $out/routed_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-if {[info exists ::env(POST_ROUTE_TCL)]} { source $::env(POST_ROUTE_TCL) }
 
 # root delay on extracted wires
 # Before routing, the mean arrival is estimated 15 to 30 ps off what the
@@ -111,7 +110,7 @@ check_supply_pins
 check_macros
 
 save_stage routed
-write_verilog -remove_cells $::env(FILL_CELLS) $out/final.v
+write_verilog -remove_cells $::env(FILL_CELLS) $out/routed.v
 
 # timing on extracted wires
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules

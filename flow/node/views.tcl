@@ -4,13 +4,13 @@ source flow/common/setup.tcl
 
 set corner $::env(VIEW_CORNER)
 foreach lib $::env(VIEW_LIBS) { read_liberty $lib }
-read_db $out/routed.odb
+read_db $out/final.odb
 
 set ::clock_tree_built 1
 set ::timing_view 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-read_spef $out/routed.spef
+read_spef $out/final.spef
 
 write_timing_model -library_name iqr_node_$corner $out/iqr_node_$corner.lib
 

@@ -29,6 +29,12 @@ export ROUTING_LAYER_ADJUSTMENT = 0.2
 export ROUTE_SETUP_MARGIN = 5
 export FILL_CELLS = FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL
 
+# ECO
+# Hold inside the tile is aimed at 5 ps, since a block's hold can read a few
+# ps worse in flat timing at the top than alone.
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 5
+
 # placement
 export PLACE_DENSITY = 0.72
 export CELL_PAD_IN_SITES = 0

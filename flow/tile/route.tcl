@@ -1,4 +1,4 @@
-# Tile routing on M2 to M5, fill and the final netlist
+# Tile routing on M2 to M5, fill and the routed netlist
 
 source flow/common/setup.tcl
 source flow/common/scan.tcl
@@ -26,7 +26,6 @@ report_stage global_routed global_routing
 # detailed route
 detailed_route -output_drc $out/routed_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-if {[info exists ::env(POST_ROUTE_TCL)]} { source $::env(POST_ROUTE_TCL) }
 
 # ASAP7's technology LEF has no antenna rules, so this only confirms that
 # nothing is left to repair.
@@ -39,7 +38,7 @@ check_placement
 check_supply_pins
 
 save_stage routed
-write_verilog -remove_cells $::env(FILL_CELLS) $out/final.v
+write_verilog -remove_cells $::env(FILL_CELLS) $out/routed.v
 
 # timing on extracted wires
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules

@@ -18,7 +18,7 @@ read_sdc $::env(SDC)
 if {$stage ne "placed"} { set_propagated_clock [all_clocks] }
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-if {$stage eq "routed"} {
+if {$stage eq "final"} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $out/iqr_tile_$corner.spef
     read_spef $out/iqr_tile_$corner.spef
