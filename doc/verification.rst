@@ -5,8 +5,8 @@ The node is checked against a bit-exact Python model. The model states
 every rounding and saturation of :doc:`specification`, writes the test
 vectors, and is itself compared with the exact MMSE factor. The
 self-checking testbench was written from :doc:`interface` and the
-specification by an engineer who did not write the RTL, and it reads the
-model's vectors rather than computing results of its own.
+specification, apart from the RTL, and it reads the model's vectors rather
+than computing results of its own.
 
 Reference model
 ---------------
