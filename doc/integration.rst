@@ -10,10 +10,8 @@ Outline and views
 The node is a block of 390.420 x 344.790 um. Its signal pins are on the
 west and east edges on M4 (M6 where they pass over an SRAM) and on the
 north and south edges on M7, with ``clk`` on the west edge at mid-height.
-It routes on M1 to M7 and owns M8 and M9, where ``VDD`` and ``VSS`` come
-as full-height straps 2 um wide on M9 for the chip's bumps. The static drop
-inside the node was judged with bumps 30 um apart of 16 um, and each SRAM
-at 3 mW.
+It routes on M1 to M7 and owns M8 and M9 for its power grid, whose pins on
+M9 are given under Power.
 
 ``make handoff`` writes the views of both levels from the routed layouts:
 
@@ -36,20 +34,13 @@ at 3 mW.
      - ``build/iqr_node/final.v``
      - ``build/iqr_tile/final.v``
    * - Parasitics
-     - ``build/iqr_node/routed.spef``
+     - ``build/iqr_node/final.spef``
      - ``build/iqr_tile/iqr_tile_{ss,tt,ff}.spef``
    * - Constraints
      - ``build/iqr_node/iqr_node.sdc``
      - ``build/iqr_tile/iqr_tile.sdc``
 
-Each timing view is written in a session of its own corner, after the
-clock tree, without the SDC's driving cell, so the chip counts its own
-drivers once. The clock at every register and SRAM of the node arrives
-595 ps after the ``clk`` pin at SS (590.2 ps mean, 48.1 ps spread in the
-flat run of both levels), so nodes that share a clock trunk line up. The
-timing model leaves out the path exceptions between ``clk`` and ``pclk``,
-which makes it tighter than the node on those paths. The SRAM's only view
-is typical, and serves every corner with a 10% derate.
+The timing views and the constraints are described under Timing models.
 
 Chain
 -----
@@ -121,3 +112,347 @@ Tie-offs
    * - ``scan_in``
      - any
      - functional mode
+
+Clock
+-----
+
+The clock tree puts every register and SRAM clock pin of both levels
+595 ps after the ``clk`` pin at SS, and the neighbouring nodes count on
+that figure (``CLOCK_INSERTION`` in ``flow/node/config.mk``), so that nodes
+on one clock trunk line up. Over all those pins the flat timing of the
+clean-checkout sign-off run of commit 7f5c563 gives the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pins
+     - Mean at SS
+     - Spread at SS
+     - Mean at FF
+   * - ``clk``, registers and SRAMs of both levels
+     - 74,479
+     - 590.2 ps
+     - 48.1 ps
+     - 342.6 ps
+   * - ``pclk``, registers
+     - 60
+     - 170.8 ps
+     - 9.6 ps
+     - 89.2 ps
+
+A neighbour sees only the registers that face it. The flat run finds them
+by tracing the routed netlist from the ports: the first registers behind
+each input, and the registers that drive each output. Their earliest and
+latest arrivals, in the same run, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Registers
+     - SS (ps)
+     - FF (ps)
+   * - Channel rows
+     - ``channel_row_*``
+     - ``clk``
+     - 528
+     - 586.2 to 596.5
+     - 327.0 to 333.8
+   * - Chain input
+     - ``chain_in_*``
+     - ``clk``
+     - 131
+     - 583.2 to 605.7
+     - 331.9 to 337.5
+   * - Chain output
+     - ``chain_out_*``
+     - ``clk``
+     - 131
+     - 581.8 to 592.6
+     - 328.4 to 339.4
+   * - Pass-through, first stage
+     - ``fft_in_*``
+     - ``clk``
+     - 257
+     - 581.9 to 608.2
+     - 318.7 to 331.8
+   * - Pass-through, second stage
+     - ``fft_out_*``
+     - ``clk``
+     - 257
+     - 582.9 to 602.5
+     - 323.1 to 342.3
+   * - APB
+     - ``apb_*``
+     - ``pclk``
+     - 29
+     - 167.3 to 173.1
+     - 86.2 to 90.7
+
+All arrivals are the late arrival of the rising edge from the clock pin,
+with the constraints' 5% derate, on the extracted wires of both levels.
+At SS every interface on ``clk`` lies within 13.2 ps of the 595 ps that
+the neighbours expect. At FF there is no shared target, because a
+neighbouring node is the same layout and speeds up with ours. There the
+interfaces sit 0.3 to 23.9 ps ahead of the node's own mean.
+
+As an example, take the chain link between two nodes with the same ``clk``
+edge at both pins. At SS node ``n`` launches from its chain-output
+registers at 581.8 to 592.6 ps and node ``n+1`` captures at 583.2 to
+605.7 ps, so the capturing clock is between 9.4 ps earlier and 23.9 ps
+later than the launching one. At FF the range is 7.5 ps earlier to 9.1 ps
+later.
+
+``pclk`` has no target shared with other blocks. The APB budgets in the
+constraints count from the mean arrival at the ``pclk`` registers, and the
+APB registers lie within 3.5 ps of that mean at SS, so the APB master can
+take the mean above as the node's ``pclk`` insertion.
+
+``make flat-timing`` writes these figures to the SS and FF functional
+reports as ``arrival.*``, and ``scripts/check_flat_timing.py`` prints them.
+
+Power
+-----
+
+On the workload test of the node's bench, in the functional mode at TT,
+sign-off gives the node 217.9 mW in the clean-checkout sign-off run of
+commit 7f5c563:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - Top's own cells, clock tree included
+     - 34.6 mW
+   * - 16 tiles at 9.99 mW
+     - 159.8 mW
+   * - Four SRAMs
+     - 23.4 mW
+   * - Node
+     - 217.9 mW
+
+The activity comes from a simulation without cell delays, so glitch power
+is left out. Each tile counts with the power of the tile's own sign-off
+run on the tile bench's regular schedule, not with its activity in the
+node's workload. The SRAM's view carries no real power figures, so the
+SRAMs' share is what that view gives plus the 3 mW for each SRAM in the
+node's limits, and the total is an estimate.
+
+``VDD`` and ``VSS`` are pins on M9 only, full-height straps 2 um wide that
+alternate across the node (``build/iqr_node/iqr_node.lef``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - First strap, x (um)
+     - Pitch (um)
+     - Height, y (um)
+   * - ``VDD``
+     - 53
+     - 7.76 to 9.76
+     - 7.2
+     - 2.151 to 342.639
+   * - ``VSS``
+     - 54
+     - 4.76 to 6.76
+     - 7.2
+     - 2.151 to 342.639
+
+The static drop was judged with the bump plan of ``BUMP_PITCH`` and
+``BUMP_SIZE`` in ``flow/node/config.mk``, laid out by ``flow/node/ir.tcl``.
+The sites form a grid centred on the die and alternate between ``VDD`` and
+``VSS`` like a chessboard. Each bump feeds every strap of its net under
+its pad at three points along the strap, and those points are the sources
+of the sign-off's drop analysis (``[power]`` in ``signoff/iqr_node.toml``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bump plan
+     - Value
+   * - Pitch
+     - 30 um
+   * - Pad
+     - 16 um
+   * - Grid
+     - 13 x 11 sites, the first at (15.21, 22.395) um
+   * - Sites
+     - 72 ``VDD``, 71 ``VSS``
+   * - Feed points on the straps
+     - 516 ``VDD``, 456 ``VSS``
+
+A chip whose bumps land otherwise on the straps needs the drop judged
+again with its own sites.
+
+The specification's limits allow a static drop of 3% of 0.7 V per rail
+and split it as 2% at the node and 1% inside each tile
+(``signoff/iqr_node.limits.toml``). The node's sign-off measures from the
+bumps to the tiles' pins with the power above, and the tile's sign-off from
+the tile's pins to its cells. Where the two worst spots coincide the drops
+add, and what remains of the 3% is left to the chip's own grid and bumps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Node
+     - Tile
+     - Sum
+     - Left to the chip
+   * - ``VDD``
+     - 1.23% (8.6 mV)
+     - 0.66% (4.6 mV)
+     - 1.89%
+     - 1.11% (7.8 mV)
+   * - ``VSS``
+     - 1.00% (7.0 mV)
+     - 0.79% (5.5 mV)
+     - 1.79%
+     - 1.21% (8.5 mV)
+
+Both levels' figures are from the same sign-off run. The split in the
+limits sets nothing aside for the chip, so the chip's grid must be judged
+against the remainder in the last column.
+
+Timing models
+-------------
+
+``make handoff`` writes a Liberty model of the node at each corner, in a
+session of that corner, from the routed node with its extracted
+parasitics, its propagated clocks and the functional constraints. The
+SDC's driving cells are left out, so the chip counts its own drivers once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Corner
+     - Read with
+   * - ``iqr_node_ss.lib``
+     - SS, 0.63 V, 100 C
+     - the kit's SS cells, ``iqr_tile_ss.lib``
+   * - ``iqr_node_tt.lib``
+     - TT, 0.70 V, 25 C
+     - the kit's TT cells, ``iqr_tile_tt.lib``
+   * - ``iqr_node_ff.lib``
+     - FF, 0.77 V, 0 C
+     - the kit's FF cells, ``iqr_tile_ff.lib``
+
+All three read the same parasitics and the SRAM's one view, which is
+typical (0.7 V, 25 C).
+
+Each model holds the arcs at the node's ports: setup and hold of every
+input that reaches a register, against ``clk`` or ``pclk``, and clock to
+output of every output that a register drives. The APB read data also has
+combinational arcs from ``apb_paddr``, and ``apb_pslverr`` from
+``apb_paddr``, ``apb_psel``, ``apb_penable`` and ``apb_pwrite``. On both
+clocks the model gives the minimum pulse width, the minimum period and the
+clock tree path from the pin to the registers.
+
+A model leaves out the following:
+
+* Every path that starts and ends inside the node, the crossings between
+  ``clk`` and ``pclk`` among them. No path from or to a port crosses
+  between the clocks, so the 1 ns bounds and the hold exceptions that the
+  constraints put on the crossings have nothing to act on in the models.
+  The crossings are signed off with the node.
+* The shift mode. The models are written with ``scan_en`` held at 0, so
+  ``scan_en`` has no arc and the scan ports carry their functional arcs.
+* Real SRAM corners. The SRAM's typical view serves every corner, and the
+  constraints derate its own delays by 10% (1.10 late, 0.90 early) instead
+  of the 5% elsewhere. No port path passes through an SRAM, so the models'
+  port arcs do not depend on it, but every timing figure of the node that
+  crosses an SRAM is an estimate.
+
+Two figures in the models of the clean-checkout sign-off run of commit
+7f5c563 need care. The clock tree paths carry no on-chip variation derate.
+At SS the longest on ``clk`` is 561.7 ps at the smallest input slew, which
+matches the flat run's mean arrival with the derate taken out, while the
+figures under Clock carry it. The SS model also gives ``clk`` a minimum
+period of 1063.4 ps, above the 1 ns period, although the node's sign-off
+and the flat run of both levels meet 1 ns at SS with positive setup slack.
+We have not traced where the model's figure comes from, so the chip's
+timer will report it against the 1 ns clock and it should be read as a
+fault of the model until it is explained.
+
+The chip should use ``build/iqr_node/iqr_node.sdc`` for the node. It holds
+the functional constraints as the node was signed off (clocks, uncertainty,
+derates, ``scan_en`` at 0, the port budgets of :doc:`interface` and the
+bounds between ``clk`` and ``pclk``), without the driving cells. Its port
+budgets name registers inside the node as reference pins, so it applies to
+a run with the node's netlist and parasitics. A run on the models needs
+from it only the two clocks, asynchronous to each other, and ``scan_en``
+held at 0. No model covers the shift mode, which needs the netlist and
+``constraints/iqr_node.shift.sdc``.
+
+Test
+----
+
+Every register of both levels is on one of 17 scan chains. With
+``scan_en`` high every flop takes its scan input and every clock gate is
+open. Chains 0 to 15 shift on ``clk`` and chain 16 on ``pclk``, both with a
+10 ns period (``constraints/iqr_node.shift.sdc``). Chain ``k`` enters at
+``scan_in[k]``, runs through the four chains of ``u_tile_k`` (955, 956,
+955 and 956 flops) and then through 832 or 833 of the top's registers, and
+leaves at ``scan_out[k]``. Chain 16 holds the APB registers.
+
+The lengths come from the scan check's chain trace of the clean-checkout
+sign-off run of commit 7f5c563 (``scripts/scan_chains.py`` on the routed
+netlists):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+     - Output
+   * - 0, 1, 2, 4, 5, 7, 8, 10, 11, 13, 14
+     - ``clk``
+     - 4,655
+     - inverted
+   * - 3, 6, 9, 12, 15
+     - ``clk``
+     - 4,654
+     - true
+   * - 16
+     - ``pclk``
+     - 60
+     - true
+
+An inverted chain has an odd number of inversions along it and delivers
+the complement of what was shifted in, which the chip's patterns must
+allow for. A full load takes as many shift cycles as the longest chain.
+
+The project's scan check (``make netlist-checks``) is a shift simulation of
+the routed netlists without cell delays. It shifts patterns through every
+chain and compares what comes out, so it shows that every chain is
+connected, in order and of the length above. It has no capture cycle, so
+capture, at-speed behaviour and fault coverage are not checked, and the
+chip's test patterns must come from its own test flow.
+
+Open items
+----------
+
+No sign-off item is open, and ``signoff/pending`` is empty at this
+release. The README names these weak points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - Hold inside the tile has 2.2 ps of slack at FF, the same in the flat
+       run.
+     - the tile's sign-off and ``make flat-timing``
+   * - The scan checks are functional, without delays or a capture cycle.
+     - Test
+   * - SRAM timing rests on the macro's typical-only view, derated by 10%,
+       so every node timing figure that crosses an SRAM is an estimate.
+     - Timing models

@@ -7,6 +7,9 @@ from pathlib import Path
 
 GROUPS = ["", ".stall", ".broadcast", ".gather"]
 CLOCK_KINDS = ["top", "tile", "sram", "all"]
+INTERFACES = {"channel_row": "clk", "chain_in": "clk", "chain_out": "clk", "pass_first": "clk",
+              "pass_second": "clk", "apb": "pclk"}
+ARRIVAL_RUNS = ["ss_func", "ff_func"]
 
 
 def read_report(path):
@@ -24,6 +27,18 @@ def number(figures, key, path):
         raise SystemExit(f"check_flat_timing: {path} has no {key}")
     try:
         return float(figures[key].split()[0])
+    except ValueError:
+        raise SystemExit(f"check_flat_timing: {path}: {key} is {figures[key]!r}")
+
+
+def arrivals(figures, key, path):
+    if key not in figures:
+        raise SystemExit(f"check_flat_timing: {path} has no {key}")
+    values = figures[key].split()
+    try:
+        if len(values) != 4:
+            raise ValueError
+        return int(values[0]), *map(float, values[1:])
     except ValueError:
         raise SystemExit(f"check_flat_timing: {path}: {key} is {figures[key]!r}")
 
@@ -51,9 +66,11 @@ def main():
     check(set(given) == wanted, "reports", ", ".join(sorted(given)) + f"; wanted {', '.join(sorted(wanted))}")
 
     clocks = None
+    reports = {}
     for run in sorted(given):
         path = given[run]
         figures = read_report(path)
+        reports[run] = figures
         cells = int(number(figures, "cells", path))
         tiles = int(number(figures, "tiles", path))
         check(tiles == args.tiles, f"{run} tiles linked from their netlist", f"{tiles}, wanted {args.tiles}")
@@ -94,6 +111,29 @@ def main():
                       f"mean {mean:.1f} ps, wanted {args.insertion:g} +- {args.insertion_tolerance:g} ps")
                 check(high - low <= args.max_skew, f"skew across both levels ({run})",
                       f"{high - low:.1f} ps over {count} pins, limit {args.max_skew:g} ps")
+
+    # clock arrivals behind each interface
+    corners = {run: {key: arrivals(reports[run], f"arrival.{key}", given[run]) for key in ["clk", "pclk", *INTERFACES]}
+               for run in ARRIVAL_RUNS if run in reports}
+    check(len(corners) == len(ARRIVAL_RUNS), "clock arrivals behind the interfaces",
+          "reported in " + (", ".join(corners) or "no report") + f"; wanted {', '.join(ARRIVAL_RUNS)}")
+    if corners:
+        counts = {key: {figures[key][0] for figures in corners.values()} for key in INTERFACES}
+        check(all(len(found) == 1 and min(found) > 0 for found in counts.values()),
+              "registers traced behind every interface, the same at each corner",
+              ", ".join(f"{'/'.join(map(str, sorted(found)))} {key}" for key, found in counts.items()))
+        for key in ["clk", "pclk", *INTERFACES]:
+            parts = []
+            for run, figures in corners.items():
+                count, mean, low, high = figures[key]
+                part = f"{run[:2].upper()} {low:.1f} to {high:.1f} ps, mean {mean:.1f}"
+                if run == "ss_func" and key in INTERFACES:
+                    clock = INTERFACES[key]
+                    wanted = args.insertion if clock == "clk" else figures["pclk"][1]
+                    part += f" ({low - wanted:+.1f} to {high - wanted:+.1f} from {wanted:.1f})"
+                parts.append(part)
+            what = "pins" if key in ("clk", "pclk") else "registers"
+            lines.append(f"      {key:<11} {count:6d} {what:<9}  " + "   ".join(parts))
 
     lines.append(f"check_flat_timing: {failures} failed")
     Path(args.out).write_text("\n".join(lines) + "\n")

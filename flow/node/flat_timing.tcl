@@ -91,7 +91,7 @@ foreach {check delay} {setup max hold min} {
     }
 }
 
-# clock arrivals at every register and SRAM clock pin of both levels
+# nets of a clock's tree, through buffers, inverters and clock gates
 proc clock_nets {port} {
     set found [dict create [[[ord::get_db_block] findBTerm $port] getNet] 1]
     set pending [dict keys $found]
@@ -114,10 +114,55 @@ proc clock_nets {port} {
     return $found
 }
 
-if {$corner eq "ss" && $mode eq "func"} {
+# Registers behind the ports that match the patterns: from each input to
+# the D pins of the first registers, and from each output back to the
+# registers that drive it. Clock gates and SRAMs end a trace.
+proc port_registers {patterns} {
+    set block [ord::get_db_block]
+    set found [dict create]
+    foreach direction {INPUT OUTPUT} {
+        set forward [expr {$direction eq "INPUT"}]
+        set nets {}
+        foreach bterm [$block getBTerms] {
+            if {[$bterm getIoType] ne $direction || [$bterm getNet] eq "NULL"} continue
+            foreach pattern $patterns {
+                if {[string match $pattern [$bterm getName]]} {
+                    lappend nets [$bterm getNet]
+                    break
+                }
+            }
+        }
+        set seen [dict create]
+        foreach net $nets { dict set seen $net 1 }
+        for {set index 0} {$index < [llength $nets]} {incr index} {
+            foreach iterm [[lindex $nets $index] getITerms] {
+                if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match SDFH* $master]} {
+                    if {!$forward || [[$iterm getMTerm] getName] eq "D"} { dict set found [$inst getName] 1 }
+                    continue
+                }
+                if {[regexp {^(ICG|fakeram_)} $master]} continue
+                foreach other [$inst getITerms] {
+                    if {$forward ? ![$other isOutputSignal] : ![$other isInputSignal]} continue
+                    set next [$other getNet]
+                    if {$next ne "NULL" && ![dict exists $seen $next]} {
+                        dict set seen $next 1
+                        lappend nets $next
+                    }
+                }
+            }
+        }
+    }
+    dict keys $found
+}
+
+if {$mode eq "func"} {
     set core_nets [clock_nets clk]
     set apb_nets [clock_nets pclk]
     set kinds [dict create top {} tile {} sram {}]
+    set apb_arrivals {}
     set unreached {}
     foreach inst [[ord::get_db_block] getInsts] {
         set master [[$inst getMaster] getName]
@@ -131,20 +176,57 @@ if {$corner eq "ss" && $mode eq "func"} {
             continue
         }
         set net [$iterm getNet]
-        if {$net ne "NULL" && [dict exists $apb_nets $net]} continue
+        if {$net ne "NULL" && [dict exists $apb_nets $net]} {
+            lappend apb_arrivals [pin_arrival [get_pins [$inst getName]/CLK]]
+            continue
+        }
         if {$net eq "NULL" || ![dict exists $core_nets $net]} {
             lappend unreached [$inst getName]
             continue
         }
         dict lappend kinds $kind [pin_arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
     }
-    dict for {kind arrivals} $kinds {
-        lassign [spread $arrivals] mean low high count
-        puts $report [format "clock.%s %d %.1f %.1f %.1f" $kind $count $mean $low $high]
+
+    # clock arrivals at every register and SRAM clock pin of both levels
+    if {$corner eq "ss"} {
+        dict for {kind arrivals} $kinds {
+            lassign [spread $arrivals] mean low high count
+            puts $report [format "clock.%s %d %.1f %.1f %.1f" $kind $count $mean $low $high]
+        }
+        lassign [spread [concat {*}[dict values $kinds]]] mean low high count
+        puts $report [format "clock.all %d %.1f %.1f %.1f" $count $mean $low $high]
+        puts $report "clock.unreached [llength $unreached] [lrange $unreached 0 4]"
     }
+
+    # The port budgets count from the mean arrival on each clock, so both
+    # means are given at each corner beside the interfaces' registers.
     lassign [spread [concat {*}[dict values $kinds]]] mean low high count
-    puts $report [format "clock.all %d %.1f %.1f %.1f" $count $mean $low $high]
-    puts $report "clock.unreached [llength $unreached] [lrange $unreached 0 4]"
+    puts $report [format "arrival.clk %d %.1f %.1f %.1f" $count $mean $low $high]
+    lassign [spread $apb_arrivals] mean low high count
+    puts $report [format "arrival.pclk %d %.1f %.1f %.1f" $count $mean $low $high]
+
+    # registers behind each interface
+    set interfaces {
+        channel_row clk {channel_row_*}
+        chain_in clk {chain_in_*}
+        chain_out clk {chain_out_*}
+        pass_first clk {fft_in_*}
+        pass_second clk {fft_out_*}
+        apb pclk {apb_*}
+    }
+    foreach {interface clock patterns} $interfaces {
+        set nets [expr {$clock eq "clk" ? $core_nets : $apb_nets}]
+        set arrivals {}
+        foreach name [port_registers $patterns] {
+            set net [[[[ord::get_db_block] findInst $name] findITerm CLK] getNet]
+            if {$net eq "NULL" || ![dict exists $nets $net]} {
+                error "flat_timing: $name, behind the $interface ports, is not on $clock"
+            }
+            lappend arrivals [pin_arrival [get_pins $name/CLK]]
+        }
+        lassign [spread $arrivals] mean low high count
+        puts $report [format "arrival.%s %d %.1f %.1f %.1f" $interface $count $mean $low $high]
+    }
 }
 close $report
 
