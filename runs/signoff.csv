@@ -3,28 +3,28 @@ iqr_node,bench_cycles,10653
 iqr_node,bench_cycles_per_group,256
 iqr_node,bench_steady_from_ns,3673
 iqr_node,bench_steady_to_ns,8793
-iqr_node,cell_area_um2,12568.7
+iqr_node,cell_area_um2,12309.4
 iqr_node,core_area_um2,125388
 iqr_node,die_area_um2,134613
 iqr_node,excepted_endpoints,116
 iqr_node,exceptions,10
-iqr_node,hold_slack_ns,0.009257
+iqr_node,hold_slack_ns,0.008124
 iqr_node,max_delays_ns,1
 iqr_node,period_ns,1
-iqr_node,power_mw,217.862
-iqr_node,setup_slack_ns,0.012155
+iqr_node,power_mw,217.454
+iqr_node,setup_slack_ns,0.029053
 iqr_node,synth_cells,36317
-iqr_node,timed_endpoints,69652
-iqr_node,wire_length_um,1.40386e+06
-iqr_tile,cell_area_um2,3507.79
+iqr_node,timed_endpoints,69556
+iqr_node,wire_length_um,1.35078e+06
+iqr_tile,cell_area_um2,3520.87
 iqr_tile,core_area_um2,4897.76
 iqr_tile,die_area_um2,5215.58
 iqr_tile,excepted_endpoints,0
 iqr_tile,exceptions,2
-iqr_tile,hold_slack_ns,0.002164
+iqr_tile,hold_slack_ns,0.00531
 iqr_tile,period_ns,1
-iqr_tile,power_mw,9.99045
-iqr_tile,setup_slack_ns,0.005567
+iqr_tile,power_mw,10.0073
+iqr_tile,setup_slack_ns,0.005485
 iqr_tile,synth_cells,17809
 iqr_tile,timed_endpoints,16402
-iqr_tile,wire_length_um,110789
+iqr_tile,wire_length_um,110979
