@@ -59,3 +59,7 @@ export CTS_ARGS
 # router layer ranges for the node's scan-input nets
 NET_LAYERS_TCL := tools/hooks/net_layers.tcl
 export NET_LAYERS_TCL
+
+# model writer settings for the blocks' timing views
+VIEW_SETTINGS_TCL := tools/hooks/view_settings.tcl
+export VIEW_SETTINGS_TCL
