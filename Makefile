@@ -150,6 +150,7 @@ $(BUILD)/early/iqr_node.pass: $(BUILD)/early/iqr_node.hash
 include flow/node/node.mk
 include scripts/checks.mk
 include scripts/account.mk
+include scripts/views.mk
 
 .PHONY: all synth tile-synth node-synth tile-floorplan tile-pdn tile-place tile-equiv tile-picture \
 	early check-floorplan check-node-floorplan slvt-share model-tests design-checks ci clean signoff signoff-scripts
@@ -166,7 +167,8 @@ signoff:
 # the project's own checks of both routed levels
 ROUTED_CHECKS := $(BUILD)/checks/routed
 signoff-scripts:
-	@failed=""; for target in flat-timing check-floorplan check-node-floorplan slvt-share cell-account; do \
+	@failed=""; for target in flat-timing check-floorplan check-node-floorplan slvt-share cell-account \
+			check-timing-views check-timing-views-bad check-abstract check-abstract-bad; do \
 		$(MAKE) $$target || failed="$$failed $$target"; done; \
 	$(MAKE) -k netlist-checks CHECKS=$(ROUTED_CHECKS) TILE_CHECK_NETLIST=$(TILE)/final.v \
 		NODE_CHECK_NETLIST=$(NODE)/final.v || failed="$$failed netlist-checks"; \

@@ -184,6 +184,21 @@ the clean-checkout run of ``make signoff`` named in the README.
    * - SLVT share of cells, 32% at most
      - ``slvt-share``
      - routed tile 15.6%, routed top 19.4%, node with its tiles 16.4%
+   * - Timing models of both levels against their routed netlists and
+       parasitics: worst setup and hold slack at each interface, SS and FF,
+       both modes, within 3 ps unless a known difference, and the same
+       ports timed
+     - ``check-timing-views``
+     - tile 32 and node 56 slacks, largest difference 0.88 ps (node
+       ``fft`` setup, FF shift), no known difference. Seen to fail on a
+       tile view with the setup time at ``stall`` 20 ps longer (-20.02 ps)
+   * - Node abstract against the final DEF and the GDS: outline, every
+       pin's name, layer and shape, obstructions over every routed layer,
+       the GDS top cell, pin shapes and labels
+     - ``check-abstract``
+     - 1,035 pins and 1,140 rectangles alike in LEF, DEF and GDS, M1 to M9
+       obstructed. Seen to fail on a LEF with ``channel_row_valid`` moved
+       1 um north
 
 Each was seen to fail on a bad input: a cut or crossed chain, a wrong
 length or polarity, untied test enables, an unreset control output, pins

@@ -180,7 +180,7 @@ NODE_VIEW_LIBS_ff = $(FAST_LIB_FILES) $(SRAM_LIB) $(TILE)/iqr_tile_ff.lib
 NODE_VIEW_LIBS_tt = $(TYPICAL_LIB_FILES) $(SRAM_LIB) $(TILE)/iqr_tile_tt.lib
 
 $(NODE)/views.hash: $(NODE)/final.odb $(NODE)/final.spef $(TILE_VIEWS) FORCE
-	$(call stamp,$@,$< $(NODE)/final.spef $(NODE_COMMON) $(TILE_VIEWS) flow/node/views.tcl,$(FAST_LIB_FILES) $(TYPICAL_LIB_FILES))
+	$(call stamp,$@,$< $(NODE)/final.spef $(NODE_COMMON) $(TILE_VIEWS) flow/node/views.tcl $(VIEW_SETTINGS_TCL),$(FAST_LIB_FILES) $(TYPICAL_LIB_FILES))
 $(NODE)/iqr_node_%.lib: $(NODE)/views.hash
 	$(call layout,iqr_node,flow/node/views.tcl,views,_$*)
 $(NODE)/iqr_node_%.lib: export VIEW_CORNER = $*
@@ -192,4 +192,5 @@ NODE_HANDOFF := $(NODE)/iqr_node.gds $(NODE)/iqr_node.lef $(NODE)/iqr_node.sdc $
 
 .PHONY: node-views handoff
 node-views: $(NODE_HANDOFF)
-handoff: $(TILE_VIEWS) $(TILE)/iqr_tile.gds $(TILE)/final.v $(TILE)/final.spef $(NODE_HANDOFF)
+HANDOFF_FILES := $(TILE_VIEWS) $(TILE)/iqr_tile.gds $(TILE)/final.v $(TILE)/final.spef $(NODE_HANDOFF)
+handoff: $(HANDOFF_FILES)

@@ -54,7 +54,7 @@ VIEW_CORNERS := ss ff tt
 export VIEW_STAGE
 
 $(TILE)/views.hash: $(TILE)/$(VIEW_STAGE).odb FORCE
-	$(call stamp,$@,$< $(TILE_COMMON) flow/tile/views.tcl,$(VIEW_STAGE) $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES))
+	$(call stamp,$@,$< $(TILE_COMMON) flow/tile/views.tcl $(VIEW_SETTINGS_TCL),$(VIEW_STAGE) $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES))
 $(TILE)/iqr_tile_%.lib: $(TILE)/views.hash
 	$(call layout,iqr_tile,flow/tile/views.tcl,views,_$*)
 $(TILE)/iqr_tile_%.lib: export VIEW_CORNER = $*

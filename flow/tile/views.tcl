@@ -26,6 +26,9 @@ if {$stage eq "final"} {
     estimate_parasitics -placement
 }
 
+# The model must carry the figures that the tile is signed off with.
+if {![info exists ::env(VIEW_SETTINGS_TCL)]} { error "views: VIEW_SETTINGS_TCL names no model writer settings" }
+source $::env(VIEW_SETTINGS_TCL)
 write_timing_model -library_name iqr_tile_$corner $out/iqr_tile_$corner.lib
 
 # The abstract and the constraints do not depend on the corner.
