@@ -456,40 +456,61 @@ flat timing across both levels measures the result.
 Size and tile count
 -------------------
 
-The first full-size synthesis at the slow corner replaced the plan's
-estimates. Cell counts are from the synthesized netlists before scan and
-placement (buffers and ties included).
+The plan estimated the tile at 24,000 cells and the top at 17,000. The
+first full-size synthesis at the slow corner replaced those estimates, and
+the corrected plan is about 18,000 cells for the tile and about 36,000 for
+the top, both as synthesized. The limits allow synthesis up to 1.5 times
+their cell settings, which are twice the first plan (48,000 for the tile
+and 34,000 for the top), so the top may reach 51,000 synthesized cells.
+Cell counts below include buffers and ties and leave out taps, fill and
+macros. The placed and final counts are from the clean-checkout run named
+in the README.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Estimate
+     - First plan
+     - Corrected plan
      - Synthesized
      - Of which flops
-     - Cell area
+     - Synthesized area
+     - Placed
+     - Final
    * - Tile
      - 24,000
+     - 18,000
      - 17,809
      - 3,822
      - 2,847 um2
-   * - Top (tiles as black boxes, SRAMs excluded)
+     - 19,238
+     - 20,818
+   * - Top (tiles and SRAMs as macros)
      - 17,000
-     - 36,327
+     - 36,000
+     - 36,317
      - 13,383
-     - 6,673 um2
+     - 6,668 um2
+     - 65,821
+     - 85,152
    * - Node, 16 tiles
      - 400,000
-     - 321,271
+     - 324,000
+     - 321,261
      -
      -
+     - 373,629
+     - 418,240
 
-The tile is smaller than planned because the multipliers map to compact
-adder trees. The top is larger, mostly in registers that the
-specification asks for: the receive and transmit FIFOs (16 entries of 129
-bits each), the parameter FIFOs, the SRAM read paths and the rotation
-unit's pipeline. It stays within the 1.5 times the planned 34,000 cells
-that the limits allow at synthesis.
+The tile is smaller than the first plan because its multipliers map to
+compact adder trees. The top is twice the first plan, mostly in registers
+that the specification asks for: the receive and transmit FIFOs (16
+entries of 129 bits each), the parameter FIFOs, the SRAM read paths and the
+rotation unit's pipeline. After synthesis the top more than doubles again.
+Most of the growth is repeaters that routing puts on the nets into the
+tiles and on the pass-through bus, and the scan flops and hold buffers
+come next. ``make cell-account`` counts every class, and its run record
+(Cell account of the final layouts) gives the table.
 
 The tile count may be 12 to 16. Sixteen tiles give the count nearest
 400,000 (about 321,000 synthesized, more once placed), so the count stays

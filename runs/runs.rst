@@ -104,6 +104,35 @@ own, named by its title in the last column.
      - 3531
      - clean checkouts of 627f6d7 to 7f5c563, identical to route-4; sign-off
        passed, on the tile's own bench from 1370157, :doc:`release_signoff`
+   * - route-5
+     - routed, before the ECO
+     - +4.0
+     - 0.0
+     - +2.2
+     - 0
+     - 0
+     - 3529
+     - 5faeebe, routing without the repair on extracted wires
+   * - eco-1
+     - ECO
+     - -23.8
+     - -917.8
+     - +5.6
+     - 0
+     - 0
+     - 3544
+     - a second hold pass against the shift constraints broke setup; not
+       kept, :doc:`eco`
+   * - eco-2
+     - ECO
+     - +5.4
+     - 0.0
+     - +5.1
+     - 0
+     - 0
+     - 3544
+     - 5faeebe, 194 hold buffers, 62 cells resized; sign-off passed (setup
+       +5.5 ps, hold +5.3 ps), :doc:`eco`
 
 Node runs
 =========
@@ -311,3 +340,23 @@ ones that the run read.
      - 7f5c563, M6 over the tiles at 2.7 um; sign-off passed (setup
        +12.2 ps, hold +9.3 ps, drop 1.23%), flat timing 590.2 ps mean,
        48.1 ps spread, :doc:`release_signoff`
+   * - node-route-11
+     - routed, before the ECO
+     - +22.2
+     - 0.0
+     - +9.0
+     - 0
+     - 0
+     - 101,758
+     - 5faeebe, on the tile's ECO views, routing without the repair on
+       extracted wires
+   * - node-eco-1
+     - ECO
+     - +22.2
+     - 0.0
+     - +9.0
+     - 0
+     - 0
+     - 101,758
+     - 5faeebe, nothing under the margins, layout unchanged; sign-off
+       passed (setup +29.1 ps, hold +8.1 ps, drop 1.24%), :doc:`eco`
