@@ -88,11 +88,11 @@ track use over a tile row, and the SRAM paths with their 10% derate.
      - Stall 0.55 + 0.25 ns to the clock gate's clock pin, broadcasts
        0.65 + 0.20 ns, gather 0.70 + 0.15 ns; clock gates drive their
        registers unbuffered.
-     - Flat timing of the routed node with its routed tiles
-       (``make flat-timing``): setup at SS through the tiles' stall pins
-       +182.3 ps, broadcast pins +110.4 ps and term pins +329.7 ps; hold
-       at FF +104.6, +60.6 and +21.5 ps. The tile's sign-off run holds the
-       budgets at its ports (setup +5.6 ps at SS)
+     - Flat timing of the final node with its final tiles
+       (``make flat-timing``, release run): setup at SS through the tiles'
+       stall pins +132.7 ps, broadcast pins +92.0 ps and term pins
+       +396.5 ps; hold at FF +115.3, +64.1 and +21.8 ps. The tile's
+       sign-off run holds the budgets at its ports (setup +5.5 ps at SS)
    * - R2-1
      - A stall during a streaming SRAM read: A is in the capture register,
        B on the macro output, and the stall rises. The capture register

@@ -13,7 +13,8 @@ north and south edges on M7, with ``clk`` on the west edge at mid-height.
 It routes on M1 to M7 and owns M8 and M9 for its power grid, whose pins on
 M9 are given under Power.
 
-``make handoff`` writes the views of both levels from the routed layouts:
+``make handoff`` writes the views of both levels from the final layouts,
+which the ECO stage saves after routing:
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +121,9 @@ The clock tree puts every register and SRAM clock pin of both levels
 595 ps after the ``clk`` pin at SS, and the neighbouring nodes count on
 that figure (``CLOCK_INSERTION`` in ``flow/node/config.mk``), so that nodes
 on one clock trunk line up. Over all those pins the flat timing of the
-clean-checkout sign-off run of commit 7f5c563 gives the figures below.
+release run (release-5 in Clean-checkout sign-off of both levels), whose
+layouts are byte-identical to those of the working tree of commit a23bb0b,
+gives the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -132,17 +135,17 @@ clean-checkout sign-off run of commit 7f5c563 gives the figures below.
      - Mean at FF
    * - ``clk``, registers and SRAMs of both levels
      - 74,479
-     - 590.2 ps
-     - 48.1 ps
-     - 342.6 ps
+     - 588.9 ps
+     - 64.4 ps
+     - 354.8 ps
    * - ``pclk``, registers
      - 60
-     - 170.8 ps
-     - 9.6 ps
-     - 89.2 ps
+     - 155.5 ps
+     - 5.3 ps
+     - 80.2 ps
 
 A neighbour sees only the registers that face it. The flat run finds them
-by tracing the routed netlist from the ports: the first registers behind
+by tracing the final netlist from the ports: the first registers behind
 each input, and the registers that drive each output. Their earliest and
 latest arrivals, in the same run, are:
 
@@ -159,56 +162,56 @@ latest arrivals, in the same run, are:
      - ``channel_row_*``
      - ``clk``
      - 528
-     - 586.2 to 596.5
-     - 327.0 to 333.8
+     - 581.7 to 594.8
+     - 337.1 to 351.9
    * - Chain input
      - ``chain_in_*``
      - ``clk``
      - 131
-     - 583.2 to 605.7
-     - 331.9 to 337.5
+     - 595.9 to 601.6
+     - 346.3 to 349.4
    * - Chain output
      - ``chain_out_*``
      - ``clk``
      - 131
-     - 581.8 to 592.6
-     - 328.4 to 339.4
+     - 576.3 to 583.1
+     - 330.3 to 341.3
    * - Pass-through, first stage
      - ``fft_in_*``
      - ``clk``
      - 257
-     - 581.9 to 608.2
-     - 318.7 to 331.8
+     - 577.8 to 588.8
+     - 332.6 to 343.5
    * - Pass-through, second stage
      - ``fft_out_*``
      - ``clk``
      - 257
-     - 582.9 to 602.5
-     - 323.1 to 342.3
+     - 578.2 to 626.6
+     - 322.6 to 349.5
    * - APB
      - ``apb_*``
      - ``pclk``
      - 29
-     - 167.3 to 173.1
-     - 86.2 to 90.7
+     - 153.4 to 155.8
+     - 77.4 to 80.1
 
 All arrivals are the late arrival of the rising edge from the clock pin,
 with the constraints' 5% derate, on the extracted wires of both levels.
-At SS every interface on ``clk`` lies within 13.2 ps of the 595 ps that
-the neighbours expect. At FF there is no shared target, because a
-neighbouring node is the same layout and speeds up with ours. There the
-interfaces sit 0.3 to 23.9 ps ahead of the node's own mean.
+At SS every interface on ``clk`` lies within 18.7 ps of the 595 ps that
+the neighbours expect, except the second stage of the pass-through, whose
+latest register sits 31.6 ps after it. At FF there is no shared target,
+because a neighbouring node is the same layout and speeds up with ours.
+There the interfaces sit 2.9 to 32.2 ps ahead of the node's own mean.
 
 As an example, take the chain link between two nodes with the same ``clk``
 edge at both pins. At SS node ``n`` launches from its chain-output
-registers at 581.8 to 592.6 ps and node ``n+1`` captures at 583.2 to
-605.7 ps, so the capturing clock is between 9.4 ps earlier and 23.9 ps
-later than the launching one. At FF the range is 7.5 ps earlier to 9.1 ps
-later.
+registers at 576.3 to 583.1 ps and node ``n+1`` captures at 595.9 to
+601.6 ps, so the capturing clock is between 12.8 and 25.3 ps later than
+the launching one. At FF it is 5.0 to 19.1 ps later.
 
 ``pclk`` has no target shared with other blocks. The APB budgets in the
 constraints count from the mean arrival at the ``pclk`` registers, and the
-APB registers lie within 3.5 ps of that mean at SS, so the APB master can
+APB registers lie within 2.1 ps of that mean at SS, so the APB master can
 take the mean above as the node's ``pclk`` insertion.
 
 ``make flat-timing`` writes these figures to the SS and FF functional
@@ -218,8 +221,7 @@ Power
 -----
 
 On the workload test of the node's bench, in the functional mode at TT,
-sign-off gives the node 217.9 mW in the clean-checkout sign-off run of
-commit 7f5c563:
+sign-off gives the node 217.5 mW in the release run:
 
 .. list-table::
    :header-rows: 1
@@ -227,13 +229,13 @@ commit 7f5c563:
    * - Part
      - Power
    * - Top's own cells, clock tree included
-     - 34.6 mW
-   * - 16 tiles at 9.99 mW
-     - 159.8 mW
+     - 33.9 mW
+   * - 16 tiles at 10.01 mW
+     - 160.1 mW
    * - Four SRAMs
      - 23.4 mW
    * - Node
-     - 217.9 mW
+     - 217.5 mW
 
 The activity comes from a simulation without cell delays, so glitch power
 is left out. Each tile counts with the power of the tile's own sign-off
@@ -306,25 +308,25 @@ add, and what remains of the 3% is left to the chip's own grid and bumps:
      - Sum
      - Left to the chip
    * - ``VDD``
-     - 1.23% (8.6 mV)
-     - 0.66% (4.6 mV)
-     - 1.89%
-     - 1.11% (7.8 mV)
+     - 1.236% (8.65 mV)
+     - 0.657% (4.60 mV)
+     - 1.893%
+     - 1.107% (7.75 mV)
    * - ``VSS``
-     - 1.00% (7.0 mV)
-     - 0.79% (5.5 mV)
-     - 1.79%
-     - 1.21% (8.5 mV)
+     - 1.005% (7.03 mV)
+     - 0.802% (5.61 mV)
+     - 1.807%
+     - 1.193% (8.35 mV)
 
-Both levels' figures are from the same sign-off run. The split in the
-limits sets nothing aside for the chip, so the chip's grid must be judged
-against the remainder in the last column.
+Both levels' figures are from the release run. The split in the limits
+sets nothing aside for the chip, so the chip's grid must be judged against
+the remainder in the last column.
 
 Timing models
 -------------
 
 ``make handoff`` writes a Liberty model of the node at each corner, in a
-session of that corner, from the routed node with its extracted
+session of that corner, from the node's final layout with its extracted
 parasitics, its propagated clocks and the functional constraints. The
 SDC's driving cells are left out, so the chip counts its own drivers once.
 
@@ -370,16 +372,49 @@ A model leaves out the following:
   port arcs do not depend on it, but every timing figure of the node that
   crosses an SRAM is an estimate.
 
-Two figures in the models of the clean-checkout sign-off run of commit
-7f5c563 need care. The clock tree paths carry no on-chip variation derate.
-At SS the longest on ``clk`` is 561.7 ps at the smallest input slew, which
-matches the flat run's mean arrival with the derate taken out, while the
-figures under Clock carry it. The SS model also gives ``clk`` a minimum
-period of 1063.4 ps, above the 1 ns period, although the node's sign-off
-and the flat run of both levels meet 1 ns at SS with positive setup slack.
-We have not traced where the model's figure comes from, so the chip's
-timer will report it against the 1 ns clock and it should be read as a
-fault of the model until it is explained.
+The model writer can add a margin for gate inputs that a reset in the
+parent could switch together. Neither the node's own timing nor sign-off
+counts that effect, so the views are written with the margin turned off
+(``tools/hooks/view_settings.tcl``, with a note in ``tools/README.rst``).
+While it was on, the node's SS view gave ``clk`` a minimum period of
+1046.4 ps, where the node's own paths need 974.9 ps, and a slew limit of
+32 ps instead of about 318 ps. It also made the
+hold of ``channel_row_valid`` 3.7 ps (func) and 6.0 ps (shift) tighter
+than the netlist's.
+
+The models of the release run give these figures on the clock pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Minimum period, ``clk``
+     - 974.9 ps
+     - 701.8 ps
+     - 559.7 ps
+   * - Minimum period, ``pclk``
+     - 600.2 ps
+     - 408.7 ps
+     - 304.9 ps
+   * - Maximum transition, ``clk``
+     - 318.5 ps
+     - 318.5 ps
+     - 318.4 ps
+
+OpenSTA, timing the final netlist and parasitics with the same
+constraints, gives the same SS period for ``clk`` as the model, 2.9 ps
+under the router's figure, so the chip's timer will see the node meet the
+1 ns clock at SS.
+
+The clock tree paths in the models carry no on-chip variation derate and
+start from an ideal edge at the clock pin, without the SDC's driving cell.
+At SS the longest on ``clk`` is 581.7 ps at the smallest input slew, the
+latest arrival at the top's register and SRAM clock pins when the node is
+timed the same way. The figures under Clock carry both the 5% derate and
+the driving cell, which add 44.9 ps at the latest of those pins.
 
 The chip should use ``build/iqr_node/iqr_node.sdc`` for the node. It holds
 the functional constraints as the node was signed off (clocks, uncertainty,
@@ -402,9 +437,8 @@ open. Chains 0 to 15 shift on ``clk`` and chain 16 on ``pclk``, both with a
 955 and 956 flops) and then through 832 or 833 of the top's registers, and
 leaves at ``scan_out[k]``. Chain 16 holds the APB registers.
 
-The lengths come from the scan check's chain trace of the clean-checkout
-sign-off run of commit 7f5c563 (``scripts/scan_chains.py`` on the routed
-netlists):
+The lengths come from the scan check's chain trace in the release run
+(``scripts/scan_chains.py`` on the final netlists):
 
 .. list-table::
    :header-rows: 1
@@ -431,7 +465,7 @@ the complement of what was shifted in, which the chip's patterns must
 allow for. A full load takes as many shift cycles as the longest chain.
 
 The project's scan check (``make netlist-checks``) is a shift simulation of
-the routed netlists without cell delays. It shifts patterns through every
+the final netlists without cell delays. It shifts patterns through every
 chain and compares what comes out, so it shows that every chain is
 connected, in order and of the length above. It has no capture cycle, so
 capture, at-speed behaviour and fault coverage are not checked, and the
@@ -440,19 +474,24 @@ chip's test patterns must come from its own test flow.
 Open items
 ----------
 
-No sign-off item is open, and ``signoff/pending`` is empty at this
-release. The README names these weak points:
+Nothing is open against the specification. ``signoff/pending`` is empty,
+and every check of both levels passed in the release run. These are checked
+only in part or met with a thin margin:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Where
-   * - Hold inside the tile has 2.2 ps of slack at FF, the same in the flat
-       run.
-     - the tile's sign-off and ``make flat-timing``
-   * - The scan checks are functional, without delays or a capture cycle.
+   * - The scan checks are shift simulations without delays or a capture
+       cycle, so no stuck-at coverage is claimed.
      - Test
-   * - SRAM timing rests on the macro's typical-only view, derated by 10%,
-       so every node timing figure that crosses an SRAM is an estimate.
+   * - The SRAM has a typical view only, so the node's timing across the
+       SRAMs is an estimate under a 10% derate.
      - Timing models
+   * - The timing views are written without the model writer's margin for
+       gate inputs that a reset switches together.
+     - Timing models
+   * - Flat hold across both levels is +4.9 ps at FF, on the chain
+       output's budget (``chain_out_data[3]``).
+     - ``make flat-timing``

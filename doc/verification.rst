@@ -144,9 +144,10 @@ no legal test reaches:
 Own checks
 ----------
 
-``make signoff-scripts`` runs these on the routed netlists and layouts of
-both levels, after the sign-off runs of ``make signoff``. Results are from
-the clean-checkout run of ``make signoff`` named in the README.
+``make signoff-scripts`` runs these on the final netlists and layouts of
+both levels (the ECO stage's output), after the sign-off runs of ``make
+signoff``. Results are from the release run of ``make signoff`` named in
+the README.
 
 .. list-table::
    :header-rows: 1
@@ -158,22 +159,28 @@ the clean-checkout run of ``make signoff`` named in the README.
        parasitics in its place), SS and FF in both modes, with the DR-8
        paths through the tiles' stall, broadcast and term pins
      - ``flat-timing``
-     - setup +9.5 ps at SS (stall +182.3, broadcasts +110.4, gather
-       +329.7); hold +2.2 ps at FF (stall +104.6, broadcasts +60.6, gather
-       +21.5); every loaded driver annotated, no unconstrained endpoint
+     - setup +13.7 ps at SS (stall +132.7, broadcasts +92.0, gather
+       +396.5); hold +4.9 ps at FF (stall +115.3, broadcasts +64.1, gather
+       +21.8); every loaded driver annotated, no unconstrained endpoint
    * - Clock arrival at every register and SRAM clock pin of both levels,
        at SS: mean 595 +- 10 ps, spread 100 ps at most
      - ``flat-timing``
-     - 74,479 pins, mean 590.2 ps, 562.4 to 610.5 ps (48.1 ps); top
-       registers 594.0 ps, tile registers 589.4 ps, SRAMs 585.4 ps
+     - 74,479 pins, mean 588.9 ps, 562.2 to 626.6 ps (64.4 ps); top
+       registers 589.8 ps, tile registers 588.7 ps, SRAMs 592.2 ps
+   * - Clock arrival at SS and FF at the registers behind each interface
+       (traced from the ports), reported with no limit
+     - ``flat-timing``
+     - reported for all six interfaces, the same registers at both
+       corners (``doc/integration.rst``, Clock). Seen to fail on a report
+       without ``arrival.chain_out``
    * - Scan shift through every chain (walking one, walking zero, random)
      - ``netlist-checks`` (``tile-scan-sim``, ``node-scan-sim``)
      - tile: 4 chains of 955 and 956 flops; node: 16 chains of 4,654 and
-       4,655 flops and the ``pclk`` chain of 60; all pass on the routed
+       4,655 flops and the ``pclk`` chain of 60; all pass on the final
        netlists
    * - Four-state reset check: control outputs known after reset
      - ``netlist-checks`` (``tile-xcheck``, ``node-xcheck``)
-     - both pass on the routed netlists
+     - both pass on the final netlists
    * - Floorplan and scan targets of the placed tile, with its start
        utilization of 58%
      - ``check-floorplan``
@@ -183,22 +190,33 @@ the clean-checkout run of ``make signoff`` named in the README.
      - channels 9.969 um between columns, 9.861 um between rows; passes
    * - SLVT share of cells, 32% at most
      - ``slvt-share``
-     - routed tile 15.6%, routed top 19.4%, node with its tiles 16.4%
-   * - Timing models of both levels against their routed netlists and
+     - final tile 15.5%, final top 18.7%, node with its tiles 16.1%
+   * - Timing models of both levels against their final netlists and
        parasitics: worst setup and hold slack at each interface, SS and FF,
        both modes, within 3 ps unless a known difference, and the same
        ports timed
      - ``check-timing-views``
-     - tile 32 and node 56 slacks, largest difference 0.88 ps (node
-       ``fft`` setup, FF shift), no known difference. Seen to fail on a
-       tile view with the setup time at ``stall`` 20 ps longer (-20.02 ps)
+     - tile 32 and node 56 slacks, largest difference 0.61 ps (node
+       ``chain_out`` setup, SS shift), no known difference. Seen to fail on
+       a tile view with the setup time at ``stall`` 20 ps longer
+       (-20.01 ps), in every run (``check-timing-views-bad``)
    * - Node abstract against the final DEF and the GDS: outline, every
        pin's name, layer and shape, obstructions over every routed layer,
        the GDS top cell, pin shapes and labels
      - ``check-abstract``
      - 1,035 pins and 1,140 rectangles alike in LEF, DEF and GDS, M1 to M9
        obstructed. Seen to fail on a LEF with ``channel_row_valid`` moved
-       1 um north
+       1 um north, in every run (``check-abstract-bad``)
+   * - Cell account of both final layouts: every cell in a class, the
+       classes adding up to the DEF's component count
+     - ``cell-account``
+     - no cell unclassified at either level. Seen to fail on a DEF with one
+       component line removed and on a missing DEF
+   * - What the ECO stage changed, and its figures before and after
+     - ``tile-eco``, ``node-eco`` (``scripts/eco_changes.py``)
+     - tile 194 cells inserted and 62 resized, node unchanged. Seen to fail
+       on a timing file with one line removed and on a DEF whose component
+       count differs from its header
 
 Each was seen to fail on a bad input: a cut or crossed chain, a wrong
 length or polarity, untied test enables, an unreset control output, pins
@@ -223,6 +241,10 @@ Known weaknesses
   ``u_tile_0``), it caught 24 of the tile's 30 mutants, under the 85% bar;
   the survivors were mostly the valid and output-register logic, which no
   node port shows. The tile's own bench carries those checks.
-* Hold inside the tiles has little margin: the worst hold path of the
-  flat run is a tile's own, at +2.2 ps at FF, the same figure as the
-  tile's sign-off.
+* Hold has a thin margin. Inside the tile the ECO stage aims at 5 ps and
+  the tile's sign-off gives +5.3 ps at FF. The worst hold path of the flat
+  run, +4.9 ps at FF, ends at the chain output's port budget
+  (``chain_out_data[3]``).
+* The timing views are written without the model writer's margin for gate
+  inputs that a reset switches together, since sign-off does not model
+  that effect either. No check here covers it.

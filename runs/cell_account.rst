@@ -1,17 +1,18 @@
 Cell account of the final layouts
 =================================
 
-The routed tile has 20,641 cells of 3,507.8 um2 besides taps and fill,
-against 17,809 cells of 2,846.8 um2 out of synthesis. The routed top has
-87,507 cells of 12,568.7 um2 against 36,317 of 6,668.0 um2. ``make
+The final tile has 20,818 cells of 3,520.9 um2 besides taps and fill,
+against 17,809 cells of 2,846.8 um2 out of synthesis. The final top has
+85,152 cells of 12,309.4 um2 against 36,317 of 6,668.0 um2. ``make
 cell-account`` sorts every cell of each level's final DEF by the step that
 put it there, gives each class its area from the LEF sizes, and gives it its
 share of the power in the sign-off's table by instance. The figures here
-are from the clean-checkout sign-off run of commit 7f5c563 (release-4 in
-Clean-checkout sign-off of both levels). That run has no ECO stage, so its
-routed DEFs are the final ones. Power is on each level's own sign-off
-workload at TT. Both totals match the sign-off's own cell counts and cell
-areas.
+are from the release run (release-5 in Clean-checkout sign-off of both
+levels), whose layouts are byte-identical to those of the working tree of
+commit a23bb0b. Its final DEFs come from the ECO stage, which added 194 hold
+buffers to the tile and left the node as routing saved it. Power is on each
+level's own sign-off workload at TT. Both totals match the sign-off's own
+cell counts and cell areas.
 
 .. list-table::
    :header-rows: 1
@@ -26,17 +27,17 @@ areas.
    * - Tile
      - 17,809
      - 2,846.8
-     - 20,641
-     - 3,507.8
-     - 3,098
+     - 20,818
+     - 3,520.9
+     - 3,275
      - 266 (22.0 um2)
    * - Top of the node
      - 36,317
      - 6,668.0
-     - 87,507
-     - 12,568.7
-     - 51,686
-     - 496 (53.6 um2)
+     - 85,152
+     - 12,309.4
+     - 49,326
+     - 491 (51.7 um2)
 
 How a cell is classed
 ---------------------
@@ -105,11 +106,12 @@ Results
 -------
 
 The node's columns count the top, with the tiles and SRAMs as macros.
-Power shares are of each level's table by instance, 9.990 mW for the tile
-and 46.015 mW for the top. The node's table gives the tiles no power, and
-the sign-off's node total of 217.9 mW adds 171.8 mW for the macros outside
-it, 159.8 mW of that for the 16 tiles at 9.99 mW each. The power of the
-swapped flops stays with the flops, so scan conversion has no share.
+Power shares are of each level's table by instance, 10.007 mW for the tile
+and 45.338 mW for the top. The node's table gives the tiles no power, and
+the sign-off's node total of 217.5 mW adds 172.1 mW for the macros outside
+it, 160.1 mW of that for the 16 tiles at 10.01 mW each and the rest for
+the 3 mW of each SRAM in the node's limits. The power of the swapped flops
+stays with the flops, so scan conversion has no share.
 
 .. list-table::
    :header-rows: 1
@@ -125,16 +127,16 @@ swapped flops stays with the flops, so scan conversion has no share.
      - 13,608
      - 1,684.0
      - 28.4
-     - 20,833
-     - 2,306.7
+     - 20,838
+     - 2,307.0
      - 6.1
    * - Synthesized registers
      - 3,822
      - 1,122.7
-     - 33.4
+     - 33.3
      - 13,383
      - 3,902.8
-     - 14.7
+     - 14.9
    * - Scan conversion, area of the flop swap
      - 0
      - 278.6
@@ -147,35 +149,35 @@ swapped flops stays with the flops, so scan conversion has no share.
      - 36.2
      - 3.5
      - 1,605
-     - 465.9
-     - 5.6
+     - 460.7
+     - 6.0
    * - Clock gates, cloned by the tree builder
      - 358
      - 114.8
      - 10.7
-     - 178
-     - 48.4
-     - 0.6
+     - 130
+     - 35.1
+     - 0.5
    * - Enable buffers of the cloned gates
      - 120
-     - 49.5
+     - 49.4
      - 0.6
-     - 158
-     - 33.5
+     - 93
+     - 16.3
      - 0.0
    * - Clock tree buffers
      - 40
      - 10.6
      - 9.6
-     - 576
-     - 100.4
-     - 12.1
+     - 424
+     - 86.9
+     - 11.5
    * - Clock root delay buffers
      - 0
      - 0.0
      - 0.0
-     - 3
-     - 0.3
+     - 2
+     - 0.2
      - 0.0
    * - SRAM clock buffers
      - 0
@@ -183,90 +185,90 @@ swapped flops stays with the flops, so scan conversion has no share.
      - 0.0
      - 4
      - 0.6
-     - 0.1
+     - 0.2
    * - Hold buffers
-     - 805
-     - 65.3
-     - 2.3
-     - 6,100
-     - 504.0
-     - 1.2
+     - 982
+     - 78.4
+     - 2.5
+     - 5,130
+     - 419.7
+     - 1.1
    * - Repeaters, broadcasts
      - 0
      - 0.0
      - 0.0
-     - 15,569
-     - 1,711.2
+     - 15,728
+     - 1,700.6
      - 9.9
    * - Repeaters, stall
      - 13
      - 1.2
      - 0.0
-     - 51
-     - 5.6
+     - 55
+     - 5.4
      - 0.0
    * - Repeaters, gather
      - 2
      - 0.3
      - 0.0
-     - 1,457
-     - 145.5
+     - 1,432
+     - 143.7
      - 1.1
    * - Repeaters, scan
      - 233
      - 17.6
      - 0.0
-     - 4,411
-     - 409.3
+     - 3,895
+     - 364.7
      - 0.3
    * - Repeaters, pass-through
      - 0
      - 0.0
      - 0.0
-     - 4,442
-     - 432.4
-     - 12.6
+     - 4,430
+     - 425.6
+     - 12.5
    * - Repeaters, SRAM paths
      - 0
      - 0.0
      - 0.0
-     - 1,760
-     - 144.0
-     - 0.8
+     - 1,664
+     - 132.5
+     - 0.7
    * - Repeaters, other port nets
      - 0
      - 0.0
      - 0.0
-     - 436
-     - 34.7
-     - 0.2
+     - 419
+     - 32.5
+     - 0.3
    * - Repeaters, other nets
      - 812
      - 60.7
      - 8.9
-     - 15,235
-     - 1,230.1
-     - 9.1
+     - 14,609
+     - 1,182.7
+     - 8.9
    * - Port buffers
      - 422
      - 32.5
      - 1.9
-     - 562
-     - 42.0
+     - 578
+     - 43.5
      - 0.5
    * - Logic remapped by timing repair
      - 293
      - 33.6
      - 0.8
-     - 668
-     - 72.3
+     - 656
+     - 69.9
      - 0.2
    * - Tie cells split per load
      - 0
      - 0.0
      - 0.0
-     - 76
-     - 3.3
+     - 77
+     - 3.4
      - 0.0
    * - Unclassified
      - 0
@@ -276,19 +278,19 @@ swapped flops stays with the flops, so scan conversion has no share.
      - 0.0
      - 0.0
    * - Cells besides macros, taps and fill
-     - 20,641
-     - 3,507.8
+     - 20,818
+     - 3,520.9
      - 100.0
-     - 87,507
-     - 12,568.7
-     - 75.2
+     - 85,152
+     - 12,309.4
+     - 74.8
    * - Macros, fakeram_256x128
      - 0
      - 0.0
      - 0.0
      - 4
      - 5,617.9
-     - 24.8
+     - 25.2
    * - Macros, iqr_tile
      - 0
      - 0.0
@@ -304,89 +306,98 @@ swapped flops stays with the flops, so scan conversion has no share.
      - 381.3
      - 0.0
    * - Fill
-     - 49,348
-     - 1,367.3
+     - 48,899
+     - 1,354.2
      - 0.0
-     - 827,252
-     - 23,715.4
+     - 835,701
+     - 23,974.7
      - 0.0
    * - Total
-     - 70,768
+     - 70,496
      - 4,897.8
      - 100.0
-     - 927,854
+     - 933,948
      - 125,732.6
      - 100.0
 
 ``make cell-account-table`` prints this table again from the same inputs
-as ``make cell-account``, and the paragraphs below are to be checked
-against it after the closing run. Some further lines of the report
+as ``make cell-account``. Some further lines of the report
 (``build/checks/cell_account.txt``), tile first:
 
 .. code-block:: text
 
    synthesis: 17809 cells of 2846.8 um2, of which the layout removed 266 of 22.0 um2
    scan: 3822 flops swapped to their scan twins; the stitching adds no cell
-   hold buffers by net: broadcasts 602, scan 200, other nets 3
+   hold buffers by net: broadcasts 602, scan 373, other nets 7
    enable buffers of the cloned gates by net: scan 109, other nets 9, stall 2
+   cells by the first stage that has them:
+     final       709: fill 515, hold buffers 194
 
-   synthesis: 36317 cells of 6668.0 um2, of which the layout removed 496 of 53.6 um2
+   synthesis: 36317 cells of 6668.0 um2, of which the layout removed 491 of 51.7 um2
    scan: 13383 flops swapped to their scan twins; the stitching adds no cell
-   hold buffers by net: scan 2829, gather 1195, other port nets 1112, pass-through 449, other nets 400, SRAM paths 115
-   enable buffers of the cloned gates by net: scan 106, other nets 52
+   hold buffers by net: scan 2127, other port nets 997, gather 819, pass-through 677, SRAM paths 294, other nets 216
+   enable buffers of the cloned gates by net: scan 68, other nets 25
 
 What the account shows
 ----------------------
 
 In the tile, synthesis still holds 81% of the cell area. The tile grew by
-661.0 um2, and the scan swap is the largest part of that (278.6 um2),
+674.1 um2, and the scan swap is the largest part of that (278.6 um2),
 followed by the tree builder's 358 gate copies and their 120 enable buffers
-(164.3 um2). We chose the copies for clock slew at the registers (see Clock
+(164.2 um2). We chose the copies for clock slew at the registers (see Clock
 tree and the stall budget). Repeaters, hold buffers, port buffers and
-remapped logic add about 211 um2 in all. The clock network takes 24.4% of
-the tile's power, of which the copies draw 10.7%, the tree 9.6%, the
-synthesized gates 3.5% and the enable buffers 0.6%.
+remapped logic add about 224 um2 in all. The clock network takes 2.43 mW,
+24.3% of the tile's power, of which the copies draw 10.7%, the tree 9.6%,
+the synthesized gates 3.5% and the enable buffers 0.6%.
 
-The top grew by 5,900.6 um2, and repeaters are 43,361 of its 51,686 added
-cells and 4,112.7 um2 (70%) of that growth. The largest single class is the
-broadcasts, 15,569 repeaters on 327 nets (about 48 a net, each net reaching
-all 16 tiles), with 1,711.2 um2. The top's other nets follow with 1,230.1
-um2. The scan swap takes 975.6 um2 and hold buffers 504.0 um2, and 2,829 of
-the 6,100 hold buffers sit on scan-only nets.
+The ECO stage's buffers carry the router's ``hold<n>`` names, so they count
+as hold buffers and show in the stage lines under ``final``. Of the tile's
+982 hold buffers, 668 come from the clock tree step, 120 from routing and
+194 (14.1 um2) from the ECO stage, and 190 of those 194 are on scan-only
+nets.
 
-Routing added more of the top's cells than placement did. Of the final
-cells, 24,935 first appear in the routed DEF and 22,410 in the placed one
-(taps aside). Of those from routing, 21,325 are repeaters of 1,994.9 um2,
-most of them ``load_slew`` buffers from the design repair at routing. Its
-log found only 20 slew violations there, but 22,351 nets into or over the
-macros that it wants faster edges on, and it inserted 23,130 buffers in
-21,764 nets.
+The top grew by 5,641.4 um2, and repeaters are 42,232 of its 49,326 added
+cells and 3,987.7 um2 (71%) of that growth. The largest single class is the
+broadcasts, 15,728 repeaters on 327 nets (about 48 a net, each net reaching
+all 16 tiles), with 1,700.6 um2. The top's other nets follow with 1,182.7
+um2. The scan swap takes 975.6 um2 and hold buffers 419.7 um2, and 2,127 of
+the 5,130 hold buffers sit on scan-only nets.
 
-In power, the top's repeaters draw 15.6 mW, 34% of the top's table. Among
-them the pass-through bus costs most, with 4,442 repeaters drawing 5.8 mW
-(12.6%), more than all of the top's synthesized logic (2.8 mW).
+Routing added slightly more of the top's cells than placement did. Of the
+final cells, 22,911 first appear in the routed DEF and 22,639 in the placed
+one (taps aside). Of those from routing, 20,464 are repeaters of 1,944.4
+um2, and 19,921 of them are ``load_slew`` buffers from the design repair at
+routing. Its log (``build/iqr_node/routed.log``) found only 13 slew
+violations and one capacitance violation there, but 21,443 nets into or
+over the macros that it wants faster edges on, and it inserted 22,161
+buffers in 21,009 nets.
 
-As the sign-off counts them, the tiles draw 159.8 mW of the node's 217.9
+In power, the top's repeaters draw 15.2 mW, 34% of the top's table. Among
+them the pass-through bus costs most, with 4,430 repeaters drawing 5.7 mW
+(12.5%), more than all of the top's synthesized logic (2.8 mW).
+
+As the sign-off counts them, the tiles draw 160.1 mW of the node's 217.5
 mW, so a saving in the tile counts 16 times. A later power job should start
-with the tile's clock network, about 2.4 mW a tile or 39 mW over the node.
-A later area job could look at these, largest first:
+with the tile's clock network, which draws 39 mW over the node. A later
+area job could look at these, largest first:
 
-* The routing repair on nets into or over the tiles (up to 1,995 um2 in
+* The routing repair on nets into or over the tiles (up to 1,944 um2 in
   the top). The first step is to find out which limit those faster edges
   serve. Buffers that no sign-off limit needs could be left out.
-* The broadcasts (1,711 um2, 4.5 mW). A tree per tile column, planned as
+* The broadcasts (1,701 um2, 4.5 mW). A tree per tile column, planned as
   the clock tree is, could take the place of 48 repeaters a net.
-* The pass-through (432 um2, 5.8 mW). Its pins are on M7, and keeping
+* The pass-through (426 um2, 5.7 mW). Its pins are on M7, and keeping
   the bus on M6 and M7 through the layer hook, as is done for the scan
   inputs, should need fewer and smaller repeaters.
 * The tile's scan enable. 109 BUFx24 buffers on ``scan_en`` feed the test
   enables of the clock gates and take 47.7 um2 of every tile (763 um2 over
   the node). The net is constant in function mode, so a smaller tree
   should do.
-* Hold on scan nets (2,829 buffers, 230.6 um2 in the top). The kit's hold
-  cells are barred by the ``*xp*`` pattern of ``DONT_USE``, so hold repair
-  builds its delay from BUFx2 and BUFx4. Allowing them for hold repair
-  alone is worth a trial.
+* Hold on scan nets (2,127 buffers, 171.3 um2 in the top, and 373 buffers,
+  27.5 um2 in each tile). The kit's hold cells are barred by the ``*xp*``
+  pattern of ``DONT_USE``, so hold repair builds its delay almost entirely
+  from BUFx2 and BUFx4. Allowing them for hold repair alone is worth a
+  trial.
 
 Not checked
 -----------
@@ -399,8 +410,4 @@ the top alone. A net that feeds several classes is counted once, in the
 order given above, so a broadcast register that also feeds the top's own
 logic puts all its repeaters under broadcasts. The name ``remap`` is read
 as setup repair's rebuilt logic from the repair's own counts of rebuilt
-cones, not from a trace of each cell. ``make cell-account`` was checked
-with ``make -n`` only, and the script was run directly on the frozen run
-folder, with its routed DEFs as the final ones. On the closing run the
-final DEFs come from the ECO stage, and the cells it adds show in the
-report's stage lines under ``final``.
+cones, not from a trace of each cell.

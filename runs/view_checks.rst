@@ -9,10 +9,13 @@ node's LEF to its final DEF and GDS, and ``handoff-manifest`` lists every
 hand-off file with its hash, the commit and the stage log that made it. The
 rules are in ``scripts/views.mk`` and write under ``build/checks/views``.
 
-The figures below come from the clean-checkout sign-off run of commit
-7f5c563 (release-4 in :doc:`release_signoff`), whose layouts were routed
-before the ECO stage existed. The checks were run on that build with its
-routed files standing in for ``final.v``, ``final.spef`` and ``final.def``.
+The figures below come from the release run (release-5 in
+:doc:`release_signoff`), whose layouts and views are byte-identical to
+those of the working tree of commit a23bb0b, on which the checks were
+first run through ``make handoff check-timing-views``. The first version of
+the checks ran on the clean-checkout run of commit 7f5c563, before the ECO
+stage, with its routed files standing in for the final ones. It found the
+same agreement, within 0.9 ps on every row.
 
 Timing models
 -------------
@@ -133,157 +136,157 @@ Differences on this run, view minus netlist, in ps:
    * - Tile
      - ``stall``
      - setup
+     - -0.01
      - -0.02
-     - 0.00
      - +0.02
      - +0.04
    * - Tile
      - ``stall``
      - hold
-     - +0.08
-     - -0.02
+     - +0.07
+     - 0.00
      - -0.06
      - -0.12
    * - Tile
      - ``broadcasts``
      - setup
      - -0.04
-     - -0.04
-     - +0.01
+     - -0.06
+     - -0.07
      - +0.01
    * - Tile
      - ``broadcasts``
      - hold
      - -0.01
-     - -0.07
-     - -0.05
+     - -0.06
+     - -0.06
      - -0.13
    * - Tile
      - ``terms``
      - setup
-     - -0.34
-     - -0.47
-     - -0.13
+     - -0.29
+     - -0.43
+     - -0.12
      - -0.26
    * - Tile
      - ``terms``
      - hold
-     - -0.02
+     - -0.03
      - +0.07
      - +0.01
      - +0.13
    * - Tile
      - ``scan``
      - setup
-     - -0.45
+     - -0.44
      - -0.57
      - -0.12
-     - -0.26
+     - -0.25
    * - Tile
      - ``scan``
      - hold
+     - +0.05
      - +0.02
-     - -0.03
-     - 0.00
+     - -0.01
      - -0.09
    * - Node
      - ``channel_row``
-     - setup
-     - +0.03
-     - -0.43
-     - -0.02
-     - -0.45
-   * - Node
-     - ``channel_row``
-     - hold
-     - +0.13
-     - -0.13
-     - -0.09
-     - -0.23
-   * - Node
-     - ``chain_in``
-     - setup
-     - +0.15
-     - -0.31
-     - -0.04
-     - -0.47
-   * - Node
-     - ``chain_in``
-     - hold
-     - +0.24
-     - +0.03
-     - -0.05
-     - -0.18
-   * - Node
-     - ``chain_out``
      - setup
      - -0.19
-     - -0.66
+     - -0.38
+     - -0.02
+     - -0.11
+   * - Node
+     - ``channel_row``
+     - hold
+     - -0.07
+     - -0.23
+     - +0.09
+     - +0.57
+   * - Node
+     - ``chain_in``
+     - setup
+     - -0.18
+     - -0.38
      - -0.25
-     - -0.68
+     - -0.35
+   * - Node
+     - ``chain_in``
+     - hold
+     - -0.02
+     - -0.10
+     - -0.11
+     - -0.21
+   * - Node
+     - ``chain_out``
+     - setup
+     - -0.41
+     - -0.61
+     - -0.36
+     - -0.45
    * - Node
      - ``chain_out``
      - hold
-     - +0.04
-     - -0.29
-     - -0.16
-     - -0.48
-   * - Node
-     - ``fft``
-     - setup
-     - +0.30
-     - -0.16
-     - -0.74
-     - -0.88
-   * - Node
-     - ``fft``
-     - hold
-     - +0.20
-     - +0.21
-     - -0.05
-     - -0.29
-   * - Node
-     - ``apb``
-     - setup
-     - -0.29
-     - -0.41
-     - -0.33
-     - -0.60
-   * - Node
-     - ``apb``
-     - hold
-     - +0.01
-     - +0.14
-     - 0.00
-     - -0.02
-   * - Node
-     - ``resets``
-     - setup
-     - -0.21
-     - -0.10
-     - +0.05
-     - -0.04
-   * - Node
-     - ``resets``
-     - hold
-     - +0.38
-     - +0.22
-     - -0.06
-     - -0.17
-   * - Node
-     - ``scan``
-     - setup
-     - +0.18
-     - -0.29
-     - -0.10
-     - -0.53
-   * - Node
-     - ``scan``
-     - hold
-     - +0.28
-     - -0.13
      - -0.07
-     - -0.27
+     - -0.18
+     - -0.08
+     - -0.25
+   * - Node
+     - ``fft``
+     - setup
+     - -0.01
+     - -0.21
+     - -0.32
+     - -0.42
+   * - Node
+     - ``fft``
+     - hold
+     - -0.04
+     - +0.01
+     - +0.01
+     - +0.07
+   * - Node
+     - ``apb``
+     - setup
+     - -0.09
+     - -0.18
+     - -0.07
+     - -0.35
+   * - Node
+     - ``apb``
+     - hold
+     - 0.00
+     - -0.34
+     - +0.02
+     - -0.40
+   * - Node
+     - ``resets``
+     - setup
+     - +0.05
+     - +0.23
+     - +0.04
+     - +0.24
+   * - Node
+     - ``resets``
+     - hold
+     - -0.01
+     - 0.00
+     - 0.00
+     - +0.01
+   * - Node
+     - ``scan``
+     - setup
+     - -0.17
+     - -0.36
+     - -0.32
+     - -0.42
+   * - Node
+     - ``scan``
+     - hold
+     - -0.07
+     - -0.28
+     - -0.07
+     - -0.17
 
 Every port that the netlist times, the view times too, in all four runs.
 The node's ``apb`` group has 52 timed ports of 88 on both sides. The other
@@ -291,24 +294,46 @@ The node's ``apb`` group has 52 timed ports of 88 on both sides. The other
 bit 16, which is constant (the ``[[allow]]`` entries of
 ``signoff/iqr_node.toml``).
 
-No difference reaches 1 ps. The largest are on setup to outputs, where the
-view is slightly pessimistic. The views are written by the router's own
-timer, and their clock-to-output arcs come out 0.3 to 0.9 ps longer than
-OpenSTA's path through the same netlist and parasitics. For
-``term_imag[13]`` at SS, with the derates off, the view gives 227.34 ps and
-the netlist 227.02 ps. The parasitics are not the cause, since the tile
-netlist timed with the view's own extraction (``iqr_tile_ss.spef``) gave the
-same figures. The interpolation of the load is not either, since a load of
-2.88 fF, which is a point of the view's tables, left 0.28 ps of the
-0.34 ps. The SRAM's typical-only view causes no difference here. Both sides
-read the same view with the same 10% derate, and no path from or to a port
-passes through an SRAM. The shift mode agrees as well as the functional one
-although the views were written with ``scan_en`` at 0, because the kit's
-scan flops check ``D`` and ``SI`` whatever ``SE`` holds.
+No difference reaches 1 ps. The largest, 0.61 ps, is on setup to the
+node's ``chain_out`` outputs in the shift mode, where the view is slightly
+pessimistic. The views are written by the router's own timer, and their
+clock-to-output arcs come out 0.3 to 0.9 ps longer than OpenSTA's path
+through the same netlist and parasitics. For ``term_imag[13]`` at SS, with
+the derates off, the view gave 227.34 ps and the netlist 227.02 ps on the
+first version of the layout. The parasitics are not the cause, since the
+tile netlist timed with the view's own extraction (``iqr_tile_ss.spef``)
+gave the same figures. The interpolation of the load is not either, since
+a load of 2.88 fF, which is a point of the view's tables, left 0.28 ps of
+the 0.34 ps. The SRAM's typical-only view causes no difference here. Both
+sides read the same view with the same 10% derate, and no path from or to
+a port passes through an SRAM. The shift mode agrees as well as the
+functional one although the views were written with ``scan_en`` at 0,
+because the kit's scan flops check ``D`` and ``SI`` whatever ``SE`` holds.
 
-A tile session took 8 s for the view and 15 to 20 s for the netlist, and a
-node session 8 s and 2 to 2.5 minutes in about 1.3 GB. The sixteen
-sessions ran one after another in 10.5 minutes.
+One difference did fail the check on the first views of the ECO layout.
+The node's SS view held ``channel_row_valid`` to a hold time 3.69 ps
+(functional) and 5.97 ps (shift) tighter than the netlist, and it was the
+only row over 3 ps:
+
+.. code-block:: text
+
+   iqr_node  channel_row  ss     func  hold          -462.58   -458.89      -3.69  FAIL
+   iqr_node  channel_row  ss     shift hold          -463.07   -457.10      -5.97  FAIL
+
+The model writer adds a margin for gate inputs that a reset in the parent
+could switch together, and says so in a warning only at SS. The same
+margin had put the SS view's ``clk`` minimum period at 1046.4 ps, against
+the 974.9 ps of the node's own paths, and its ``clk`` slew limit at
+32 ps. Neither the
+node's own timing nor sign-off counts that effect. A view written with the
+margin turned off gave -458.96 and -457.33 ps, within 0.23 ps of the
+netlist, so the views are now written that way (the settings hook named in
+``tools/README.rst``), and the known-differences table stays empty.
+
+A tile session takes 8 s for the view and 15 to 20 s for the netlist, and a
+node session 8 s and about 3 minutes in about 1.3 GB. With the bad
+inputs, ``make check-timing-views`` and its neighbours take about 15
+minutes of the own checks.
 
 ``check-timing-views-bad`` writes a copy of the tile's SS view with the
 setup time at ``stall`` 20 ps longer
@@ -347,7 +372,7 @@ layout by the node's sign-off and is not checked again.
    PASS  pin layers: 0 pins on another layer
    PASS  pin shapes: 1140 rectangles, 0 pins with a shape moved or resized
    PASS  obstructed layers: DEF routes on M1 M2 M3 M4 M5 M6 M7 M8 M9; LEF obstructs LVTN LVTP M1 M2 M3 M4 M5 M6 M7 M8 M9 RVTN RVTP SLVTN SLVTP
-   PASS  routing under the obstructions: 3400326 route points on 9 layers
+   PASS  routing under the obstructions: 3307687 route points on 9 layers
    PASS  GDS top cell iqr_node: 390.420 x 344.790 um at (0.000, 0.000)
    PASS  GDS die area: (0.000 0.000 390.420 344.790)
    PASS  GDS pin shapes: 1140 of 1140 LEF pin rectangles drawn on the pin layers, 0 others
@@ -383,20 +408,18 @@ parasitics come from ``views_<corner>.log``, the LEF and SDC from
 parasitics belong to the stage log that reports writing a file of their
 name (``eco.log`` once the ECO stage runs), taking the first one finished
 after the file. Where the log records the file's sha256, the two must
-agree. A missing file or log stops it. On this build it listed 19 files,
-with ``final.v`` and ``final.spef`` of both levels from ``routed.log``.
+agree. A missing file or log stops it. It lists 19 files, with
+``final.v`` and ``final.spef`` of both levels from ``eco.log``.
 
 What was not checked
 --------------------
 
-* The make rules were only read with ``make -n``. Their commands were run by
-  hand on the build above. The manifest and the abstract check were also
-  run by hand on a working build of the ECO flow, where ``final.v`` and
-  ``final.spef`` came from ``eco.log`` and the abstract passed, but no
-  figure here comes from that build.
 * The timing check compares slacks at the ports only. Paths inside the
   node, the crossings between ``clk`` and ``pclk`` among them, and the
-  models' minimum period are outside it.
+  models' minimum period are outside it. The SS model's ``clk`` minimum
+  period (974.9 ps) was compared by hand only: it equals the router's own
+  figure for the node's paths, and sign-off's worst ``clk`` setup slack of
+  +29.1 ps at 1 ns puts it at 970.9 ps.
 * The budgets count from the clock pins on both sides, so the check does not
   test how a view stands for the node's clock insertion. The models carry
   the insertion as clock tree path figures, which this check does not read.
