@@ -63,3 +63,6 @@ export NET_LAYERS_TCL
 # model writer settings for the blocks' timing views
 VIEW_SETTINGS_TCL := tools/hooks/view_settings.tcl
 export VIEW_SETTINGS_TCL
+
+# lines of the router's congestion summary that the placement targets print
+CONGESTION_LINES := ^Total|GRT-9011
