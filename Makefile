@@ -118,7 +118,7 @@ $(TILE)/congestion.hash: $(TILE)/placed.odb FORCE
 	$(call stamp,$@,$< flow/common/setup.tcl flow/common/congestion.tcl flow/tile/config.mk)
 $(TILE)/placed_congestion.txt: $(TILE)/congestion.hash
 	$(call layout,iqr_tile,flow/common/congestion.tcl,placed,_congestion)
-	@grep -E "^Total|GRT-9011" $(TILE)/placed_congestion.log | tee $@
+	@grep -E "$(CONGESTION_LINES)" $(TILE)/placed_congestion.log | tee $@
 
 # equivalence of the placed, scan-stitched netlist with the RTL
 $(TILE)/equiv.hash: $(TILE)/placed.v FORCE

@@ -87,7 +87,7 @@ $(NODE)/iqr_node.gds: $(NODE)/gds.hash
 
 $(NODE)/placed_congestion.txt: $(NODE)/placed.odb flow/common/congestion.tcl
 	$(call layout,iqr_node,flow/common/congestion.tcl,placed,_congestion)
-	@grep -E "^Total|GRT-9011" $(NODE)/placed_congestion.log | tee $@
+	@grep -E "$(CONGESTION_LINES)" $(NODE)/placed_congestion.log | tee $@
 $(NODE)/placed_congestion.txt: private LIB_FILES += $(SRAM_LIB) $(TILE_LIB)
 
 # static drop at the bumps, typical corner
