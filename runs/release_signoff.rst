@@ -1,14 +1,21 @@
 Clean-checkout sign-off of both levels
 ======================================
 
-``make signoff SIGNOFF_FLAGS=--record`` ran four times on a fresh clone
-with an empty build folder and an empty HOME. Each run rebuilt the tile
-from synthesis to GDS, signed it off, rebuilt the node on the tile's
-views, signed it off, wrote the hand-off views, and ran the project's own
-checks. The last run, on commit 7f5c563, passed at both levels and in
-every own check, in 55 minutes on 15 cores (layout steps on 4 threads,
-sign-off on 8). Its flat timing was run again in the same build after
-commit 7611b5c, which changed only how the DR-8 paths are picked out.
+``make signoff`` ran five times on a fresh clone with an empty build
+folder. Each run rebuilt the tile from synthesis to GDS, signed it off,
+rebuilt the node on the tile's views, signed it off, wrote the hand-off
+views, and ran the project's own checks. The last run, release-5, is
+release 1.0: commit c3f65dd, with the ECO stage at both levels and
+``SIGNOFF_FLAGS=--release``, cloned beside the working checkout so that
+the locked limits could be compared. Both levels gave SIGNOFF PASS with the
+release bars (nothing open, the locked limits and the outline goals
+compared, the figures within 2% of ``runs/signoff.csv``). The run took 63
+minutes (13:35 to 14:38) on 15 cores, with layout steps on 4 threads and
+sign-off on 8, and its hand-off manifest names commit c3f65dd with a clean
+work tree. Its DEFs,
+SPEF, netlists and views are byte-identical to those of the working tree
+on which ``runs/signoff.csv`` was recorded, and its GDS differ from them
+only in their time stamps.
 
 .. list-table::
    :header-rows: 1
@@ -40,86 +47,129 @@ commit 7611b5c, which changed only how the DR-8 paths are picked out.
    * - release-4
      - 7f5c563
      - tile and node SIGNOFF PASS, every own check passed
+     - the ECO stage, the cell account, the view checks and the outline
+       goals of the locked limits
+   * - release-5
+     - c3f65dd
+     - release 1.0: tile and node SIGNOFF PASS with ``--release``, every
+       own check passed, in 63 minutes
      -
 
 .. code-block:: text
 
-   SIGNOFF PASS iqr_tile: 25 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults, record
-   SIGNOFF PASS iqr_node: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS iqr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS iqr_node: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    check_flat_timing: 0 failed
    check_floorplan: 0 failed
+   check_timing_views: iqr_tile, 32 slacks, 0 known differences, 0 failed
+   check_timing_views: iqr_node, 56 slacks, 0 known differences, 0 failed
+   check-timing-views-bad: the check failed on the moved arc, as it must
+   check_abstract: iqr_node, 0 failed
+   check-abstract-bad: the check failed on the moved pin, as it must
    iqr_node: 17 chains, 4783 shift cycles, every chain passes
    iqr_node: every control output is known after reset
 
-The lock check says N/A because the clone had no locked copy of the limits
-beside it; CI compares them. The record check says N/A because the run
-wrote its figures to ``runs/signoff.csv``.
+Release-4 had run with ``--record`` in a clone with no locked copy of the
+limits beside it, so its lock check said N/A, and the release bars were
+applied afterwards in the working tree on the same layouts.
 
-After release-4, both levels were rebuilt in the working tree to the same
-routed DEFs and signed off with the release bars (``signoff run
---release``), which apply the locked limits, compare the figures with
-``runs/signoff.csv`` and allow nothing open:
+Figures of release-4 and release-5
+----------------------------------
 
-.. code-block:: text
-
-   SIGNOFF PASS iqr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
-   SIGNOFF PASS iqr_node: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-
-Figures of release-4
---------------------
+Release-4 had no ECO stage, and its routing step ran the router's own
+repair on extracted wires before fill. Release-5 saves the routed database
+first and repairs in the ECO stage (:doc:`eco`): the tile's hold margin
+went from 2.2 to 5.3 ps for 194 hold buffers, and the node, rebuilt on the
+new tile views, needed no ECO at all.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Tile
-     - Node
+     - Tile, release-4
+     - Tile, release-5
+     - Node, release-4
+     - Node, release-5
    * - Setup slack at SS, func (ps)
      - +5.6
+     - +5.5
      - +12.2
+     - +29.1
    * - Hold slack at FF, func (ps)
      - +2.2
+     - +5.3
      - +9.3
+     - +8.1
    * - Setup slack at SS, shift (ps)
      - +5,756
+     - +5,756
      - +765
+     - +745
    * - Clock latency at SS, sign-off's own measure (ps)
      - 145.7
+     - 145.7
      - 558.4 (top registers)
+     - 550.3 (top registers)
    * - Clock skew, sign-off's own measure (ps)
      - 14.2
+     - 14.3
      - 38.1 (top registers)
+     - 58.4 (top registers)
    * - Static drop (% of 0.7 V)
      - 0.79
+     - 0.80
      - 1.23
+     - 1.24
    * - Power (mW)
      - 9.99 (regular schedule run)
-     - 217.9 on the node's workload, of which 183.3 in the tiles and SRAMs
+     - 10.01
+     - 217.9 on the node's workload
+     - 217.5, of which 183.6 in the tiles and SRAMs
    * - Synthesized cells
      - 17,809
-     - 36,317 (321,163 with the tiles)
-   * - Placed cells
+     - 17,809
+     - 36,317
+     - 36,317
+   * - Final cells, taps and fill aside
      - 20,641
+     - 20,818
      - 87,507
+     - 85,152
+   * - Cell area (um2)
+     - 3,507.8
+     - 3,520.9
+     - 12,568.7
+     - 12,309.4
    * - Die (um)
      - 72.219 x 72.219
+     - 72.219 x 72.219
+     - 390.420 x 344.790
      - 390.420 x 344.790
    * - Utilization after routing (%)
      - 72.1
+     - 72.4
      - 81.4
+     - 81.2
    * - Router violations
+     - 0
+     - 0
      - 0
      - 0
    * - Coverage, lines and branches (%)
      - 100 / 100
+     - 100 / 100
+     - 99.9 / 99.6
      - 99.9 / 99.6
    * - Mutants caught, all and control (%)
      - 96.7 / 95.0
+     - 96.7 / 95.0
+     - 93.3 / 90.0
      - 93.3 / 90.0
 
-The tile's layout is the same as in release-2; only its bench and so its
-power changed. At the node each tile copy counts with the tile's own
-run's power, 9.99 mW, against 7.98 mW for a tile on the node's workload.
+In release-4 the tile's layout was that of release-2, and only its bench
+and so its power had changed. At the node each tile copy counts with the
+tile's own run's power (9.99 mW in release-4, 10.01 mW in release-5),
+against 7.98 mW for a tile on the node's workload in release-4.
 
 The drop at the tiles
 ---------------------
@@ -146,12 +196,12 @@ capacity and with setup and hold met.
 Flat timing
 -----------
 
-``make flat-timing`` read the node's routed netlist with the tile's routed
-netlist in each of its 16 places (443,306 cells), the top's parasitics,
+``make flat-timing`` read the node's final netlist with the tile's final
+netlist in each of its 16 places (443,783 cells), the top's parasitics,
 and each tile's by its instance path. Every loaded driver carried
 parasitics, and no endpoint was unconstrained. The DR-8 columns are the
 worst paths through the tiles' 16 stall pins, 3,104 broadcast pins and
-1,312 term pins.
+1,312 term pins. Figures of release-5, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -163,65 +213,64 @@ worst paths through the tiles' 16 stall pins, 3,104 broadcast pins and
      - Broadcasts
      - Gather
    * - SS, func
-     - +9.5
-     - +15.0
-     - +182.3 / +228.1
-     - +110.4 / +157.0
-     - +329.7 / +28.2
+     - +13.7
+     - +22.6
+     - +132.7 / +234.5
+     - +92.0 / +165.4
+     - +396.5 / +26.1
    * - FF, func
-     - +214.4
-     - +2.2
-     - +533.5 / +104.6
-     - +515.2 / +60.6
-     - +642.4 / +21.5
+     - +209.4
+     - +4.9
+     - +494.9 / +115.3
+     - +494.1 / +64.1
+     - +661.0 / +21.8
    * - SS, shift
-     - +759.5
-     - +15.0
-     - +9,182 / +228.1
-     - +9,110 / +157.0
-     - +9,330 / +28.2
+     - +741.7
+     - +22.6
+     - +9,133 / +234.5
+     - +9,092 / +165.4
+     - +9,397 / +26.1
    * - FF, shift
-     - +889.1
-     - +2.2
-     - +9,534 / +104.6
-     - +9,515 / +60.6
-     - +9,642 / +21.5
+     - +876.7
+     - +4.9
+     - +9,495 / +115.3
+     - +9,494 / +64.1
+     - +9,661 / +21.8
 
-The worst setup path at SS is in the top's rotation unit (from
-``u_rotation_unit.u_rsqrt.mantissa[4]`` to ``stage10_imag_low[33]``), and
-the worst hold path at FF is the tile's own +2.2 ps path, the same as in
-the tile's sign-off. The stall reaches the tiles' clock gates with 182 ps
-to spare:
-
-.. code-block:: text
-
-   Startpoint: u_sequencer.stall$_DFF_P_
-   Endpoint: u_tile_3/clone_2_slot_0__u_staging_group_0__u_clock_gate_u_icg
-                             182.3   slack (MET)
+The worst setup path at SS is inside a tile (``u_tile_10``, from
+``u_s8.group[0].bits[33]`` to ``u_outputs.group[1].bits[52]``), 13.7 ps
+against the tile's own +5.5 ps, since the top drives the tile's pins and
+clock less pessimistically than the tile's port budgets assume. The worst
+hold path at FF is no longer the tile's own (+2.2 ps in release-4). It
+runs from the chain transmitter's output register to ``chain_out_data[3]``
+at the port's budget, +4.9 ps.
 
 Clock arrivals at SS over every register and SRAM clock pin:
 
 .. code-block:: text
 
-      top    13323 pins, mean 594.0 ps, 577.3 to 610.5 ps
-      tile   61152 pins, mean 589.4 ps, 562.4 to 609.8 ps
-      sram       4 pins, mean 585.4 ps, 582.4 to 589.3 ps
-      all    74479 pins, mean 590.2 ps, 562.4 to 610.5 ps
-   PASS  insertion at SS (ss_func): mean 590.2 ps, wanted 595 +- 10 ps
-   PASS  skew across both levels (ss_func): 48.1 ps over 74479 pins, limit 100 ps
+      top    13323 pins, mean 589.8 ps, 562.2 to 626.6 ps
+      tile   61152 pins, mean 588.7 ps, 566.6 to 617.6 ps
+      sram       4 pins, mean 592.2 ps, 582.6 to 602.1 ps
+      all    74479 pins, mean 588.9 ps, 562.2 to 626.6 ps
+   PASS  insertion at SS (ss_func): mean 588.9 ps, wanted 595 +- 10 ps
+   PASS  skew across both levels (ss_func): 64.4 ps over 74479 pins, limit 100 ps
 
-The new grid moved the tree: against release-2 the mean fell from 594.4 to
-590.2 ps and the spread from 82.1 to 48.1 ps. Sign-off's own clock figures
-(558.4 ps latency, 38.1 ps skew) cover the top's registers only, with the
+Against release-4 the mean fell from 590.2 to 588.9 ps and the spread
+rose from 48.1 to 64.4 ps. The top's latest register is now a
+pass-through second stage at 626.6 ps. The arrivals behind each interface
+are in the integration notes (Clock). Sign-off's own clock figures
+(550.3 ps latency, 58.4 ps skew) cover the top's registers only, with the
 tiles as blocks.
 
 Routing
 -------
 
 Global routing of the node left no overflow at the layers' real capacity:
-332 gcell edges exceed the capacity after the 0.2 adjustment, all with
-free tracks (``GRT-9010``). Detailed routing ended with no violation on
-both levels.
+in release-5, 496 gcell edges exceed the capacity after the 0.2
+adjustment, all with free tracks (407 after the incremental routing of
+the repairs). Detailed routing ended with no violation on both levels,
+and the tile's ECO routing too.
 
 Own checks
 ----------
@@ -233,11 +282,20 @@ Own checks
      - Result
    * - Floorplan of the placed tile
      - start utilization 58.1%, every pin and chain in place
-   * - Tile array of the routed node
+   * - Tile array of the final node
      - channels 9.969 um across, 9.861 um down
    * - SLVT share
-     - tile 15.6%, top 19.4%, node with tiles 16.4%
-   * - Scan shift, routed netlists
+     - tile 15.5%, top 18.7%, node with tiles 16.1%
+   * - Scan shift, final netlists
      - tile 4 chains, node 17 chains, all pass
-   * - Four-state reset check, routed netlists
+   * - Four-state reset check, final netlists
      - both levels pass
+   * - Cell account
+     - no cell unclassified at either level (:doc:`cell_account`)
+   * - Timing views against the final netlists
+     - tile 32 and node 56 slacks, largest difference 0.61 ps; the bad view
+       failed as it must (:doc:`view_checks`)
+   * - Node abstract against the final DEF and GDS
+     - passes; the LEF with a moved pin failed as it must
+   * - Hand-off manifest
+     - 19 files, commit c3f65dd, work tree clean

@@ -133,6 +133,16 @@ own, named by its title in the last column.
      - 3544
      - 5faeebe, 194 hold buffers, 62 cells resized; sign-off passed (setup
        +5.5 ps, hold +5.3 ps), :doc:`eco`
+   * - eco-release
+     - ECO
+     - +5.4
+     - 0.0
+     - +5.1
+     - 0
+     - 0
+     - 3544
+     - release 1.0, clean checkout of c3f65dd, identical to eco-2; sign-off
+       passed with the release bars, :doc:`release_signoff`
 
 Node runs
 =========
@@ -360,3 +370,15 @@ ones that the run read.
      - 101,758
      - 5faeebe, nothing under the margins, layout unchanged; sign-off
        passed (setup +29.1 ps, hold +8.1 ps, drop 1.24%), :doc:`eco`
+   * - node-release-5
+     - ECO
+     - +22.2
+     - 0.0
+     - +9.0
+     - 0
+     - 0
+     - 101,758
+     - release 1.0, clean checkout of c3f65dd, identical to node-eco-1;
+       sign-off passed with the release bars (setup +29.1 ps, hold
+       +8.1 ps, drop 1.24%), flat timing 588.9 ps mean, 64.4 ps spread,
+       :doc:`release_signoff`

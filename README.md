@@ -63,8 +63,10 @@ that crosses an SRAM is an estimate.
 
 Release 1.0 is commit c3f65dd, built and signed off by the run recorded
 in `runs/release_signoff.rst` (release-5). The commits after it change
-only documents, records and the tools' notes, and the run's layouts are
-byte-identical to the working tree's (the GDS apart from its time stamps). What is signed off: the tile and
+documents, records and the tools' notes, and move one grep pattern of the
+placement targets into `tools/tools.mk`. The run's layouts, netlists and
+views are byte-identical to those in the working tree on which
+`runs/signoff.csv` was recorded (the GDS apart from its time stamps). What is signed off: the tile and
 the node at both modes and every corner, with the locked limits and the
 outline goals. The hand-off to chip integration is:
 
