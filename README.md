@@ -165,6 +165,12 @@ Not checked, or checked only in part:
   timing nor sign-off counts that effect. `doc/integration.rst` (Timing
   models) gives what the margin would add.
 
+- Sign-off checks with nothing to judge (N/A) in the release run: antenna
+  (the kit has no antenna rules), frozen (the configuration freezes
+  nothing), rebuilt (no rebuilt view is listed) and faults (no fault of
+  the project's own is listed) at both levels, and macros and levels at
+  the tile, which has no macro and no level below it.
+
 Met with a thin margin:
 
 - Flat hold across both levels is +4.9 ps at FF, at the chain output's
