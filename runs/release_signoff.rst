@@ -69,6 +69,10 @@ only in their time stamps.
    iqr_node: 17 chains, 4783 shift cycles, every chain passes
    iqr_node: every control output is known after reset
 
+``.ci/run`` then passed from fresh clones of c3f65dd and of cd1aae7 (the
+release commit and the commit of this record) with an empty HOME, in
+10.7 and 10.9 minutes.
+
 Release-4 had run with ``--record`` in a clone with no locked copy of the
 limits beside it, so its lock check said N/A, and the release bars were
 applied afterwards in the working tree on the same layouts.

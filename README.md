@@ -66,9 +66,10 @@ in `runs/release_signoff.rst` (release-5). The commits after it change
 documents, records and the tools' notes, and move one grep pattern of the
 placement targets into `tools/tools.mk`. The run's layouts, netlists and
 views are byte-identical to those in the working tree on which
-`runs/signoff.csv` was recorded (the GDS apart from its time stamps). What is signed off: the tile and
-the node at both modes and every corner, with the locked limits and the
-outline goals. The hand-off to chip integration is:
+`runs/signoff.csv` was recorded (the GDS apart from its time stamps). `.ci/run` passed from clean clones of
+c3f65dd and of cd1aae7 with an empty HOME, in 11 minutes each. What is
+signed off: the tile and the node at both modes and every corner, with the
+locked limits and the outline goals. The hand-off to chip integration is:
 
 | View | Node | Tile |
 | --- | --- | --- |
