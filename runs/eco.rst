@@ -32,6 +32,12 @@ both modes), so the shift pass now runs only when shift still has ends
 under the margin after the functional repairs, and setup is repaired again
 after it.
 
+The repair sequence is one procedure, ``eco_repair`` in
+``flow/common/eco.tcl``, for both levels. Until then each level carried
+its own copy, and the tile's copy left out the routing layer adjustment
+before the incremental global route. With the adjustment the tile's ECO
+gave the same final DEF and SPEF byte for byte, and so did the node's.
+
 Tile
 ----
 

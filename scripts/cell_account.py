@@ -7,6 +7,8 @@ import re
 from collections import Counter, defaultdict
 from pathlib import Path
 
+from layout_data import INSTANCE, KEYWORDS
+
 STAGES = ["synth", "placed", "cts", "routed"]
 
 CLASSES = [
@@ -178,8 +180,6 @@ def read_def(path, with_nets=True):
 
 
 # flat gate netlist: instance -> cell
-INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\(")
-KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg"}
 
 
 def read_netlist(path):

@@ -15,46 +15,44 @@ def fail(message):
     sys.exit(f"eco_changes: {message}")
 
 
+def lines_of(path):
+    try:
+        with open(path) as handle:
+            yield from handle
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+
+
 def read_def(path):
     """Components (name: master, placement) and a digest of each net's text."""
     components = {}
-    nets = {}
+    texts = {}
     section = None
     net = None
-    lines = []
     declared = {}
-    try:
-        handle = open(path)
-    except OSError as error:
-        fail(f"cannot read {path}: {error}")
-    with handle:
-        for line in handle:
-            if line.startswith("COMPONENTS ") or line.startswith("NETS "):
-                section = line.split()[0]
-                declared[section] = int(line.split()[1])
-                continue
-            if line.startswith("END COMPONENTS") or line.startswith("END NETS"):
-                if section == "NETS" and net is not None:
-                    nets[net] = hashlib.sha1("".join(lines).encode()).hexdigest()
-                section = None
-                continue
-            if section == "COMPONENTS":
-                match = COMPONENT.match(line)
-                if not match:
-                    fail(f"{path}: unparsed component line: {line.strip()}")
-                name, master, rest = match.groups()
-                place = PLACEMENT.search(rest)
-                if not place:
-                    fail(f"{path}: component {name} has no placement")
-                components[name] = (master, place.groups())
-            elif section == "NETS":
-                if line.lstrip().startswith("- "):
-                    if net is not None:
-                        nets[net] = hashlib.sha1("".join(lines).encode()).hexdigest()
-                    net = line.split()[1]
-                    lines = [line]
-                else:
-                    lines.append(line)
+    for line in lines_of(path):
+        if line.startswith("COMPONENTS ") or line.startswith("NETS "):
+            section = line.split()[0]
+            declared[section] = int(line.split()[1])
+        elif line.startswith("END COMPONENTS") or line.startswith("END NETS"):
+            section = None
+        elif section == "COMPONENTS":
+            match = COMPONENT.match(line)
+            if not match:
+                fail(f"{path}: unparsed component line: {line.strip()}")
+            name, master, rest = match.groups()
+            place = PLACEMENT.search(rest)
+            if not place:
+                fail(f"{path}: component {name} has no placement")
+            components[name] = (master, place.groups())
+        elif section == "NETS":
+            if line.lstrip().startswith("- "):
+                net = line.split()[1]
+                texts[net] = []
+            elif net is None:
+                fail(f"{path}: unparsed net line: {line.strip()}")
+            texts[net].append(line)
+    nets = {name: hashlib.sha1("".join(lines).encode()).hexdigest() for name, lines in texts.items()}
     for section, store in (("COMPONENTS", components), ("NETS", nets)):
         if section not in declared:
             fail(f"{path}: no {section} section")
@@ -66,16 +64,11 @@ def read_def(path):
 def read_timing(path):
     """before/after figures per mode, from the ECO's timing file"""
     figures = {}
-    try:
-        handle = open(path)
-    except OSError as error:
-        fail(f"cannot read {path}: {error}")
-    with handle:
-        for line in handle:
-            fields = line.split()
-            if len(fields) != 4 or fields[0] not in ("before", "after") or fields[1] not in ("func", "shift"):
-                fail(f"{path}: unparsed line: {line.strip()}")
-            figures[tuple(fields[:3])] = fields[3]
+    for line in lines_of(path):
+        fields = line.split()
+        if len(fields) != 4 or fields[0] not in ("before", "after") or fields[1] not in ("func", "shift"):
+            fail(f"{path}: unparsed line: {line.strip()}")
+        figures[tuple(fields[:3])] = fields[3]
     names = sorted({name for _, _, name in figures})
     for when in ("before", "after"):
         for mode in ("func", "shift"):

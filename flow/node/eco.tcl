@@ -26,37 +26,8 @@ set work [eco_work [eco_timing before]]
 puts "eco: work [expr {[llength $work] ? $work : "none"}]"
 
 # repairs
-if {[llength $work]} {
-    remove_fillers
-    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
-    global_route -start_incremental
-    repair_design_with_scan_enable $::env(SCAN_ENABLE)
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
-
-    # Hold at the scan inputs is checked in func too, so shift mostly has
-    # nothing left. What is left is repaired against the shift constraints,
-    # which know no functional setup, so setup is repaired again after it.
-    read_mode shift
-    if {[ends_under min ss $::env(ECO_HOLD_MARGIN)] + [ends_under min ff $::env(ECO_HOLD_MARGIN)]} {
-        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-        read_mode func
-        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-    } else {
-        read_mode func
-    }
-
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
-    detailed_route -output_drc $out/eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-        -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-    if {[check_antennas]} { error "antenna violations after the ECO" }
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    check_placement
-    check_supply_pins
-    check_macros
-}
+if {[llength $work]} { eco_repair }
+check_macros
 
 save_stage final
 write_verilog -remove_cells $::env(FILL_CELLS) $out/final.v

@@ -63,8 +63,12 @@ that crosses an SRAM is an estimate.
 
 Release 1.0 is commit c3f65dd, built and signed off by the run recorded
 in `runs/release_signoff.rst` (release-5). The commits after it change
-documents, records and the tools' notes, and move one grep pattern of the
-placement targets into `tools/tools.mk`. The run's layouts, netlists and
+documents, records and the tools' notes, move one grep pattern of the
+placement targets into `tools/tools.mk`, and put the ECO stage's repair
+sequence into one procedure for both levels (with it, the tile's
+incremental global route also takes the routing layer adjustment). After
+that change the ECO stage gave byte-identical final DEFs and SPEF at both
+levels. The run's layouts, netlists and
 views are byte-identical to those in the working tree on which
 `runs/signoff.csv` was recorded (the GDS apart from its time stamps). `.ci/run` passed from clean clones of
 c3f65dd and of cd1aae7 with an empty HOME, in 11 minutes each. What is
