@@ -71,7 +71,7 @@ that change the ECO stage gave byte-identical final DEFs and SPEF at both
 levels. The run's layouts, netlists and
 views are byte-identical to those in the working tree on which
 `runs/signoff.csv` was recorded (the GDS apart from its time stamps). `.ci/run` passed from clean clones of
-c3f65dd and of cd1aae7 with an empty HOME, in 11 minutes each. What is
+c3f65dd, cd1aae7 and f3c5224 with an empty HOME, in 11 minutes each. What is
 signed off: the tile and the node at both modes and every corner, with the
 locked limits and the outline goals. The hand-off to chip integration is:
 
