@@ -56,9 +56,13 @@ endef
 CTS_ARGS := -clone_clock_gates -max_skew 30
 export CTS_ARGS
 
-# router layer ranges for the node's scan-input nets
+# router layer ranges for the node's scan-input and pass-through nets
 NET_LAYERS_TCL := tools/hooks/net_layers.tcl
 export NET_LAYERS_TCL
+
+# repair settings of every layout stage
+REPAIR_SETTINGS_TCL := tools/hooks/repair_settings.tcl
+export REPAIR_SETTINGS_TCL
 
 # model writer settings for the blocks' timing views
 VIEW_SETTINGS_TCL := tools/hooks/view_settings.tcl
