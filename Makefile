@@ -32,10 +32,14 @@ SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 # Flops without a scan twin, falling-edge and asynchronous flops, latches and
 # the smallest cells are barred. SDFH* comes in by the scan swap.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL* ICGx*DC*
+# The kit's hold cells fall under *xp* too. Hold repair alone may use them,
+# because they give more delay for their area than the BUFx2 and BUFx4 that
+# it strings otherwise.
+HOLD_CELLS := HB*xp67_ASAP7*
 CLOCK_GATE := ICGx1_ASAP7_75t_R
 CLOCK_GATE_MIN_BITS := 8
 
-export PLATFORM_DIR LEF_FILES LIB_FILES DONT_USE THREADS
+export PLATFORM_DIR LEF_FILES LIB_FILES DONT_USE HOLD_CELLS THREADS
 
 # sources, from each level's design description
 design_key = $(shell python3 -c 'import json, os, sys; design = json.load(open(sys.argv[1])) if os.path.exists(sys.argv[1]) else {}; print(" ".join(design.get(sys.argv[2]) or []))' $(1) $(2))
@@ -93,7 +97,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.hash
 # tile layout
 TILE := $(BUILD)/iqr_tile
 TILE_COMMON := flow/common/setup.tcl flow/common/checks.tcl flow/common/report.tcl flow/common/pins.tcl \
-	flow/common/scan.tcl flow/tile/config.mk $(iqr_tile_SDC) tools/tools.mk
+	flow/common/scan.tcl flow/tile/config.mk $(iqr_tile_SDC) tools/tools.mk $(REPAIR_SETTINGS_TCL)
 
 $(TILE)/floorplan.hash: $(TILE)/synth.v FORCE
 	$(call stamp,$@,$< $(TILE_COMMON) flow/tile/floorplan.tcl flow/tile/pins.tcl)

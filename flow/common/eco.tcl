@@ -72,14 +72,14 @@ proc eco_repair {} {
     global_route -start_incremental
     repair_design_with_scan_enable $::env(SCAN_ENABLE)
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
+    repair_hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
 
     # Hold at the scan inputs is checked in func too, so shift mostly has
     # nothing left. What is left is repaired against the shift constraints,
     # which know no functional setup, so setup is repaired again after it.
     read_mode shift
     if {[ends_under min ss $::env(ECO_HOLD_MARGIN)] + [ends_under min ff $::env(ECO_HOLD_MARGIN)]} {
-        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+        repair_hold -hold_margin $::env(ECO_HOLD_MARGIN)
         read_mode func
         repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
     } else {

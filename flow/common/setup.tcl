@@ -24,6 +24,15 @@ proc read_constraints {} {
     if {[info exists ::env(SCAN_FLOP_SIZES)]} { unset_dont_use $::env(SCAN_FLOP_SIZES) }
     read_sdc $::env(SDC)
     source $::env(PLATFORM_DIR)/setRC.tcl
+    if {![info exists ::env(REPAIR_SETTINGS_TCL)]} { error "REPAIR_SETTINGS_TCL names no repair settings" }
+    source $::env(REPAIR_SETTINGS_TCL)
+}
+
+# Hold repair, with the hold cells that DONT_USE bars everywhere else
+proc repair_hold {args} {
+    unset_dont_use $::env(HOLD_CELLS)
+    repair_timing -hold {*}$args
+    set_dont_use $::env(HOLD_CELLS)
 }
 
 proc set_layers {} {

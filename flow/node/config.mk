@@ -47,6 +47,7 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export SCAN_INPUT_LAYERS = M6-M7
+export PASS_THROUGH_LAYERS = M6-M7
 export ROUTING_LAYER_ADJUSTMENT = 0.2
 export ROUTE_SETUP_MARGIN = 5
 export PORT_BUFFER_CELL = BUFx3_ASAP7_75t_SL
@@ -61,8 +62,9 @@ export ECO_HOLD_MARGIN = 5
 # late arrival at its registers at SS, from its clk pin, on the routed tile's
 # extracted wires.
 export CLOCK_INSERTION = 595
-# The routed tree came out 27 to 31 ps faster on extracted wires than the
-# placement estimate gave, so the root delay aims that much higher.
+# The routed tree comes out 27 to 50 ps faster on extracted wires than the
+# placement estimate gives, so the root delay aims 30 ps higher, and routing
+# picks the flavour of the root buffers on the extracted tree.
 export CLOCK_EXTRACTION_OFFSET = 30
 export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_R
 export CLOCK_DELAY_SIZES = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R

@@ -35,23 +35,30 @@ set_propagated_clock [all_clocks]
 # and their wire slowed that leaf's registers too. Nets are ranked by their
 # arrival plus a guess for the buffer and its wire, the best few are tried,
 # and the guess is corrected by what the first of them gave. Only nets
-# driven within SRAM_CLOCK_REACH are taken. A trunk net 150 um away was
-# estimated on time, but extracted it clocked its SRAM 165 ps early with a
-# 300 ps edge.
+# driven within SRAM_CLOCK_REACH are taken, or within twice or three times
+# that where none is nearer. A trunk net 150 um away was estimated on time,
+# but extracted it clocked its SRAM 165 ps early with a 300 ps edge.
 proc ranked_tree_nets {pin target offset} {
     lassign [$pin getAvgXY] found x y
-    set nets {}
-    foreach net [core_clock_nets 0 1] {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
-        lassign [[$driver getInst] getLocation] driver_x driver_y
-        set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
-        if {$distance > $::env(SRAM_CLOCK_REACH)} continue
-        set output [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-        set guess [expr {[pin_arrival $output] + $offset + $::env(SRAM_CLOCK_WIRE) * $distance}]
-        lappend nets [list $net [expr {abs($guess - $target)}] $driver_x $driver_y $guess]
+    for {set steps 1} {$steps <= 3} {incr steps} {
+        set reach [expr {$steps * $::env(SRAM_CLOCK_REACH)}]
+        set nets {}
+        foreach net [core_clock_nets 0 1] {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            lassign [[$driver getInst] getLocation] driver_x driver_y
+            set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+            if {$distance > $reach} continue
+            set output [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+            set guess [expr {[pin_arrival $output] + $offset + $::env(SRAM_CLOCK_WIRE) * $distance}]
+            lappend nets [list $net [expr {abs($guess - $target)}] $driver_x $driver_y $guess]
+        }
+        if {[llength $nets]} {
+            if {$steps > 1} { puts "cts: no clock net within $::env(SRAM_CLOCK_REACH) um of [[$pin getInst] getName], taken within $reach um" }
+            return [lsort -real -index 1 $nets]
+        }
     }
-    lsort -real -index 1 $nets
+    error "cts: no clock net within $reach um of [[$pin getInst] getName]"
 }
 
 estimate_parasitics -placement
@@ -225,35 +232,34 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 
-# scan inputs
+# upper-layer nets
 # The core scan inputs cross the whole array to the tiles' first chain pins
 # on a 500 ps port budget, and the tile's clock pin is early by its own tree.
 # On the average layer that the estimates price, the farthest miss by about
-# 90 ps, so their nets are kept on SCAN_INPUT_LAYERS. That takes a command
-# of the router's own, which the layer hook holds. The repeaters that
-# placement spaced for the lower layers are taken out first, so that repair
-# spaces them anew for the upper ones.
-if {![info exists ::env(NET_LAYERS_TCL)]} {
-    error "cts: NET_LAYERS_TCL names no layer hook, and the scan inputs would miss their budget"
-}
+# 90 ps, so their nets are kept on SCAN_INPUT_LAYERS. The pass-through bus
+# crosses the tiles, where only M6 and M7 are free, so it is kept on
+# PASS_THROUGH_LAYERS over its whole length. That takes a command of the
+# router's own, which the layer hook holds. The repeaters that placement
+# spaced for the lower layers are taken out first, so that repair spaces
+# them anew for the upper ones. Port buffers stay.
 set repeaters {}
-foreach net [scan_input_nets] {
+foreach net [concat [scan_input_nets] [pass_through_nets]] {
     foreach pin [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"] {
         set cell [get_cells -of_objects $pin]
-        if {[string match BUF* [get_property [get_lib_cells -of_objects $cell] name]]} { lappend repeaters $cell }
+        if {![string match BUF* [get_property [get_lib_cells -of_objects $cell] name]]} continue
+        if {[llength [get_ports -quiet -of_objects [get_nets -of_objects [get_pins -of_objects $cell]]]]} continue
+        lappend repeaters $cell
     }
 }
 # remove_buffers with no argument would take out every buffer, the tree too.
 if {[llength $repeaters]} { remove_buffers $repeaters }
-set layer_nets [scan_input_nets]
-set layer_range $::env(SCAN_INPUT_LAYERS)
-source $::env(NET_LAYERS_TCL)
-puts "cts: [llength $layer_nets] scan input nets on $layer_range"
+puts "cts: [llength $repeaters] repeaters taken off the upper-layer nets"
+keep_upper_layer_nets cts
 estimate_parasitics -placement
 
 repair_design
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(CTS_SETUP_MARGIN)
+repair_hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(CTS_SETUP_MARGIN)
 detailed_placement
 
 check_supply_pins

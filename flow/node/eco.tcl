@@ -13,13 +13,7 @@ set_propagated_clock [all_clocks]
 foreach corner {ss ff} { read_spef -corner $corner $out/routed.spef }
 file delete $out/eco_timing.txt
 
-# The layer ranges of the scan inputs are not kept in the database.
-if {![info exists ::env(NET_LAYERS_TCL)]} {
-    error "eco: NET_LAYERS_TCL names no layer hook, and the scan inputs would miss their budget"
-}
-set layer_nets [scan_input_nets]
-set layer_range $::env(SCAN_INPUT_LAYERS)
-source $::env(NET_LAYERS_TCL)
+keep_upper_layer_nets eco
 
 # timing before
 set work [eco_work [eco_timing before]]

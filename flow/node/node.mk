@@ -10,7 +10,7 @@ TILE_FAST_LIB ?= $(subst _ss.lib,_ff.lib,$(TILE_LIB))
 
 NODE_VIEWS := $(SRAM_LEF) $(SRAM_LIB) $(TILE_LEF) $(TILE_LIB)
 NODE_COMMON := flow/common/setup.tcl flow/common/checks.tcl flow/common/report.tcl flow/common/pins.tcl \
-	flow/common/scan.tcl flow/node/config.mk $(wildcard constraints/iqr_node.*.sdc) tools/tools.mk $(NODE_VIEWS)
+	flow/common/scan.tcl flow/node/config.mk $(wildcard constraints/iqr_node.*.sdc) tools/tools.mk $(REPAIR_SETTINGS_TCL) $(NODE_VIEWS)
 NODE_STAGES := $(NODE)/floorplan.odb $(NODE)/pdn.odb $(NODE)/placed.odb
 
 # The stamps hash the tile's views, so the views must be made first.
@@ -40,7 +40,7 @@ $(NODE)/placed.def $(NODE)/placed.v: $(NODE)/placed.odb ;
 
 # clock tree, with hold repair at the fast corner as well
 $(NODE)/cts.hash: $(NODE)/placed.odb FORCE
-	$(call stamp,$@,$< $(NODE_COMMON) flow/node/cts.tcl flow/node/tile_nets.tcl flow/node/clock_arrivals.tcl $(NET_LAYERS_TCL),$(CTS_ARGS) $(FAST_LIB_FILES))
+	$(call stamp,$@,$< $(NODE_COMMON) flow/node/cts.tcl flow/node/tile_nets.tcl flow/node/clock_arrivals.tcl $(NET_LAYERS_TCL),$(CTS_ARGS) $(FAST_LIB_FILES) $(HOLD_CELLS))
 $(NODE)/cts.odb: $(NODE)/cts.hash
 	$(call layout,iqr_node,flow/node/cts.tcl,cts)
 $(NODE)/cts.odb: private LIB_FILES += $(SRAM_LIB) $(TILE_LIB)
@@ -51,7 +51,7 @@ $(NODE)/cts.def: $(NODE)/cts.odb ;
 # routing and fill, with repair at SS and FF
 $(NODE)/routed.hash: $(NODE)/cts.odb FORCE
 	$(call stamp,$@,$< $(NODE_COMMON) flow/node/route.tcl flow/node/tile_nets.tcl flow/node/clock_arrivals.tcl \
-		$(NET_LAYERS_TCL),$(FAST_LIB_FILES))
+		$(NET_LAYERS_TCL),$(FAST_LIB_FILES) $(HOLD_CELLS))
 $(NODE)/routed.odb: $(NODE)/routed.hash
 	$(call layout,iqr_node,flow/node/route.tcl,routed)
 $(NODE)/routed.odb: private LIB_FILES += $(SRAM_LIB) $(TILE_LIB)
@@ -62,7 +62,7 @@ $(NODE)/routed.def $(NODE)/routed.v $(NODE)/routed.spef: $(NODE)/routed.odb ;
 # ECO on the routed database, and what it changed
 $(NODE)/eco.hash: $(NODE)/routed.odb FORCE
 	$(call stamp,$@,$< $(NODE)/routed.spef $(NODE_COMMON) flow/common/eco.tcl flow/node/eco.tcl flow/node/tile_nets.tcl \
-		$(NET_LAYERS_TCL) scripts/eco_changes.py,$(FAST_LIB_FILES))
+		$(NET_LAYERS_TCL) scripts/eco_changes.py,$(FAST_LIB_FILES) $(HOLD_CELLS))
 $(NODE)/final.odb: $(NODE)/eco.hash
 	$(call layout,iqr_node,flow/node/eco.tcl,eco)
 	python3 scripts/eco_changes.py --level iqr_node --before $(NODE)/routed.def --after $(NODE)/final.def \

@@ -12,14 +12,7 @@ set ::clock_tree_built 1
 open_stage_corners cts
 set_propagated_clock [all_clocks]
 
-# The layer ranges set at the tree are not kept in the database.
-if {![info exists ::env(NET_LAYERS_TCL)]} {
-    error "route: NET_LAYERS_TCL names no layer hook, and the scan inputs would miss their budget"
-}
-set layer_nets [scan_input_nets]
-set layer_range $::env(SCAN_INPUT_LAYERS)
-source $::env(NET_LAYERS_TCL)
-puts "route: [llength $layer_nets] scan input nets on $layer_range"
+keep_upper_layer_nets route
 
 # port buffers
 # Setup repair at the tree can take a port's buffer out (it did so on
@@ -49,7 +42,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_with_scan_enable $::env(SCAN_ENABLE)
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(ROUTE_SETUP_MARGIN)
+repair_hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(ROUTE_SETUP_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/routed_congestion.rpt
 report_stage global_routed global_routing
@@ -58,13 +51,29 @@ report_stage global_routed global_routing
 detailed_route -output_drc $out/routed_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 
+# ASAP7's technology LEF has no antenna rules, so this only confirms that
+# nothing is left to repair.
+if {[check_antennas]} { error "antenna violations after routing" }
+
+# fill
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+check_supply_pins
+check_macros
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out/routed.spef
+foreach corner {ss ff} { read_spef -corner $corner $out/routed.spef }
+
 # root delay on extracted wires
-# Before routing, the mean arrival is estimated 15 to 30 ps off what the
+# Before routing, the mean arrival is estimated 30 to 50 ps later than the
 # extracted tree gives, most of it on the long net from the port buffers to
 # the tree's root. The tree step aims high, and here the root buffers take
 # the flavour (R, L or SL) that brings the extracted mean closest to
-# CLOCK_INSERTION. The flavours share a footprint, so no wire changes.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# CLOCK_INSERTION. The flavours share a footprint, so no wire changes. The
+# arrivals are read from the SPEF of each corner: taken straight after
+# extraction in this session they came out 50 to 60 ps late.
 set root_buffers {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[string match clock_delay_* [$inst getName]]} { lappend root_buffers $inst }
@@ -97,17 +106,6 @@ foreach buffer $root_buffers master $best_masters {
     puts "route: root buffer [$buffer getName] [$master getName]"
 }
 puts [format "route: extracted mean %.1f ps from the target" $best_miss]
-
-# ASAP7's technology LEF has no antenna rules, so this only confirms that
-# nothing is left to repair.
-if {[check_antennas]} { error "antenna violations after routing" }
-
-# fill
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-check_supply_pins
-check_macros
 
 save_stage routed
 write_verilog -remove_cells $::env(FILL_CELLS) $out/routed.v

@@ -67,3 +67,35 @@ proc scan_input_nets {} {
     }
     lsort -unique $nets
 }
+
+# Nets of the pass-through bus, buffers included: from fft_in to the first
+# stage, from the first stage to the second and from the second to fft_out
+proc pass_through_nets {} {
+    set first [get_cells u_pass_through.first_stage_*]
+    set second [get_cells u_pass_through.second_stage_*]
+    set nets {}
+    foreach {from to} [list [get_ports fft_in_*] $first $first $second $second [get_ports fft_out_*]] {
+        foreach path [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1000 \
+                -endpoint_path_count 1] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin is_register_clock]} continue
+                lappend nets [get_full_name [get_nets -of_objects $pin]]
+            }
+        }
+    }
+    lsort -unique $nets
+}
+
+# The scan inputs and the pass-through bus are kept on their upper layers. The ranges are not kept in the database, so each stage
+# sets them again.
+proc keep_upper_layer_nets {stage} {
+    if {![info exists ::env(NET_LAYERS_TCL)]} {
+        error "$stage: NET_LAYERS_TCL names no layer hook, and the scan inputs would miss their budget"
+    }
+    foreach {layer_nets layer_range kind} [list [scan_input_nets] $::env(SCAN_INPUT_LAYERS) "scan input" \
+            [pass_through_nets] $::env(PASS_THROUGH_LAYERS) "pass-through"] {
+        source $::env(NET_LAYERS_TCL)
+        puts "$stage: [llength $layer_nets] $kind nets on $layer_range"
+    }
+}

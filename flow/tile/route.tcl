@@ -18,7 +18,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_with_scan_enable $::env(SCAN_ENABLE)
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(ROUTE_SETUP_MARGIN)
+repair_hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(ROUTE_SETUP_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/routed_congestion.rpt
 report_stage global_routed global_routing

@@ -8,13 +8,13 @@ export FAST_LIB_FILES TYPICAL_LIB_FILES
 
 # clock tree
 $(TILE)/cts.hash: $(TILE)/placed.odb FORCE
-	$(call stamp,$@,$< $(TILE_COMMON) flow/tile/cts.tcl,$(CTS_ARGS) $(FAST_LIB_FILES))
+	$(call stamp,$@,$< $(TILE_COMMON) flow/tile/cts.tcl,$(CTS_ARGS) $(FAST_LIB_FILES) $(HOLD_CELLS))
 $(TILE)/cts.odb: $(TILE)/cts.hash
 	$(call layout,iqr_tile,flow/tile/cts.tcl,cts)
 
 # routing and fill
 $(TILE)/routed.hash: $(TILE)/cts.odb FORCE
-	$(call stamp,$@,$< $(TILE_COMMON) flow/tile/route.tcl)
+	$(call stamp,$@,$< $(TILE_COMMON) flow/tile/route.tcl,$(HOLD_CELLS))
 $(TILE)/routed.odb: $(TILE)/routed.hash
 	$(call layout,iqr_tile,flow/tile/route.tcl,routed)
 $(TILE)/routed.def $(TILE)/routed.v $(TILE)/routed.spef: $(TILE)/routed.odb ;
@@ -22,7 +22,7 @@ $(TILE)/routed.def $(TILE)/routed.v $(TILE)/routed.spef: $(TILE)/routed.odb ;
 # ECO on the routed database, and what it changed
 $(TILE)/eco.hash: $(TILE)/routed.odb FORCE
 	$(call stamp,$@,$< $(TILE)/routed.spef $(TILE_COMMON) constraints/iqr_tile.shift.sdc flow/common/eco.tcl \
-		flow/tile/eco.tcl scripts/eco_changes.py,$(FAST_LIB_FILES))
+		flow/tile/eco.tcl scripts/eco_changes.py,$(FAST_LIB_FILES) $(HOLD_CELLS))
 $(TILE)/final.odb: $(TILE)/eco.hash
 	$(call layout,iqr_tile,flow/tile/eco.tcl,eco)
 	python3 scripts/eco_changes.py --level iqr_tile --before $(TILE)/routed.def --after $(TILE)/final.def \
