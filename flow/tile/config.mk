@@ -42,6 +42,9 @@ export PLACE_SETUP_MARGIN = 10
 
 # clock tree
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+# With its default clusters the tree builder copied the 113 clock gates 358
+# times, about 8 flops a copy. Clusters of up to 32 sinks leave 286 copies.
+export CTS_CLUSTER_SIZE = 32
 export CLOCK_GATE_MIN_DRIVE = 5
 export CTS_SETUP_MARGIN = 10
 export HOLD_MARGIN = 2

@@ -1,6 +1,7 @@
 # Tile clock tree, then setup and hold repair on the built tree
 
 source flow/common/setup.tcl
+source flow/common/scan.tcl
 source flow/common/checks.tcl
 source flow/common/report.tcl
 
@@ -8,7 +9,20 @@ open_stage_corners placed
 
 # The tree is built of SLVT buffers. Its latency is a quarter shorter than
 # with the default ones, and every port path pays the 5% derates on it.
-clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) {*}$::env(CTS_ARGS)
+clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) {*}$::env(CTS_ARGS) -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+
+# The builder gives the copies' test enables buffers sized like clock
+# drivers. The scan enable is constant in every mode and only switches
+# between shift and capture under the slow shift clock, so these buffers are
+# set to the smallest cell, and the repair of the scan enable below sizes up
+# what its slew and capacitance limits need.
+set block [ord::get_db_block]
+set smallest [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+foreach inst [$block getInsts] {
+    if {![string match clkgate_enable* [$inst getName]]} continue
+    set loads [lmap term [[[$inst findITerm Y] getNet] getITerms] { [$term getMTerm] getName }]
+    if {[lsort -unique [lsearch -all -inline -not $loads Y]] eq "SE"} { $inst swapMaster $smallest }
+}
 
 # The tree ends at the clock gates, which drive their flops directly, so
 # every gate is set to the fastest flavour and at least the drive of
@@ -37,9 +51,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 
-repair_design
+repair_design_with_scan_enable $::env(SCAN_ENABLE)
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(CTS_SETUP_MARGIN)
+repair_hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(CTS_SETUP_MARGIN)
 detailed_placement
 optimize_mirroring
 check_placement
