@@ -24,14 +24,18 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# The node's repeaters deliver the broadcasts and the stall no earlier than
+# 40 ps after the clock at the tile's registers, at every corner, so hold
+# inside the tile counts from there.
+
 # broadcasts and the other inputs registered at their pins
 set registered [get_ports {rst tile_index* command_* rotation_* coefficient_* load_*}]
 set_input_delay {*}$outside -max 800 $registered
-set_input_delay {*}$outside -min 0 $registered
+set_input_delay {*}$outside -min 40 $registered
 
 # stall, into the clock gates' enables
 set_input_delay {*}$outside -max 750 [get_ports stall]
-set_input_delay {*}$outside -min 0 [get_ports stall]
+set_input_delay {*}$outside -min 40 [get_ports stall]
 
 # terms to the gather
 set terms [get_ports term_*]

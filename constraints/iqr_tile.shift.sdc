@@ -18,8 +18,12 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # tester ports
-set inputs [get_ports {rst stall tile_index* command_* rotation_* coefficient_* load_* scan_in*}]
+# The broadcasts and the stall come from the node's repeaters in this mode
+# too, no earlier than 40 ps after the clock at the tile's registers.
+set inputs [get_ports {rst stall tile_index* command_* rotation_* coefficient_* load_*}]
 set_input_delay {*}$outside -max 4000 $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -min 40 $inputs
+set_input_delay {*}$outside -max 4000 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

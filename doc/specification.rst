@@ -547,3 +547,11 @@ Port budgets at the tile boundary
 Each sum leaves 0.15 ns of the 1.0 ns period for the 100 ps of skew
 allowed across the levels, clock-path derates, and, for the stall, the
 clock gate's clock arriving about one gate delay ahead of its registers.
+
+The budgets also bound the earliest arrival. The top delivers the stall and
+every registered tile input no earlier than 40 ps after the clock at the
+tile's registers, at every corner and in both modes, because each of these
+nets leaves a top register through at least one repeater. The tile times
+its hold from there, and so needs no hold buffers of its own on these
+inputs. Flat timing across both levels checks hold at the registers behind
+them.

@@ -19,7 +19,7 @@ sdc = ["constraints/iqr_tile.shift.sdc"]
 [[timing.port]]
 name = ["rst", "tile_index*", "command_*", "rotation_*", "coefficient_*", "load_*"]
 modes = ["func"]
-input_ns = [0.0, 0.8]
+input_ns = [0.04, 0.8]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -27,7 +27,7 @@ load_ff = 4.0
 [[timing.port]]
 name = ["stall"]
 modes = ["func"]
-input_ns = [0.0, 0.75]
+input_ns = [0.04, 0.75]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -46,6 +46,14 @@ name = ["*"]
 modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# the node's repeaters in scan shift
+[[timing.port]]
+name = ["rst", "tile_index*", "command_*", "rotation_*", "coefficient_*", "load_*", "stall"]
+modes = ["shift"]
+input_ns = [0.04, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
