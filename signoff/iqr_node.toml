@@ -77,6 +77,16 @@ what = "unread_input"
 names = ["apb_pprot", "apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "apb_pstrb[3]"]
 reason = "APB4 signals that the node ignores: no register checks protection, addresses are word aligned, and no register has bits above 16"
 
+# Power and area goals of release 1.1. Release 1.0 drew 217.5 mW on the
+# workload, and the top's cells took 12,309.4 um2.
+[[goal]]
+figure = "power_mw"
+max = 206
+
+[[goal]]
+figure = "cell_area_um2"
+max = 10500
+
 # Bumps on a 30 um chessboard of VDD and VSS sites, 16 um pads; each feeds
 # its net's M9 straps under the pad at three points. The points are the
 # ones flow/node/ir.tcl writes for the bump plan in flow/node/config.mk.
