@@ -3,28 +3,28 @@ iqr_node,bench_cycles,10653
 iqr_node,bench_cycles_per_group,256
 iqr_node,bench_steady_from_ns,3673
 iqr_node,bench_steady_to_ns,8793
-iqr_node,cell_area_um2,12309.4
+iqr_node,cell_area_um2,9079.81
 iqr_node,core_area_um2,125388
 iqr_node,die_area_um2,134613
 iqr_node,excepted_endpoints,116
 iqr_node,exceptions,10
-iqr_node,hold_slack_ns,0.008124
+iqr_node,hold_slack_ns,0.007619
 iqr_node,max_delays_ns,1
 iqr_node,period_ns,1
-iqr_node,power_mw,217.454
-iqr_node,setup_slack_ns,0.029053
+iqr_node,power_mw,201.215
+iqr_node,setup_slack_ns,0.029701
 iqr_node,synth_cells,36317
-iqr_node,timed_endpoints,69556
-iqr_node,wire_length_um,1.35078e+06
-iqr_tile,cell_area_um2,3520.87
+iqr_node,timed_endpoints,69546
+iqr_node,wire_length_um,1.22001e+06
+iqr_tile,cell_area_um2,3400
 iqr_tile,core_area_um2,4897.76
 iqr_tile,die_area_um2,5215.58
 iqr_tile,excepted_endpoints,0
 iqr_tile,exceptions,2
-iqr_tile,hold_slack_ns,0.00531
+iqr_tile,hold_slack_ns,0.005635
 iqr_tile,period_ns,1
-iqr_tile,power_mw,10.0073
-iqr_tile,setup_slack_ns,0.005485
+iqr_tile,power_mw,9.44617
+iqr_tile,setup_slack_ns,0.006478
 iqr_tile,synth_cells,17809
-iqr_tile,timed_endpoints,16402
-iqr_tile,wire_length_um,110979
+iqr_tile,timed_endpoints,16258
+iqr_tile,wire_length_um,109691
