@@ -89,10 +89,10 @@ track use over a tile row, and the SRAM paths with their 10% derate.
        0.65 + 0.20 ns, gather 0.70 + 0.15 ns; clock gates drive their
        registers unbuffered.
      - Flat timing of the final node with its final tiles
-       (``make flat-timing``, release run): setup at SS through the tiles'
-       stall pins +132.7 ps, broadcast pins +92.0 ps and term pins
-       +396.5 ps; hold at FF +115.3, +64.1 and +21.8 ps. The tile's
-       sign-off run holds the budgets at its ports (setup +5.5 ps at SS)
+       (``make flat-timing``, release 1.1 run): setup at SS through the
+       tiles' stall pins +188.2 ps, broadcast pins +134.6 ps and term pins
+       +471.7 ps; hold at FF +135.2, +45.7 and +17.2 ps. The tile's
+       sign-off run holds the budgets at its ports (setup +6.5 ps at SS)
    * - R2-1
      - A stall during a streaming SRAM read: A is in the capture register,
        B on the macro output, and the stall rises. The capture register

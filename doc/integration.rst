@@ -121,9 +121,8 @@ The clock tree puts every register and SRAM clock pin of both levels
 595 ps after the ``clk`` pin at SS, and the neighbouring nodes count on
 that figure (``CLOCK_INSERTION`` in ``flow/node/config.mk``), so that nodes
 on one clock trunk line up. Over all those pins the flat timing of the
-release run (release-5 in Clean-checkout sign-off of both levels), whose
-layouts are byte-identical to those of the working tree of commit a23bb0b,
-gives the figures below.
+release run of release 1.1 (release-6 in Clean-checkout sign-off of both
+levels) gives the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -136,13 +135,13 @@ gives the figures below.
    * - ``clk``, registers and SRAMs of both levels
      - 74,479
      - 588.9 ps
-     - 64.4 ps
-     - 354.8 ps
+     - 43.4 ps
+     - 346.2 ps
    * - ``pclk``, registers
      - 60
-     - 155.5 ps
-     - 5.3 ps
-     - 80.2 ps
+     - 158.9 ps
+     - 6.9 ps
+     - 84.1 ps
 
 A neighbour sees only the registers that face it. The flat run finds them
 by tracing the final netlist from the ports: the first registers behind
@@ -162,56 +161,57 @@ latest arrivals, in the same run, are:
      - ``channel_row_*``
      - ``clk``
      - 528
-     - 581.7 to 594.8
-     - 337.1 to 351.9
+     - 592.2 to 605.8
+     - 344.3 to 351.6
    * - Chain input
      - ``chain_in_*``
      - ``clk``
      - 131
-     - 595.9 to 601.6
-     - 346.3 to 349.4
+     - 594.2 to 605.7
+     - 336.8 to 346.3
    * - Chain output
      - ``chain_out_*``
      - ``clk``
      - 131
-     - 576.3 to 583.1
-     - 330.3 to 341.3
+     - 571.9 to 585.1
+     - 324.7 to 329.7
    * - Pass-through, first stage
      - ``fft_in_*``
      - ``clk``
      - 257
-     - 577.8 to 588.8
-     - 332.6 to 343.5
+     - 580.4 to 606.9
+     - 325.8 to 344.1
    * - Pass-through, second stage
      - ``fft_out_*``
      - ``clk``
      - 257
-     - 578.2 to 626.6
-     - 322.6 to 349.5
+     - 571.8 to 601.1
+     - 317.0 to 341.2
    * - APB
      - ``apb_*``
      - ``pclk``
      - 29
-     - 153.4 to 155.8
-     - 77.4 to 80.1
+     - 154.6 to 159.4
+     - 80.3 to 84.3
 
 All arrivals are the late arrival of the rising edge from the clock pin,
 with the constraints' 5% derate, on the extracted wires of both levels.
-At SS every interface on ``clk`` lies within 18.7 ps of the 595 ps that
-the neighbours expect, except the second stage of the pass-through, whose
-latest register sits 31.6 ps after it. At FF there is no shared target,
-because a neighbouring node is the same layout and speeds up with ours.
-There the interfaces sit 2.9 to 32.2 ps ahead of the node's own mean.
+At SS every interface on ``clk`` lies within 23.2 ps of the 595 ps that
+the neighbours expect. The chain output and the second stage of the
+pass-through are the earliest, up to 23.1 and 23.2 ps ahead of it. At FF
+there is no shared target, because a neighbouring node is the same layout
+and speeds up with ours. There the interfaces sit between 29.2 ps ahead of
+and 5.4 ps after the node's own mean.
 
 As an example, take the chain link between two nodes with the same ``clk``
 edge at both pins. At SS node ``n`` launches from its chain-output
-registers at 576.3 to 583.1 ps and node ``n+1`` captures at 595.9 to
-601.6 ps, so the capturing clock is between 12.8 and 25.3 ps later than
-the launching one. At FF it is 5.0 to 19.1 ps later.
+registers at 571.9 to 585.1 ps and node ``n+1`` captures at 594.2 to
+605.7 ps, so the capturing clock is between 9.1 and 33.8 ps later than
+the launching one. At FF it is 7.1 to 21.6 ps later.
 
 ``pclk`` has no target shared with other blocks. The APB budgets in the
 constraints count from the mean arrival at the ``pclk`` registers, and the
-APB registers lie within 2.1 ps of that mean at SS, so the APB master can
+APB registers lie within 4.3 ps of that mean at SS, so the APB master can
 take the mean above as the node's ``pclk`` insertion.
 
 ``make flat-timing`` writes these figures to the SS and FF functional
@@ -221,7 +221,8 @@ Power
 -----
 
 On the workload test of the node's bench, in the functional mode at TT,
-sign-off gives the node 217.5 mW in the release run:
+sign-off gives the node 201.2 mW in the release run (217.5 mW in
+release 1.0):
 
 .. list-table::
    :header-rows: 1
@@ -229,13 +230,13 @@ sign-off gives the node 217.5 mW in the release run:
    * - Part
      - Power
    * - Top's own cells, clock tree included
-     - 33.9 mW
-   * - 16 tiles at 10.01 mW
-     - 160.1 mW
+     - 26.6 mW
+   * - 16 tiles at 9.45 mW
+     - 151.1 mW
    * - Four SRAMs
-     - 23.4 mW
+     - 23.5 mW
    * - Node
-     - 217.5 mW
+     - 201.2 mW
 
 The activity comes from a simulation without cell delays, so glitch power
 is left out. Each tile counts with the power of the tile's own sign-off
@@ -308,15 +309,15 @@ add, and what remains of the 3% is left to the chip's own grid and bumps:
      - Sum
      - Left to the chip
    * - ``VDD``
-     - 1.236% (8.65 mV)
-     - 0.657% (4.60 mV)
-     - 1.893%
-     - 1.107% (7.75 mV)
+     - 1.165% (8.16 mV)
+     - 0.629% (4.40 mV)
+     - 1.794%
+     - 1.206% (8.44 mV)
    * - ``VSS``
-     - 1.005% (7.03 mV)
-     - 0.802% (5.61 mV)
-     - 1.807%
-     - 1.193% (8.35 mV)
+     - 0.948% (6.64 mV)
+     - 0.559% (3.91 mV)
+     - 1.507%
+     - 1.493% (10.45 mV)
 
 Both levels' figures are from the release run. The split in the limits
 sets nothing aside for the chip, so the chip's grid must be judged against
@@ -376,7 +377,7 @@ The model writer can add a margin for gate inputs that a reset in the
 parent could switch together. Neither the node's own timing nor sign-off
 counts that effect, so the views are written with the margin turned off
 (``tools/hooks/view_settings.tcl``, with a note in ``tools/README.rst``).
-While it was on, the node's SS view gave ``clk`` a minimum period of
+While it was on, in release 1.0, the node's SS view gave ``clk`` a minimum period of
 1046.4 ps, where the node's own paths need 974.9 ps, and a slew limit of
 32 ps instead of about 318 ps. It also made the
 hold of ``channel_row_valid`` 3.7 ps (func) and 6.0 ps (shift) tighter
@@ -392,29 +393,29 @@ The models of the release run give these figures on the clock pins:
      - TT
      - FF
    * - Minimum period, ``clk``
-     - 974.9 ps
-     - 701.8 ps
-     - 559.7 ps
+     - 977.5 ps
+     - 686.2 ps
+     - 544.9 ps
    * - Minimum period, ``pclk``
-     - 600.2 ps
-     - 408.7 ps
-     - 304.9 ps
+     - 606.2 ps
+     - 411.7 ps
+     - 309.8 ps
    * - Maximum transition, ``clk``
-     - 318.5 ps
-     - 318.5 ps
-     - 318.4 ps
+     - 317.2 ps
+     - 317.0 ps
+     - 316.7 ps
 
-OpenSTA, timing the final netlist and parasitics with the same
-constraints, gives the same SS period for ``clk`` as the model, 2.9 ps
-under the router's figure, so the chip's timer will see the node meet the
-1 ns clock at SS.
+In release 1.0, OpenSTA, timing the final netlist and parasitics with the
+same constraints, gave the same SS period for ``clk`` as the model. That
+comparison was not repeated for release 1.1. The view checks (``make
+check-timing-views``) hold each port's slack in the models to the netlist's
+within 3 ps, and the worst difference in the release run is 2.32 ps.
 
 The clock tree paths in the models carry no on-chip variation derate and
 start from an ideal edge at the clock pin, without the SDC's driving cell.
-At SS the longest on ``clk`` is 581.7 ps at the smallest input slew, the
-latest arrival at the top's register and SRAM clock pins when the node is
-timed the same way. The figures under Clock carry both the 5% derate and
-the driving cell, which add 44.9 ps at the latest of those pins.
+At SS the longest on ``clk`` is 562.6 ps at the smallest input slew. The
+figures under Clock carry both the 5% derate and the driving cell on top
+of that.
 
 The chip should use ``build/iqr_node/iqr_node.sdc`` for the node. It holds
 the functional constraints as the node was signed off (clocks, uncertainty,
@@ -492,6 +493,6 @@ only in part or met with a thin margin:
    * - The timing views are written without the model writer's margin for
        gate inputs that a reset switches together.
      - Timing models
-   * - Flat hold across both levels is +4.9 ps at FF, on the chain
-       output's budget (``chain_out_data[3]``).
+   * - Flat hold across both levels is +5.5 ps at FF, on the budget of
+       the sample bus input (``u_pass_through.first_stage_data[139]``).
      - ``make flat-timing``

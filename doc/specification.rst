@@ -429,7 +429,9 @@ east of the strip with channels of 10 um at most. Tile ``k`` sits at array
 row ``k div 4`` (north first) and column ``k mod 4`` (west first), all in
 R0. Channel rows enter the north SRAM pair and chain words the south pair.
 The pass-through's first stage sits in the channel between tile rows 0 and
-1 and its second between rows 2 and 3.
+1 and its second between rows 2 and 3. Over the tiles only M6 and M7 are free
+to the top, so the bus's nets are kept on those two layers over their whole
+length, as are the core scan inputs.
 
 Tile pins are all on the west edge on M4, with ``clk`` at mid-height. Tiles
 route on M1 to M5 and the top on M1 to M7, with M8 and M9 for power.
@@ -484,33 +486,36 @@ in the README.
      - 3,822
      - 2,847 um2
      - 19,238
-     - 20,818
+     - 20,127
    * - Top (tiles and SRAMs as macros)
      - 17,000
      - 36,000
      - 36,317
      - 13,383
      - 6,668 um2
-     - 65,821
-     - 85,152
+     - 45,641
+     - 53,399
    * - Node, 16 tiles
      - 400,000
      - 324,000
      - 321,261
      -
      -
-     - 373,629
-     - 418,240
+     - 353,449
+     - 375,431
 
 The tile is smaller than the first plan because its multipliers map to
 compact adder trees. The top is twice the first plan, mostly in registers
 that the specification asks for: the receive and transmit FIFOs (16
 entries of 129 bits each), the parameter FIFOs, the SRAM read paths and the
-rotation unit's pipeline. After synthesis the top more than doubles again.
-Most of the growth is repeaters that routing puts on the nets into the
-tiles and on the pass-through bus, and the scan flops and hold buffers
-come next. ``make cell-account`` counts every class, and its run record
-(Cell account of the final layouts) gives the table.
+rotation unit's pipeline. After synthesis the top grows by about half
+again in cells, most of it in hold buffers and in repeaters on the
+broadcasts into the tiles, and in area most of it in the swap to scan
+flops. ``make cell-account`` counts every class, and its run record (Cell
+account of the final layouts) gives the table. Release 1.0 had 85,152
+cells in the top, because routing also buffered the nets into and over the
+tiles against crosstalk, which no limit asks for (Area and power
+recovery).
 
 The tile count may be 12 to 16. Sixteen tiles give the count nearest
 400,000 (about 321,000 synthesized, more once placed), so the count stays

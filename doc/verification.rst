@@ -159,14 +159,14 @@ the README.
        parasitics in its place), SS and FF in both modes, with the DR-8
        paths through the tiles' stall, broadcast and term pins
      - ``flat-timing``
-     - setup +13.7 ps at SS (stall +132.7, broadcasts +92.0, gather
-       +396.5); hold +4.9 ps at FF (stall +115.3, broadcasts +64.1, gather
-       +21.8); every loaded driver annotated, no unconstrained endpoint
+     - setup +12.0 ps at SS (stall +188.2, broadcasts +134.6, gather
+       +471.7); hold +5.5 ps at FF (stall +135.2, broadcasts +45.7, gather
+       +17.2); every loaded driver annotated, no unconstrained endpoint
    * - Clock arrival at every register and SRAM clock pin of both levels,
        at SS: mean 595 +- 10 ps, spread 100 ps at most
      - ``flat-timing``
-     - 74,479 pins, mean 588.9 ps, 562.2 to 626.6 ps (64.4 ps); top
-       registers 589.8 ps, tile registers 588.7 ps, SRAMs 592.2 ps
+     - 74,479 pins, mean 588.9 ps, 569.1 to 612.5 ps (43.4 ps); top
+       registers 593.7 ps, tile registers 587.9 ps, SRAMs 583.1 ps
    * - Clock arrival at SS and FF at the registers behind each interface
        (traced from the ports), reported with no limit
      - ``flat-timing``
@@ -190,16 +190,16 @@ the README.
      - channels 9.969 um between columns, 9.861 um between rows; passes
    * - SLVT share of cells, 32% at most
      - ``slvt-share``
-     - final tile 15.5%, final top 18.7%, node with its tiles 16.1%
+     - final tile 15.2%, final top 11.7%, node with its tiles 14.7%
    * - Timing models of both levels against their final netlists and
        parasitics: worst setup and hold slack at each interface, SS and FF,
        both modes, within 3 ps unless a known difference, and the same
        ports timed
      - ``check-timing-views``
-     - tile 32 and node 56 slacks, largest difference 0.61 ps (node
-       ``chain_out`` setup, SS shift), no known difference. Seen to fail on
+     - tile 32 and node 56 slacks, largest difference 2.32 ps (node
+       ``fft`` hold, FF shift), no known difference. Seen to fail on
        a tile view with the setup time at ``stall`` 20 ps longer
-       (-20.01 ps), in every run (``check-timing-views-bad``)
+       (-20.02 ps), in every run (``check-timing-views-bad``)
    * - Node abstract against the final DEF and the GDS: outline, every
        pin's name, layer and shape, obstructions over every routed layer,
        the GDS top cell, pin shapes and labels
@@ -210,11 +210,14 @@ the README.
    * - Cell account of both final layouts: every cell in a class, the
        classes adding up to the DEF's component count
      - ``cell-account``
-     - no cell unclassified at either level. Seen to fail on a DEF with one
-       component line removed and on a missing DEF
+     - no cell unclassified in the tile; 4 in the top (1.8 um2), inverters
+       that setup repair named as rebuffers, which the account classes by
+       net only for buffers. Seen to fail on a DEF with one component line
+       removed and on a missing DEF
    * - What the ECO stage changed, and its figures before and after
      - ``tile-eco``, ``node-eco`` (``scripts/eco_changes.py``)
-     - tile 194 cells inserted and 62 resized, node unchanged. Seen to fail
+     - both levels unchanged in release 1.1 (tile 194 cells inserted and
+       62 resized in release 1.0). Seen to fail
        on a timing file with one line removed and on a DEF whose component
        count differs from its header
 
@@ -242,9 +245,13 @@ Known weaknesses
   the survivors were mostly the valid and output-register logic, which no
   node port shows. The tile's own bench carries those checks.
 * Hold has a thin margin. Inside the tile the ECO stage aims at 5 ps and
-  the tile's sign-off gives +5.3 ps at FF. The worst hold path of the flat
-  run, +4.9 ps at FF, ends at the chain output's port budget
-  (``chain_out_data[3]``).
+  the tile's sign-off gives +5.6 ps at FF. The worst hold path of the flat
+  run, +5.5 ps at FF, ends at the sample bus input's port budget
+  (``u_pass_through.first_stage_data[139]``).
+* The tile times hold on its registered inputs and the stall from a
+  minimum input delay of 40 ps (Port budgets at the tile boundary). Only
+  flat timing checks that the top delivers it, through the hold at the
+  tile registers behind those pins (+45.7 ps for the broadcasts at FF).
 * The timing views are written without the model writer's margin for gate
   inputs that a reset switches together, since sign-off does not model
   that effect either. No check here covers it.

@@ -1,18 +1,18 @@
 Cell account of the final layouts
 =================================
 
-The final tile has 20,818 cells of 3,520.9 um2 besides taps and fill,
+The final tile has 20,127 cells of 3,400.0 um2 besides taps and fill,
 against 17,809 cells of 2,846.8 um2 out of synthesis. The final top has
-85,152 cells of 12,309.4 um2 against 36,317 of 6,668.0 um2. ``make
+53,399 cells of 9,079.8 um2 against 36,317 of 6,668.0 um2. ``make
 cell-account`` sorts every cell of each level's final DEF by the step that
 put it there, gives each class its area from the LEF sizes, and gives it its
 share of the power in the sign-off's table by instance. The figures here
-are from the release run (release-5 in Clean-checkout sign-off of both
-levels), whose layouts are byte-identical to those of the working tree of
-commit a23bb0b. Its final DEFs come from the ECO stage, which added 194 hold
-buffers to the tile and left the node as routing saved it. Power is on each
-level's own sign-off workload at TT. Both totals match the sign-off's own
-cell counts and cell areas.
+are from release 1.1 (release-6 in Clean-checkout sign-off of both levels,
+on the layouts that ``runs/signoff.csv`` was recorded on). The ECO stage
+left both levels as routing saved them. Power is on each level's own
+sign-off workload at TT. Both totals match the sign-off's own cell counts
+and cell areas. Area and power recovery gives release 1.0's figures beside
+these and the changes between them.
 
 .. list-table::
    :header-rows: 1
@@ -27,17 +27,17 @@ cell counts and cell areas.
    * - Tile
      - 17,809
      - 2,846.8
-     - 20,818
-     - 3,520.9
-     - 3,275
-     - 266 (22.0 um2)
+     - 20,127
+     - 3,400.0
+     - 2,596
+     - 278 (22.9 um2)
    * - Top of the node
      - 36,317
      - 6,668.0
-     - 85,152
-     - 12,309.4
-     - 49,326
-     - 491 (51.7 um2)
+     - 53,399
+     - 9,079.8
+     - 18,151
+     - 1,069 (67.5 um2)
 
 How a cell is classed
 ---------------------
@@ -106,10 +106,10 @@ Results
 -------
 
 The node's columns count the top, with the tiles and SRAMs as macros.
-Power shares are of each level's table by instance, 10.007 mW for the tile
-and 45.338 mW for the top. The node's table gives the tiles no power, and
-the sign-off's node total of 217.5 mW adds 172.1 mW for the macros outside
-it, 160.1 mW of that for the 16 tiles at 10.01 mW each and the rest for
+Power shares are of each level's table by instance, 9.446 mW for the tile
+and 38.077 mW for the top. The node's table gives the tiles no power, and
+the sign-off's node total of 201.2 mW adds 163.1 mW for the macros outside
+it, 151.1 mW of that for the 16 tiles at 9.45 mW each and the rest for
 the 3 mW of each SRAM in the node's limits. The power of the swapped flops
 stays with the flops, so scan conversion has no share.
 
@@ -124,19 +124,19 @@ stays with the flops, so scan conversion has no share.
      - Node um2
      - Node power %
    * - Synthesized logic
-     - 13,608
-     - 1,684.0
-     - 28.4
-     - 20,838
-     - 2,307.0
-     - 6.1
+     - 13,596
+     - 1,682.9
+     - 29.9
+     - 20,260
+     - 2,314.2
+     - 10.4
    * - Synthesized registers
      - 3,822
-     - 1,122.7
-     - 33.3
+     - 1,122.3
+     - 35.3
      - 13,383
      - 3,902.8
-     - 14.9
+     - 19.4
    * - Scan conversion, area of the flop swap
      - 0
      - 278.6
@@ -147,150 +147,150 @@ stays with the flops, so scan conversion has no share.
    * - Clock gates, synthesized
      - 113
      - 36.2
-     - 3.5
+     - 3.9
      - 1,605
-     - 460.7
-     - 6.0
+     - 458.1
+     - 6.9
    * - Clock gates, cloned by the tree builder
-     - 358
-     - 114.8
-     - 10.7
-     - 130
-     - 35.1
-     - 0.5
-   * - Enable buffers of the cloned gates
-     - 120
-     - 49.4
+     - 286
+     - 91.7
+     - 9.1
+     - 125
+     - 33.9
      - 0.6
-     - 93
-     - 16.3
-     - 0.0
+   * - Enable buffers of the cloned gates
+     - 119
+     - 9.3
+     - 0.3
+     - 103
+     - 37.4
+     - 0.1
    * - Clock tree buffers
-     - 40
-     - 10.6
-     - 9.6
-     - 424
-     - 86.9
-     - 11.5
+     - 39
+     - 10.4
+     - 9.2
+     - 472
+     - 86.4
+     - 13.4
    * - Clock root delay buffers
      - 0
      - 0.0
      - 0.0
      - 2
-     - 0.2
+     - 0.4
      - 0.0
    * - SRAM clock buffers
      - 0
      - 0.0
      - 0.0
      - 4
-     - 0.6
+     - 0.7
      - 0.2
    * - Hold buffers
-     - 982
-     - 78.4
-     - 2.5
-     - 5,130
-     - 419.7
-     - 1.1
+     - 396
+     - 23.5
+     - 0.2
+     - 5,076
+     - 330.2
+     - 0.6
    * - Repeaters, broadcasts
      - 0
      - 0.0
      - 0.0
-     - 15,728
-     - 1,700.6
-     - 9.9
+     - 5,359
+     - 412.8
+     - 6.9
    * - Repeaters, stall
-     - 13
-     - 1.2
+     - 7
+     - 0.6
      - 0.0
-     - 55
-     - 5.4
+     - 42
+     - 3.1
      - 0.0
    * - Repeaters, gather
      - 2
      - 0.3
      - 0.0
-     - 1,432
-     - 143.7
-     - 1.1
+     - 283
+     - 15.8
+     - 0.2
    * - Repeaters, scan
-     - 233
-     - 17.6
+     - 202
+     - 17.5
      - 0.0
-     - 3,895
-     - 364.7
-     - 0.3
+     - 1,019
+     - 89.8
+     - 0.0
    * - Repeaters, pass-through
      - 0
      - 0.0
      - 0.0
-     - 4,430
-     - 425.6
-     - 12.5
+     - 1,134
+     - 76.1
+     - 5.6
    * - Repeaters, SRAM paths
      - 0
      - 0.0
      - 0.0
-     - 1,664
-     - 132.5
-     - 0.7
+     - 12
+     - 0.9
+     - 0.0
    * - Repeaters, other port nets
      - 0
      - 0.0
      - 0.0
-     - 419
-     - 32.5
+     - 56
+     - 4.0
      - 0.3
    * - Repeaters, other nets
-     - 812
-     - 60.7
-     - 8.9
-     - 14,609
-     - 1,182.7
-     - 8.9
+     - 831
+     - 64.0
+     - 9.3
+     - 2,955
+     - 215.2
+     - 3.7
    * - Port buffers
      - 422
-     - 32.5
-     - 1.9
-     - 578
-     - 43.5
-     - 0.5
+     - 29.8
+     - 1.8
+     - 869
+     - 62.4
+     - 1.1
    * - Logic remapped by timing repair
-     - 293
-     - 33.6
+     - 292
+     - 32.6
      - 0.8
-     - 656
-     - 69.9
-     - 0.2
+     - 560
+     - 54.8
+     - 0.3
    * - Tie cells split per load
      - 0
      - 0.0
      - 0.0
-     - 77
-     - 3.4
+     - 76
+     - 3.3
      - 0.0
    * - Unclassified
      - 0
      - 0.0
      - 0.0
-     - 0
-     - 0.0
+     - 4
+     - 1.8
      - 0.0
    * - Cells besides macros, taps and fill
-     - 20,818
-     - 3,520.9
+     - 20,127
+     - 3,400.0
      - 100.0
-     - 85,152
-     - 12,309.4
-     - 74.8
+     - 53,399
+     - 9,079.8
+     - 69.8
    * - Macros, fakeram_256x128
      - 0
      - 0.0
      - 0.0
      - 4
      - 5,617.9
-     - 25.2
+     - 30.2
    * - Macros, iqr_tile
      - 0
      - 0.0
@@ -306,17 +306,17 @@ stays with the flops, so scan conversion has no share.
      - 381.3
      - 0.0
    * - Fill
-     - 48,899
-     - 1,354.2
+     - 53,327
+     - 1,475.0
      - 0.0
-     - 835,701
-     - 23,974.7
+     - 943,017
+     - 27,204.3
      - 0.0
    * - Total
-     - 70,496
+     - 74,233
      - 4,897.8
      - 100.0
-     - 933,948
+     - 1,009,511
      - 125,732.6
      - 100.0
 
@@ -326,88 +326,45 @@ as ``make cell-account``. Some further lines of the report
 
 .. code-block:: text
 
-   synthesis: 17809 cells of 2846.8 um2, of which the layout removed 266 of 22.0 um2
+   synthesis: 17809 cells of 2846.8 um2, of which the layout removed 278 of 22.9 um2
    scan: 3822 flops swapped to their scan twins; the stitching adds no cell
-   hold buffers by net: broadcasts 602, scan 373, other nets 7
-   enable buffers of the cloned gates by net: scan 109, other nets 9, stall 2
-   cells by the first stage that has them:
-     final       709: fill 515, hold buffers 194
+   hold buffers by net: scan 392, broadcasts 2, other nets 2
+   enable buffers of the cloned gates by net: scan 107, other nets 11, stall 1
 
-   synthesis: 36317 cells of 6668.0 um2, of which the layout removed 491 of 51.7 um2
+   synthesis: 36317 cells of 6668.0 um2, of which the layout removed 1069 of 67.5 um2
    scan: 13383 flops swapped to their scan twins; the stitching adds no cell
-   hold buffers by net: scan 2127, other port nets 997, gather 819, pass-through 677, SRAM paths 294, other nets 216
-   enable buffers of the cloned gates by net: scan 68, other nets 25
+   hold buffers by net: scan 2107, gather 1251, other port nets 792, other nets 491, pass-through 255, SRAM paths 180
+   enable buffers of the cloned gates by net: scan 78, other nets 17, stall 8
 
 What the account shows
 ----------------------
 
-In the tile, synthesis still holds 81% of the cell area. The tile grew by
-674.1 um2, and the scan swap is the largest part of that (278.6 um2),
-followed by the tree builder's 358 gate copies and their 120 enable buffers
-(164.2 um2). We chose the copies for clock slew at the registers (see Clock
-tree and the stall budget). Repeaters, hold buffers, port buffers and
-remapped logic add about 224 um2 in all. The clock network takes 2.43 mW,
-24.3% of the tile's power, of which the copies draw 10.7%, the tree 9.6%,
-the synthesized gates 3.5% and the enable buffers 0.6%.
+In the tile, synthesis still holds 84% of the cell area. The tile grew by
+553.2 um2, and the scan swap is the largest part of that (278.6 um2),
+followed by the tree builder's 286 gate copies and their 119 enable
+buffers (101.0 um2). Repeaters, hold buffers, port buffers and remapped
+logic add about 168 um2 in all. The clock network takes 2.13 mW, 22.5% of
+the tile's power, of which the copies draw 9.1%, the tree 9.2%, the
+synthesized gates 3.9% and the enable buffers 0.3%. Of the tile's 396 hold
+buffers, 392 are on scan-only nets, since the tile now counts on its
+registered inputs and stall arriving at least 40 ps after the clock.
 
-The ECO stage's buffers carry the router's ``hold<n>`` names, so they count
-as hold buffers and show in the stage lines under ``final``. Of the tile's
-982 hold buffers, 668 come from the clock tree step, 120 from routing and
-194 (14.1 um2) from the ECO stage, and 190 of those 194 are on scan-only
-nets.
+The top grew by 2,411.8 um2. The scan swap is the largest part (975.6 um2),
+then repeaters (10,860 cells, 817.7 um2) and hold buffers (5,076 cells,
+330.2 um2, 2,107 of them on scan-only nets). Among the repeaters the
+broadcasts count most, 5,359 of them on 327 nets and the stall, about 16 a
+net across the 16 tiles, of 412.8 um2.
 
-The top grew by 5,641.4 um2, and repeaters are 42,232 of its 49,326 added
-cells and 3,987.7 um2 (71%) of that growth. The largest single class is the
-broadcasts, 15,728 repeaters on 327 nets (about 48 a net, each net reaching
-all 16 tiles), with 1,700.6 um2. The top's other nets follow with 1,182.7
-um2. The scan swap takes 975.6 um2 and hold buffers 419.7 um2, and 2,127 of
-the 5,130 hold buffers sit on scan-only nets.
+In power, the top's repeaters draw 6.4 mW, 16.7% of the top's table, the
+broadcasts 2.6 mW and the pass-through bus 2.1 mW of that. The clock tree
+buffers draw 5.1 mW (13.4%) and the synthesized clock gates 2.6 mW, most of
+it in driving the registers' clock pins.
 
-Routing added slightly more of the top's cells than placement did. Of the
-final cells, 22,911 first appear in the routed DEF and 22,639 in the placed
-one (taps aside). Of those from routing, 20,464 are repeaters of 1,944.4
-um2, and 19,921 of them are ``load_slew`` buffers from the design repair at
-routing. Its log (``build/iqr_node/routed.log``) found only 13 slew
-violations and one capacitance violation there, but 21,443 nets into or
-over the macros that it wants faster edges on, and it inserted 22,161
-buffers in 21,009 nets.
+As the sign-off counts them, the tiles draw 151.1 mW of the node's
+201.2 mW, so a saving in the tile counts 16 times. Area and power recovery
+lists what a later job could still look at: the tile's clock gates, whose
+clock edges bound the stall budget, and the top's clock tree.
 
-In power, the top's repeaters draw 15.2 mW, 34% of the top's table. Among
-them the pass-through bus costs most, with 4,430 repeaters drawing 5.7 mW
-(12.5%), more than all of the top's synthesized logic (2.8 mW).
-
-As the sign-off counts them, the tiles draw 160.1 mW of the node's 217.5
-mW, so a saving in the tile counts 16 times. A later power job should start
-with the tile's clock network, which draws 39 mW over the node. A later
-area job could look at these, largest first:
-
-* The routing repair on nets into or over the tiles (up to 1,944 um2 in
-  the top). The first step is to find out which limit those faster edges
-  serve. Buffers that no sign-off limit needs could be left out.
-* The broadcasts (1,701 um2, 4.5 mW). A tree per tile column, planned as
-  the clock tree is, could take the place of 48 repeaters a net.
-* The pass-through (426 um2, 5.7 mW). Its pins are on M7, and keeping
-  the bus on M6 and M7 through the layer hook, as is done for the scan
-  inputs, should need fewer and smaller repeaters.
-* The tile's scan enable. 109 BUFx24 buffers on ``scan_en`` feed the test
-  enables of the clock gates and take 47.7 um2 of every tile (763 um2 over
-  the node). The net is constant in function mode, so a smaller tree
-  should do.
-* Hold on scan nets (2,127 buffers, 171.3 um2 in the top, and 373 buffers,
-  27.5 um2 in each tile). The kit's hold cells are barred by the ``*xp*``
-  pattern of ``DONT_USE``, so hold repair builds its delay almost entirely
-  from BUFx2 and BUFx4. Allowing them for hold repair alone is worth a
-  trial.
-
-Not checked
------------
-
-The flop swap's share of power cannot be split from the flops, since the
-table gives power by instance. The activity comes from a run without cell
-delays, so glitch power is left out (a note of the sign-off's power check).
-The tiles' power in the node's table is zero, and the node's shares are of
-the top alone. A net that feeds several classes is counted once, in the
-order given above, so a broadcast register that also feeds the top's own
-logic puts all its repeaters under broadcasts. The name ``remap`` is read
-as setup repair's rebuilt logic from the repair's own counts of rebuilt
-cones, not from a trace of each cell.
+The account leaves 4 of the top's cells (1.8 um2) unclassified. They are
+inverters that setup repair named as rebuffers, and the account classes a
+repeater by its net only when it is a buffer.

@@ -127,3 +127,12 @@ which wrote ``runs/signoff.csv``.
 
 The closing run from a clean checkout is recorded in
 :doc:`release_signoff`.
+
+Release 1.1
+-----------
+
+In release 1.1 the ECO stage found nothing under the margins at either
+level and saved both layouts as routing left them (``verdict unchanged``).
+The tile's routing already met +5.0 ps of setup at SS and +5.7 ps of hold
+at FF, and the node's +21.6 and +5.5 ps. Sign-off then gave the tile
++6.5 / +5.6 ps and the node +29.7 / +7.6 ps.

@@ -1,7 +1,7 @@
 Clean-checkout sign-off of both levels
 ======================================
 
-``make signoff`` ran five times on a fresh clone with an empty build
+``make signoff`` ran six times on a fresh clone with an empty build
 folder. Each run rebuilt the tile from synthesis to GDS, signed it off,
 rebuilt the node on the tile's views, signed it off, wrote the hand-off
 views, and ran the project's own checks. The last run, release-5, is
@@ -53,6 +53,12 @@ only in their time stamps.
      - c3f65dd
      - release 1.0: tile and node SIGNOFF PASS with ``--release``, every
        own check passed, in 63 minutes
+     - the area and power recovery (:doc:`recovery`)
+   * - release-6
+     - 438d360
+     - release 1.1: tile and node SIGNOFF PASS with ``--release`` and the
+       release's power and area goals, every own check passed, in 55
+       minutes
      -
 
 .. code-block:: text
@@ -76,6 +82,93 @@ release commit and the commit of this record) with an empty HOME, in
 Release-4 had run with ``--record`` in a clone with no locked copy of the
 limits beside it, so its lock check said N/A, and the release bars were
 applied afterwards in the working tree on the same layouts.
+
+Release 1.1 (release-6)
+-----------------------
+
+Release-6 is release 1.1: commit 438d360, cloned beside the working
+checkout, ``make signoff SIGNOFF_FLAGS=--release`` from an empty build
+folder, 55 minutes (19:26 to 20:21) with layout steps on 4 threads and
+sign-off on 8. Both levels gave SIGNOFF PASS with the release bars,
+the locked limits, the outline and the release's goals compared, and the
+figures within 2% of ``runs/signoff.csv`` (record 14 of 14 items at the
+tile and 19 of 19 at the node).
+The figures had been recorded with ``SIGNOFF_FLAGS=--record`` on the
+working tree just before, and release-6's DEFs, SPEF, netlists, LEFs and
+timing views are byte-identical to those of that tree, so the record is of
+the same layouts. The GDS differ only in their time stamps. Its hand-off
+manifest names commit 438d360 with a clean work tree.
+
+.. code-block:: text
+
+   SIGNOFF PASS iqr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS iqr_node: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   check_flat_timing: 0 failed
+   check_floorplan: 0 failed
+   check_timing_views: iqr_tile, 32 slacks, 0 known differences, 0 failed
+   check_timing_views: iqr_node, 56 slacks, 0 known differences, 0 failed
+   check-timing-views-bad: the check failed on the moved arc, as it must
+   check_abstract: iqr_node, 0 failed
+   check-abstract-bad: the check failed on the moved pin, as it must
+   iqr_node: 17 chains, 4783 shift cycles, every chain passes
+   iqr_node: every control output is known after reset
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile, release-5
+     - Tile, release-6
+     - Node, release-5
+     - Node, release-6
+   * - Setup slack at SS (ps)
+     - +5.5
+     - +6.5
+     - +29.1
+     - +29.7
+   * - Hold slack at FF (ps)
+     - +5.3
+     - +5.6
+     - +8.1
+     - +7.6
+   * - Power on the workload (mW)
+     - 10.01
+     - 9.45
+     - 217.5
+     - 201.2
+   * - Cell area (um2)
+     - 3,520.9
+     - 3,400.0
+     - 12,309.4
+     - 9,079.8
+   * - Final cells
+     - 20,818
+     - 20,127
+     - 85,152
+     - 53,399
+   * - Static drop, worst rail
+     - 0.80%
+     - 0.63%
+     - 1.24%
+     - 1.17%
+   * - Timed endpoints
+     - 16,402
+     - 16,258
+     - 69,556
+     - 69,546
+   * - Wire (um)
+     - 110,979
+     - 109,691
+     - 1,350,783
+     - 1,220,007
+
+Flat timing gave setup +12.0 ps at SS and hold +5.5 ps at FF (release-5:
++13.7 and +4.9 ps), the stall +188.2 ps and the broadcasts +134.6 ps at SS,
+and a mean clock arrival of 588.9 ps with 43.4 ps of spread over 74,479
+pins.
+
+``.ci/run`` then passed from a fresh clone of 438d360 with an empty HOME,
+in 9.9 minutes.
 
 Figures of release-4 and release-5
 ----------------------------------

@@ -143,6 +143,38 @@ own, named by its title in the last column.
      - 3544
      - release 1.0, clean checkout of c3f65dd, identical to eco-2; sign-off
        passed with the release bars, :doc:`release_signoff`
+   * - recovery-tile-1
+     - ECO
+     - -3.8
+     - -10.3
+     - +4.5
+     - 0
+     - 0
+     - 3492
+     - hold cells allowed, before the input budget change;
+       setup missed, not kept, :doc:`recovery`
+   * - recovery-tile-2
+     - ECO
+     - +5.0
+     - 0.0
+     - +5.8
+     - 0
+     - 0
+     - 3477
+     - clusters of 32 sinks, small enable buffers;
+       9.73 mW, :doc:`recovery`
+   * - tile-release-6
+     - ECO
+     - +5.0
+     - 0.0
+     - +5.7
+     - 0
+     - 0
+     - 3423
+     - release 1.1, clean checkout of 438d360, with hold
+       cells and the 40 ps input bound; sign-off passed
+       with the release bars (setup +6.5 ps, hold +5.6 ps,
+       9.45 mW), :doc:`release_signoff`
 
 Node runs
 =========
@@ -382,3 +414,86 @@ ones that the run read.
        sign-off passed with the release bars (setup +29.1 ps, hold
        +8.1 ps, drop 1.24%), flat timing 588.9 ps mean, 64.4 ps spread,
        :doc:`release_signoff`
+   * - node-recovery-1
+     - routed, before the ECO
+     - +38.6
+     - 0.0
+     - +8.4
+     - 0
+     - 0
+     - 98,912
+     - crosstalk cures off; routing's repair inserted 282
+       buffers instead of 22,161; extracted mean 578.0 ps,
+       :doc:`recovery`
+   * - node-recovery-2
+     - ECO
+     - +15.5
+     - 0.0
+     - +12.4
+     - 0
+     - 0
+     - 98,568
+     - hold cells allowed, root flavour on the SPEF
+       (595.1 ps mean); 26.5 mW in the top, :doc:`recovery`
+   * - node-recovery-3
+     - clock tree
+     - -142.6
+     - -7810.1
+     - +10.0
+     -
+     -
+     - 98,390
+     - broadcast trees of a spine and one column buffer,
+       nets kept from repairs; slews to 1,064 ps; stopped
+   * - node-recovery-4
+     - detailed routing, stopped
+     -
+     -
+     -
+     -
+     - 71,147
+     -
+     - one trunk buffer a column on M6 and M7, nets kept;
+       M7 overloaded, stopped after four passes
+   * - node-recovery-5
+     - ECO
+     - +22.7
+     - 0.0
+     - +7.4
+     - 0
+     - 0
+     -
+     - one trunk buffer a column, kept, nets repaired;
+       broadcasts 3.07 mW, not kept
+   * - node-recovery-6
+     - ECO
+     - +19.7
+     - 0.0
+     - +9.6
+     - 0
+     - 0
+     - 99,542
+     - spine, north and south buffers a column, built
+       before placement; broadcasts 4.20 mW, not kept
+   * - node-recovery-7
+     - ECO
+     - -48.2
+     -
+     - +11.3
+     - 0
+     - 0
+     - 99,402
+     - the same built after global placement; setup
+       missed in the rotation unit, not kept
+   * - node-release-6
+     - ECO
+     - +21.6
+     - 0.0
+     - +5.5
+     - 0
+     - 0
+     - 98,528
+     - release 1.1, clean checkout of 438d360; sign-off
+       passed with the release bars (setup +29.7 ps, hold
+       +7.6 ps, drop 1.17%, 201.2 mW), flat timing
+       588.9 ps mean, 43.4 ps spread, :doc:`release_signoff`

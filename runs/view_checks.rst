@@ -424,3 +424,15 @@ What was not checked
   test how a view stands for the node's clock insertion. The models carry
   the insertion as clock tree path figures, which this check does not read.
 * The TT models are not compared.
+
+Release 1.1
+-----------
+
+The figures above are release 1.0's. In the release run of release 1.1
+(release-6) the checks compared 32 tile and 56 node slacks with no known
+difference. The largest difference grew to 2.32 ps, on hold at the node's
+``fft`` inputs in the shift mode at FF, against the 3 ps bound; the tile's
+largest is 0.29 ps. The bad view (-20.02 ps at the tile's ``stall``) and
+the bad abstract failed as they must, and the abstract check found the
+same 1,035 pins and 1,140 rectangles. The node's SS view now gives ``clk``
+a minimum period of 977.5 ps.

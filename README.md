@@ -14,43 +14,47 @@ the link ports.
 The routed tile, 72.2 um square (`runs/iqr_tile.png`); the routed node,
 390.4 x 344.8 um, is in `runs/iqr_node.png`.
 
-**Status: release 1.0, signed off at both levels.** `make signoff` from a
-clean checkout of the release commit c3f65dd rebuilt the tile and
+**Status: release 1.1, signed off at both levels.** `make signoff` from a
+clean checkout of the release commit 438d360 rebuilt the tile and
 the node from the RTL to GDS, through the ECO stage, and the sign-off
 command gave SIGNOFF PASS for both with the release bars (`--release`:
-nothing open, the locked limits and outline compared, figures within 2% of
-`runs/signoff.csv`). The hand-off views, their checks and the project's own
-checks passed in the same run. Every figure below is from that run
-(`runs/release_signoff.rst`) unless its row names another.
+nothing open, the locked limits, the outline and the release's power and
+area goals compared, figures within 2% of `runs/signoff.csv`). The hand-off
+views, their checks and the project's own checks passed in the same run.
+Every figure below is from that run (release-6 in
+`runs/release_signoff.rst`) unless its row names another.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Tile setup at SS, 5% OCV, extracted | slack >= 0 | +5.5 ps | tile sign-off |
-| Tile hold at FF | slack >= 0 | +5.3 ps | tile sign-off |
-| Node setup at SS, 5% OCV, extracted | slack >= 0 | +29.1 ps | node sign-off |
-| Node hold at FF | slack >= 0 | +8.1 ps | node sign-off |
-| Flat setup and hold across both levels, SS and FF, both modes | slack >= 0 | setup +13.7 ps at SS, hold +4.9 ps at FF | `make flat-timing` |
-| DR-8 paths through the tiles' pins, flat, setup at SS | slack >= 0 | stall +132.7 ps, broadcasts +92.0 ps, gather +396.5 ps | `make flat-timing` |
+| Tile setup at SS, 5% OCV, extracted | slack >= 0 | +6.5 ps | tile sign-off |
+| Tile hold at FF | slack >= 0 | +5.6 ps | tile sign-off |
+| Node setup at SS, 5% OCV, extracted | slack >= 0 | +29.7 ps | node sign-off |
+| Node hold at FF | slack >= 0 | +7.6 ps | node sign-off |
+| Flat setup and hold across both levels, SS and FF, both modes | slack >= 0 | setup +12.0 ps at SS, hold +5.5 ps at FF | `make flat-timing` |
+| DR-8 paths through the tiles' pins, flat, setup at SS | slack >= 0 | stall +188.2 ps, broadcasts +134.6 ps, gather +471.7 ps | `make flat-timing` |
 | Clock insertion, every register and SRAM pin, both levels | 595 ps | 588.9 ps mean at SS over 74,479 pins | `make flat-timing` |
-| Clock skew across the hierarchy | <= 100 ps | 64.4 ps | `make flat-timing` |
+| Clock skew across the hierarchy | <= 100 ps | 43.4 ps | `make flat-timing` |
 | Tile outline | 5,215 to 5,216 um2 (72.219 um square) | 5,215.6 um2 | tile sign-off |
 | Node outline | 134,600 to 134,620 um2 (390.420 x 344.790 um) | 134,613 um2 | node sign-off |
 | Throughput | <= 512 cycles a group | 256 | bench run `workload` |
 | Cross-vector loop | <= 5 cycles | 4, by assertion | tile bench and node bench |
 | Stall holds every tile in the next cycle | required | by assertion and bench | tile bench `stalls` |
-| SLVT share of cells | <= 32% | tile 15.5%, top 18.7%, node with tiles 16.1%, final netlists | `make slvt-share` |
-| Static IR drop, tile | <= 1% | 0.80% | tile sign-off |
-| Static IR drop, node | <= 2% | 1.24% at the bumps, 3 mW per SRAM, 10.01 mW per tile | node sign-off |
-| Power | | tile 10.01 mW (regular schedule), node 217.5 mW | sign-off |
-| Tile utilization at start | 58% | 58.1% (72% final) | `make check-floorplan` |
+| SLVT share of cells | <= 32% | tile 15.2%, top 11.7%, node with tiles 14.7%, final netlists | `make slvt-share` |
+| Static IR drop, tile | <= 1% | 0.63% | tile sign-off |
+| Static IR drop, node | <= 2% | 1.17% at the bumps, 3 mW per SRAM, 9.45 mW per tile | node sign-off |
+| Node power on its workload (release goal) | <= 206 mW | 201.2 mW | node sign-off |
+| Top cell area (release goal) | <= 10,500 um2 | 9,079.8 um2 | node sign-off |
+| Tile power on its workload (release goal) | <= 9.7 mW | 9.45 mW (regular schedule) | tile sign-off |
+| Tile cell area (release goal) | <= 3,520.9 um2 | 3,400.0 um2 | tile sign-off |
+| Tile utilization at start | 58% | 58.1% (69% final) | `make check-floorplan` |
 | Channels between tiles | <= 10 um | 9.969 um (columns), 9.861 um (rows) | `make check-node-floorplan` |
-| Tile cells | 24,000 planned, about 18,000 corrected | 17,809 synthesized, 19,238 placed, 20,818 final | tile sign-off, `make cell-account` |
-| Top cells | 17,000 planned, about 36,000 corrected (limit 34,000 x 1.5 at synthesis) | 36,317 synthesized, 65,821 placed, 85,152 final | node sign-off, `make cell-account` |
-| Node cells with 16 tiles | about 400,000 | 321,261 synthesized, 418,240 final (443,783 in the flat run with taps) | `make cell-account`, flat timing |
+| Tile cells | 24,000 planned, about 18,000 corrected | 17,809 synthesized, 19,238 placed, 20,127 final | tile sign-off, `make cell-account` |
+| Top cells | 17,000 planned, about 36,000 corrected (limit 34,000 x 1.5 at synthesis) | 36,317 synthesized, 45,641 placed, 53,399 final | node sign-off, `make cell-account` |
+| Node cells with 16 tiles | about 400,000 | 321,261 synthesized, 375,431 final (400,974 in the flat run with taps) | `make cell-account`, flat timing |
 | Tile count | 12 to 16 | 16 | `doc/specification.rst`, Size and tile count |
-| Views against their blocks, worst difference of interface slack | <= 3 ps | 0.61 ps (node chain_out, setup, SS shift) | `make check-timing-views` |
+| Views against their blocks, worst difference of interface slack | <= 3 ps | 2.32 ps (node fft, hold, FF shift) | `make check-timing-views` |
 | Node abstract against its DEF and GDS | every pin, the outline, obstructions | 1,035 pins, 1,140 shapes, M1 to M9 obstructed | `make check-abstract` |
 | Coverage, lines and branches | >= 90% | node 99.9% / 99.6%, tile 100% / 100% | sign-off `coverage` |
 | Mutants caught (all / control) | >= 85% / 70% | node 93% / 90%, tile 97% / 95% (each on its own bench) | sign-off `mutants` |
@@ -59,21 +63,54 @@ Cell counts leave out taps, fill and macros. SRAM timing rests on the
 macro's typical-only view, derated by 10%, so every node timing figure
 that crosses an SRAM is an estimate.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit c3f65dd, built and signed off by the run recorded
-in `runs/release_signoff.rst` (release-5). The commits after it change
-documents, records and the tools' notes, move one grep pattern of the
-placement targets into `tools/tools.mk`, and put the ECO stage's repair
-sequence into one procedure for both levels (with it, the tile's
-incremental global route also takes the routing layer adjustment). After
-that change the ECO stage gave byte-identical final DEFs and SPEF at both
-levels. The run's layouts, netlists and
-views are byte-identical to those in the working tree on which
-`runs/signoff.csv` was recorded (the GDS apart from its time stamps). `.ci/run` passed from clean clones of
-c3f65dd, cd1aae7 and f3c5224 with an empty HOME, in 11 minutes each. What is
-signed off: the tile and the node at both modes and every corner, with the
-locked limits and the outline goals. The hand-off to chip integration is:
+Release 1.1 is commit 438d360, built and signed off by the run recorded in
+`runs/release_signoff.rst` (release-6). It takes back area and power that
+no limit needs, with the RTL, the outline, the locked limits, the bench
+and the 5 ps setup and hold margins of the ECO stage unchanged.
+`runs/recovery.rst` gives each change with its cause and its figures, and
+what was tried and not kept.
+
+| Figure | Release 1.0 (c3f65dd) | Release 1.1 (438d360) |
+| --- | --- | --- |
+| Node power on its workload | 217.5 mW | 201.2 mW |
+| Top's own cells, power | 33.9 mW | 26.6 mW |
+| Top cell area | 12,309.4 um2 | 9,079.8 um2 |
+| Top cells, final | 85,152 | 53,399 |
+| Tile power on its workload | 10.01 mW | 9.45 mW |
+| Tile clock network power | 2.37 mW | 2.10 mW |
+| Tile cell area | 3,520.9 um2 | 3,400.0 um2 |
+| Tile cells, final | 20,818 | 20,127 |
+| Setup / hold, tile sign-off | +5.5 / +5.3 ps | +6.5 / +5.6 ps |
+| Setup / hold, node sign-off | +29.1 / +8.1 ps | +29.7 / +7.6 ps |
+| Flat setup at SS / hold at FF | +13.7 / +4.9 ps | +12.0 / +5.5 ps |
+| Static drop, tile / node | 0.80% / 1.24% | 0.63% / 1.17% |
+
+What changed:
+
+- The router's repairs no longer buffer against crosstalk on nets into and
+  over the tiles (`tools/hooks/repair_settings.tcl`), which no limit asks
+  for. Routing's repair at the top went from 22,161 inserted buffers to a
+  few hundred, and the broadcasts from 15,728 repeaters to 5,359.
+- Hold repair may use the kit's hold cells, which `DONT_USE` bars
+  elsewhere (`HOLD_CELLS` in the Makefile).
+- The pass-through bus is kept on M6 and M7 like the scan inputs.
+- The tile's clock tree is built with clusters of 32 sinks (286 gate
+  copies instead of 358), and the scan enable's buffers before the copies'
+  test enables are sized for its limits instead of as clock drivers.
+- The tile times hold on its broadcasts and stall from a minimum input
+  delay of 40 ps, which the top delivers (`doc/specification.rst`, Port
+  budgets at the tile boundary); with the hold cells, the tile has 396 hold
+  buffers instead of 982.
+- Routing chooses the root delay buffers' flavour on the SPEF, which puts
+  the extracted mean within 2 ps of 595 ps.
+- The goals of the release are in `signoff/iqr_node.toml` and
+  `signoff/iqr_tile.toml`.
+
+`.ci/run` passed from a clean clone of 438d360 with an empty HOME in 9.9
+minutes. Release 1.0 stays commit c3f65dd and builds as before from a
+checkout of that commit. Both releases hand off the same set of views:
 
 | View | Node | Tile |
 | --- | --- | --- |
@@ -158,6 +195,8 @@ Closed:
 - Own scan-shift and four-state checks of both final netlists, floorplan
   and SLVT checks.
 - RTL freeze and the outline.
+- Release 1.1: the area and power recovery, with its four goals met
+  (`runs/recovery.rst`).
 
 Not checked, or checked only in part:
 
@@ -176,9 +215,24 @@ Not checked, or checked only in part:
   the project's own is listed) at both levels, and macros and levels at
   the tile, which has no macro and no level below it.
 
+- The tile's hold on its broadcasts and stall counts on the top to deliver
+  them at least 40 ps after the clock. Flat timing checks the hold at the
+  registers behind those pins (+45.7 ps at FF for the broadcasts); no
+  check measures the 40 ps directly.
+- The cell account leaves 4 of the top's cells (1.8 um2) unclassified:
+  inverters that setup repair named as rebuffers, which it classes by net
+  only for buffers.
+- An explicit broadcast tree (trunks in the channels, or a spine with
+  column buffers) was tried in four forms and cost more area and power
+  than the router's own buffering, so the broadcasts are buffered by the
+  router (`runs/recovery.rst`, Broadcasts).
+
 Met with a thin margin:
 
-- Flat hold across both levels is +4.9 ps at FF, at the chain output's
-  port budget (`chain_out_data[3]`). The tile's own hold is +5.3 ps at FF.
+- Flat hold across both levels is +5.5 ps at FF, at the sample bus
+  input's port budget (`u_pass_through.first_stage_data[139]`). The
+  tile's own hold is +5.6 ps at FF.
+- The node's timing views differ from its netlist by up to 2.32 ps at an
+  interface (fft hold, FF shift), against the view check's 3 ps.
 
 Run records are in `runs/`, with `runs/runs.rst` as the table of runs.
