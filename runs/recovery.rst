@@ -57,8 +57,8 @@ Routing's repair at the top
 
 In release 1.0, routing's design repair inserted 22,161 buffers in 21,009
 top nets while its own log found 13 slew and one capacitance violation.
-The log's next line named the cause: 21,443 "nets into or over blocks that
-need sharper edges". The router's repairs also buffer against crosstalk on
+The log's next line named the cause: it wanted faster edges on 21,443 nets
+into or over the tiles. The router's repairs also buffer against crosstalk on
 resets, on nets into hardened blocks and on wires over them, unless that is
 turned off. No limit of the specification asks for it, and sign-off checks
 slew, capacitance and fanout against the libraries and the constraints
@@ -91,8 +91,9 @@ block inside it, and its layout came out byte for byte the same.
      - +22.2 / +9.0 ps
      - +38.6 / +8.4 ps
 
-Every slew and capacitance check of sign-off still passes (see the release
-run). With fewer repeaters on the paths, more of them met hold narrowly, so
+In the release run, with every change below, routing's repair inserted 252
+buffers in 198 nets. Every slew and capacitance check of sign-off still
+passes there. With fewer repeaters on the paths, more of them met hold narrowly, so
 hold repair grew from 5,130 to 8,787 buffers. The next change takes most of
 that back.
 
