@@ -62,18 +62,20 @@ check_placement
 check_supply_pins
 check_macros
 
+# timing on extracted wires
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out/routed.spef
 foreach corner {ss ff} { read_spef -corner $corner $out/routed.spef }
 
 # root delay on extracted wires
-# Before routing, the mean arrival is estimated 30 to 50 ps later than the
+# Before routing, the mean arrival is estimated 27 to 50 ps later than the
 # extracted tree gives, most of it on the long net from the port buffers to
 # the tree's root. The tree step aims high, and here the root buffers take
 # the flavour (R, L or SL) that brings the extracted mean closest to
-# CLOCK_INSERTION. The flavours share a footprint, so no wire changes. The
-# arrivals are read from the SPEF of each corner: taken straight after
-# extraction in this session they came out 50 to 60 ps late.
+# CLOCK_INSERTION. The flavours share a footprint, so no wire changes and
+# the extraction above stays valid. The arrivals are read from the SPEF of each
+# corner: taken straight after extraction in this session they came out 50
+# to 60 ps late.
 set root_buffers {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[string match clock_delay_* [$inst getName]]} { lappend root_buffers $inst }
@@ -109,11 +111,8 @@ puts [format "route: extracted mean %.1f ps from the target" $best_miss]
 
 save_stage routed
 write_verilog -remove_cells $::env(FILL_CELLS) $out/routed.v
-
-# timing on extracted wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# The SPEF names each driver's cell, so it is written again with the flavours.
 write_spef $out/routed.spef
-foreach corner {ss ff} { read_spef -corner $corner $out/routed.spef }
 report_stage routed extracted
 
 set file $out/routed_clock.txt

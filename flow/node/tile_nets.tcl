@@ -87,8 +87,8 @@ proc pass_through_nets {} {
     lsort -unique $nets
 }
 
-# The scan inputs and the pass-through bus are kept on their upper layers. The ranges are not kept in the database, so each stage
-# sets them again.
+# The scan inputs and the pass-through bus are kept on their upper layers.
+# The ranges are not kept in the database, so each stage sets them again.
 proc keep_upper_layer_nets {stage} {
     if {![info exists ::env(NET_LAYERS_TCL)]} {
         error "$stage: NET_LAYERS_TCL names no layer hook, and the scan inputs would miss their budget"
