@@ -168,7 +168,9 @@ and a mean clock arrival of 588.9 ps with 43.4 ps of spread over 74,479
 pins.
 
 ``.ci/run`` then passed from a fresh clone of 438d360 with an empty HOME,
-in 9.9 minutes.
+in 9.9 minutes. Commit b3b4f23 then took the second extraction out of the
+node's routing step; rerun on these layouts, the routed and final DEF,
+SPEF and netlists came out byte-identical.
 
 Figures of release-4 and release-5
 ----------------------------------

@@ -108,8 +108,12 @@ What changed:
 - The goals of the release are in `signoff/iqr_node.toml` and
   `signoff/iqr_tile.toml`.
 
-`.ci/run` passed from a clean clone of 438d360 with an empty HOME in 9.9
-minutes. Release 1.0 stays commit c3f65dd and builds as before from a
+The commits after 438d360 change records and documents, and one
+(b3b4f23) makes the node's routing step extract once instead of twice;
+rerun on the release layouts, it gave byte-identical DEF, SPEF, netlists
+and views, so the figures here stand for the current commit too. `.ci/run`
+passed from a clean clone of 438d360 with an empty HOME in 9.9 minutes,
+and again from a clean clone of the final commit. Release 1.0 stays commit c3f65dd and builds as before from a
 checkout of that commit. Both releases hand off the same set of views:
 
 | View | Node | Tile |
