@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Holds the node's flat timing reports to slack, annotation and clock targets."""
+"""Holds the node's flat timing reports to slack, annotation, clock and tile input targets."""
 
 import argparse
+import math
 import sys
 from pathlib import Path
 
@@ -43,6 +44,16 @@ def arrivals(figures, key, path):
         raise SystemExit(f"check_flat_timing: {path}: {key} is {figures[key]!r}")
 
 
+def margin_line(figures, key, path):
+    values = figures.get(key, "").split()
+    try:
+        if len(values) != 3 or not math.isfinite(float(values[0])):
+            raise ValueError
+        return float(values[0]), values[1], values[2]
+    except ValueError:
+        raise SystemExit(f"check_flat_timing: {path}: {key} is {figures.get(key)!r}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reports", nargs="+", help="one report a corner and mode, named CORNER_MODE.txt")
@@ -50,6 +61,8 @@ def main():
     parser.add_argument("--insertion", type=float, required=True, help="mean clock arrival wanted, ps")
     parser.add_argument("--insertion-tolerance", type=float, required=True, help="ps")
     parser.add_argument("--max-skew", type=float, required=True, help="ps")
+    parser.add_argument("--earliest", type=float, required=True,
+                        help="tile's minimum input delay on its stall and broadcasts, ps")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -89,6 +102,28 @@ def main():
             for group in GROUPS:
                 slack = number(figures, delay + group, path)
                 check(slack >= 0, f"{run} {delay}{' ' + group[1:] if group else ''}", f"{slack:+.1f} ps")
+
+        # earliest arrival at the tile's stall and broadcast pins
+        ports = int(number(figures, "earliest.ports", path))
+        measured = int(number(figures, "earliest.pins", path))
+        check(measured == tiles * ports == pins["stall"] + pins["broadcast"] and ports > 0,
+              f"{run} stall and broadcast pins measured",
+              f"{measured}, wanted {tiles} tiles x {ports} ({pins['stall'] + pins['broadcast']} linked)")
+        missing = figures.get("earliest.missing", "").split()
+        if not missing or not missing[0].isdigit():
+            raise SystemExit(f"check_flat_timing: {path}: earliest.missing is {figures.get('earliest.missing')!r}")
+        check(missing[0] == "0", f"{run} arrival and capturing register of every such pin",
+              f"{missing[0]} unmeasured" + (f", such as {' '.join(missing[1:3])}" if missing[0] != "0" else ""))
+        margins = {key: margin_line(figures, f"earliest.{key}", path) for key in ("stall", "broadcast", "late")}
+        for group in ("stall", "broadcast"):
+            margin, pin, register = margins[group]
+            check(margin >= args.earliest, f"{run} earliest arrival at the tile's {group} pins",
+                  f"{margin:+.1f} ps after the clock at {register} ({pin}), limit {args.earliest:g} ps")
+        registers = int(number(figures, "earliest.registers", path))
+        margin, pin, register = margins["late"]
+        lines.append(f"      {run} {registers} registers and clock gates behind those pins; "
+                     f"against their late clock {margin:+.1f} ps at {register} ({pin})")
+
         if "clock.all" in figures:
             clocks = (run, figures)
 

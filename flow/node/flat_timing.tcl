@@ -91,6 +91,87 @@ foreach {check delay} {setup max hold min} {
     }
 }
 
+# Earliest arrival at the tiles' stall and broadcast pins. The tile times
+# hold on these pins from a minimum input delay after the clock at its
+# registers, so each pin's earliest arrival is set against the clock at every
+# register and clock gate behind it in the tile's netlist.
+
+# stall and broadcast ports of one tile, from its netlist
+set tile_netlist [open $::env(TILE_NETLIST)]
+set tile_text [read $tile_netlist]
+close $tile_netlist
+set tile_ports 0
+foreach {match high low name} [regexp -all -inline -line {^\s*input\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;} $tile_text] {
+    if {[regexp {^(stall|command_|rotation_|coefficient_)} $name]} {
+        incr tile_ports [expr {$high eq "" ? 1 : abs($high - $low) + 1}]
+    }
+}
+
+# The tile's own hold check adds its minimum input delay to the early clock
+# at its reference register, so the margin that is held to it takes the
+# early clock as well. The margin against the late clock is reported too.
+# The timer gives a module pin the arrival of either end of its net, so the
+# data is taken at the net's driver instead. That leaves the wire to the
+# tile's edge out, and the margins err low.
+set measured 0
+set missing {}
+set captures [dict create]
+set earliest [dict create]
+foreach group {stall broadcast} {
+    foreach pin [dict get $groups $group] {
+        set name [get_full_name $pin]
+        set tile [lindex [split $name /] 0]
+        set drivers {}
+        foreach net_pin [get_pins -of_objects [get_nets -of_objects $pin]] {
+            if {[get_property $net_pin direction] eq "output" && ![get_property $net_pin is_hierarchical]} {
+                lappend drivers $net_pin
+            }
+        }
+        set data [expr {[llength $drivers] == 1 ? [get_property [lindex $drivers 0] arrival_min] : "INF"}]
+        set ends [get_fanout -from $pin -endpoints_only]
+        if {abs($data) > 1e6 || ![llength $ends]} {
+            lappend missing $name
+            continue
+        }
+        incr measured
+        foreach end $ends {
+            set register [get_cells -of_objects $end]
+            set register_name [get_full_name $register]
+            set clock_pin [get_pins -quiet -of_objects $register -filter "is_clock == 1"]
+            if {![string match $tile/* $register_name] || [llength $clock_pin] != 1} {
+                lappend missing [get_full_name $end]
+                continue
+            }
+            dict set captures $register_name 1
+            foreach {key arrival} [list $group arrival_min_rise late arrival_max_rise] {
+                set clock [get_property $clock_pin $arrival]
+                if {abs($clock) > 1e6} {
+                    lappend missing [get_full_name $clock_pin]
+                    continue
+                }
+                set margin [expr {$data - $clock}]
+                if {![dict exists $earliest $key] || $margin < [lindex [dict get $earliest $key] 0]} {
+                    dict set earliest $key [list $margin $name $register_name]
+                }
+            }
+        }
+    }
+}
+
+# worst margins with their pins and registers
+puts $report "earliest.ports $tile_ports"
+puts $report "earliest.pins $measured"
+puts $report "earliest.registers [dict size $captures]"
+puts $report "earliest.missing [llength $missing] [join [lrange $missing 0 4]]"
+foreach key {stall broadcast late} {
+    if {![dict exists $earliest $key]} {
+        puts $report "earliest.$key none"
+        continue
+    }
+    lassign [dict get $earliest $key] margin pin register_name
+    puts $report [format "earliest.%s %.1f %s %s" $key $margin $pin $register_name]
+}
+
 # nets of a clock's tree, through buffers, inverters and clock gates
 proc clock_nets {port} {
     set found [dict create [[[ord::get_db_block] findBTerm $port] getNet] 1]

@@ -141,20 +141,26 @@ node-gds: $(NODE)/iqr_node.gds
 node-routed-picture: runs/iqr_node.png
 
 # Flat timing of the routed node with each tile's netlist and parasitics, a
-# session for each corner and mode, and the clock arrivals of both levels
+# session for each corner and mode, and the clock arrivals of both levels.
+# FLAT_NODE names the node's layout folder, and the logs go beside its files.
 FLAT := $(BUILD)/checks/flat
+FLAT_NODE := $(NODE)
 FLAT_RUNS := ss_func ff_func ss_shift ff_shift
-FLAT_INPUTS := $(NODE)/final.v $(NODE)/final.spef $(TILE)/final.v $(TILE)/final.spef
+FLAT_INPUTS := $(FLAT_NODE)/final.v $(FLAT_NODE)/final.spef $(TILE)/final.v $(TILE)/final.spef
 FLAT_LEFS := $(LEF_FILES) $(SRAM_LEF)
 CLOCK_INSERTION := $(shell sed -n 's/^export CLOCK_INSERTION = *//p' flow/node/config.mk)
 INSERTION_TOLERANCE := 10
 MAX_SKEW := 100
 
+# the tile's minimum input delay on its stall and broadcasts, from its constraints
+TILE_MIN_INPUT_DELAY := $(shell sed -n 's/^set_input_delay .* -min \([0-9.]*\) \[get_ports stall\]$$/\1/p' \
+	constraints/iqr_tile.func.sdc)
+
 $(FLAT)/inputs.hash: $(FLAT_INPUTS) FORCE
 	$(call stamp,$@,$(FLAT_INPUTS) flow/node/flat_timing.tcl flow/node/clock_arrivals.tcl \
 		$(wildcard constraints/iqr_node.*.sdc) $(SRAM_LIB),$(LIB_FILES) $(FAST_LIB_FILES))
 $(FLAT)/%.txt: $(FLAT)/inputs.hash
-	$(call layout,iqr_node,flow/node/flat_timing.tcl,flat,_$*)
+	$(call layout,$(notdir $(FLAT_NODE)),flow/node/flat_timing.tcl,flat,_$*)
 $(FLAT)/%.txt: export TIMING_CORNER = $(word 1,$(subst _, ,$*))
 $(FLAT)/%.txt: export TIMING_MODE = $(word 2,$(subst _, ,$*))
 $(FLAT)/%.txt: export TIMING_REPORT = $@
@@ -162,16 +168,41 @@ $(FLAT)/%.txt: export TIMING_SDC = constraints/iqr_node.$(word 2,$(subst _, ,$*)
 $(FLAT)/%.txt: export TIMING_LEFS = $(FLAT_LEFS)
 $(FLAT)/%.txt: export TIMING_LIBS = $(if $(filter ss_%,$*),$(LIB_FILES),$(FAST_LIB_FILES)) $(SRAM_LIB)
 $(FLAT)/%.txt: export TILE_NETLIST = $(TILE)/final.v
-$(FLAT)/%.txt: export NODE_NETLIST = $(NODE)/final.v
+$(FLAT)/%.txt: export NODE_NETLIST = $(FLAT_NODE)/final.v
 $(FLAT)/%.txt: export TILE_SPEF = $(TILE)/final.spef
-$(FLAT)/%.txt: export NODE_SPEF = $(NODE)/final.spef
+$(FLAT)/%.txt: export NODE_SPEF = $(FLAT_NODE)/final.spef
 
-$(FLAT)/result.txt: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).txt) scripts/check_flat_timing.py flow/node/config.mk
-	python3 scripts/check_flat_timing.py $(filter %.txt,$^) --tiles 16 --insertion $(or $(CLOCK_INSERTION),missing) \
-		--insertion-tolerance $(INSERTION_TOLERANCE) --max-skew $(MAX_SKEW) --out $@.new && mv $@.new $@
+FLAT_CHECK = python3 scripts/check_flat_timing.py --tiles 16 --insertion $(or $(CLOCK_INSERTION),missing) \
+	--insertion-tolerance $(INSERTION_TOLERANCE) --max-skew $(MAX_SKEW) --earliest $(or $(TILE_MIN_INPUT_DELAY),missing)
 
-.PHONY: flat-timing
+$(FLAT)/result.txt: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).txt) scripts/check_flat_timing.py flow/node/config.mk \
+		constraints/iqr_tile.func.sdc
+	$(FLAT_CHECK) $(filter %.txt,$^) --out $@.new && mv $@.new $@
+
+# One run's report with the broadcasts' margin set just under the limit, on
+# which the check must fail. A copy of a good report is enough, because the
+# timing sessions are the same as in the good run.
+FLAT_BAD := $(FLAT)_bad
+$(FLAT_BAD)/ff_func.txt: $(FLAT)/ff_func.txt
+	@mkdir -p $(@D)
+	awk -v limit=$(or $(TILE_MIN_INPUT_DELAY),missing) \
+		'$$1 == "earliest.broadcast" { $$2 = sprintf("%.1f", limit - 0.5) } { print }' $< > $@
+	grep -q "^earliest.broadcast " $@
+
+.PHONY: flat-timing flat-timing-eco check-flat-timing-bad
 flat-timing: $(FLAT)/result.txt
+
+# Release 1.2's node, a functional ECO of release 1.1's, timed by the same
+# rules into a folder of its own. Its layout is made elsewhere.
+FLAT_ECO_NODE := $(BUILD)/iqr_node_eco
+flat-timing-eco:
+	$(MAKE) flat-timing FLAT=$(BUILD)/checks/flat_eco FLAT_NODE=$(FLAT_ECO_NODE)
+
+check-flat-timing-bad: $(FLAT_BAD)/ff_func.txt $(foreach run,$(filter-out ff_func,$(FLAT_RUNS)),$(FLAT)/$(run).txt)
+	@rm -f $(FLAT_BAD)/result.txt
+	! $(FLAT_CHECK) $^ --out $(FLAT_BAD)/result.txt
+	grep -q "^FAIL  ff_func earliest arrival at the tile's broadcast pins" $(FLAT_BAD)/result.txt
+	@echo "check-flat-timing-bad: the check failed on the early broadcast, as it must"
 
 # Views for the chip, one session a corner. The SRAM has a typical view
 # only, which serves every corner.
