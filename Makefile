@@ -71,6 +71,7 @@ iqr_node_MACRO_LIBS := $(SRAM_LIB)
 iqr_node_SDC := constraints/iqr_node.func.sdc
 
 include tools/tools.mk
+include tools/eco.mk
 
 # Each stage depends on a stamp that holds the hashes of its inputs and its
 # settings. The stamp is rewritten only when they change, so a stage reruns
@@ -155,6 +156,7 @@ include flow/node/node.mk
 include scripts/checks.mk
 include scripts/account.mk
 include scripts/views.mk
+include eco/eco.mk
 
 .PHONY: all synth tile-synth node-synth tile-floorplan tile-pdn tile-place tile-equiv tile-picture \
 	early check-floorplan check-node-floorplan slvt-share model-tests design-checks ci clean signoff signoff-scripts
@@ -163,16 +165,20 @@ all: tile-place tile-equiv node-synth
 
 # The node's levels check reads the tile's report, so the two run in turn.
 # Every step runs even after a failure, and the failures are listed at the end.
+# handoff also writes release 1.2's node views, with a manifest of their own
+# in build/handoff/eco, so that release 1.1's manifest stays as it was.
 signoff:
-	@failed=""; for target in tile-signoff node-signoff handoff signoff-scripts; do \
+	@failed=""; for target in tile-signoff node-signoff eco-layout eco-gds eco-equiv eco-signoff handoff \
+			signoff-scripts; do \
 		$(MAKE) $$target || failed="$$failed $$target"; done; \
+	$(MAKE) eco-checks || failed="$$failed eco-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # the project's own checks of both routed levels
 ROUTED_CHECKS := $(BUILD)/checks/routed
 signoff-scripts:
-	@failed=""; for target in flat-timing check-floorplan check-node-floorplan slvt-share cell-account \
-			check-timing-views check-timing-views-bad check-abstract check-abstract-bad; do \
+	@failed=""; for target in flat-timing flat-timing-eco check-floorplan check-node-floorplan slvt-share cell-account \
+			check-timing-views check-timing-views-bad check-abstract check-abstract-bad check-flat-timing-bad; do \
 		$(MAKE) $$target || failed="$$failed $$target"; done; \
 	$(MAKE) -k netlist-checks CHECKS=$(ROUTED_CHECKS) TILE_CHECK_NETLIST=$(TILE)/final.v \
 		NODE_CHECK_NETLIST=$(NODE)/final.v || failed="$$failed netlist-checks"; \
@@ -211,6 +217,8 @@ CHECK_THREADS := 8
 design-checks:
 	signoff run signoff/iqr_tile.toml --only lock,design,bench,coverage,mutants -j $(CHECK_THREADS) --out $(BUILD)/ci/iqr_tile
 	signoff run signoff/iqr_node.toml --only lock,design,bench,coverage,mutants -j $(CHECK_THREADS) --out $(BUILD)/ci/iqr_node
+	$(MAKE) eco-src
+	signoff run signoff/iqr_node_eco.toml --only lock,design,bench -j $(CHECK_THREADS) --out $(BUILD)/ci/iqr_node_eco
 
 ci:
 	$(MAKE) model-tests

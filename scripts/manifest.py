@@ -65,6 +65,7 @@ def recorded_hash(log, path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
+    parser.add_argument("--title", default="Hand-off views of iqr_tile and iqr_node", help="the first line")
     parser.add_argument("files", nargs="+", help="the hand-off views")
     args = parser.parse_args()
 
@@ -86,7 +87,7 @@ def main():
 
     width = max(len(row[0]) for row in rows)
     lines = [
-        "Hand-off views of iqr_tile and iqr_node",
+        args.title,
         f"commit {commit}, work tree {'clean' if not changes else f'with {len(changes)} changed or new files'}",
         f"written {datetime.now(timezone.utc).strftime('%Y-%m-%d %H:%M:%S')} UTC",
         "",
