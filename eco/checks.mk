@@ -68,7 +68,7 @@ eco-netlist-checks:
 
 # Every check runs even after a failure, and the failures are listed at the end.
 ECO_OWN_CHECKS := eco-check-node-floorplan eco-slvt-share eco-cell-account eco-check-timing-views \
-	eco-check-timing-views-bad eco-check-abstract eco-check-abstract-bad eco-netlist-checks
+	eco-check-timing-views-bad eco-check-abstract eco-check-abstract-bad eco-netlist-checks check-eco-patch-bad
 eco-checks:
 	@failed=""; for target in $(ECO_OWN_CHECKS); do \
 		$(MAKE) $$target || failed="$$failed $$target"; done; \

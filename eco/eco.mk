@@ -51,6 +51,22 @@ $(ECO_PATCH_TCL): $(ECO)/patch.hash
 	python3 scripts/functional_patch.py --old $(NODE)/synth.v --new $(ECO)/synth.v --lib $(LIB_FILES) \
 		--lef $(SRAM_LEF) $(TILE_LEF) --out $@ --report $(ECO)/patch_report.txt
 
+# The comparison must see a changed gate: one AND2 of the patched netlist
+# outside the patch becomes an OR2, and the patch must then change more
+# registers or ports than the good one does.
+ECO_PATCH_BAD := $(BUILD)/checks/eco/patch_bad
+check-eco-patch-bad: $(ECO_PATCH_TCL)
+	@mkdir -p $(ECO_PATCH_BAD)
+	sed '0,/^  AND2x2_ASAP7_75t_R _/s//  OR2x2_ASAP7_75t_R _/' $(ECO)/synth.v > $(ECO_PATCH_BAD)/synth.v
+	! cmp -s $(ECO)/synth.v $(ECO_PATCH_BAD)/synth.v
+	python3 scripts/functional_patch.py --old $(NODE)/synth.v --new $(ECO_PATCH_BAD)/synth.v --lib $(LIB_FILES) \
+		--lef $(SRAM_LEF) $(TILE_LEF) --out $(ECO_PATCH_BAD)/patch.tcl --report $(ECO_PATCH_BAD)/patch_report.txt \
+		> $(ECO_PATCH_BAD)/log.txt
+	grep -E '^(registers changed|output ports changed)' $(ECO_PATCH_BAD)/patch_report.txt | tee $(ECO_PATCH_BAD)/changed.txt
+	grep -E '^(registers changed|output ports changed)' $(ECO)/patch_report.txt > $(ECO_PATCH_BAD)/good.txt
+	! cmp -s $(ECO_PATCH_BAD)/changed.txt $(ECO_PATCH_BAD)/good.txt
+	@echo "check-eco-patch-bad: the changed gate was found, as it must be"
+
 # ECO stages on release 1.1's final node database, each saving its own.
 # The patch's clock gates keep the size that synthesis gave them.
 ECO_CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
@@ -82,7 +98,7 @@ $(foreach stage,$(ECO_STAGES),$(ECO)/$(stage).odb): export ECO_START = $(NODE)/f
 $(foreach stage,$(ECO_STAGES),$(ECO)/$(stage).odb): export ECO_PATCH_TCL = $(ECO)/patch.tcl
 $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef: $(ECO)/final.odb ;
 
-.PHONY: eco-patch eco-layout
+.PHONY: eco-patch eco-layout check-eco-patch-bad
 eco-patch: $(ECO_PATCH_TCL)
 eco-layout: $(ECO)/final.odb
 
@@ -113,3 +129,20 @@ eco-signoff: $(ECO)/synth.v $(ECO)/final.def $(ECO)/iqr_node.gds $(TILE_VIEWS)
 .PHONY: eco-gds eco-equiv eco-signoff
 eco-gds: $(ECO)/iqr_node.gds
 eco-equiv: $(ECO)/equiv.pass
+
+# Each stage against release 1.1's final node: cells and nets changed, and
+# the stage's own slack, for the run record
+ECO_STAGE_DEFS := $(foreach stage,$(ECO_STAGES),$(ECO)/$(stage).def)
+$(ECO)/stages.txt: $(ECO)/final.odb scripts/eco_changes.py
+	@rm -f $@.new
+	{ echo "== inserted"; grep '^functional_eco: [0-9]* cells inserted' $(ECO)/inserted.log; } > $@.new
+	for stage in $(filter-out inserted,$(ECO_STAGES)); do \
+		python3 scripts/eco_changes.py --level iqr_node --before $(NODE)/final.def --after $(ECO)/$$stage.def \
+			--timing $(ECO)/eco_timing.txt --out $(ECO)/$${stage}_changes.txt > /dev/null; \
+		{ echo "== $$stage"; if [ $$stage = final ]; then grep '^after ' $(ECO)/eco_timing.txt; \
+			else cat $(ECO)/$${stage}_figures.txt; fi; sed -n '/^cells /,/^nets /p' $(ECO)/$${stage}_changes.txt; } >> $@.new; \
+	done
+	mv $@.new $@
+
+.PHONY: eco-stages
+eco-stages: $(ECO)/stages.txt

@@ -815,7 +815,7 @@ diff -ruN a/tb/iqr_node_tb.sv b/tb/iqr_node_tb.sv
    endtask
  
    task automatic reg_check(input logic [11:0] address, input logic [31:0] expected);
-@@ -316,10 +336,18 @@
+@@ -316,10 +336,20 @@
      reg_check(STATUS, expected);
    endtask
  
@@ -831,12 +831,14 @@ diff -ruN a/tb/iqr_node_tb.sv b/tb/iqr_node_tb.sv
 +    count_read("after a write to it", value);
 +    reg_read(GROUP_COUNT | 12'h2, value);
 +
-+    foreach (above[i]) reg_read(above[i], value);
-+    reg_write(above[$urandom_range(3)], $urandom);
++    foreach (above[i]) begin
++      reg_read(above[i], value);
++      reg_write(above[i], $urandom);
++    end
      reg_write(12'h7F0, $urandom);
      reg_check_model();
    endtask
-@@ -333,7 +361,10 @@
+@@ -333,7 +363,10 @@
      register_credits = CHAIN_CREDITS_RESET;
    endfunction
  
@@ -847,7 +849,7 @@ diff -ruN a/tb/iqr_node_tb.sv b/tb/iqr_node_tb.sv
      noise_time.delete();
      noise_mask.delete();
      noise_time.push_back($realtime - 12 * pclk_period);
-@@ -517,6 +548,41 @@
+@@ -517,6 +550,41 @@
      reg_write(CONTROL, control);
    endtask
  
@@ -889,7 +891,7 @@ diff -ruN a/tb/iqr_node_tb.sv b/tb/iqr_node_tb.sv
    // runs
    task automatic run_workload();
      realtime start;
-@@ -525,8 +591,13 @@
+@@ -525,8 +593,13 @@
  
      bring_up(ENABLE);
      start = $realtime;
@@ -903,7 +905,7 @@ diff -ruN a/tb/iqr_node_tb.sv b/tb/iqr_node_tb.sv
  
      // steady state over the middle half of the run
      steady_from = downstream.group_done_time[10];
-@@ -567,10 +638,14 @@
+@@ -567,10 +640,14 @@
    task automatic apb_traffic();
      logic [31:0] value;
      while (background_apb) begin
@@ -921,7 +923,7 @@ diff -ruN a/tb/iqr_node_tb.sv b/tb/iqr_node_tb.sv
      end
    endtask
  
-@@ -634,18 +709,65 @@
+@@ -634,18 +711,65 @@
      status_check(CORE_READY);
    endtask
  
@@ -990,7 +992,7 @@ diff -ruN a/tb/iqr_node_tb.sv b/tb/iqr_node_tb.sv
        reg_check_model();
      end
  
-@@ -677,11 +799,12 @@
+@@ -677,11 +801,12 @@
      reg_check(CHAIN_CREDITS | 12'h2, register_credits);
      reg_check_model();
  
@@ -1005,7 +1007,7 @@ diff -ruN a/tb/iqr_node_tb.sv b/tb/iqr_node_tb.sv
      status_check(CORE_READY);
      reg_check_model();
  
-@@ -691,14 +814,28 @@
+@@ -691,14 +816,28 @@
    endtask
  
    task automatic run_apb_reset();
@@ -1035,7 +1037,7 @@ diff -ruN a/tb/iqr_node_tb.sv b/tb/iqr_node_tb.sv
      reg_check(CONTROL, 32'h0);
      reg_check_model();
      wait_drained(14 * 800 + 2000);
-@@ -930,6 +1067,7 @@
+@@ -930,6 +1069,7 @@
    endtask
  
    task automatic power_up();
@@ -1043,7 +1045,7 @@ diff -ruN a/tb/iqr_node_tb.sv b/tb/iqr_node_tb.sv
      #(5.3 * pclk_period);
      presetn = 1'b1;
      #(7.4 * clk_period);
-@@ -972,6 +1110,7 @@
+@@ -972,6 +1112,7 @@
        "extreme":     run_extreme();
        default:       fail($sformatf("no run named %s", test));
      endcase

@@ -666,8 +666,6 @@ final {
     # Repairs on extracted wires, at SS and FF, with the ECO stage's
     # margins. Start cells are kept as they are: the repairs may buffer
     # their nets and size the patch's cells, but never touch a start cell.
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $out/detail_routed.spef
     foreach corner {ss ff} { read_spef -corner $corner $out/detail_routed.spef }
     file delete $out/eco_timing.txt
     keep_upper_layer_nets eco
@@ -716,6 +714,34 @@ final {
     exit
 }
 }
+
+# The stage's slack at SS in func. Until detailed routing the start nets
+# carry release 1.1's extracted parasitics and the patch's nets none; after
+# it every net is extracted again. The SPEF is read back, since arrivals
+# taken straight after extraction in the same session come out late. The
+# inserted stage has unplaced cells and no timing.
+set figures [open $out/${stage}_figures.txt w]
+puts $figures "stage $stage"
+if {$stage ne "inserted"} {
+    if {$stage eq "detail_routed"} {
+        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+        write_spef $out/detail_routed.spef
+        read_spef $out/detail_routed.spef
+        set wires "extracted"
+    } else {
+        read_spef [file rootname $::env(ECO_START)].spef
+        set wires "release 1.1's extracted, the patch's nets without parasitics"
+    }
+    puts $figures "wires $wires"
+    puts $figures "setup_ss [format %.1f [worst_slack -max]]"
+    puts $figures "hold_ss [format %.1f [worst_slack -min]]"
+}
+if {$stage eq "detail_routed"} {
+    set report [open $out/detail_routed_drc.rpt]
+    puts $figures "drc [regexp -all -line {^violation type} [read $report]]"
+    close $report
+}
+close $figures
 
 save_state
 save_stage $stage
