@@ -121,3 +121,71 @@ track use over a tile row, and the SRAM paths with their 10% derate.
        taken; the seed is formed at load time. A write is in force 12
        ``pclk`` cycles after its access phase.
      - Bench run ``seeding``
+
+Release 1.2 change
+------------------
+
+Release 1.2 adds ``GROUP_COUNT`` as a functional ECO of release 1.1's
+routed node. The change was reviewed on the same terms, and each finding
+below has its test or run. ECO-4 is a finding on release 1.1 that the
+review of the change brought up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO-1
+     - The first proposal was a sticky bit for chain-out entries at 0x7FFF
+       or 0x8000. It could never be set within the interface's contract:
+       every entry of F is at most the seed, and the seed at the smallest
+       accepted ``NOISE_VARIANCE`` (64) leaves the node as 0x7FFB.
+     - medium
+     - A count of the groups sent replaces it, which shows progress and
+       that the node is alive.
+     - The patched node bench reads ``GROUP_COUNT`` at the end of every
+       run that sends groups, and in mid-traffic
+   * - ECO-2
+     - A core reset clears the count in one step, which can change many
+       Gray bits at once, so a ``pclk`` sample taken then could be a value
+       that the count never held.
+     - medium
+     - The ``pclk`` side takes a value only when two samples in a row
+       agree, and holds the last one otherwise.
+     - Unit bench of the counter and its crossing, with skew on the Gray
+       bus; bench run ``core_reset``
+   * - ECO-3
+     - ``apb_prdata`` and ``apb_pslverr`` are combinational from their
+       ports, so no register's fan-in shows the new read path, and a patch
+       built from register cones alone would leave the old read logic in
+       place.
+     - high
+     - The patch is derived from every register's next state, every
+       output port and every macro input of the two netlists. 17 output
+       ports changed and no register did.
+     - ``make eco-patch`` (``patch_report.txt``); sign-off ``equiv`` and
+       ``rtl`` of the ECO'd node against the patched RTL; ``make
+       eco-equiv``
+   * - ECO-4
+     - The tile's hold on its broadcasts and stall counts on the top
+       delivering them at least 40 ps after the clock at the tile's
+       capturing registers, and nothing measured it.
+     - medium
+     - The flat timing run measures the earliest arrival at every
+       broadcast and stall pin of every tile against the clock at the
+       register behind it, at FF and SS in both modes, for both nodes,
+       and fails under 40 ps.
+     - ``make flat-timing`` and ``make flat-timing-eco``;
+       ``check-flat-timing-bad`` fails as it must
+   * - ECO-5
+     - The new registers lengthen two scan chains (chain 16 on ``pclk``
+       had 60 flops), and with QN-only scan flops a chain's output may
+       change polarity.
+     - medium
+     - The new lengths and polarities are given in the integration notes
+       as a release 1.2 change.
+     - Scan shift check on every chain of the ECO'd node

@@ -217,6 +217,17 @@ take the mean above as the node's ``pclk`` insertion.
 ``make flat-timing`` writes these figures to the SS and FF functional
 reports as ``arrival.*``, and ``scripts/check_flat_timing.py`` prints them.
 
+Inside the node, each tile times hold on its stall and broadcast pins as if
+they arrive at least 40 ps after the clock at its registers (SHIBATA-IQR
+node specification, Port budgets at the tile boundary). In flat timing,
+release 1.1 layouts (the four sessions of ``make flat-timing`` on the final
+netlists and parasitics of the node and the tile), the earliest broadcast
+arrives 45.0 ps after the early clock at the register that captures it at FF
+(``coefficient_data[73]`` of ``u_tile_4``) and 109.5 ps at SS. The earliest
+stall arrives 100.3 ps at FF and 188.7 ps at SS after the clock at its clock
+gate. The data is taken at the output of the top's driving cell, so the wire
+to the tile is left out.
+
 Power
 -----
 

@@ -263,8 +263,13 @@ APB registers
 The registers are 32 bits wide at word addresses. Accesses have no wait
 states except while the APB side is in reset, when ``apb_pready`` stays
 low. ``apb_pslverr`` is high on an access to an unmapped address and on a
-write to ``STATUS``; such a write changes nothing. Byte strobes select the
-bytes written. Bits not listed read as zero and ignore writes.
+write to ``STATUS`` (and, from release 1.2, to ``GROUP_COUNT``); such a
+write changes nothing. Byte strobes select the bytes written. Bits not
+listed read as zero and ignore writes.
+
+Release 1.2 adds ``GROUP_COUNT`` at 0x010. In release 1.1, 0x010 is
+unmapped: every access to it gets ``apb_pslverr`` and reads return 0. In
+both releases 0x014 and every address above it are unmapped.
 
 .. list-table::
    :header-rows: 1
@@ -313,6 +318,13 @@ bytes written. Bits not listed read as zero and ignore writes.
      - RO
      - 0
      - The core is out of reset and holds its configuration
+   * - 0x010
+     - ``GROUP_COUNT`` (release 1.2)
+     - 15:0 ``groups_sent``
+     - RO
+     - 0
+     - Groups whose last word (word 63) has been sent on the chain output
+       since the last core reset, modulo 65,536 (see Group count)
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -331,6 +343,42 @@ holds a mixture of two writes.
 * The chain-out credit count is loaded from the first snapshot after each
   core reset and counts from there. Later writes to ``CHAIN_CREDITS`` take
   effect at the next core reset.
+
+Group count (added in release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``GROUP_COUNT.groups_sent`` counts the groups whose word 63 has been on
+the chain output (``chain_out_valid`` high) since the last core reset,
+modulo 65,536, so that software can follow the chain's progress and see
+that a node is alive. The core counts the words that leave the chain-out
+registers and, at every 64th, the groups; the count reaches ``pclk`` as a
+Gray code through synchronizers, so a read never returns a value that the
+count did not hold. Reads are exact in these terms:
+
+* Latency: a read includes every group whose word 63 was on
+  ``chain_out`` 6 ``pclk`` cycles or more before the ``pclk`` edge that
+  ends the read's access phase. In general the bound is 5 ``pclk`` cycles
+  plus 2 ``clk`` cycles plus the crossing's 1 ns; at the nominal clocks
+  that is under 6 ``pclk`` cycles. A read never includes a group whose
+  word 63 was not yet on ``chain_out`` at that edge.
+* A read returns a value that the count held within that window, never a
+  mixture of two values, and the count never runs backwards except at a
+  core reset or on wrapping from 65,535 to 0.
+* Core reset: the count is 0 from the sixth ``clk`` edge after ``rst_n``
+  falls. Reads whose access phase ends 6 ``pclk`` cycles or more after
+  ``rst_n`` falls return 0 until the first group after the reset is sent;
+  earlier reads return the count from before the reset or 0. After a core
+  reset of at least 6 ``pclk`` cycles, a read in the first cycle after
+  ``rst_n`` rises returns 0. After a shorter one (the minimum is 16
+  ``clk`` cycles) it returns 0 or the count from before the reset.
+* APB reset: ``presetn`` alone leaves the count and its crossing as they
+  are. No read completes while the APB side is in reset (``apb_pready``
+  is low), and the first read after it returns the count, under the same
+  latency as any other read.
+* After power-up the value is undefined until the first core reset has
+  lasted 6 ``pclk`` cycles.
+* A write to 0x010 changes nothing and gets ``apb_pslverr``, as a write to
+  ``STATUS`` does. A read of 0x010 gets no ``apb_pslverr``.
 
 Which group uses which noise variance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

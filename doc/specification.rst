@@ -321,6 +321,9 @@ Top units
    * - APB registers
      - ``apb_registers``
      - Registers on ``pclk`` and the configuration transfer to ``clk``
+   * - Group counter (release 1.2)
+     - ``group_counter``
+     - Words and groups sent on the chain output, for ``GROUP_COUNT``
    * - Pass-through
      - ``pass_through``
      - Two stages of the 257-bit sample bus
@@ -333,6 +336,42 @@ FIFO has no more room than the unloaded words already in flight in the
 gather, and it holds every tile and every pipeline register of the top's
 datapath in the next cycle. Buffer writes from the ports, SRAM read
 capture, the chain transmitter and the pass-through are never stalled.
+
+Group count (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``GROUP_COUNT`` is counted on ``clk`` beside the chain output, because
+that is where groups leave the node, and read on ``pclk`` in the APB
+registers. ``group_counter`` counts the cycles in which the east-edge
+``chain_out_valid`` register is high, modulo 64, and at word 63 increments
+a 16-bit group count. With the count it updates a register that holds the
+same value in Gray code, and only that register crosses to ``pclk``.
+
+The crossing is the usual one for a counter: a Gray code changes one bit
+at a time and, here, at most once every 64 ``clk`` cycles, against a
+``pclk`` of 10 cycles, so a two-flop synchronizer on each bit always takes
+either the old value or the new one. The timing constraints bound every
+``clk`` to ``pclk`` path to 1 ns, so the bits arrive within a fraction of a
+``pclk`` cycle of each other. A core reset clears the count in one step,
+which can change many bits at once. On the ``pclk`` side the synchronized
+value is therefore taken only when two samples in a row agree, and the
+last value so taken is held otherwise. A sample caught while the bits were
+changing cannot repeat, since the next sample sees the settled value. The
+read path converts the held Gray value to binary. None of these registers
+has a reset on the ``pclk`` side, so an APB reset leaves the count alone.
+
+The latency from word 63 on ``chain_out`` to a read that includes it is
+one ``clk`` cycle to the Gray register, up to 1 ns of wire, up to one
+``pclk`` cycle to the first sampling edge, one more for metastability, two
+synchronizer stages and one cycle of the filter: 5 ``pclk`` plus 2 ``clk``
+cycles and 1 ns, under the 6 ``pclk`` cycles that the interface states.
+In simulation, with no metastability, it is 4 ``pclk`` cycles at most.
+
+The change came late, after the RTL freeze of release 1.1, so it is built
+as a functional ECO of release 1.1's routed node: 102 registers (38 on
+``clk``, 64 on ``pclk``), six clock gates and about 250 gates, placed in
+the free sites beside the chain-out registers and the APB registers
+(``runs/functional_eco.rst``).
 
 Memories
 --------

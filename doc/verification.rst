@@ -89,6 +89,50 @@ the simulator.
    * - ``extreme``
      - saturating vectors and noise variances at and beyond both ends
 
+Release 1.2 bench
+~~~~~~~~~~~~~~~~~
+
+Release 1.2's bench is the node bench above with the ``GROUP_COUNT``
+checks added; it lives in ``eco/release_1_2.patch`` with the RTL change
+and runs on the patched copy (``signoff/iqr_node_eco.toml``). A reference
+in ``tb/group_count_check.sv`` counts every 64th ``chain_out_valid`` word
+since the last core reset, from the ports alone, and judges each read
+against the counts held in the 6 ``pclk`` cycles before the read ended
+(Interface of the SHIBATA-IQR node, Group count).
+
+* Every run reads ``GROUP_COUNT`` at its end and requires the number of
+  groups that the chain sink received since the last core reset.
+* ``workload``, ``core_reset`` and ``stalls`` read it at random times in
+  traffic: never more than the groups sent, never fewer than those sent
+  6 ``pclk`` cycles earlier, never backwards between core resets.
+* ``core_reset`` reads in the first ``pclk`` cycle after each reset ends:
+  0 after a reset longer than 6 ``pclk`` cycles, 0 or the old count after
+  the short ones. ``apb_reset`` starts a read during the APB reset and
+  requires the count when it completes.
+* Every run writes 0x010 (``apb_pslverr``, nothing changes) and reads and
+  writes 0x014, 0x018, 0x01C, 0x020 and 0xFFC (``apb_pslverr``, data 0).
+
+The unit bench ``tb/group_count_tb.sv`` (an extra bench of the
+configuration, four runs) joins ``group_counter`` to ``apb_registers`` with
+clock periods drawn at random (``clk`` 0.7 to 2 ns, ``pclk`` 4 to 20 ns)
+and a fixed random delay of up to 1 ns on each Gray bit between them, and
+times core resets so that ``pclk`` edges fall while the cleared bits are
+still arriving. It checks every read against the general latency bound,
+one-bit Gray steps except at a core reset, and, in the ``+wrap`` run, the
+wrap at 65,536 groups. A run fails if no sample ever caught a half-arrived
+Gray value, so the skew is known to be exercised. Only this bench sees the
+crossing's faults: with the Gray code replaced by the binary count, or the
+two-sample filter removed, every node run still passes and the unit bench
+fails. Sign-off mutates ``iqr_node`` as a whole, so the unit bench kills
+no mutant, and at a release only the design's own bench counts.
+
+Each new check was seen to fail on a copy of the patched RTL with one
+fault: the read path undecoded, the count off by one, four more ``pclk``
+of latency, a core reset that does not clear, an APB reset that zeroes the
+read, a write to 0x010 taken, 0x014 aliased to 0x010, the group counted at
+word 0, the binary count crossing, the filter removed and a saturating
+count.
+
 Tile bench
 ----------
 
@@ -122,6 +166,11 @@ clean-checkout run named in the README.
      - 99.6%
      - 28 of 30
      - 18 of 20
+   * - Node, release 1.2 (patched copy)
+     - 99.9%
+     - 99.6%
+     - 28 of 30
+     - 17 of 20
    * - Tile (its own bench)
      - 100%
      - 100%
@@ -140,6 +189,11 @@ no legal test reaches:
   minimum reset), and two gather registers updated during a stall, which
   only shows with operations in consecutive cycles, which the schedule
   never issues.
+* Node, release 1.2: one more control survivor, bit 11 of the group count
+  lost when it is stored. It shows only after 2,048 groups since a core
+  reset, about 26 s of simulation, which the node bench's 40 s for all
+  runs cannot hold. The unit bench's wrap run catches it (``groups_sent_gray
+  steps from 0c00 to 0001``), but sign-off's mutants do not run through it.
 
 Own checks
 ----------
@@ -147,7 +201,9 @@ Own checks
 ``make signoff-scripts`` runs these on the final netlists and layouts of
 both levels (the ECO stage's output), after the sign-off runs of ``make
 signoff``. Results are from the release run of ``make signoff`` named in
-the README.
+the README. ``make eco-checks`` runs the same checks of the routed node,
+flat timing apart, on release 1.2's node, with its reports under
+``build/checks/eco``.
 
 .. list-table::
    :header-rows: 1
@@ -162,6 +218,18 @@ the README.
      - setup +12.0 ps at SS (stall +188.2, broadcasts +134.6, gather
        +471.7); hold +5.5 ps at FF (stall +135.2, broadcasts +45.7, gather
        +17.2); every loaded driver annotated, no unconstrained endpoint
+   * - Earliest arrival at every tile's stall and broadcast pins, SS and FF
+       in both modes, against the early clock at each register and clock
+       gate behind the pin: 40 ps at least, the tile's minimum input delay
+     - ``flat-timing``
+     - In flat timing, release 1.1 layouts (the four sessions on the final
+       netlists and parasitics of both levels), 3,120 pins with 3,104
+       registers and 6,384 clock gates behind them. Broadcasts +45.0 ps at FF
+       (``u_tile_4/coefficient_data[73]``) and +109.5 ps at SS, stall
+       +100.3 and +188.7 ps, the same in both modes. Against the late
+       clock the broadcasts have -3.1 ps at FF, reported only. Seen to fail
+       on a report with the broadcasts at 39.5 ps
+       (``check-flat-timing-bad``)
    * - Clock arrival at every register and SRAM clock pin of both levels,
        at SS: mean 595 +- 10 ps, spread 100 ps at most
      - ``flat-timing``
@@ -249,9 +317,15 @@ Known weaknesses
   run, +5.5 ps at FF, ends at the sample bus input's port budget
   (``u_pass_through.first_stage_data[139]``).
 * The tile times hold on its registered inputs and the stall from a
-  minimum input delay of 40 ps (Port budgets at the tile boundary). Only
-  flat timing checks that the top delivers it, through the hold at the
-  tile registers behind those pins (+45.7 ps for the broadcasts at FF).
+  minimum input delay of 40 ps (Port budgets at the tile boundary). Flat
+  timing measures the earliest arrival at the stall and broadcast pins
+  against the early clock at the registers behind them (+45.0 ps at FF).
+  Against the late clock, which charges the whole clock path's on-chip
+  variation with no common-path credit, the broadcasts have -3.1 ps at FF;
+  that figure is reported and not held to the limit, and the flat hold at
+  those registers (+45.7 ps at FF) is the check that counts both clocks'
+  variation. The tile's other registered inputs (``rst``, ``tile_index``
+  and the load bus) are not measured this way.
 * The timing views are written without the model writer's margin for gate
   inputs that a reset switches together, since sign-off does not model
   that effect either. No check here covers it.

@@ -68,8 +68,10 @@ check-eco-patch-bad: $(ECO_PATCH_TCL)
 	@echo "check-eco-patch-bad: the changed gate was found, as it must be"
 
 # ECO stages on release 1.1's final node database, each saving its own.
-# The patch's clock gates keep the size that synthesis gave them.
-ECO_CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
+# The patch's clock gates drive eight registers each. Synthesis's ICGx1
+# gave them 74 ps of clock slew at TT, over sign-off's 60 ps; ICGx2 gives
+# about 40 ps and clocks them at 565 ps at SS, ICGx4 at 561 ps.
+ECO_CLOCK_GATE_CELL := ICGx2_ASAP7_75t_R
 ECO_HOLD_CELL := HB1xp67_ASAP7_75t_R
 ECO_CLOCK_BUFFER_SIZES := $(foreach size,2 3 4 4f 5 6f 8 10 12 12f,BUFx$(size)_ASAP7_75t_R)
 export ECO_CLOCK_GATE_CELL ECO_HOLD_CELL ECO_CLOCK_BUFFER_SIZES
