@@ -30,10 +30,11 @@ define layout_as
 	@tools/hooks/check_log.sh layout $(BUILD)/$(1)/$(4)$(5).log
 endef
 
-# Equivalence of a netlist of the copy with the copy's RTL:
-# $(call prove_as,NAME,TOP,NETLIST), as the prove rule does for a level.
-define prove_as
-	@echo "equivalence: $(1) (top $(2))"
+# Equivalence of two netlists of the copy: $(call prove_netlists_as,NAME,TOP,GOLDEN,NETLIST).
+# Registers are free (mode settled), since the layout clones clock gates, and
+# the checker is told that the design crosses between its clocks.
+define prove_netlists_as
+	@echo "equivalence: $(1) (top $(2)), $(4) against $(3)"
 	@rm -rf $(BUILD)/$(1)/equiv && mkdir -p $(BUILD)/$(1)/equiv/in
 	@gatesyn ref --top $(2) $(foreach lib,$(LIB_FILES) $($(1)_MACRO_LIBS),--lib $(lib)) \
 		$(foreach dir,$($(1)_INCLUDES),-I $(dir)) $(foreach box,$($(1)_BLACKBOXES),--blackbox $(box)) \
@@ -41,10 +42,10 @@ define prove_as
 		--findings $(BUILD)/$(1)/equiv/in/findings.txt \
 		-o $(BUILD)/$(1)/equiv/in/ref.v $($(1)_RTL) > $(BUILD)/$(1)/equiv/ref.log 2>&1 \
 		|| { tail -20 $(BUILD)/$(1)/equiv/ref.log; exit 1; }
-	@python3 tools/hooks/equiv_job.py --level $(2) --netlist $(3) --folder $(BUILD)/$(1)/equiv \
+	@python3 tools/hooks/equiv_job.py --level $(2) --netlist $(4) --golden $(3) --folder $(BUILD)/$(1)/equiv \
 		--hints $(BUILD)/$(1)/hints --scan-outputs "$($(1)_SCAN_OUTPUTS)" --constants "$($(1)_EQUIV_CONSTANTS)" \
 		--clocks "$($(1)_CLOCKS)" --libs "$(LIB_FILES) $($(1)_MACRO_LIBS)" --threads $(THREADS) \
-		--wall $(EQUIV_WALL_S)
+		--wall $(EQUIV_WALL_S) --mode settled --several-clocks
 	@cd $$(realpath $(BUILD)/$(1)/equiv) && eqcheck --config job.yaml > equiv.log 2>&1 \
 		|| { tail -30 equiv.log; exit 1; }
 	@tail -5 $(BUILD)/$(1)/equiv/equiv.log
