@@ -117,11 +117,14 @@ $(ECO)/iqr_node.gds: $(ECO)/gds.hash
 	$(GDS_PYTHON) flow/node/merge_cells.py $@ >> $(ECO)/gds.log 2>&1 || { tail -5 $(ECO)/gds.log; exit 1; }
 	@tail -2 $(ECO)/gds.log
 
-# equivalence of the ECO'd netlist with the patched RTL
-$(ECO)/equiv.hash: $(ECO)/final.v $(ECO_SRC)/contents.txt FORCE
-	$(call stamp,$@,$(ECO)/final.v $(ECO_SRC)/contents.txt tools/eco.mk tools/hooks/equiv_job.py,$(iqr_node_eco_EQUIV_CONSTANTS) $(EQUIV_WALL_S))
+# Equivalence of the ECO'd netlist with the patched copy's synthesized
+# netlist. Against the patched RTL itself the checker gave no answer within
+# 30 minutes in three settings (runs/functional_eco.rst); sign-off's rtl
+# check compares the ECO'd netlist with the patched RTL.
+$(ECO)/equiv.hash: $(ECO)/final.v $(ECO)/synth.v FORCE
+	$(call stamp,$@,$(ECO)/final.v $(ECO)/synth.v tools/eco.mk tools/hooks/equiv_job.py,$(iqr_node_eco_EQUIV_CONSTANTS) $(EQUIV_WALL_S))
 $(ECO)/equiv.pass: $(ECO)/equiv.hash
-	$(call prove_as,iqr_node_eco,iqr_node,$(ECO)/final.v)
+	$(call prove_netlists_as,iqr_node_eco,iqr_node,$(ECO)/synth.v,$(ECO)/final.v)
 	touch $@
 
 # sign-off of the ECO'd node on release 1.1's tile views

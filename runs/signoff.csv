@@ -16,6 +16,23 @@ iqr_node,setup_slack_ns,0.029701
 iqr_node,synth_cells,36317
 iqr_node,timed_endpoints,69546
 iqr_node,wire_length_um,1.22001e+06
+iqr_node_eco,bench_cycles,10656
+iqr_node_eco,bench_cycles_per_group,256
+iqr_node_eco,bench_steady_from_ns,4037
+iqr_node_eco,bench_steady_to_ns,9157
+iqr_node_eco,cell_area_um2,9142.08
+iqr_node_eco,core_area_um2,125388
+iqr_node_eco,die_area_um2,134613
+iqr_node_eco,excepted_endpoints,180
+iqr_node_eco,exceptions,10
+iqr_node_eco,hold_slack_ns,0.007627
+iqr_node_eco,max_delays_ns,1
+iqr_node_eco,period_ns,1
+iqr_node_eco,power_mw,200.801
+iqr_node_eco,setup_slack_ns,0.029701
+iqr_node_eco,synth_cells,36759
+iqr_node_eco,timed_endpoints,69966
+iqr_node_eco,wire_length_um,1.22718e+06
 iqr_tile,cell_area_um2,3400
 iqr_tile,core_area_um2,4897.76
 iqr_tile,die_area_um2,5215.58
