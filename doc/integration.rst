@@ -483,6 +483,61 @@ connected, in order and of the length above. It has no capture cycle, so
 capture, at-speed behaviour and fault coverage are not checked, and the
 chip's test patterns must come from its own test flow.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's node with ``GROUP_COUNT`` added by a
+functional ECO (:doc:`interface`, Group count; ``runs/functional_eco.rst``).
+The tile, the outline, the pins and the power grid are unchanged, so a
+chip floorplanned on release 1.1 takes release 1.2 in place. ``make
+handoff`` writes release 1.2's node views to ``build/iqr_node_eco`` with
+a manifest of their own in ``build/handoff/eco``; release 1.1's views
+still build where they were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - At release 1.2
+   * - Abstract (``iqr_node.lef``)
+     - Byte-identical to release 1.1's
+   * - Layout, netlist, parasitics
+     - Changed: 387 cells added, 23 removed, none moved
+   * - Timing at SS, TT and FF
+     - Changed: the APB read arcs (``apb_prdata[15:0]`` and
+       ``apb_pslverr`` now also depend on the group count) and the
+       characterization indices that follow the new loads
+   * - Constraints (``iqr_node.sdc``)
+     - The same budgets; the ``pclk`` reference pin that the writer names
+       is now one of the new registers (``u_apb_registers.groups_gray_previous[0]``)
+
+The view check against the ECO'd node's own netlist gives 56 slacks with a
+largest difference of 2.32 ps (``fft`` hold, FF shift), as for release
+1.1, and the abstract check finds the same 1,035 pins and 1,140 shapes.
+
+The new registers change two scan chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Release 1.1
+     - Release 1.2
+   * - 7
+     - ``clk``
+     - 4,655 flops, inverted
+     - 4,693 flops, inverted
+   * - 16
+     - ``pclk``
+     - 60 flops, true
+     - 124 flops, true
+
+Both chains gain an even number of QN-only flops, so their output polarity
+is unchanged. A full load now takes 4,693 shift cycles. The other 15
+chains are as in release 1.1. The scan shift check passes on all 17 chains
+of the ECO'd netlist.
+
 Open items
 ----------
 

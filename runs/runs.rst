@@ -497,3 +497,36 @@ ones that the run read.
        passed with the release bars (setup +29.7 ps, hold
        +7.6 ps, drop 1.17%, 201.2 mW), flat timing
        588.9 ps mean, 43.4 ps spread, :doc:`release_signoff`
+   * - node-eco12-1
+     - functional ECO
+     - +21.4
+     - 0.0
+     - +10.6
+     - 0
+     - 0
+     -
+     - release 1.2, first layout: new registers on the
+       nearest leaves, hold repair on the whole node;
+       826 cells added, over the 600 goal, not kept
+   * - node-eco12-2
+     - functional ECO
+     - +21.4
+     - 0.0
+     - +5.5
+     - 0
+     - 0
+     - 98,589
+     - leaf-buffer copies and hold by endpoint; ICGx1
+       gates; sign-off failed in clocks (TT clock slew
+       74 ps), :doc:`functional_eco`
+   * - node-eco12-3
+     - functional ECO
+     - +21.4
+     - 0.0
+     - +5.5
+     - 0
+     - 0
+     - 98,591
+     - ICGx2 gates, 387 cells added, 0 moved; sign-off
+       passed (setup +29.7 ps, hold +7.6 ps, 200.8 mW),
+       flat skew 50.3 ps, recorded, :doc:`functional_eco`
