@@ -370,7 +370,8 @@ In simulation, with no metastability, it is 4 ``pclk`` cycles at most.
 The change came late, after the RTL freeze of release 1.1, so it is built
 as a functional ECO of release 1.1's routed node: 102 registers (38 on
 ``clk``, 64 on ``pclk``), six clock gates and about 250 gates, placed in
-the free sites beside the chain-out registers and the APB registers
+free sites: the ``pclk`` part beside the APB registers and the ``clk``
+part in the channel between the second and third tile rows
 (``runs/functional_eco.rst``).
 
 Memories

@@ -151,3 +151,10 @@ $(ECO)/stages.txt: $(ECO)/final.odb scripts/eco_changes.py
 
 .PHONY: eco-stages
 eco-stages: $(ECO)/stages.txt
+
+# picture of the ECO'd node for runs/, the patch's cells in red
+runs/iqr_node_eco.png: $(ECO)/final.def scripts/eco_picture.py
+	python3 scripts/eco_picture.py --def $(ECO)/final.def --lef $(LEF_FILES) $(SRAM_LEF) $(TILE_LEF) --scale 2 --out $@
+
+.PHONY: eco-picture
+eco-picture: runs/iqr_node_eco.png

@@ -98,10 +98,14 @@ database (``make eco-layout``):
        cells) is removed.
    * - placed
      - Fill removed, every start cell locked. Each new cell starts at the
-       mean of its neighbours in its own clock domain and settles there,
-       so the ``clk`` cells gather at the chain-out registers and the
-       ``pclk`` cells at the APB registers, with the Gray bus between
-       them. Legalizing moved them 2.59 um on average, 9.95 um at most.
+       mean of its neighbours in its own clock domain and settles there.
+       The ``pclk`` cells gather at the APB registers on the west edge.
+       The ``clk`` cells are pulled as hard by the core reset register
+       (``rst``, at the west edge) as by ``chain_out_valid`` (east edge),
+       so they settled in the channel between the second and third tile
+       rows, about 250 um from the west edge (``runs/iqr_node_eco.png``);
+       the Gray bus runs from there to the APB registers. Legalizing moved
+       the cells 2.59 um on average, 9.95 um at most.
    * - clocked
      - No start leaf takes a sink. The six clock gates (``ICGx2``, eight
        registers each) hang on the net that drives the nearest leaf
@@ -344,3 +348,7 @@ What failed or went unchecked
   node as a whole; one control mutant (bit 11 of the stored count)
   survives the node bench.
 - Per-stage power is not measured, only the final layout's at sign-off.
+- The placement lets the reset's net pull like any other, so the ``clk``
+  cells sit mid-array instead of beside ``chain_out_valid``. Timing meets
+  with the same margins, so the layout was kept; a next ECO would leave
+  nets with many loads out of the pull.
