@@ -1,8 +1,9 @@
 Clean-checkout sign-off of both levels
 ======================================
 
-``make signoff`` ran six times on a fresh clone with an empty build
-folder. Each run rebuilt the tile from synthesis to GDS, signed it off,
+``make signoff`` ran seven times on a fresh clone with an empty build
+folder. The last run, release-7, is release 1.2 and is described at the
+end; the paragraph below is release 1.0's. Each run rebuilt the tile from synthesis to GDS, signed it off,
 rebuilt the node on the tile's views, signed it off, wrote the hand-off
 views, and ran the project's own checks. The last run, release-5, is
 release 1.0: commit c3f65dd, with the ECO stage at both levels and
@@ -59,6 +60,12 @@ only in their time stamps.
      - release 1.1: tile and node SIGNOFF PASS with ``--release`` and the
        release's power and area goals, every own check passed, in 55
        minutes
+     - release 1.2, the functional ECO (:doc:`functional_eco`)
+   * - release-7
+     - ed10111
+     - release 1.2: tile, release 1.1's node and release 1.2's node
+       SIGNOFF PASS with ``--release``, every own check passed on both
+       nodes, in 105 minutes
      -
 
 .. code-block:: text
@@ -398,3 +405,71 @@ Own checks
      - passes; the LEF with a moved pin failed as it must
    * - Hand-off manifest
      - 19 files, commit c3f65dd, work tree clean
+
+Release 1.2 (release-7)
+-----------------------
+
+Release-7 is release 1.2: commit ed10111, cloned beside the working
+checkout, ``make signoff SIGNOFF_FLAGS=--release`` from an empty build
+folder, 105 minutes (00:52 to 02:38) with layout steps on 4 threads and
+sign-off on 8. It rebuilt the tile and release 1.1's node as before, then
+applied the patch to a copy, synthesized it, derived the functional patch,
+ran the seven ECO stages on release 1.1's final node, proved the ECO'd
+netlist equal to the patched copy's synthesized netlist, and signed off
+all three configurations with the release bars: nothing open, the locked
+limits (the ECO's under its own name), the outline, the goals and the
+figures within 2% of ``runs/signoff.csv``. The hand-off manifests of both
+nodes name commit ed10111 with a clean work tree. Every DEF, SPEF and
+netlist of the three layouts, the ECO's synthesized netlist and patch
+script, and the LEFs and SS views compared byte for byte with the working
+tree's, on which the figures had been recorded (release 1.1's in
+release-6's time, release 1.2's just before), so the record stands for
+these layouts and was not written again.
+
+.. code-block:: text
+
+   SIGNOFF PASS iqr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS iqr_node: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS iqr_node_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode settled
+   check_flat_timing: 0 failed                      (release 1.1's node, then release 1.2's)
+   check-flat-timing-bad: the check failed on the early broadcast, as it must
+   check_timing_views: iqr_node, 56 slacks, 0 known differences, 0 failed   (each node)
+   check-timing-views-bad: the check failed on the moved arc, as it must    (each node)
+   check-abstract-bad: the check failed on the moved pin, as it must        (each node)
+   iqr_node: 17 chains, 4783 shift cycles, every chain passes               (release 1.1)
+   iqr_node: 17 chains, 4821 shift cycles, every chain passes               (release 1.2)
+   iqr_node: every control output is known after reset                      (each node)
+   check-eco-patch-bad: the changed gate was found, as it must be
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Node, release-6 (1.1)
+     - Node, release-7 (1.1 rebuilt)
+     - Node, release-7 (1.2)
+   * - Setup / hold slack (ps)
+     - +29.7 / +7.6
+     - +29.7 / +7.6
+     - +29.7 / +7.6
+   * - Power on the workload (mW)
+     - 201.2
+     - 201.2
+     - 200.8
+   * - Top cell area (um2)
+     - 9,079.8
+     - 9,079.8
+     - 9,142.1
+   * - Static drop
+     - 1.17%
+     - 1.17%
+     - 1.17%
+   * - Flat clock mean / spread at SS (ps)
+     - 588.9 / 43.4
+     - 588.9 / 43.4
+     - 589.4 / 50.3
+
+The tile's figures are release-6's (setup +6.5 ps, hold +5.6 ps, 9.45
+mW, 3,400.0 um2).
+

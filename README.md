@@ -101,6 +101,12 @@ with a `[frozen]` table against release 1.1's final DEF.
 | Scan chain 7 / chain 16 | 4,655 / 60 flops | 4,693 / 124 flops |
 | Mutants caught, control | 18 of 20 | 17 of 20 |
 
+The release run took 105 minutes, and its DEFs, SPEF, netlists, LEFs and
+views of all three layouts are byte-identical to the working tree's on
+which `runs/signoff.csv` was recorded. The commits after ed10111 change
+records and documents only; `.ci/run` passed from a clean clone with an
+empty HOME in 10.9 minutes.
+
 The tile, the outline, the pins, the power grid and the abstract (LEF) are
 release 1.1's; the node's timing views, netlist, parasitics and GDS
 changed (`doc/integration.rst`, Release 1.2). `make handoff` writes both
