@@ -48,10 +48,13 @@ if args.golden:
     (inputs / "golden.v").write_text(without_scan_outputs(args.golden))
     golden = "in/golden.v"
 
+# The synthesis hints name the reference's cells, so they serve only
+# against the RTL.
 hints = inputs / "hints"
 if hints.exists():
     shutil.rmtree(hints)
-shutil.copytree(args.hints, hints)
+if not args.golden:
+    shutil.copytree(args.hints, hints)
 
 constants = ", ".join(item.replace("=", ": ") for item in args.constants.split())
 clocks = ", ".join(args.clocks.split())
