@@ -504,9 +504,8 @@ still build where they were.
    * - Layout, netlist, parasitics
      - Changed: 387 cells added, 23 removed, none moved
    * - Timing at SS, TT and FF
-     - Changed: the APB read arcs (``apb_prdata[15:0]`` and
-       ``apb_pslverr`` now also depend on the group count) and the
-       characterization indices that follow the new loads
+     - Changed: all three files differ from release 1.1's; in the SS
+       view the differences read are the tables' index values
    * - Constraints (``iqr_node.sdc``)
      - The same budgets; the ``pclk`` reference pin that the writer names
        is now one of the new registers (``u_apb_registers.groups_gray_previous[0]``)

@@ -51,9 +51,9 @@ $(ECO_PATCH_TCL): $(ECO)/patch.hash
 	python3 scripts/functional_patch.py --old $(NODE)/synth.v --new $(ECO)/synth.v --lib $(LIB_FILES) \
 		--lef $(SRAM_LEF) $(TILE_LEF) --out $@ --report $(ECO)/patch_report.txt
 
-# The comparison must see a changed gate: one AND2 of the patched netlist
-# outside the patch becomes an OR2, and the patch must then change more
-# registers or ports than the good one does.
+# The comparison must see a changed gate: the first AND2 of the patched
+# netlist becomes an OR2, and the derivation must then report other changed
+# registers or ports than it does for the good netlist.
 ECO_PATCH_BAD := $(BUILD)/checks/eco/patch_bad
 check-eco-patch-bad: $(ECO_PATCH_TCL)
 	@mkdir -p $(ECO_PATCH_BAD)
@@ -137,7 +137,6 @@ eco-equiv: $(ECO)/equiv.pass
 
 # Each stage against release 1.1's final node: cells and nets changed, and
 # the stage's own slack, for the run record
-ECO_STAGE_DEFS := $(foreach stage,$(ECO_STAGES),$(ECO)/$(stage).def)
 $(ECO)/stages.txt: $(ECO)/final.odb scripts/eco_changes.py
 	@rm -f $@.new
 	{ echo "== inserted"; grep '^functional_eco: [0-9]* cells inserted' $(ECO)/inserted.log; } > $@.new

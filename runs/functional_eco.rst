@@ -124,13 +124,14 @@ database (``make eco-layout``):
        changed (101 of them wired before) are taken up.
    * - detail_routed
      - Detailed route of those nets, 0 violations after six passes in
-       12 s; fill.
+       14 s; fill.
    * - final
      - Timing on extracted wires at SS and FF in both modes. Start cells
-       are locked and kept as they are; slew repair buffers the patch's
-       long nets (the Gray bus among them), three hold cells mend the
-       endpoints under the 5 ps margin; incremental route, fill, netlist
-       and SPEF.
+       are locked and kept as they are; slew repair puts 20 buffers on
+       long nets, 16 of them on the Gray bus and two on the
+       ``chain_out_valid`` and ``rst`` nets that the patch reads; three
+       hold cells mend the endpoints under the 5 ps margin; incremental
+       route, fill, netlist and SPEF.
 
 Figures against release 1.1's final node, from ``make eco-stages`` (setup
 and hold at SS in func with release 1.1's extracted parasitics on the start

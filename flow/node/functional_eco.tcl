@@ -189,7 +189,7 @@ proc remove_dead {candidates} {
     }
 }
 
-# placement helpers
+# cell centres and clock domains, for placement
 proc centre_of {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -737,9 +737,16 @@ if {$stage ne "inserted"} {
     puts $figures "hold_ss [format %.1f [worst_slack -min]]"
 }
 if {$stage eq "detail_routed"} {
+    # A report with content but no violation read from it is an unread
+    # format, not a clean route.
     set report [open $out/detail_routed_drc.rpt]
-    puts $figures "drc [regexp -all -line {^violation type} [read $report]]"
+    set text [read $report]
     close $report
+    set violations [regexp -all -line {^violation type} $text]
+    if {!$violations && [string trim $text] ne ""} {
+        error "functional_eco: no violation read from a non-empty $out/detail_routed_drc.rpt"
+    }
+    puts $figures "drc $violations"
 }
 close $figures
 
