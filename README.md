@@ -102,10 +102,14 @@ with a `[frozen]` table against release 1.1's final DEF.
 | Mutants caught, control | 18 of 20 | 17 of 20 |
 
 The release run took 105 minutes, and its DEFs, SPEF, netlists, LEFs and
-views of all three layouts are byte-identical to the working tree's on
-which `runs/signoff.csv` was recorded. The commits after ed10111 change
-records and documents only; `.ci/run` passed from a clean clone with an
-empty HOME in 10.9 minutes.
+SS timing views of all three layouts are byte-identical to the working
+tree's on which `runs/signoff.csv` was recorded. The commits after
+ed10111 change records and documents, and two review fixes: the ECO
+script's DRC figure now fails on a report it cannot read, and the
+equivalence job no longer copies synthesis hints for a netlist golden.
+Rerun, the ECO gave byte-identical final DEF, SPEF and netlist, and the
+proof was again equivalent. `.ci/run` passed from a clean clone of the
+final commit with an empty HOME (`runs/release_signoff.rst`).
 
 The tile, the outline, the pins, the power grid and the abstract (LEF) are
 release 1.1's; the node's timing views, netlist, parasitics and GDS
