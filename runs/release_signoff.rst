@@ -473,3 +473,12 @@ these layouts and was not written again.
 The tile's figures are release-6's (setup +6.5 ps, hold +5.6 ps, 9.45
 mW, 3,400.0 um2).
 
+
+After release-7, a review of the change added two fixes that leave the
+layouts as they were: the ECO script's DRC figure fails on a report it
+cannot read, and the equivalence job copies synthesis hints only for a
+proof against the RTL. The ECO rerun gave byte-identical final DEF, SPEF
+and netlist, and ``make eco-equiv`` was again equivalent. ``.ci/run``
+passed from a clean clone of bd48cee with an empty HOME in 11.0 minutes
+(the tile's equivalence proof included), and earlier from clean clones of
+ee87320 (10.9 minutes) and 161d78d (10.4 minutes).
