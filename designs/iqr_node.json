@@ -13,6 +13,7 @@
     "rtl/node/channel_row_buffer.sv",
     "rtl/node/factor_buffer.sv",
     "rtl/node/gather.sv",
+    "rtl/node/group_counter.sv",
     "rtl/node/iqr_node.sv",
     "rtl/node/pass_through.sv",
     "rtl/node/register_fifo.sv",
@@ -56,6 +57,7 @@
       "tb/chain_sink.sv",
       "tb/apb_master.sv",
       "tb/pass_through_check.sv",
+      "tb/group_count_check.sv",
       "tb/iqr_node_tb.sv"
     ],
     "inc": [],

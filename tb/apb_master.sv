@@ -32,7 +32,7 @@ module apb_master (
     pprot   = '0;
   end
 
-  // One access, setup phase in the next pclk cycle. The caller keeps presetn high throughout.
+  // One access, setup phase in the next pclk cycle. An access begun in an APB reset waits for pready.
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] value,
                         input logic [3:0] strobe, output logic [31:0] read_value, output bit error);
     wait (!busy);

@@ -8,6 +8,7 @@ module iqr_node_tb;
   localparam logic [11:0] NOISE_VARIANCE = 12'h004;
   localparam logic [11:0] CHAIN_CREDITS  = 12'h008;
   localparam logic [11:0] STATUS         = 12'h00C;
+  localparam logic [11:0] GROUP_COUNT    = 12'h010;
 
   localparam logic [31:0] ENABLE        = 32'h1;
   localparam logic [31:0] FIRST_NODE    = 32'h2;
@@ -155,6 +156,12 @@ module iqr_node_tb;
       .out_valid (fft_out_valid)
   );
 
+  group_count_check counts (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .valid (chain_out_valid)
+  );
+
   // vectors
   logic [127:0] workload_rows[WORKLOAD_GROUPS * ROW_WORDS];
   logic [127:0] workload_in[WORKLOAD_GROUPS * FACTOR_WORDS];
@@ -173,7 +180,7 @@ module iqr_node_tb;
   endfunction
 
   function automatic int total_errors();
-    return errors + rows.errors + upstream.errors + downstream.errors + apb.errors + fft.errors;
+    return errors + rows.errors + upstream.errors + downstream.errors + apb.errors + fft.errors + counts.errors;
   endfunction
 
   function automatic void finish_run();
@@ -262,7 +269,11 @@ module iqr_node_tb;
   endfunction
 
   function automatic bit unmapped(input logic [11:0] address);
-    return address[11:4] != 0;
+    return address[11:4] != 0 && address[11:2] != GROUP_COUNT[11:2];
+  endfunction
+
+  function automatic bit read_only(input logic [11:0] address);
+    return address[11:2] inside {STATUS[11:2], GROUP_COUNT[11:2]};
   endfunction
 
   function automatic logic [31:0] merge(input logic [31:0] old_value, input logic [31:0] value,
@@ -275,13 +286,13 @@ module iqr_node_tb;
   task automatic reg_write(input logic [11:0] address, input logic [31:0] value, input logic [3:0] strobe = 4'hF);
     logic [31:0] unused;
     bit          error;
-    bit          refused = unmapped(address) || address[3:2] == 2'd3;
+    bit          refused = unmapped(address) || read_only(address);
 
     apb.access(1'b1, address, value, strobe, unused, error);
     if (error != refused)
       fail($sformatf("write of 0x%03h: pslverr %0b, expected %0b", address, error, refused));
 
-    if (!unmapped(address)) begin
+    if (!refused) begin
       case (address[3:2])
         2'd0: register_control = merge(register_control, value, strobe) & 32'h3;
         2'd1: register_noise = merge(register_noise, value, strobe) & 32'h1FFFF;
@@ -293,11 +304,20 @@ module iqr_node_tb;
     noise_mask.push_back(noise_bit(register_noise));
   endtask
 
-  task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
+  // Every read of GROUP_COUNT goes to the count's judge.
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] value, input string label = "");
     bit error;
     apb.access(1'b0, address, 32'h0, 4'h0, value, error);
     if (error != unmapped(address))
       fail($sformatf("read of 0x%03h: pslverr %0b, expected %0b", address, error, unmapped(address)));
+    if (unmapped(address) && value !== 32'h0)
+      fail($sformatf("read of unmapped 0x%03h returns 0x%08h, expected 0", address, value));
+    if (address[11:2] == GROUP_COUNT[11:2])
+      counts.read(label == "" ? $sformatf("of 0x%03h", address) : label, apb.completed_time, value);
+  endtask
+
+  task automatic count_read(input string label, output logic [31:0] value);
+    reg_read(GROUP_COUNT, value, label);
   endtask
 
   task automatic reg_check(input logic [11:0] address, input logic [31:0] expected);
@@ -316,10 +336,20 @@ module iqr_node_tb;
     reg_check(STATUS, expected);
   endtask
 
+  // GROUP_COUNT refuses writes, and the words above it stay unmapped
   task automatic unmapped_check();
     logic [31:0] value;
-    reg_read(12'h010, value);
-    reg_read(12'hFFC, value);
+    logic [11:0] above[5] = '{12'h014, 12'h018, 12'h01C, 12'h020, 12'hFFC};
+
+    count_read("before a write to it", value);
+    reg_write(GROUP_COUNT, $urandom);
+    count_read("after a write to it", value);
+    reg_read(GROUP_COUNT | 12'h2, value);
+
+    foreach (above[i]) begin
+      reg_read(above[i], value);
+      reg_write(above[i], $urandom);
+    end
     reg_write(12'h7F0, $urandom);
     reg_check_model();
   endtask
@@ -333,7 +363,10 @@ module iqr_node_tb;
     register_credits = CHAIN_CREDITS_RESET;
   endfunction
 
+  int received_at_reset = 0;
+
   function automatic void core_reset_ends();
+    received_at_reset = downstream.groups_received;
     noise_time.delete();
     noise_mask.delete();
     noise_time.push_back($realtime - 12 * pclk_period);
@@ -517,6 +550,41 @@ module iqr_node_tb;
     reg_write(CONTROL, control);
   endtask
 
+  // GROUP_COUNT reads at random times while groups flow
+  bit background_counts = 0;
+
+  task automatic count_reads();
+    logic [31:0] value;
+    while (background_counts) begin
+      repeat ($urandom_range(40, 2)) @(posedge pclk);
+      if (!background_counts) break;
+      count_read("in traffic", value);
+    end
+  endtask
+
+  task automatic stop_count_reads();
+    background_counts = 0;
+    while (apb.busy) @(posedge pclk);
+  endtask
+
+  // Every run ends with a read of the groups received since the last core reset, once
+  // the last of them is older than the read's latency.
+  task automatic final_count_check();
+    logic [31:0] value;
+    int          received = (downstream.groups_received - received_at_reset) % 65536;
+
+    if (counts.groups != received)
+      fail($sformatf("%0d groups received since the core reset, but %0d counted on chain_out", received,
+                     counts.groups));
+    repeat (7) @(posedge pclk);
+    count_read("at the end of the run", value);
+    if (value !== received)
+      fail($sformatf("GROUP_COUNT reads 0x%08h at the end of the run, expected %0d groups received", value,
+                     received));
+    while (counts.pending()) @(posedge clk);
+    $display("GROUP_COUNT %0d at the end, %0d reads judged", value, counts.reads_judged);
+  endtask
+
   // runs
   task automatic run_workload();
     realtime start;
@@ -525,8 +593,13 @@ module iqr_node_tb;
 
     bring_up(ENABLE);
     start = $realtime;
+    background_counts = 1;
+    fork
+      count_reads();
+    join_none
     for (int g = 0; g < WORKLOAD_GROUPS; g++) send_chain_group(WORKLOAD, g);
     wait_drained(WORKLOAD_GROUPS * 1200);
+    stop_count_reads();
 
     // steady state over the middle half of the run
     steady_from = downstream.group_done_time[10];
@@ -567,10 +640,14 @@ module iqr_node_tb;
   task automatic apb_traffic();
     logic [31:0] value;
     while (background_apb) begin
-      repeat ($urandom_range(200, 30)) @(posedge pclk);
+      repeat ($urandom_range(100, 2)) @(posedge pclk);
       if (!background_apb) break;
-      if ($urandom_range(1)) reg_write(CONTROL, register_control);
-      else reg_read(STATUS, value);
+      case ($urandom_range(5))
+        0: reg_write(CONTROL, register_control);
+        1: reg_read(STATUS, value);
+        2: reg_write(GROUP_COUNT, $urandom);
+        default: count_read("in stalled traffic", value);
+      endcase
     end
   endtask
 
@@ -634,18 +711,65 @@ module iqr_node_tb;
     status_check(CORE_READY);
   endtask
 
+  // A core reset in traffic, released between the access phase of a GROUP_COUNT read and the
+  // pclk edge that ends it, so that the read falls in the first cycle after the reset. A long
+  // reset lasts over 6 pclk cycles and is read once more before its end.
+  task automatic core_reset_read(input bit long_reset, output realtime released);
+    logic [31:0] value;
+    realtime     fell;
+
+    @(posedge clk);
+    #(clk_fraction());
+    rst_n = 1'b0;
+    fell = $realtime;
+    if (long_reset) begin
+      #(6 * pclk_period);
+      count_read("late in a core reset", value);
+      if (value !== 0) fail($sformatf("GROUP_COUNT reads 0x%08h 6 pclk cycles into a core reset, expected 0", value));
+    end else begin
+      #($urandom_range(30, 16) * clk_period);
+    end
+
+    while (apb.busy) @(posedge pclk);
+    fork
+      count_read("in the first cycle after a core reset", value);
+      begin
+        @(posedge pclk);
+        @(posedge pclk);
+        #(pclk_fraction());
+        rst_n = 1'b1;
+        released = $realtime;
+        core_reset_ends();
+      end
+    join
+    if (apb.completed_time < released || apb.completed_time > released + pclk_period)
+      fail("the GROUP_COUNT read missed the first cycle after the core reset");
+    if (released - fell >= 6 * pclk_period && value !== 0)
+      fail($sformatf("GROUP_COUNT reads 0x%08h in the first cycle after a core reset of %0.1f ns, expected 0", value,
+                     released - fell));
+  endtask
+
   task automatic run_core_reset();
+    logic [31:0] value;
+    realtime     released;
+
     bring_up(ENABLE);
     upstream.junk_in_reset = 1;
 
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < 3; round++) begin
       int base = $urandom_range(WORKLOAD_GROUPS - 1);
       for (int g = 0; g < 10; g++) send_chain_group(WORKLOAD, (base + g) % WORKLOAD_GROUPS);
+      background_counts = 1;
+      fork
+        count_reads();
+      join_none
       wait_groups_received(downstream.groups_received + $urandom_range(3, 1), 6000);
       repeat ($urandom_range(500)) @(posedge clk);
+      stop_count_reads();
+      count_read("before a core reset", value);
 
-      core_reset($urandom_range(40, 16));
-      core_comes_up($realtime);
+      core_reset_read(round == 2, released);
+      core_comes_up(released);
       reg_check_model();
     end
 
@@ -677,11 +801,12 @@ module iqr_node_tb;
     reg_check(CHAIN_CREDITS | 12'h2, register_credits);
     reg_check_model();
 
-    // STATUS and unmapped addresses refuse writes
+    // STATUS, GROUP_COUNT and unmapped addresses refuse writes
     reg_write(STATUS, 32'hFFFF_FFFF);
-    reg_write(12'h010, 32'hFFFF_FFFF);
+    reg_write(GROUP_COUNT, 32'hFFFF_FFFF);
     reg_write(12'hFFC, 32'hFFFF_FFFF);
     reg_read(12'h100, value);
+    count_read("after writes to it", value);
     status_check(CORE_READY);
     reg_check_model();
 
@@ -691,14 +816,28 @@ module iqr_node_tb;
   endtask
 
   task automatic run_apb_reset();
+    logic [31:0] value;
+
     register_test();
     bring_up(ENABLE);
     for (int g = 0; g < 14; g++) send_chain_group(WORKLOAD, (5 * g + 2) % WORKLOAD_GROUPS);
     wait_groups_received(downstream.groups_received + $urandom_range(3, 1), 6000);
     repeat ($urandom_range(500)) @(posedge clk);
 
+    // The count goes on through an APB reset. A read whose access phase starts once the reset
+    // has taken hold waits for pready and is the first access after the reset.
+    count_read("before an APB reset", value);
+    fork
+      apb_reset($urandom_range(7, 4));
+      begin
+        wait (!presetn);
+        repeat (2) @(posedge pclk);
+        count_read("across an APB reset", value);
+        if (!presetn) fail("a GROUP_COUNT read completed during the APB reset");
+      end
+    join
+
     // a read, because any write would send the reset values to the core
-    apb_reset($urandom_range(7, 4));
     reg_check(CONTROL, 32'h0);
     reg_check_model();
     wait_drained(14 * 800 + 2000);
@@ -930,6 +1069,7 @@ module iqr_node_tb;
   endtask
 
   task automatic power_up();
+    counts.window = 6 * pclk_period;
     #(5.3 * pclk_period);
     presetn = 1'b1;
     #(7.4 * clk_period);
@@ -972,6 +1112,7 @@ module iqr_node_tb;
       "extreme":     run_extreme();
       default:       fail($sformatf("no run named %s", test));
     endcase
+    final_count_check();
     finish_run();
   end
 

@@ -3,6 +3,11 @@
 // snapshot and hand it to clk with a four-phase request and acknowledge. The snapshot is held
 // while the request is high, and the core takes it in a single cycle, so it never sees half of
 // a write.
+//
+// GROUP_COUNT (added in release 1.2) reads the core's count of groups sent on
+// chain out. The count arrives as a Gray code and crosses through its own
+// synchronizer and a filter of two equal samples, with no reset on the pclk
+// side, so an APB reset leaves it as it is.
 
 module apb_registers (
   input  logic        pclk,
@@ -25,13 +30,15 @@ module apb_registers (
   output logic        config_first_node,
   output logic [16:0] config_noise_variance,
   output logic [5:0]  config_credits,
-  input  logic        status_framing_error
+  input  logic        status_framing_error,
+  input  logic [15:0] groups_sent_gray
 );
 
   localparam logic [1:0]  CONTROL_OFFSET = 2'd0;
   localparam logic [1:0]  NOISE_VARIANCE_OFFSET = 2'd1;
   localparam logic [1:0]  CHAIN_CREDITS_OFFSET = 2'd2;
   localparam logic [1:0]  STATUS_OFFSET = 2'd3;
+  localparam logic [1:0]  GROUP_COUNT_OFFSET = 2'd0;
   localparam logic [16:0] NOISE_VARIANCE_RESET = 17'h10000;
   localparam logic [5:0]  CHAIN_CREDITS_RESET = 6'd16;
 
@@ -56,15 +63,49 @@ module apb_registers (
     .data_out ({acknowledge_pclk, framing_error_pclk, core_ready_pclk})
   );
 
+  // Group count crossing: the Gray code changes one bit at a time, at most
+  // once a group, so each value taken on pclk is one that the core held.
+  // A core reset clears it in one step, which may change several bits at
+  // once, so a value is read only once two samples in a row agree; a sample
+  // taken while the bits were changing is never followed by an equal one.
+  logic [15:0] groups_gray_sampled;
+  logic [15:0] groups_gray_previous;
+  logic [15:0] groups_gray_held;
+  logic [15:0] groups_gray_read;
+  logic [15:0] groups_sent_read;
+
+  synchronizer #(
+    .WIDTH (16)
+  ) u_group_sync (
+    .clk      (pclk),
+    .data_in  (groups_sent_gray),
+    .data_out (groups_gray_sampled)
+  );
+
+  assign groups_gray_read = groups_gray_sampled == groups_gray_previous ? groups_gray_previous : groups_gray_held;
+
+  always_ff @(posedge pclk) begin
+    groups_gray_previous <= groups_gray_sampled;
+    groups_gray_held <= groups_gray_read;
+  end
+
+  // Binary bit i is the parity of Gray bits 15 down to i.
+  always_comb begin
+    for (int bit_index = 0; bit_index < 16; bit_index++)
+      groups_sent_read[bit_index] = ^(groups_gray_read >> bit_index);
+  end
+
   // Access decode
   logic       mapped;
+  logic       group_count_select;
   logic [1:0] offset;
   logic       access_error;
   logic       register_write;
 
-  assign mapped = apb_paddr[11:4] == 8'd0;
   assign offset = apb_paddr[3:2];
-  assign access_error = !mapped || (apb_pwrite && offset == STATUS_OFFSET);
+  assign group_count_select = apb_paddr[11:4] == 8'd1 && offset == GROUP_COUNT_OFFSET;
+  assign mapped = apb_paddr[11:4] == 8'd0 || group_count_select;
+  assign access_error = !mapped || (apb_pwrite && (group_count_select || offset == STATUS_OFFSET));
   assign register_write = apb_psel && apb_penable && apb_active && apb_pwrite && !access_error;
 
   assign apb_pready = apb_active;
@@ -110,7 +151,9 @@ module apb_registers (
   // Read data
   always_comb begin
     apb_prdata = 32'd0;
-    if (mapped) begin
+    if (group_count_select)
+      apb_prdata[15:0] = groups_sent_read;
+    else if (mapped) begin
       case (offset)
         CONTROL_OFFSET: apb_prdata[1:0] = {control_first_node, control_enable};
         NOISE_VARIANCE_OFFSET: apb_prdata[16:0] = noise_variance;

@@ -52,6 +52,7 @@ module iqr_node (
   logic [16:0] config_noise_variance;
   logic [5:0]  config_credits;
   logic        framing_error;
+  logic [15:0] groups_sent_gray;
 
   logic         row_release;
   logic [4:0]   row_complete_groups;
@@ -155,7 +156,8 @@ module iqr_node (
     .config_first_node    (config_first_node),
     .config_noise_variance(config_noise_variance),
     .config_credits       (config_credits),
-    .status_framing_error (framing_error)
+    .status_framing_error (framing_error),
+    .groups_sent_gray     (groups_sent_gray)
   );
 
   // channel rows
@@ -323,6 +325,14 @@ module iqr_node (
     .chain_out_first (chain_out_first),
     .chain_out_valid (chain_out_valid),
     .chain_out_credit(chain_out_credit)
+  );
+
+  // groups sent, read on APB as GROUP_COUNT (release 1.2)
+  group_counter u_group_counter (
+    .clk             (clk),
+    .rst             (rst),
+    .word_sent       (chain_out_valid),
+    .groups_sent_gray(groups_sent_gray)
   );
 
   // sample bus
