@@ -51,6 +51,28 @@ define prove
 	@tail -5 $(BUILD)/$(1)/equiv/equiv.log
 endef
 
+# Equivalence of two netlists of a level: $(call prove_netlists,LEVEL,GOLDEN,NETLIST).
+# The reference is written only for its black-box list. Registers are left
+# free (mode settled) because the layout copies clock gates, and a level with
+# several clocks is proved without the control rule, so crossings are unchecked.
+define prove_netlists
+	@echo "equivalence: $(1), $(3) against $(2)"
+	@rm -rf $(BUILD)/$(1)/equiv && mkdir -p $(BUILD)/$(1)/equiv/in
+	@gatesyn ref --top $(1) $(foreach lib,$(LIB_FILES) $($(1)_MACRO_LIBS),--lib $(lib)) \
+		$(foreach dir,$($(1)_INCLUDES),-I $(dir)) $(foreach box,$($(1)_BLACKBOXES),--blackbox $(box)) \
+		$(foreach port,$($(1)_SCAN_OUTPUTS),--remove-port $(port)) \
+		--findings $(BUILD)/$(1)/equiv/in/findings.txt \
+		-o $(BUILD)/$(1)/equiv/in/ref.v $($(1)_RTL) > $(BUILD)/$(1)/equiv/ref.log 2>&1 \
+		|| { tail -20 $(BUILD)/$(1)/equiv/ref.log; exit 1; }
+	@python3 tools/hooks/equiv_job.py --level $(1) --netlist $(3) --golden $(2) --folder $(BUILD)/$(1)/equiv \
+		--hints $(BUILD)/$(1)/hints --scan-outputs "$($(1)_SCAN_OUTPUTS)" --constants "$($(1)_EQUIV_CONSTANTS)" \
+		--clocks "$($(1)_CLOCKS)" --libs "$(LIB_FILES) $($(1)_MACRO_LIBS)" --threads $(THREADS) \
+		--wall $(EQUIV_WALL_S) --mode settled $(if $(word 2,$($(1)_CLOCKS)),--several-clocks)
+	@cd $$(realpath $(BUILD)/$(1)/equiv) && eqcheck --config job.yaml > equiv.log 2>&1 \
+		|| { tail -30 equiv.log; exit 1; }
+	@tail -5 $(BUILD)/$(1)/equiv/equiv.log
+endef
+
 # The tree builder copies clock gates until each drives its own cluster of
 # flops with no buffer behind it, and holds skew to 30 ps.
 CTS_ARGS := -clone_clock_gates -max_skew 30
