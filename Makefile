@@ -69,9 +69,11 @@ iqr_node_BLACKBOXES := iqr_tile
 iqr_node_MACRO_LEFS := $(SRAM_LEF)
 iqr_node_MACRO_LIBS := $(SRAM_LIB)
 iqr_node_SDC := constraints/iqr_node.func.sdc
+iqr_node_CLOCKS := clk pclk
+iqr_node_SCAN_OUTPUTS := scan_out
+iqr_node_EQUIV_CONSTANTS := scan_en=0
 
 include tools/tools.mk
-include tools/eco.mk
 
 # Each stage depends on a stamp that holds the hashes of its inputs and its
 # settings. The stamp is rewritten only when they change, so a stage reruns
@@ -156,28 +158,33 @@ include flow/node/node.mk
 include scripts/checks.mk
 include scripts/account.mk
 include scripts/views.mk
-include eco/eco.mk
 
-.PHONY: all synth tile-synth node-synth tile-floorplan tile-pdn tile-place tile-equiv tile-picture \
+# equivalence of the routed node with its own synthesized netlist
+# Against the RTL the checker gave no answer within 30 minutes, so the node's
+# comparison with its RTL is left to sign-off's rtl check.
+$(NODE)/equiv.hash: $(NODE)/final.v $(NODE)/synth.v FORCE
+	$(call stamp,$@,$(NODE)/final.v $(NODE)/synth.v tools/tools.mk tools/hooks/equiv_job.py,\
+		$(iqr_node_CLOCKS) $(iqr_node_EQUIV_CONSTANTS) $(EQUIV_WALL_S))
+$(NODE)/equiv.pass: $(NODE)/equiv.hash
+	$(call prove_netlists,iqr_node,$(NODE)/synth.v,$(NODE)/final.v)
+	touch $@
+
+.PHONY: all synth tile-synth node-synth tile-floorplan tile-pdn tile-place tile-equiv node-equiv tile-picture \
 	early check-floorplan check-node-floorplan slvt-share model-tests design-checks ci clean signoff signoff-scripts
 
 all: tile-place tile-equiv node-synth
 
 # The node's levels check reads the tile's report, so the two run in turn.
 # Every step runs even after a failure, and the failures are listed at the end.
-# handoff also writes release 1.2's node views, with a manifest of their own
-# in build/handoff/eco, so that release 1.1's manifest stays as it was.
 signoff:
-	@failed=""; for target in tile-signoff node-signoff eco-layout eco-gds eco-equiv eco-signoff handoff \
-			signoff-scripts; do \
+	@failed=""; for target in tile-signoff node-signoff node-equiv handoff signoff-scripts; do \
 		$(MAKE) $$target || failed="$$failed $$target"; done; \
-	$(MAKE) eco-checks || failed="$$failed eco-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # the project's own checks of both routed levels
 ROUTED_CHECKS := $(BUILD)/checks/routed
 signoff-scripts:
-	@failed=""; for target in flat-timing flat-timing-eco check-floorplan check-node-floorplan slvt-share cell-account \
+	@failed=""; for target in flat-timing check-floorplan check-node-floorplan slvt-share cell-account \
 			check-timing-views check-timing-views-bad check-abstract check-abstract-bad check-flat-timing-bad; do \
 		$(MAKE) $$target || failed="$$failed $$target"; done; \
 	$(MAKE) -k netlist-checks CHECKS=$(ROUTED_CHECKS) TILE_CHECK_NETLIST=$(TILE)/final.v \
@@ -191,6 +198,7 @@ tile-floorplan: $(TILE)/floorplan.odb
 tile-pdn: $(TILE)/pdn.odb
 tile-place: $(TILE)/placed.odb $(TILE)/placed_congestion.txt
 tile-equiv: $(TILE)/equiv.pass
+node-equiv: $(NODE)/equiv.pass
 tile-picture: $(TILE)/placed.png
 early: $(BUILD)/early/iqr_tile.pass $(BUILD)/early/iqr_node.pass
 
@@ -217,8 +225,6 @@ CHECK_THREADS := 8
 design-checks:
 	signoff run signoff/iqr_tile.toml --only lock,design,bench,coverage,mutants -j $(CHECK_THREADS) --out $(BUILD)/ci/iqr_tile
 	signoff run signoff/iqr_node.toml --only lock,design,bench,coverage,mutants -j $(CHECK_THREADS) --out $(BUILD)/ci/iqr_node
-	$(MAKE) eco-src
-	signoff run signoff/iqr_node_eco.toml --only lock,design,bench -j $(CHECK_THREADS) --out $(BUILD)/ci/iqr_node_eco
 
 ci:
 	$(MAKE) model-tests

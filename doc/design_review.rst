@@ -189,3 +189,29 @@ review of the change brought up.
      - The new lengths and polarities are given in the integration notes
        as a release 1.2 change.
      - Scan shift check on every chain of the ECO'd node
+
+Release 1.3 change
+------------------
+
+Release 1.3 folds ``GROUP_COUNT`` into the base RTL and adds spare cell
+groups to both levels for later metal-only ECOs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP-1
+     - No equivalence run has decided the node against its RTL. In release
+       1.2 the checker gave no answer within 30 minutes in three settings,
+       so nothing formal ties the routed node to its RTL.
+     - medium
+     - The routed node is proved against its own synthesized netlist, in
+       mode settled with both clocks. The proof against the RTL stays
+       open.
+     - ``make node-equiv``; sign-off's ``equiv`` and ``rtl`` checks of the
+       node, which run as always

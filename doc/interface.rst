@@ -263,13 +263,15 @@ APB registers
 The registers are 32 bits wide at word addresses. Accesses have no wait
 states except while the APB side is in reset, when ``apb_pready`` stays
 low. ``apb_pslverr`` is high on an access to an unmapped address and on a
-write to ``STATUS`` (and, from release 1.2, to ``GROUP_COUNT``); such a
-write changes nothing. Byte strobes select the bytes written. Bits not
-listed read as zero and ignore writes.
+write to ``STATUS`` or ``GROUP_COUNT``. Such a write changes nothing.
+Byte strobes select the bytes written. Bits not listed read as zero and
+ignore writes.
 
-Release 1.2 adds ``GROUP_COUNT`` at 0x010. In release 1.1, 0x010 is
-unmapped: every access to it gets ``apb_pslverr`` and reads return 0. In
-both releases 0x014 and every address above it are unmapped.
+``GROUP_COUNT`` at 0x010 is part of the base RTL from release 1.3. Release
+1.2 added it as a functional ECO of release 1.1's node, with the same
+behaviour. In release 1.1, 0x010 is unmapped: every access to it gets
+``apb_pslverr`` and reads return 0. In every release 0x014 and every
+address above it are unmapped.
 
 .. list-table::
    :header-rows: 1
@@ -319,7 +321,7 @@ both releases 0x014 and every address above it are unmapped.
      - 0
      - The core is out of reset and holds its configuration
    * - 0x010
-     - ``GROUP_COUNT`` (release 1.2)
+     - ``GROUP_COUNT`` (release 1.2 on)
      - 15:0 ``groups_sent``
      - RO
      - 0
@@ -344,8 +346,8 @@ holds a mixture of two writes.
   core reset and counts from there. Later writes to ``CHAIN_CREDITS`` take
   effect at the next core reset.
 
-Group count (added in release 1.2)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Group count
+~~~~~~~~~~~
 
 ``GROUP_COUNT.groups_sent`` counts the groups whose word 63 has been on
 the chain output (``chain_out_valid`` high) since the last core reset,

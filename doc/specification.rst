@@ -321,7 +321,7 @@ Top units
    * - APB registers
      - ``apb_registers``
      - Registers on ``pclk`` and the configuration transfer to ``clk``
-   * - Group counter (release 1.2)
+   * - Group counter
      - ``group_counter``
      - Words and groups sent on the chain output, for ``GROUP_COUNT``
    * - Pass-through
@@ -337,8 +337,8 @@ gather, and it holds every tile and every pipeline register of the top's
 datapath in the next cycle. Buffer writes from the ports, SRAM read
 capture, the chain transmitter and the pass-through are never stalled.
 
-Group count (release 1.2)
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Group count
+~~~~~~~~~~~
 
 ``GROUP_COUNT`` is counted on ``clk`` beside the chain output, because
 that is where groups leave the node, and read on ``pclk`` in the APB
@@ -367,12 +367,12 @@ synchronizer stages and one cycle of the filter: 5 ``pclk`` plus 2 ``clk``
 cycles and 1 ns, under the 6 ``pclk`` cycles that the interface states.
 In simulation, with no metastability, it is 4 ``pclk`` cycles at most.
 
-The change came late, after the RTL freeze of release 1.1, so it is built
-as a functional ECO of release 1.1's routed node: 102 registers (38 on
-``clk``, 64 on ``pclk``), six clock gates and about 250 gates, placed in
-free sites: the ``pclk`` part beside the APB registers and the ``clk``
-part in the channel between the second and third tile rows
-(``runs/functional_eco.rst``).
+The counter and its crossing add 102 registers, 38 on ``clk`` and 64 on
+``pclk``. From release 1.3 they are part of the base RTL and are
+synthesized and placed with the rest of the top. Release 1.2 came after the
+RTL freeze of release 1.1, so it added them as a functional ECO of release
+1.1's routed node, in free sites (run record Functional ECO of release
+1.2).
 
 Memories
 --------

@@ -89,13 +89,11 @@ the simulator.
    * - ``extreme``
      - saturating vectors and noise variances at and beyond both ends
 
-Release 1.2 bench
-~~~~~~~~~~~~~~~~~
+Group count checks
+~~~~~~~~~~~~~~~~~~
 
-Release 1.2's bench is the node bench above with the ``GROUP_COUNT``
-checks added; it lives in ``eco/release_1_2.patch`` with the RTL change
-and runs on the patched copy (``signoff/iqr_node_eco.toml``). A reference
-in ``tb/group_count_check.sv`` counts every 64th ``chain_out_valid`` word
+Every run of the node bench checks ``GROUP_COUNT``. A reference in
+``tb/group_count_check.sv`` counts every 64th ``chain_out_valid`` word
 since the last core reset, from the ports alone, and judges each read
 against the counts held in the 6 ``pclk`` cycles before the read ended
 (Interface of the SHIBATA-IQR node, Group count).
@@ -112,9 +110,9 @@ against the counts held in the 6 ``pclk`` cycles before the read ended
 * Every run writes 0x010 (``apb_pslverr``, nothing changes) and reads and
   writes 0x014, 0x018, 0x01C, 0x020 and 0xFFC (``apb_pslverr``, data 0).
 
-The unit bench ``tb/group_count_tb.sv`` (an extra bench of the
-configuration, four runs) joins ``group_counter`` to ``apb_registers`` with
-clock periods drawn at random (``clk`` 0.7 to 2 ns, ``pclk`` 4 to 20 ns)
+The unit bench ``tb/group_count_tb.sv`` is an extra bench of the node's
+sign-off, with four runs. It joins ``group_counter`` to ``apb_registers``
+with clock periods drawn at random (``clk`` 0.7 to 2 ns, ``pclk`` 4 to 20 ns)
 and a fixed random delay of up to 1 ns on each Gray bit between them, and
 times core resets so that ``pclk`` edges fall while the cleared bits are
 still arriving. It checks every read against the general latency bound,
@@ -123,15 +121,27 @@ wrap at 65,536 groups. A run fails if no sample ever caught a half-arrived
 Gray value, so the skew is known to be exercised. Only this bench sees the
 crossing's faults: with the Gray code replaced by the binary count, or the
 two-sample filter removed, every node run still passes and the unit bench
-fails. Sign-off mutates ``iqr_node`` as a whole, so the unit bench kills
-no mutant, and at a release only the design's own bench counts.
+fails.
 
-Each new check was seen to fail on a copy of the patched RTL with one
-fault: the read path undecoded, the count off by one, four more ``pclk``
-of latency, a core reset that does not clear, an APB reset that zeroes the
-read, a write to 0x010 taken, 0x014 aliased to 0x010, the group counted at
-word 0, the binary count crossing, the filter removed and a saturating
-count.
+Sign-off's bench check runs the node bench only. Coverage and mutants run
+the unit bench as well, and all four of its runs passed in both (0.4 to
+0.7 s each, and 7.1 to 7.6 s for the wrap run, which sends 65,736
+groups). It adds nothing to either figure, though. Coverage is 979 of 980
+lines and 562 of 564 branches with or without it, because the points left
+over are on the register write path of ``apb_registers`` (a ``CONTROL``
+write without byte 0, and the write decode's default), and the unit bench
+only reads. The mutants are drawn in a flattened copy of ``iqr_node``,
+while the unit bench instantiates ``group_counter`` and ``apb_registers``
+from their own unmutated sources. It runs for every mutant that gets that
+far, but it can never fail on one, so it kills no mutant (see Coverage and
+mutants). At a release only the node bench counts.
+
+Each of these checks was seen to fail, in release 1.2, on a copy of the
+RTL with one fault: the read path undecoded, the count off by one, four
+more ``pclk`` of latency, a core reset that does not clear, an APB reset
+that zeroes the read, a write to 0x010 taken, 0x014 aliased to 0x010, the
+group counted at word 0, the binary count crossing, the filter removed and
+a saturating count.
 
 Tile bench
 ----------
@@ -150,8 +160,12 @@ counts.
 Coverage and mutants
 --------------------
 
-Figures from the sign-off runs of each level's own bench in the
-clean-checkout run named in the README.
+The node's figures are from a sign-off run of lock, design, bench,
+coverage and mutants on the release 1.3 RTL, with the unit bench as an
+extra bench. Sign-off gives the same figures for the node bench alone,
+which is what binds at a release. Release 1.1's node had no group counter.
+The tile's figures are from its own bench in the clean-checkout run named
+in the README.
 
 .. list-table::
    :header-rows: 1
@@ -161,16 +175,16 @@ clean-checkout run named in the README.
      - Branches
      - Mutants caught
      - Control mutants caught
-   * - Node
+   * - Node, release 1.3 RTL
+     - 99.9% (979 of 980)
+     - 99.6% (562 of 564)
+     - 28 of 30
+     - 17 of 20
+   * - Node, release 1.1
      - 99.9%
      - 99.6%
      - 28 of 30
      - 18 of 20
-   * - Node, release 1.2 (patched copy)
-     - 99.9%
-     - 99.6%
-     - 28 of 30
-     - 17 of 20
    * - Tile (its own bench)
      - 100%
      - 100%
@@ -189,11 +203,28 @@ no legal test reaches:
   minimum reset), and two gather registers updated during a stall, which
   only shows with operations in consecutive cycles, which the schedule
   never issues.
-* Node, release 1.2: one more control survivor, bit 11 of the group count
-  lost when it is stored. It shows only after 2,048 groups since a core
-  reset, about 26 s of simulation, which the node bench's 40 s for all
-  runs cannot hold. The unit bench's wrap run catches it (``groups_sent_gray
-  steps from 0c00 to 0001``), but sign-off's mutants do not run through it.
+* Node, since the group counter came in: bit 11 of the group count stuck
+  at 0 where it is stored (``u_group_counter.groups_next[11]``, a control
+  mutant). The five node survivors are the same as in release 1.2.
+
+The group count survivor shows only after 2,048 groups with no core reset
+between them. At 256 cycles a group that is 524,288 ``clk`` cycles, or
+524 us of simulation. In this run the node bench's 12 runs simulated
+186 us in 15.3 s, about 12,200 cycles a second, and ``workload`` alone
+ran at 9,600 cycles a second. One run to 2,048 groups would therefore
+take 34 to 55 s, and 80 to 88 s in the mutant build, where ``workload``
+ran at 5,900 to 6,500 cycles a second. Sign-off allows 40 s for all runs
+together, and the bench already has the twelve runs that it allows, so
+the long run would have to replace or stretch one of them, and every
+survivor would run it in full. We keep the survivor, with the control
+figure at 85% against the 70% bar.
+
+The unit bench does not close the gap either. Its wrap run fails on the
+same fault in a copy of the RTL (``groups_sent_gray steps from 0c00 to
+0001``), and sign-off now runs it after every node run of each survivor
+(about 9 s more per survivor, 7.2 to 8.8 s of it the wrap run). Because it
+instantiates the unmutated ``group_counter``, it passed for all five
+survivors.
 
 Own checks
 ----------
@@ -201,9 +232,7 @@ Own checks
 ``make signoff-scripts`` runs these on the final netlists and layouts of
 both levels (the ECO stage's output), after the sign-off runs of ``make
 signoff``. Results are from the release run of ``make signoff`` named in
-the README. ``make eco-checks`` runs the same checks of the routed node,
-flat timing apart, on release 1.2's node, with its reports under
-``build/checks/eco``.
+the README.
 
 .. list-table::
    :header-rows: 1

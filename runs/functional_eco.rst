@@ -1,6 +1,10 @@
 Functional ECO of release 1.2
 =============================
 
+Release 1.2 is built from commit ed10111, and its ECO machinery (the
+patch with its make targets and scripts) left main in release 1.3, when
+the change was folded into the base RTL.
+
 Release 1.2 adds ``GROUP_COUNT`` at 0x010 (:doc:`../doc/interface`, Group
 count). The RTL of release 1.1 is frozen, so the change was made the way a
 late change reaches a routed block: as a functional ECO of release 1.1's

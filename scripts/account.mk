@@ -4,9 +4,6 @@ CELL_ACCOUNT := $(BUILD)/checks/cell_account.txt
 TILE_POWER_TABLE := $(BUILD)/signoff/iqr_tile/power/instances.tsv
 NODE_POWER_TABLE := $(BUILD)/signoff/iqr_node/power/instances.tsv
 
-# Release 1.2's node starts from release 1.1's final layout, so its account
-# reads release 1.1's earlier stages with its own final DEF and power.
-NODE_ACCOUNT_FINAL := $(NODE)/final.def
 ACCOUNT_STAGES := synth.v placed.def cts.def routed.def
 
 $(TILE)/cts.def: $(TILE)/cts.odb ;
@@ -15,12 +12,12 @@ $(TILE)/cts.def: $(TILE)/cts.odb ;
 # it, so every stage's layout is read along with the final one.
 CELL_ACCOUNT_INPUTS = scripts/cell_account.py $(LEF_FILES) $(SRAM_LEF) $(TILE_LEF) \
 	$(foreach file,$(ACCOUNT_STAGES) final.def,$(TILE)/$(file)) \
-	$(foreach file,$(ACCOUNT_STAGES),$(NODE)/$(file)) $(NODE_ACCOUNT_FINAL) \
+	$(foreach file,$(ACCOUNT_STAGES) final.def,$(NODE)/$(file)) \
 	$(TILE_POWER_TABLE) $(NODE_POWER_TABLE)
 CELL_ACCOUNT_ARGS = --lef $(LEF_FILES) $(SRAM_LEF) $(TILE_LEF) \
 	--tile-final $(TILE)/final.def --tile-synth $(TILE)/synth.v --tile-placed $(TILE)/placed.def \
 	--tile-cts $(TILE)/cts.def --tile-routed $(TILE)/routed.def --tile-power $(TILE_POWER_TABLE) \
-	--node-final $(NODE_ACCOUNT_FINAL) --node-synth $(NODE)/synth.v --node-placed $(NODE)/placed.def \
+	--node-final $(NODE)/final.def --node-synth $(NODE)/synth.v --node-placed $(NODE)/placed.def \
 	--node-cts $(NODE)/cts.def --node-routed $(NODE)/routed.def --node-power $(NODE_POWER_TABLE)
 
 $(CELL_ACCOUNT): $(CELL_ACCOUNT_INPUTS)

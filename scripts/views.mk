@@ -7,8 +7,7 @@ VIEW_KNOWN := tests/cases/views/timing_differences.txt
 VIEW_TOLERANCE := 3
 VIEW_TIMING := scripts/timing_views.tcl scripts/check_timing_views.py
 
-# Levels, node layout and constraints that the checks read. Release 1.2's
-# checks set them on the command line.
+# levels, node layout and constraints that the checks read
 VIEW_LEVELS := iqr_tile iqr_node
 VIEW_NODE := $(NODE)
 VIEW_CONSTRAINTS := constraints

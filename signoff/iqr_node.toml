@@ -65,6 +65,11 @@ scheme = "qualified"
 from = ["u_apb_registers.snapshot*"]
 reason = "the snapshot is held while the request is high, and clk loads it only on take_snapshot, which follows u_request_sync"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_group_counter.groups_sent_gray*"]
+reason = "the group count in Gray code, from clk into u_apb_registers.u_group_sync on pclk"
+
 # APB read data above bit 16, which no register fills
 [[allow]]
 what = "constant_output"
@@ -76,6 +81,15 @@ reason = "the widest register, the noise variance, has 17 bits, so the upper rea
 what = "unread_input"
 names = ["apb_pprot", "apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "apb_pstrb[3]"]
 reason = "APB4 signals that the node ignores: no register checks protection, addresses are word aligned, and no register has bits above 16"
+
+# Unit bench of the group counter and its crossing: random clock ratios and
+# a delay of its own on each Gray bit. The last run sends a word every cycle
+# until the count wraps.
+[[extra_bench]]
+top = "group_count_tb"
+files = ["tb/apb_master.sv", "tb/group_count_check.sv", "tb/group_count_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4 +wrap"]
 
 # Power and area goals of release 1.1. Release 1.0 drew 217.5 mW on the
 # workload, and the top's cells took 12,309.4 um2.
