@@ -91,8 +91,9 @@ files = ["tb/apb_master.sv", "tb/group_count_check.sv", "tb/group_count_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4 +wrap"]
 
-# Power and area goals of release 1.1. Release 1.0 drew 217.5 mW on the
-# workload, and the top's cells took 12,309.4 um2.
+# Power and area goals of release 1.1, kept with the spare cells of release
+# 1.3. Release 1.0 drew 217.5 mW on the workload, and the top's cells took
+# 12,309.4 um2.
 [[goal]]
 figure = "power_mw"
 max = 206
@@ -100,6 +101,15 @@ max = 206
 [[goal]]
 figure = "cell_area_um2"
 max = 10500
+
+# A metal-only ECO on this base starts from these margins.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
 
 # Bumps on a 30 um chessboard of VDD and VSS sites, 16 um pads; each feeds
 # its net's M9 straps under the pad at three points. The points are the

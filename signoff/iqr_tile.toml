@@ -72,8 +72,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement, and the RTL only declares the ports with scan_out tied low"
 
-# Power and area goals of release 1.1. Release 1.0 drew 10.01 mW on the
-# workload, and its cells took 3,520.9 um2.
+# Power and area goals of release 1.1, kept with the spare cells of release
+# 1.3. Release 1.0 drew 10.01 mW on the workload, and its cells took
+# 3,520.9 um2.
 [[goal]]
 figure = "power_mw"
 max = 9.7
@@ -81,6 +82,15 @@ max = 9.7
 [[goal]]
 figure = "cell_area_um2"
 max = 3520.9
+
+# A metal-only ECO on this base starts from these margins.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
 
 # The tile's own bench replays the model's operation streams. Its power is
 # that of the regular schedule, the rate at which the node drives it.

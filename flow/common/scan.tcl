@@ -42,7 +42,7 @@ proc tie_clock_gate_tests {enable_port} {
 }
 
 # Ties, buffers and inverters left without a load after rewiring go, along
-# with their nets, until none is left.
+# with their nets, until none is left. Spare cells are dont_touch and stay.
 proc remove_dangling_ties {} {
     set block [ord::get_db_block]
     set removed 1
@@ -50,6 +50,7 @@ proc remove_dangling_ties {} {
         set removed 0
         foreach inst [$block getInsts] {
             if {![regexp {^(TIE|BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+            if {[$inst isDoNotTouch]} continue
             set outputs {}
             set used 0
             foreach iterm [$inst getITerms] {

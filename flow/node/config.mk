@@ -92,6 +92,19 @@ export SETUP_MARGIN = 0
 export TILE_STALL_BUDGET = 550
 export TILE_INPUT_BUDGET = 650
 
+# spare cells
+# Groups stand at most SPARE_PITCH um apart in the strips around the array,
+# which keeps every top cell outside the channels within about 20 um of one.
+# Cells and flavours are those the top uses most.
+export SPARE_GROUP = SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XNOR2x2_ASAP7_75t_R BUFx3_ASAP7_75t_R
+export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_R
+export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_R
+export SPARE_PITCH = 30
+export SPARE_REACH = 30
+export SPARE_SPACING = 60
+export SPARE_SHARE_MIN = 1
+export SPARE_SHARE_MAX = 2
+
 # scan
 export SCAN_CORE_CHAINS = 16
 export SCAN_ENABLE = scan_en

@@ -3,6 +3,7 @@
 source flow/common/setup.tcl
 source flow/common/checks.tcl
 source flow/common/report.tcl
+source flow/common/spares.tcl
 source flow/node/tile_nets.tcl
 source flow/node/clock_arrivals.tcl
 
@@ -21,6 +22,23 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
+# clk spare flops
+# With the clk spare flops among its sinks the tree builder made every clk
+# path about 135 ps slower (bare tree mean 667 ps against 532 ps without
+# them), since the groups in the north, south and east strips lie beyond all
+# other sinks. They are off the clock while it builds, like the SRAMs, and
+# are hung on the tree afterwards. The pclk spares stay in their tree.
+set spare_clock_pins {}
+set clk_root [[$block findBTerm clk] getNet]
+foreach inst [$block getInsts] {
+    if {![string match spare_g* [$inst getName]]} continue
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [$pin getNet] ne $clk_root} continue
+    lappend spare_clock_pins $pin
+    $pin disconnect
+}
+puts "cts: [llength $spare_clock_pins] clk spare flops off the clock"
+
 # tree
 # The platform prices clock wires at 51 ohm/um, while the tree runs on M4
 # and M5 at about 20.
@@ -28,6 +46,62 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis {*}$::env(CTS_ARGS) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 set_propagated_clock [all_clocks]
+
+# Each group's clk flops get a buffer of their own beside the nearest leaf
+# buffer, fed from that buffer's input, so that they load no leaf of the
+# tree. Groups in the north and south strips lie up to 90 um from any leaf,
+# so the buffer is sized to bring them closest to the leaf's registers.
+set leaf_buffers {}
+foreach net [core_clock_nets 1 1] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            lappend leaf_buffers [list [$driver getInst] [$iterm getInst]]
+            break
+        }
+    }
+}
+set spare_groups [dict create]
+foreach pin $spare_clock_pins {
+    regexp {^spare_g(\d+)_} [[$pin getInst] getName] -> group
+    dict lappend spare_groups $group $pin
+}
+dict for {group pins} $spare_groups {
+    lassign [[[lindex $pins 0] getInst] getLocation] x y
+    set nearest ""
+    foreach entry $leaf_buffers {
+        lassign [[lindex $entry 0] getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 1]} { set nearest [list $entry $distance] }
+    }
+    lassign [lindex $nearest 0] leaf register
+    set buffer [odb::dbInst_create $block [$leaf getMaster] spare_clock_buffer_g$group]
+    set net [odb::dbNet_create $block spare_clock_g$group]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach pin $pins { $pin connect $net }
+    $buffer setLocation {*}[$leaf getLocation]
+    $buffer setPlacementStatus PLACED
+
+    estimate_parasitics -placement
+    set target [pin_arrival [get_pins [$register getName]/CLK]]
+    set spare_pin [get_pins [[[lindex $pins 0] getInst] getName]/CLK]
+    set best_cell [$buffer getMaster]
+    set best_miss [expr {abs([pin_arrival $spare_pin] - $target)}]
+    foreach cell $::env(CLOCK_DELAY_SIZES) {
+        $buffer swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -placement
+        set miss [expr {abs([pin_arrival $spare_pin] - $target)}]
+        if {$miss < $best_miss} { set best_miss $miss; set best_cell [$buffer getMaster] }
+    }
+    $buffer swapMaster $best_cell
+    puts [format "cts: spare group %s by %s beside %s, %.1f um away, %.1f ps from its registers" $group \
+        [$best_cell getName] [$leaf getName] [ord::dbu_to_microns [lindex $nearest 1]] $best_miss]
+}
+global_connect
+fix_spare_flops
 
 # Each SRAM gets a buffer of its own, which joins the ungated net that
 # clocks the SRAM closest to the registers' mean arrival. The SRAMs must

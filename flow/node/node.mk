@@ -9,7 +9,7 @@ TILE_LIB ?= $(TILE)/iqr_tile_ss.lib
 TILE_FAST_LIB ?= $(subst _ss.lib,_ff.lib,$(TILE_LIB))
 
 NODE_VIEWS := $(SRAM_LEF) $(SRAM_LIB) $(TILE_LEF) $(TILE_LIB)
-NODE_COMMON := flow/common/setup.tcl flow/common/checks.tcl flow/common/report.tcl flow/common/pins.tcl \
+NODE_COMMON := flow/common/setup.tcl flow/common/checks.tcl flow/common/report.tcl flow/common/pins.tcl flow/common/spares.tcl \
 	flow/common/scan.tcl flow/node/config.mk $(wildcard constraints/iqr_node.*.sdc) tools/tools.mk $(REPAIR_SETTINGS_TCL) $(NODE_VIEWS)
 NODE_STAGES := $(NODE)/floorplan.odb $(NODE)/pdn.odb $(NODE)/placed.odb
 
@@ -189,14 +189,8 @@ $(FLAT_BAD)/ff_func.txt: $(FLAT)/ff_func.txt
 		'$$1 == "earliest.broadcast" { $$2 = sprintf("%.1f", limit - 0.5) } { print }' $< > $@
 	grep -q "^earliest.broadcast " $@
 
-.PHONY: flat-timing flat-timing-eco check-flat-timing-bad
+.PHONY: flat-timing check-flat-timing-bad
 flat-timing: $(FLAT)/result.txt
-
-# Release 1.2's node, a functional ECO of release 1.1's, timed by the same
-# rules into a folder of its own. Its layout is made elsewhere.
-FLAT_ECO_NODE := $(BUILD)/iqr_node_eco
-flat-timing-eco:
-	$(MAKE) flat-timing FLAT=$(BUILD)/checks/flat_eco FLAT_NODE=$(FLAT_ECO_NODE)
 
 check-flat-timing-bad: $(FLAT_BAD)/ff_func.txt $(foreach run,$(filter-out ff_func,$(FLAT_RUNS)),$(FLAT)/$(run).txt)
 	@rm -f $(FLAT_BAD)/result.txt

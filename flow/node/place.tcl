@@ -4,6 +4,7 @@ source flow/common/setup.tcl
 source flow/common/scan.tcl
 source flow/common/checks.tcl
 source flow/common/report.tcl
+source flow/common/spares.tcl
 source flow/node/scan.tcl
 source flow/node/tile_nets.tcl
 
@@ -96,6 +97,62 @@ foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 foreach blockage [$block getBlockages] {
     if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
 }
+
+# spare groups
+# Groups go on a grid in each strip around the array: the west logic column
+# beside the SRAMs' hold strip, the east strip, and the strips north and
+# south of the array where the pass-through's port buffers are. The channels
+# keep their room for the broadcast repeaters, the gather and the
+# pass-through. A group holds pclk flops when it is the nearest group to one
+# of the APB side's registers.
+proc dbu_box {box} { lmap value $box { dbu $value } }
+set core_left [microns [$core xMin]]
+set core_right [microns [$core xMax]]
+set core_top [microns [$core yMax]]
+set sram_right $core_left
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    set sram_right [expr {max($sram_right, [microns [[$inst getBBox] xMax]])}]
+}
+set west_left [expr {$sram_right + $::env(MACRO_HALO) + $::env(SRAM_HOLD_STRIP)}]
+set strips [list \
+    [list $west_left $core_bottom $array_left $core_top] \
+    [list $array_right $core_bottom $core_right $core_top] \
+    [list $array_left $array_top $array_right $core_top] \
+    [list $array_left $core_bottom $array_right $array_bottom]]
+set pitch [dbu $::env(SPARE_PITCH)]
+set plan {}
+foreach strip $strips {
+    foreach point [spare_grid [dbu_box $strip] $pitch] { lappend plan [list $point [dbu_box $strip]] }
+}
+
+set pclk_groups {}
+foreach entry [flops_on [clock_nets pclk]] {
+    lassign $entry flop x y
+    set nearest ""
+    set index 0
+    foreach group $plan {
+        lassign [lindex $group 0] group_x group_y
+        set distance [expr {hypot($group_x - $x, $group_y - $y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 1]} { set nearest [list $index $distance] }
+        incr index
+    }
+    if {[lindex $nearest 0] ni $pclk_groups} { lappend pclk_groups [lindex $nearest 0] }
+}
+if {![llength $pclk_groups]} { error "spares: no pclk register found" }
+
+set spare_occupied [spare_occupancy]
+set clk_net [[$block findBTerm clk] getNet]
+set pclk_net [[$block findBTerm pclk] getNet]
+set index 0
+foreach group $plan {
+    lassign $group point bounds
+    set clock [expr {$index in $pclk_groups ? $pclk_net : $clk_net}]
+    place_spare_group $index {*}$point $bounds $clock
+    incr index
+}
+report_spares
+puts "spares: pclk flops in groups [lsort -integer $pclk_groups]"
 
 # Chains follow the placement, so they are cut after it.
 stitch_node_chains $::env(SCAN_CORE_CHAINS) $::env(SCAN_IN) $::env(SCAN_OUT)

@@ -49,6 +49,18 @@ export CLOCK_GATE_MIN_DRIVE = 5
 export CTS_SETUP_MARGIN = 10
 export HOLD_MARGIN = 2
 
+# spare cells
+# One group every SPARE_PITCH um or less each way, so that no cell is more
+# than about 10 um from a group. Cells and flavours are those the tile uses
+# most: SDFHx1 R is 3,185 of its 3,822 flops.
+export SPARE_GROUP = SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R INVx1_ASAP7_75t_R XOR2x2_ASAP7_75t_R BUFx2_ASAP7_75t_R
+export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_R
+export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_R
+export SPARE_PITCH = 14
+export SPARE_REACH = 20
+export SPARE_SHARE_MIN = 1
+export SPARE_SHARE_MAX = 2
+
 # scan
 export SCAN_CHAINS = 4
 export SCAN_ENABLE = scan_en

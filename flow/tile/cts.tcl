@@ -4,6 +4,7 @@ source flow/common/setup.tcl
 source flow/common/scan.tcl
 source flow/common/checks.tcl
 source flow/common/report.tcl
+source flow/common/spares.tcl
 
 open_stage_corners placed
 
@@ -36,6 +37,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+fix_spare_flops
 
 # insertion delay and skew of the bare tree
 set file $out/cts_clock.txt

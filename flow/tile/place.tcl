@@ -4,11 +4,25 @@ source flow/common/setup.tcl
 source flow/common/scan.tcl
 source flow/common/checks.tcl
 source flow/common/report.tcl
+source flow/common/spares.tcl
 
 open_stage pdn
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left $::env(CELL_PAD_IN_SITES) \
     -pad_right $::env(CELL_PAD_IN_SITES)
+
+# spare groups over the core
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+set spare_occupied [spare_occupancy]
+set clock [[$block findBTerm clk] getNet]
+set group 0
+foreach point [spare_grid $core_box [ord::microns_to_dbu $::env(SPARE_PITCH)]] {
+    place_spare_group $group {*}$point $core_box $clock
+    incr group
+}
+report_spares
 
 # Chains follow the placement, so they are cut after it.
 stitch_scan_chains $::env(SCAN_CHAINS) $::env(SCAN_IN) $::env(SCAN_OUT)
