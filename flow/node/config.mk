@@ -9,7 +9,10 @@ export MACRO_ORIENTATIONS = R0 MY
 export TILE_CHANNEL = 10
 export MACRO_HALO = 1.08
 export SRAM_GAP = 1.08
-export LOGIC_UTILIZATION = 0.6
+# The top's logic column is frozen with the outline at release 1.1's width,
+# set then by 7,644 um2 of synthesized cells at 60%. The floorplan prints
+# the utilization that the present netlist gives in it.
+export LOGIC_COLUMN_WIDTH = 37.422
 export EAST_STRIP_WIDTH = 12
 export SRAM_HOLD_STRIP = 5
 export CHANNEL_DENSITY = 40
@@ -56,6 +59,10 @@ export FILL_CELLS = FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL
 # ECO
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
+# The stall and broadcasts reach each tile pin at least this much later than
+# the tile's minimum input delay after the clock at its registers. The ECO's
+# estimate reads up to 1.5 ps over flat timing, so 7 ps leaves 5.
+export TILE_INPUT_MARGIN = 7
 
 # clock tree
 # The tile's own insertion (TILE_CLOCK_MIN to TILE_CLOCK_MAX, in ps) is the

@@ -51,8 +51,10 @@ set_propagated_clock [all_clocks]
 # buffer, fed from that buffer's input, so that they load no leaf of the
 # tree. Groups in the north and south strips lie up to 90 um from any leaf,
 # so the buffer is sized to bring them closest to the leaf's registers.
+# Only leaves that no clock gate feeds are taken, so that a spare flop taken
+# into use is clocked every cycle.
 set leaf_buffers {}
-foreach net [core_clock_nets 1 1] {
+foreach net [core_clock_nets 0 1] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
     foreach iterm [$net getITerms] {

@@ -53,12 +53,12 @@ set sram_column [expr {3 * $sram_pitch + $sram_height}]
 
 # The SRAM column sets the height, with one row spare because place_macro
 # moves each SRAM up by a fraction of a row to put its pins on track. The
-# logic column holds the top's cells at LOGIC_UTILIZATION over that height,
+# logic column has the frozen width LOGIC_COLUMN_WIDTH over that height,
 # and the strips north and south of the array are spare room.
 set margin $::env(CORE_MARGIN)
 set core_height [snap_up [expr {max($sram_column, $array_height) + $row_height}] $row_height]
 set strip_width [snap_up [expr {$sram_width + $::env(MACRO_HALO)}] $site_width]
-set logic_width [snap_up [expr {$logic_area / ($core_height * $::env(LOGIC_UTILIZATION))}] $site_width]
+set logic_width [snap_up $::env(LOGIC_COLUMN_WIDTH) $site_width]
 set east_width [snap_up $::env(EAST_STRIP_WIDTH) $site_width]
 set core_width [snap_up [expr {$strip_width + $logic_width + $array_width + $east_width}] $site_width]
 
@@ -67,8 +67,8 @@ set array_bottom [expr {$margin + [snap_down [expr {($core_height - $array_heigh
 
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" \
     [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}] $core_width $core_height]
-puts [format "floorplan: logic %.0f um2, logic column %.3f um, channels %.3f um across and %.3f um down" \
-    $logic_area $logic_width [expr {$tile_pitch_x - $tile_width}] [expr {$tile_pitch_y - $tile_height}]]
+puts [format "floorplan: logic %.0f um2, logic column %.3f um (%.1f%% utilized), channels %.3f um across and %.3f um down" \
+    $logic_area $logic_width [expr {100 * $logic_area / ($logic_width * $core_height)}] [expr {$tile_pitch_x - $tile_width}] [expr {$tile_pitch_y - $tile_height}]]
 
 # outline
 initialize_floorplan -site $::env(PLACE_SITE) \

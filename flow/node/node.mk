@@ -60,9 +60,17 @@ $(NODE)/routed.odb: private FAST_LIB_FILES += $(SRAM_LIB) $(TILE_FAST_LIB)
 $(NODE)/routed.def $(NODE)/routed.v $(NODE)/routed.spef: $(NODE)/routed.odb ;
 
 # ECO on the routed database, and what it changed
-$(NODE)/eco.hash: $(NODE)/routed.odb FORCE
+# The tile's early clock behind its stall and broadcast pins at FF, and its
+# minimum input delay on them
+TILE_INPUTS := $(TILE)/iqr_tile_ff_inputs.txt
+TILE_MIN_INPUT_DELAY := $(shell sed -n 's/^set_input_delay .* -min \([0-9.]*\) \[get_ports stall\]$$/\1/p' \
+	constraints/iqr_tile.func.sdc)
+$(NODE)/final.odb: export TILE_INPUTS_FILE = $(TILE_INPUTS)
+$(NODE)/final.odb: export TILE_MIN_INPUT_DELAY_PS = $(TILE_MIN_INPUT_DELAY)
+
+$(NODE)/eco.hash: $(NODE)/routed.odb $(TILE_INPUTS) FORCE
 	$(call stamp,$@,$< $(NODE)/routed.spef $(NODE_COMMON) flow/common/eco.tcl flow/node/eco.tcl flow/node/tile_nets.tcl \
-		$(NET_LAYERS_TCL) scripts/eco_changes.py,$(FAST_LIB_FILES) $(HOLD_CELLS))
+		$(NET_LAYERS_TCL) scripts/eco_changes.py $(TILE_INPUTS),$(FAST_LIB_FILES) $(HOLD_CELLS) $(TILE_MIN_INPUT_DELAY))
 $(NODE)/final.odb: $(NODE)/eco.hash
 	$(call layout,iqr_node,flow/node/eco.tcl,eco)
 	python3 scripts/eco_changes.py --level iqr_node --before $(NODE)/routed.def --after $(NODE)/final.def \
@@ -151,10 +159,6 @@ FLAT_LEFS := $(LEF_FILES) $(SRAM_LEF)
 CLOCK_INSERTION := $(shell sed -n 's/^export CLOCK_INSERTION = *//p' flow/node/config.mk)
 INSERTION_TOLERANCE := 10
 MAX_SKEW := 100
-
-# the tile's minimum input delay on its stall and broadcasts, from its constraints
-TILE_MIN_INPUT_DELAY := $(shell sed -n 's/^set_input_delay .* -min \([0-9.]*\) \[get_ports stall\]$$/\1/p' \
-	constraints/iqr_tile.func.sdc)
 
 $(FLAT)/inputs.hash: $(FLAT_INPUTS) FORCE
 	$(call stamp,$@,$(FLAT_INPUTS) flow/node/flat_timing.tcl flow/node/clock_arrivals.tcl \

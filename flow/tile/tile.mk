@@ -59,7 +59,7 @@ $(TILE)/iqr_tile_%.lib: $(TILE)/views.hash
 	$(call layout,iqr_tile,flow/tile/views.tcl,views,_$*)
 $(TILE)/iqr_tile_%.lib: export VIEW_CORNER = $*
 $(TILE)/iqr_tile.lef $(TILE)/iqr_tile.sdc: $(TILE)/iqr_tile_ss.lib ;
-$(TILE)/iqr_tile_%.spef: $(TILE)/iqr_tile_%.lib ;
+$(TILE)/iqr_tile_%.spef $(TILE)/iqr_tile_%_inputs.txt: $(TILE)/iqr_tile_%.lib ;
 
 TILE_VIEWS := $(TILE)/iqr_tile.lef $(TILE)/iqr_tile.sdc $(foreach corner,$(VIEW_CORNERS),$(TILE)/iqr_tile_$(corner).lib)
 ifeq ($(VIEW_STAGE),final)

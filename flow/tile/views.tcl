@@ -31,6 +31,23 @@ if {![info exists ::env(VIEW_SETTINGS_TCL)]} { error "views: VIEW_SETTINGS_TCL n
 source $::env(VIEW_SETTINGS_TCL)
 write_timing_model -library_name iqr_tile_$corner $out/iqr_tile_$corner.lib
 
+# Early clock at the last register or clock gate behind each stall and
+# broadcast port, from the clk port. The node's ECO holds its arrival at
+# these pins to the tile's minimum input delay after that clock.
+set channel [open $out/iqr_tile_${corner}_inputs.txt w]
+foreach port [get_ports {stall command_* rotation_* coefficient_*}] {
+    set latest ""
+    foreach end [get_fanout -from $port -endpoints_only] {
+        set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "is_clock == 1"]
+        if {[llength $clock_pin] != 1} continue
+        set arrival [get_property $clock_pin arrival_min_rise]
+        if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+    }
+    if {$latest eq ""} { error "views: no register behind [get_full_name $port]" }
+    puts $channel [format "%s %.2f" [get_full_name $port] $latest]
+}
+close $channel
+
 # The abstract and the constraints do not depend on the corner.
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $out/iqr_tile.lef
