@@ -17,6 +17,11 @@ EQUIV_WALL_S := 1800
 SIGNOFF_THREADS := 8
 SIGNOFF_FLAGS :=
 
+# compare-lef, part of make signoff, reads release 1.1's abstracts
+# (iqr_tile.lef and iqr_node.lef, as make handoff builds them from commit
+# 438d360) from this folder, which must be given.
+RELEASE_1_1_VIEWS ?=
+
 # kit
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 VT := RVT LVT SLVT
@@ -155,6 +160,7 @@ $(BUILD)/early/iqr_node.pass: $(BUILD)/early/iqr_node.hash
 	touch $@
 
 include flow/node/node.mk
+include scripts/spares.mk
 include scripts/checks.mk
 include scripts/account.mk
 include scripts/views.mk
@@ -185,7 +191,8 @@ signoff:
 ROUTED_CHECKS := $(BUILD)/checks/routed
 signoff-scripts:
 	@failed=""; for target in flat-timing check-floorplan check-node-floorplan slvt-share cell-account \
-			check-timing-views check-timing-views-bad check-abstract check-abstract-bad check-flat-timing-bad; do \
+			check-timing-views check-timing-views-bad check-abstract check-abstract-bad check-flat-timing-bad \
+			check-spares check-spares-bad compare-lef compare-lef-bad; do \
 		$(MAKE) $$target || failed="$$failed $$target"; done; \
 	$(MAKE) -k netlist-checks CHECKS=$(ROUTED_CHECKS) TILE_CHECK_NETLIST=$(TILE)/final.v \
 		NODE_CHECK_NETLIST=$(NODE)/final.v || failed="$$failed netlist-checks"; \
@@ -233,6 +240,7 @@ ci:
 	$(MAKE) tile-equiv
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) check-tile-spares-placed
 	$(MAKE) tile-scan-sim
 	$(MAKE) tile-xcheck
 

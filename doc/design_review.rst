@@ -215,3 +215,46 @@ groups to both levels for later metal-only ECOs.
        open.
      - ``make node-equiv``; sign-off's ``equiv`` and ``rtl`` checks of the
        node, which run as always
+   * - SP-2
+     - Spares only in the west and east strips would leave about 400 of
+       the pass-through's port buffers, in the strips north and south of
+       the array, 160 um from any spare. CI never places the top, so it
+       cannot see the top's spares.
+     - medium
+     - The top's groups stand on grids at most 30 um apart in all four
+       strips: the west logic column, the east strip and the strips north
+       and south of the array. Every top cell outside the channels lies
+       within 30 um of a group. The README says that CI checks only the
+       tile's spares.
+     - ``make check-spares`` on both final layouts in ``make signoff``;
+       ``check-tile-spares-placed`` in CI; ``check-spares-bad``
+   * - SP-3
+     - The release run's record check would compare the new base with
+       release 1.1's recorded node figures and fail.
+     - low
+     - Release 1.2's ``iqr_node_eco`` rows left the table of recorded
+       figures, and both levels were recorded on the working tree's
+       final layouts before the release run.
+     - The release run's ``record`` check at both levels
+   * - SP-4
+     - Spares that are only legalized move in every later detailed
+       placement, so the final layout that a metal-only ECO freezes would
+       not hold the plan.
+     - high
+     - The spares are created after global placement at the plan's
+       places, on free sites, and fixed at once. Every later stage leaves
+       them where they are, and the checks read the final layouts.
+     - ``make check-spares`` on both final layouts; ``check-spares-bad``
+       fails on a spare that is only placed
+   * - SP-5
+     - With the spares the stall and broadcasts reached tile 4 1 ps
+       under the tile's 40 ps minimum input delay at FF (flat timing,
+       +39.5 ps). The node's view of the tile holds only the tile's
+       library hold, which was met by 50 ps on that pin.
+     - medium
+     - The node's ECO stage estimates every stall and broadcast pin's
+       margin from the driver's arrival, the tile's clk pin and the
+       tile's own clock behind the pin, and gives the pins short of 47 ps
+       a minimum delay that hold repair meets.
+     - ``make flat-timing`` fails under 40 ps;
+       ``check-flat-timing-bad``

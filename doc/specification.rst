@@ -486,7 +486,10 @@ height at 340.470 um with one spare row. Across, the core holds the SRAM
 strip (17.820 um with its halo), the top's logic column (37.422 um, for
 7,644 um2 of cells at 60%), the array and a 12.042 um strip on the east
 for the chain-out and sample-bus registers, 386.100 um in all. A margin of
-2.16 um on each side makes the die 390.420 x 344.790 um.
+2.16 um on each side makes the die 390.420 x 344.790 um. The logic
+column's width is frozen with the outline (``LOGIC_COLUMN_WIDTH`` in the
+node's flow settings): from release 1.3 on, with ``GROUP_COUNT`` in the
+base RTL, the top's 7,709 um2 of synthesized cells fill it to 60.5%.
 
 The clock tree puts every register and SRAM clock pin of both levels at
 595 ps from the ``clk`` port at SS, so that the node lines up with its
@@ -494,6 +497,109 @@ neighbours on the chain. We hold the mean arrival over all those pins to
 595 ps within 10 ps, and the spread between the earliest and the latest
 pin to 100 ps. The top pads its branches to the tiles' own insertion, and
 flat timing across both levels measures the result.
+
+Spare cells
+-----------
+
+From release 1.3 both levels carry groups of spare cells, so that a later
+logic change can be made as a metal-only ECO. A group is a short run of
+cells placed side by side in one row, with a tie-high and a tie-low cell
+that serve that group alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells of a group (all RVT)
+     - Where the groups stand
+     - Groups
+   * - Tile
+     - two ``SDFHx1``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI22x1``,
+       ``INVx1``, ``XOR2x2``, ``BUFx2``, ``TIEHIx1``, ``TIELOx1``
+       (11 cells)
+     - an even grid over the core, 14 um apart at most
+     - 30 (6 x 5), 330 cells
+   * - Node (top)
+     - two ``SDFHx1``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``AOI22x1``,
+       ``OAI22x1``, two ``INVx1``, ``XOR2x2``, ``XNOR2x2``, ``BUFx3``,
+       ``TIEHIx1``, ``TIELOx1`` (14 cells)
+     - grids 30 um apart at most in the four strips around the tile array
+     - 58, 812 cells
+
+The cells are the functions and the flavour that each level's netlist uses
+most, so a change maps onto them much as synthesis would map it. With
+NAND, NOR, AOI, OAI, XOR and an inverter, small functions such as an
+enable, a multiplexer, a compare or one bit of a counter fit in one group,
+and the buffer can drive a longer net. The flops are the level's most used
+flop master, ``SDFHx1`` at RVT, a scan flop like every other register.
+The top's netlist uses a different mix, so its group adds an AOI22, an
+XNOR2 and a second inverter to the tile's, with a ``BUFx3`` for the
+buffer. At each level the spares must be 1% to 2% of the placed standard
+cells, taps and fill excluded.
+
+In the tile the grid has 6 columns and 5 rows over the 70.038 x 69.930 um
+core, so each group serves a cell of 11.7 x 14.0 um and no cell is more
+than about 9 um (half its diagonal) from the centre of a group. The check
+allows 20 um.
+
+In the node the channels between the tiles keep their room for the
+broadcast repeaters, the gather and the pass-through, so they hold no
+group. The groups stand in the west logic column (between the SRAM
+column with its hold strip and the array, two columns of 12), in the east
+strip (one column of 12) and in the strips north and south of the array
+(one row of 11 each). The check allows 30 um from any top cell outside
+the channels to the centre of a group, and 60 um between neighbouring
+groups along a strip. Cells in the channels are not covered by that
+reach.
+
+Instances are named ``spare_gNNN_MM_<cell>`` (group ``NNN``, member
+``MM``, for example ``spare_g004_00_sdfhx1``), and each group's tie nets
+``spare_gNNN_high`` and ``spare_gNNN_low``. The gates' inputs are tied
+to their group's nets, the NAND and AOI inputs high and all others low,
+so every output sits at a known value and both ties have loads. The
+gates' outputs have no net.
+
+Each spare flop has its D on the group's low tie, its clock on the clock
+tree of its domain, its SE on ``scan_en`` through the scan enable's
+buffer tree, and SI and QN on a scan chain of that domain. In the tile
+that domain is ``clk``. In the node, a group's flops are on ``pclk`` when
+it is the group nearest to at least one of the APB side's registers, and
+on ``clk`` otherwise. The spare flops are clocked sinks like the other
+registers, and the scan checks shift through them. Their clock must come
+from the ungated tree, since a spare flop behind a functional clock gate
+would be clocked only while that gate's enable is high. In the tile the
+tree builder balances them with the other registers. In the node the
+groups in the outer strips lie beyond all other ``clk`` sinks and would
+slow the whole tree, so the ``clk`` spare flops are left off the clock
+while the tree is built. Each group then gets a clock buffer of its own
+(``spare_clock_buffer_gNNN``) beside the nearest leaf buffer that no
+clock gate feeds, fed from that buffer's input and sized to bring the
+group close to the leaf's registers.
+
+No group holds a clock gate. A spare clock gate would have to sit in the
+clock tree, and the registers that it gated would hang on a clock net
+drawn by the ECO, unbalanced against the tree. A change that needs a
+register with an enable takes a spare flop on the ungated tree and holds
+its value through a spare NAND or AOI fed back from its output, as
+synthesis maps an enable where it infers no gate, and the clock tree
+stays as it was signed off.
+
+The groups are placed after global placement, before the scan chains are
+stitched, and are FIXED from then on, so repair, the clock tree,
+legalization and routing never move them. They are also dont_touch, so
+that repair neither sizes nor removes them. The spare flops take
+dont_touch only after the clock tree is built, because the tree builder
+clusters only the sinks that it may touch.
+
+A metal-only ECO takes a spare cell into use as follows. The tie
+connection of each input that the change needs is cut, and the inputs
+and the output are connected to the functional nets. Unused inputs stay
+on their ties. Only M1 and the layers above it (with their vias) change,
+and the base layers stay as they are, so the masks below M1 are reused.
+A spare flop keeps its clock and scan connections. Its D is rewired from
+the low tie to the new logic, and its QN drives the new load as well as
+the next flop of the chain. A change that needs a register on ``pclk``
+takes a flop from one of the groups beside the APB registers.
 
 Size and tile count
 -------------------

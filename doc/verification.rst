@@ -317,6 +317,41 @@ the README.
        62 resized in release 1.0). Seen to fail
        on a timing file with one line removed and on a DEF whose component
        count differs from its header
+   * - Spare cells of both levels against the plan in their flow settings
+       (Spare cells in the specification): the cells of each group, the
+       flop master, a share of 1% to 2%, FIXED at the planned points and
+       unmoved since placement, each group side by side in one row, the
+       reach to the cells, at the node the strips and the spacing along
+       them, the tie, clock, scan enable and chain connections read from
+       the DEF's nets, and the ``pclk`` groups. Dont_touch is not in a DEF
+       and is not checked
+     - ``check-spares`` (final DEFs), ``check-tile-spares-placed`` (placed
+       tile)
+     - tile: 30 groups, 330 of 20,743 cells (1.59%), every cell within
+       9.1 um of a group centre. Node: 58 groups, 812 of 54,262 top cells
+       (1.50%), the top cells outside the channels within 19.1 um, largest
+       gap along a strip 33.0 um, ``pclk`` flops in groups 4, 10 and 12,
+       all 116 spare flops on an ungated clock and on a chain of their
+       domain. Both pass on the final layouts of the working tree before
+       the release run. Seen to fail on four tile DEFs, each one edit away
+       from the final one: a spare NAND removed, a group moved 25 um east,
+       a spare flop PLACED, a NOR input on the next group's tie; and on a
+       node DEF with a north group moved 30 um south over the array
+       (``check-spares-bad``). An earlier node layout, whose ``clk``
+       spare flops took their clock beside the nearest leaf buffer of any
+       kind, failed the clock item (24 flops behind functional clock
+       gates); the flow now takes only ungated leaves
+   * - Abstracts of both levels against release 1.1's: outline (SIZE,
+       ORIGIN, CLASS, FOREIGN), every pin's name, direction, use and
+       shapes by layer. Obstructions may differ
+     - ``compare-lef`` (``RELEASE_1_1_VIEWS`` names the folder of release
+       1.1's LEFs)
+     - tile: outline and 426 pins with 438 shapes alike; node: outline and
+       1,035 pins with 1,140 shapes alike. An earlier node layout failed
+       it: the logic column's width followed the synthesized area, and the
+       fold's 65 um2 widened the die by 0.324 um; the width is now a
+       frozen setting. Seen to fail on the tile's LEF with ``clk`` moved
+       1 um north (``compare-lef-bad``)
 
 Each was seen to fail on a bad input: a cut or crossed chain, a wrong
 length or polarity, untied test enables, an unreset control output, pins

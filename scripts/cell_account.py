@@ -34,6 +34,7 @@ CLASSES = [
     ("remapped", "logic remapped by timing repair"),
     ("ties", "tie cells split per load"),
     ("eco", "ECO cells"),
+    ("spares", "spare cells, their ties and clock buffers"),
     ("unclassified", "unclassified"),
     ("macros", None),
     ("taps", "taps and end caps"),
@@ -53,6 +54,7 @@ NAMED = [
     (re.compile(r"^clkgate_enable\d+$"), "gate enables"),
     (re.compile(r"^hold\d+$"), "hold"),
     (re.compile(r"^eco_"), "eco"),
+    (re.compile(r"^spare_(g\d+_|clock_buffer_g\d+$)"), "spares"),
 ]
 REPEATER = re.compile(r"^(rebuffer|load_slew|max_length|wire|split)\d+$")
 REMAPPED = re.compile(r"^(remap|clone)\d+$")
@@ -403,9 +405,12 @@ class Level:
         self.nets = defaultdict(Counter)
         self.sizing = defaultdict(lambda: [0, 0.0, 0.0])
         self.swapped = 0
+        self.spare_groups = Counter()
         for inst, cell in self.components.items():
             key = self.classify(inst)
             area = self.macros[cell]["area"]
+            if key == "spares":
+                self.spare_groups[inst.split("_")[1] if inst.startswith("spare_g") else "clock buffers"] += 1
             if key == "registers":
                 added = self.swap_area(inst)
                 self.swapped += added > 0
@@ -497,6 +502,11 @@ def text_report(levels):
             lines.append(f"{title(key):<42} {cells:>7} {area:>10.1f} {share:>7} {watts:>9} "
                          f"{level.power_share(key):>8}")
         lines += ["", f"scan: {level.swapped} flops swapped to their scan twins; the stitching adds no cell"]
+        if level.spare_groups:
+            buffers = level.spare_groups["clock buffers"]
+            groups = len(level.spare_groups) - (buffers > 0)
+            lines.append(f"spares: {sum(level.spare_groups.values()) - buffers} cells in {groups} groups"
+                         + (f", and {buffers} clock buffers of their own" if buffers else ""))
         for key in ("hold", "gate enables"):
             if level.nets[key]:
                 nets = level.nets[key].most_common()

@@ -119,3 +119,138 @@ class Def:
         pitch = min(b - a for a, b in zip(heights, heights[1:])) if len(heights) > 1 else 0.0
         y1 = heights[-1] + pitch
         return x0, y0, x1, y1
+
+
+def lef_pins(paths):
+    """Cell name -> {pin: (direction, use)} for every pin of every macro."""
+    pins = {}
+    for path in paths:
+        name = pin = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                pins[name] = {}
+            elif name and words[0] == "PIN":
+                pin = words[1]
+                pins[name][pin] = ["", "SIGNAL"]
+            elif pin and words[0] in ("DIRECTION", "USE"):
+                pins[name][pin][words[0] == "USE"] = words[1].rstrip(";")
+            elif name and words[0] == "END" and words[1:] == [pin]:
+                pin = None
+            elif name and words[0] == "END" and words[1:] == [name]:
+                name = None
+    return {name: {pin: tuple(value) for pin, value in macro.items()} for name, macro in pins.items()}
+
+
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+
+
+class Component:
+    __slots__ = ("name", "cell", "status", "x", "y", "orient")
+
+    def __init__(self, name, cell, status, x, y, orient):
+        self.name, self.cell, self.status, self.x, self.y, self.orient = name, cell, status, x, y, orient
+
+
+class DefNets:
+    """Components with their places, ports and the pins of every net, read a
+    line at a time so that a node DEF with its routing fits. Coordinates stay
+    in database units. Raises ValueError on a line it cannot read."""
+
+    SECTIONS = ("COMPONENTS", "PINS", "NETS")
+
+    def __init__(self, path):
+        self.path = path
+        self.units = None
+        self.die = None
+        self.rows = []
+        self.components = {}
+        self.ports = {}
+        self.nets = {}
+        declared = {}
+        section = None
+        entry = []
+        start = 0
+        net = None
+        routing = False
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                text = line.strip()
+                if section is None:
+                    words = text.split()
+                    if not words:
+                        continue
+                    if words[0] in self.SECTIONS:
+                        section = words[0]
+                        declared[section] = int(words[1])
+                    elif words[0] == "UNITS":
+                        self.units = int(words[3])
+                    elif words[0] == "DIEAREA":
+                        values = [int(word) for word in words if word.lstrip("-").isdigit()]
+                        self.die = tuple(values[:4])
+                    elif words[0] == "ROW":
+                        self.rows.append((words[1], words[2], int(words[3]), int(words[4]), words[5],
+                                          int(words[7]), int(words[11])))
+                    continue
+                if text == f"END {section}":
+                    if entry or net is not None:
+                        raise ValueError(f"{path}:{number}: {section} ends inside an entry")
+                    section, net = None, None
+                    continue
+
+                if section == "NETS":
+                    if net is None or not routing:
+                        if text.startswith("- "):
+                            if net is not None:
+                                raise ValueError(f"{path}:{number}: net {net} has no end")
+                            _, net, *rest = text.split(maxsplit=2)
+                            self.nets[net] = []
+                            text = rest[0] if rest else ""
+                        elif net is None:
+                            raise ValueError(f"{path}:{number}: unparsed net line: {text[:80]}")
+                        pins, plus, _ = text.partition("+")
+                        self.nets[net] += CONNECTION.findall(pins)
+                        routing = bool(plus)
+                    if text.endswith(";"):
+                        net, routing = None, False
+                    continue
+
+                if not entry:
+                    if not text.startswith("- "):
+                        raise ValueError(f"{path}:{number}: unparsed {section} line: {text[:80]}")
+                    start = number
+                entry.append(text)
+                if not text.endswith(";"):
+                    continue
+                words = " ".join(entry).split()
+                entry = []
+                if section == "COMPONENTS":
+                    self.components[words[1]] = self._component(words, start)
+                else:
+                    direction = words[words.index("DIRECTION") + 1] if "DIRECTION" in words else None
+                    self.ports[words[1]] = direction
+
+        for name, found in (("COMPONENTS", self.components), ("PINS", self.ports), ("NETS", self.nets)):
+            if name not in declared:
+                raise ValueError(f"{path}: no {name} section")
+            if len(found) != declared[name]:
+                raise ValueError(f"{path}: {name} declares {declared[name]}, {len(found)} read")
+        if self.units is None or self.die is None or not self.rows:
+            raise ValueError(f"{path}: no UNITS, DIEAREA or ROW")
+
+    def _component(self, words, number):
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "COVER"):
+                try:
+                    x, y = int(words[index + 2]), int(words[index + 3])
+                    orient = words[index + 5]
+                except (IndexError, ValueError):
+                    break
+                return Component(words[1], words[2], word, x, y, orient)
+            if word == "UNPLACED":
+                return Component(words[1], words[2], word, None, None, None)
+        raise ValueError(f"{self.path}:{number}: unparsed component: {' '.join(words)[:80]}")
+

@@ -1,0 +1,111 @@
+# Spare cell checks and the abstracts against release 1.1's, included by the Makefile after flow/node/node.mk
+
+SPARE_CHECKS := $(BUILD)/checks/spares
+SPARE_BAD := $(BUILD)/checks/spares_bad
+SPARE_SCRIPTS := scripts/check_spares.py scripts/layout_data.py scripts/check_floorplan.py
+
+# Layouts and abstracts read here. A run can point them at copies.
+SPARE_TILE_PLACED ?= $(TILE)/placed.def
+SPARE_TILE_FINAL ?= $(TILE)/final.def
+SPARE_NODE_PLACED ?= $(NODE)/placed.def
+SPARE_NODE_FINAL ?= $(NODE)/final.def
+SPARE_TILE_LEF ?= $(TILE_LEF)
+COMPARE_TILE_LEF ?= $(TILE)/iqr_tile.lef
+COMPARE_NODE_LEF ?= $(NODE)/iqr_node.lef
+
+# $(call check_spares,LEVEL,DEF,REPORT[,MORE OPTIONS])
+check_spares = python3 scripts/check_spares.py $(1) --def $(2) --settings flow/$(1)/config.mk \
+	--lef $(LEF_FILES) $(if $(filter node,$(1)),$(SRAM_LEF) $(SPARE_TILE_LEF)) --out $(3) $(4)
+
+.PHONY: check-tile-spares-placed check-spares check-spares-bad compare-lef compare-lef-bad
+
+check-tile-spares-placed: $(SPARE_TILE_PLACED) $(SPARE_SCRIPTS) flow/tile/config.mk
+	@mkdir -p $(SPARE_CHECKS)
+	$(call check_spares,tile,$(SPARE_TILE_PLACED),$(SPARE_CHECKS)/iqr_tile_placed.txt)
+
+# Both levels run even if the first fails.
+check-spares: $(SPARE_TILE_FINAL) $(SPARE_TILE_PLACED) $(SPARE_NODE_FINAL) $(SPARE_NODE_PLACED) $(SPARE_TILE_LEF) \
+		$(SPARE_SCRIPTS) flow/tile/config.mk flow/node/config.mk
+	@mkdir -p $(SPARE_CHECKS)
+	@failed=""; \
+	$(call check_spares,tile,$(SPARE_TILE_FINAL),$(SPARE_CHECKS)/iqr_tile.txt,--placed $(SPARE_TILE_PLACED)) \
+		|| failed="$$failed iqr_tile"; \
+	$(call check_spares,node,$(SPARE_NODE_FINAL),$(SPARE_CHECKS)/iqr_node.txt,--placed $(SPARE_NODE_PLACED)) \
+		|| failed="$$failed iqr_node"; \
+	if [ -n "$$failed" ]; then echo "check-spares: failed:$$failed"; exit 1; fi
+
+# bad tile layouts, each one text edit away from the final DEF
+SPARE_BAD_CASES := removed_gate moved_group placed_flop crossed_tie
+spare_bad_item_removed_gate := group composition
+spare_bad_item_moved_group := groups at the planned points
+spare_bad_item_placed_flop := spare cells FIXED
+spare_bad_item_crossed_tie := gate inputs on their group's ties
+
+# The NAND of group 5 goes, with its pins on the tie net and one from the
+# component count, so that the DEF still reads.
+REMOVE_GATE = /^COMPONENTS [0-9]+ ;$$/ { $$2 -= 1 } $$1 == "-" && $$2 == cell { next } \
+	{ gsub(" \\( " cell " [A-Z0-9]+ \\)", ""); print }
+# group 7 moved 25 um east
+MOVE_GROUP = /^COMPONENTS / { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	inside && $$1 == "-" && index($$2, group) == 1 { $$7 += 25000 } { print }
+
+$(SPARE_BAD)/removed_gate.def: $(SPARE_TILE_FINAL)
+	@mkdir -p $(@D)
+	awk -v cell=spare_g005_02_nand2x1 '$(REMOVE_GATE)' $< > $@
+$(SPARE_BAD)/moved_group.def: $(SPARE_TILE_FINAL)
+	@mkdir -p $(@D)
+	awk -v group=spare_g007_ '$(MOVE_GROUP)' $< > $@
+$(SPARE_BAD)/placed_flop.def: $(SPARE_TILE_FINAL)
+	@mkdir -p $(@D)
+	sed -E 's/^( *- spare_g003_00_sdfhx1 .*)\+ FIXED /\1+ PLACED /' $< > $@
+# An input of group 4's NOR on group 5's low tie
+$(SPARE_BAD)/crossed_tie.def: $(SPARE_TILE_FINAL)
+	@mkdir -p $(@D)
+	sed -e 's/ ( spare_g004_03_nor2x1 A )//' -e 's/^\( *- spare_g005_low\) /\1 ( spare_g004_03_nor2x1 A ) /' $< > $@
+
+# Each bad layout passes only if the check ran to its report and failed on
+# the item that the edit breaks.
+$(SPARE_BAD)/%.txt: $(SPARE_BAD)/%.def $(SPARE_SCRIPTS) flow/tile/config.mk
+	@rm -f $@ $@.new
+	! $(call check_spares,tile,$<,$@.new)
+	grep -q "^FAIL  $(spare_bad_item_$*):" $@.new
+	@mv $@.new $@
+	@echo "check-spares-bad: $* failed on $(spare_bad_item_$*), as it must"
+
+# A bad node layout: group 42 of the north strip moved 30 um south, over
+# the tile array's top row.
+MOVE_GROUP_SOUTH = /^COMPONENTS / { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	inside && $$1 == "-" && index($$2, group) == 1 { $$8 -= 30000 } { print }
+$(SPARE_BAD)/node_moved_group.def: $(SPARE_NODE_FINAL)
+	@mkdir -p $(@D)
+	awk -v group=spare_g042_ '$(MOVE_GROUP_SOUTH)' $< > $@
+$(SPARE_BAD)/node_moved_group.txt: $(SPARE_BAD)/node_moved_group.def $(SPARE_TILE_LEF) $(SPARE_SCRIPTS) flow/node/config.mk
+	@rm -f $@ $@.new
+	! $(call check_spares,node,$<,$@.new)
+	grep -q "^FAIL  groups in the strips around the array, none in a channel:" $@.new
+	@mv $@.new $@
+	@echo "check-spares-bad: node_moved_group failed on the strips, as it must"
+
+check-spares-bad: $(foreach case,$(SPARE_BAD_CASES),$(SPARE_BAD)/$(case).txt) $(SPARE_BAD)/node_moved_group.txt
+
+# abstracts of this release against release 1.1's, from RELEASE_1_1_VIEWS
+LEF_COMPARE := $(BUILD)/checks/compare_lef
+
+compare-lef: $(COMPARE_TILE_LEF) $(COMPARE_NODE_LEF) scripts/compare_lef.py
+	@if [ -z "$(RELEASE_1_1_VIEWS)" ]; then echo "compare-lef: set RELEASE_1_1_VIEWS to the folder of release 1.1's LEFs"; exit 1; fi
+	@for lef in iqr_tile.lef iqr_node.lef; do \
+		if [ ! -f "$(RELEASE_1_1_VIEWS)/$$lef" ]; then echo "compare-lef: no $$lef in $(RELEASE_1_1_VIEWS)"; exit 1; fi; done
+	@failed=""; \
+	python3 scripts/compare_lef.py $(RELEASE_1_1_VIEWS)/iqr_tile.lef $(COMPARE_TILE_LEF) || failed="$$failed iqr_tile"; \
+	python3 scripts/compare_lef.py $(RELEASE_1_1_VIEWS)/iqr_node.lef $(COMPARE_NODE_LEF) || failed="$$failed iqr_node"; \
+	if [ -n "$$failed" ]; then echo "compare-lef: differ:$$failed"; exit 1; fi
+
+# The tile's abstract with clk 1 um north (views.mk's MOVE_PIN), against the abstract itself
+$(LEF_COMPARE)/moved_pin.lef: $(COMPARE_TILE_LEF)
+	@mkdir -p $(@D)
+	awk -v pin=clk '$(MOVE_PIN)' $< > $@
+
+compare-lef-bad: $(LEF_COMPARE)/moved_pin.lef $(COMPARE_TILE_LEF) scripts/compare_lef.py
+	! python3 scripts/compare_lef.py $(COMPARE_TILE_LEF) $< > $(LEF_COMPARE)/moved_pin.txt
+	grep -q "^FAIL  pin clk of iqr_tile: shapes" $(LEF_COMPARE)/moved_pin.txt
+	@echo "compare-lef-bad: the comparison failed on the moved pin, as it must"
