@@ -441,16 +441,18 @@ held at 0. No model covers the shift mode, which needs the netlist and
 Test
 ----
 
-Every register of both levels is on one of 17 scan chains. With
-``scan_en`` high every flop takes its scan input and every clock gate is
-open. Chains 0 to 15 shift on ``clk`` and chain 16 on ``pclk``, both with a
-10 ns period (``constraints/iqr_node.shift.sdc``). Chain ``k`` enters at
-``scan_in[k]``, runs through the four chains of ``u_tile_k`` (955, 956,
-955 and 956 flops) and then through 832 or 833 of the top's registers, and
-leaves at ``scan_out[k]``. Chain 16 holds the APB registers.
+Every register of both levels, the spare flops included, is on one of 17
+scan chains. With ``scan_en`` high every flop takes its scan input and
+every clock gate is open. Chains 0 to 15 shift on ``clk`` and chain 16 on
+``pclk``, both with a 10 ns period (``constraints/iqr_node.shift.sdc``).
+Chain ``k`` enters at ``scan_in[k]``, runs through the four chains of
+``u_tile_k`` (970, 971, 970 and 971 flops) and then through 841 or 842 of
+the top's registers, and leaves at ``scan_out[k]``. Chain 16 holds the APB
+registers.
 
-The lengths come from the scan check's chain trace in the release run
-(``scripts/scan_chains.py`` on the final netlists):
+The lengths come from the chain trace of the scan check
+(``scripts/scan_chains.py`` on the final netlists of release 1.3, the
+working tree's layouts that the release run rebuilt byte for byte):
 
 .. list-table::
    :header-rows: 1
@@ -459,22 +461,23 @@ The lengths come from the scan check's chain trace in the release run
      - Clock
      - Flops
      - Output
-   * - 0, 1, 2, 4, 5, 7, 8, 10, 11, 13, 14
+   * - 0 to 14
      - ``clk``
-     - 4,655
-     - inverted
-   * - 3, 6, 9, 12, 15
-     - ``clk``
-     - 4,654
+     - 4,724
      - true
+   * - 15
+     - ``clk``
+     - 4,723
+     - inverted
    * - 16
      - ``pclk``
-     - 60
+     - 130
      - true
 
 An inverted chain has an odd number of inversions along it and delivers
 the complement of what was shifted in, which the chip's patterns must
-allow for. A full load takes as many shift cycles as the longest chain.
+allow for. A full load takes as many shift cycles as the longest chain,
+4,724.
 
 The project's scan check (``make netlist-checks``) is a shift simulation of
 the final netlists without cell delays. It shifts patterns through every
@@ -483,59 +486,48 @@ connected, in order and of the length above. It has no capture cycle, so
 capture, at-speed behaviour and fault coverage are not checked, and the
 chip's test patterns must come from its own test flow.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 is release 1.1's node with ``GROUP_COUNT`` added by a
-functional ECO (:doc:`interface`, Group count; ``runs/functional_eco.rst``).
-The tile, the outline, the pins and the power grid are unchanged, so a
-chip floorplanned on release 1.1 takes release 1.2 in place. ``make
-handoff`` writes release 1.2's node views to ``build/iqr_node_eco`` with
-a manifest of their own in ``build/handoff/eco``; release 1.1's views
-still build where they were.
+Release 1.3 is a new base: ``GROUP_COUNT`` (:doc:`interface`, Group
+count), which release 1.2 added by a functional ECO, is in the RTL, and
+both levels carry spare cells for later metal-only changes
+(:doc:`specification`, Spare cells). The outline, the pins, their order
+and the power grid's pins are release 1.1's: ``make compare-lef`` finds
+the outline and every pin's shapes of both abstracts equal to release
+1.1's (obstructions may differ). A chip floorplanned on release 1.1 or 1.2
+takes release 1.3 in place. Every other view (layout, netlist,
+parasitics, timing models, constraints' reference pins) is new.
 
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - At release 1.2
-   * - Abstract (``iqr_node.lef``)
-     - Byte-identical to release 1.1's
-   * - Layout, netlist, parasitics
-     - Changed: 387 cells added, 23 removed, none moved
-   * - Timing at SS, TT and FF
-     - Changed: all three files differ from release 1.1's; in the SS
-       view the differences read are the tables' index values
-   * - Constraints (``iqr_node.sdc``)
-     - The same budgets; the ``pclk`` reference pin that the writer names
-       is now one of the new registers (``u_apb_registers.groups_gray_previous[0]``)
-
-The view check against the ECO'd node's own netlist gives 56 slacks with a
-largest difference of 2.32 ps (``fft`` hold, FF shift), as for release
-1.1, and the abstract check finds the same 1,035 pins and 1,140 shapes.
-
-The new registers change two scan chains:
+The spare flops change the scan chains. Against releases 1.1 and 1.2:
 
 .. list-table::
    :header-rows: 1
 
    * - Chain
-     - Clock
      - Release 1.1
      - Release 1.2
-   * - 7
-     - ``clk``
-     - 4,655 flops, inverted
-     - 4,693 flops, inverted
-   * - 16
-     - ``pclk``
-     - 60 flops, true
-     - 124 flops, true
+     - Release 1.3
+   * - Tile chains 0 to 3
+     - 955, 956, 955, 956
+     - as release 1.1
+     - 970, 971, 970, 971 (15 spare flops each)
+   * - 0 to 14
+     - 4,654 or 4,655, 11 inverted
+     - chain 7 4,693, others as release 1.1
+     - 4,724, true
+   * - 15
+     - 4,654, true
+     - as release 1.1
+     - 4,723, inverted
+   * - 16 (``pclk``)
+     - 60, true
+     - 124, true
+     - 130, true
 
-Both chains gain an even number of QN-only flops, so their output polarity
-is unchanged. A full load now takes 4,693 shift cycles. The other 15
-chains are as in release 1.1. The scan shift check passes on all 17 chains
-of the ECO'd netlist.
+A metal-only ECO that takes a spare flop into use keeps it on its chain,
+so the lengths above stay; its polarity stays too, since the spare flop
+already drives the chain from its QN.
 
 Open items
 ----------

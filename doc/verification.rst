@@ -328,9 +328,9 @@ the README.
      - ``check-spares`` (final DEFs), ``check-tile-spares-placed`` (placed
        tile)
      - tile: 30 groups, 330 of 20,743 cells (1.59%), every cell within
-       9.1 um of a group centre. Node: 58 groups, 812 of 54,262 top cells
-       (1.50%), the top cells outside the channels within 19.1 um, largest
-       gap along a strip 33.0 um, ``pclk`` flops in groups 4, 10 and 12,
+       9.1 um of a group centre. Node: 58 groups, 812 of 55,084 top cells
+       (1.47%), the top cells outside the channels within 19.2 um, largest
+       gap along a strip 32.9 um, ``pclk`` flops in groups 6, 10 and 12,
        all 116 spare flops on an ungated clock and on a chain of their
        domain. Both pass on the final layouts of the working tree before
        the release run. Seen to fail on four tile DEFs, each one edit away
