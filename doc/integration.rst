@@ -120,9 +120,11 @@ Clock
 The clock tree puts every register and SRAM clock pin of both levels
 595 ps after the ``clk`` pin at SS, and the neighbouring nodes count on
 that figure (``CLOCK_INSERTION`` in ``flow/node/config.mk``), so that nodes
-on one clock trunk line up. Over all those pins the flat timing of the
-release run of release 1.1 (release-6 in Clean-checkout sign-off of both
-levels) gives the figures below.
+on one clock trunk line up. Over all those pins, the spare flops
+included, the flat timing of release 1.3's layouts (``make flat-timing``
+on the final netlists and parasitics that the release run, release-8 in
+Clean-checkout sign-off of both levels, rebuilt byte for byte) gives the
+figures below.
 
 .. list-table::
    :header-rows: 1
@@ -133,15 +135,15 @@ levels) gives the figures below.
      - Spread at SS
      - Mean at FF
    * - ``clk``, registers and SRAMs of both levels
-     - 74,479
-     - 588.9 ps
-     - 43.4 ps
-     - 346.2 ps
+     - 75,587
+     - 591.8 ps
+     - 42.8 ps
+     - 343.8 ps
    * - ``pclk``, registers
-     - 60
-     - 158.9 ps
-     - 6.9 ps
-     - 84.1 ps
+     - 130
+     - 149.7 ps
+     - 3.0 ps
+     - 79.6 ps
 
 A neighbour sees only the registers that face it. The flat run finds them
 by tracing the final netlist from the ports: the first registers behind
@@ -161,57 +163,57 @@ latest arrivals, in the same run, are:
      - ``channel_row_*``
      - ``clk``
      - 528
-     - 592.2 to 605.8
-     - 344.3 to 351.6
+     - 590.0 to 603.1
+     - 337.2 to 344.1
    * - Chain input
      - ``chain_in_*``
      - ``clk``
      - 131
-     - 594.2 to 605.7
-     - 336.8 to 346.3
+     - 595.1 to 612.1
+     - 337.4 to 344.8
    * - Chain output
      - ``chain_out_*``
      - ``clk``
      - 131
-     - 571.9 to 585.1
-     - 324.7 to 329.7
+     - 578.8 to 591.3
+     - 320.3 to 325.4
    * - Pass-through, first stage
      - ``fft_in_*``
      - ``clk``
      - 257
-     - 580.4 to 606.9
-     - 325.8 to 344.1
+     - 594.5 to 613.4
+     - 328.8 to 346.4
    * - Pass-through, second stage
      - ``fft_out_*``
      - ``clk``
      - 257
-     - 571.8 to 601.1
-     - 317.0 to 341.2
+     - 588.0 to 610.2
+     - 322.6 to 347.3
    * - APB
      - ``apb_*``
      - ``pclk``
-     - 29
-     - 154.6 to 159.4
-     - 80.3 to 84.3
+     - 77
+     - 148.7 to 150.4
+     - 78.6 to 80.8
 
 All arrivals are the late arrival of the rising edge from the clock pin,
 with the constraints' 5% derate, on the extracted wires of both levels.
-At SS every interface on ``clk`` lies within 23.2 ps of the 595 ps that
-the neighbours expect. The chain output and the second stage of the
-pass-through are the earliest, up to 23.1 and 23.2 ps ahead of it. At FF
-there is no shared target, because a neighbouring node is the same layout
-and speeds up with ours. There the interfaces sit between 29.2 ps ahead of
-and 5.4 ps after the node's own mean.
+At SS every interface on ``clk`` lies within 18.4 ps of the 595 ps that
+the neighbours expect. The chain output is the earliest, up to 16.2 ps
+ahead of it, and the first stage of the pass-through the latest, up to
+18.4 ps after it. At FF there is no shared target, because a neighbouring
+node is the same layout and speeds up with ours. There the interfaces sit
+between 23.5 ps ahead of and 3.5 ps after the node's own mean.
 
 As an example, take the chain link between two nodes with the same ``clk``
 edge at both pins. At SS node ``n`` launches from its chain-output
-registers at 571.9 to 585.1 ps and node ``n+1`` captures at 594.2 to
-605.7 ps, so the capturing clock is between 9.1 and 33.8 ps later than
-the launching one. At FF it is 7.1 to 21.6 ps later.
+registers at 578.8 to 591.3 ps and node ``n+1`` captures at 595.1 to
+612.1 ps, so the capturing clock is between 3.8 and 33.3 ps later than
+the launching one. At FF it is 12.0 to 24.5 ps later.
 
 ``pclk`` has no target shared with other blocks. The APB budgets in the
 constraints count from the mean arrival at the ``pclk`` registers, and the
-APB registers lie within 4.3 ps of that mean at SS, so the APB master can
+APB registers lie within 1.0 ps of that mean at SS, so the APB master can
 take the mean above as the node's ``pclk`` insertion.
 
 ``make flat-timing`` writes these figures to the SS and FF functional
@@ -219,35 +221,36 @@ reports as ``arrival.*``, and ``scripts/check_flat_timing.py`` prints them.
 
 Inside the node, each tile times hold on its stall and broadcast pins as if
 they arrive at least 40 ps after the clock at its registers (SHIBATA-IQR
-node specification, Port budgets at the tile boundary). In flat timing,
-release 1.1 layouts (the four sessions of ``make flat-timing`` on the final
-netlists and parasitics of the node and the tile), the earliest broadcast
-arrives 45.0 ps after the early clock at the register that captures it at FF
-(``coefficient_data[73]`` of ``u_tile_4``) and 109.5 ps at SS. The earliest
-stall arrives 100.3 ps at FF and 188.7 ps at SS after the clock at its clock
-gate. The data is taken at the output of the top's driving cell, so the wire
-to the tile is left out.
+node specification, Port budgets at the tile boundary). In flat timing of
+release 1.3's layouts (the four sessions of ``make flat-timing`` on the
+final netlists and parasitics of the node and the tile), the earliest
+broadcast arrives 52.0 ps after the early clock at the register that
+captures it at FF (``coefficient_data[73]`` of ``u_tile_4``) and 113.8 ps at
+SS. The earliest stall arrives 92.5 ps at FF and 186.5 ps at SS after the
+clock at its clock gate. The data is taken at the output of the top's
+driving cell, so the wire to the tile is left out. The node's ECO stage
+holds every such pin to 47 ps by its own estimate (design review SP-5).
 
 Power
 -----
 
 On the workload test of the node's bench, in the functional mode at TT,
-sign-off gives the node 201.2 mW in the release run (217.5 mW in
-release 1.0):
+sign-off gives the node 203.2 mW for release 1.3 (201.2 mW in release
+1.1, 217.5 mW in release 1.0):
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - Power
-   * - Top's own cells, clock tree included
-     - 26.6 mW
-   * - 16 tiles at 9.45 mW
-     - 151.1 mW
+   * - Top's own cells, clock tree and spare cells included
+     - 26.1 mW
+   * - 16 tiles at 9.60 mW
+     - 153.6 mW
    * - Four SRAMs
      - 23.5 mW
    * - Node
-     - 201.2 mW
+     - 203.2 mW
 
 The activity comes from a simulation without cell delays, so glitch power
 is left out. Each tile counts with the power of the tile's own sign-off
@@ -320,17 +323,17 @@ add, and what remains of the 3% is left to the chip's own grid and bumps:
      - Sum
      - Left to the chip
    * - ``VDD``
-     - 1.165% (8.16 mV)
-     - 0.629% (4.40 mV)
-     - 1.794%
-     - 1.206% (8.44 mV)
+     - 1.184% (8.29 mV)
+     - 0.616% (4.31 mV)
+     - 1.800%
+     - 1.200% (8.40 mV)
    * - ``VSS``
-     - 0.948% (6.64 mV)
-     - 0.559% (3.91 mV)
-     - 1.507%
-     - 1.493% (10.45 mV)
+     - 0.961% (6.73 mV)
+     - 0.622% (4.36 mV)
+     - 1.583%
+     - 1.417% (9.92 mV)
 
-Both levels' figures are from the release run. The split in the limits
+Both levels' figures are from release 1.3's sign-off runs. The split in the limits
 sets nothing aside for the chip, so the chip's grid must be judged against
 the remainder in the last column.
 
@@ -394,7 +397,9 @@ While it was on, in release 1.0, the node's SS view gave ``clk`` a minimum perio
 hold of ``channel_row_valid`` 3.7 ps (func) and 6.0 ps (shift) tighter
 than the netlist's.
 
-The models of the release run give these figures on the clock pins:
+Release 1.3's models give these figures on the clock pins (``pclk``'s
+period rose from release 1.1's 606.2 ps at SS with ``GROUP_COUNT``'s
+synchronizer and read paths; ``pclk`` runs at 10 ns):
 
 .. list-table::
    :header-rows: 1
@@ -404,27 +409,27 @@ The models of the release run give these figures on the clock pins:
      - TT
      - FF
    * - Minimum period, ``clk``
-     - 977.5 ps
-     - 686.2 ps
-     - 544.9 ps
+     - 973.9 ps
+     - 698.4 ps
+     - 555.2 ps
    * - Minimum period, ``pclk``
-     - 606.2 ps
-     - 411.7 ps
-     - 309.8 ps
+     - 680.1 ps
+     - 454.6 ps
+     - 333.1 ps
    * - Maximum transition, ``clk``
-     - 317.2 ps
-     - 317.0 ps
-     - 316.7 ps
+     - 318.7 ps
+     - 318.7 ps
+     - 318.6 ps
 
 In release 1.0, OpenSTA, timing the final netlist and parasitics with the
 same constraints, gave the same SS period for ``clk`` as the model. That
-comparison was not repeated for release 1.1. The view checks (``make
+comparison was not repeated for later releases. The view checks (``make
 check-timing-views``) hold each port's slack in the models to the netlist's
-within 3 ps, and the worst difference in the release run is 2.32 ps.
+within 3 ps, and the worst difference on release 1.3's layouts is @@VIEWS@@.
 
 The clock tree paths in the models carry no on-chip variation derate and
 start from an ideal edge at the clock pin, without the SDC's driving cell.
-At SS the longest on ``clk`` is 562.6 ps at the smallest input slew. The
+At SS the longest on ``clk`` is 569.3 ps at the smallest input slew. The
 figures under Clock carry both the 5% derate and the driving cell on top
 of that.
 
@@ -550,6 +555,14 @@ only in part or met with a thin margin:
    * - The timing views are written without the model writer's margin for
        gate inputs that a reset switches together.
      - Timing models
-   * - Flat hold across both levels is +5.5 ps at FF, on the budget of
-       the sample bus input (``u_pass_through.first_stage_data[139]``).
+   * - Flat setup across both levels is +5.1 ps at SS (release 1.2:
+       +12.0 ps); flat hold is +7.9 ps at FF. The flat report gives the
+       figure, not its path.
      - ``make flat-timing``
+   * - The node's routed netlist is proved equal to its synthesized
+       netlist, not to its RTL; sign-off's ``rtl`` check compares it with
+       the RTL, partly by random simulation.
+     - ``make node-equiv``
+   * - The top cells in the channels between the tiles are not within
+       reach of a spare group.
+     - Spare cells in :doc:`specification`

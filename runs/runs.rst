@@ -176,6 +176,19 @@ own, named by its title in the last column.
        with the release bars (setup +6.5 ps, hold +5.6 ps,
        9.45 mW), :doc:`release_signoff`
 
+   * - tile-spares-1
+     - ECO
+     - +5.1
+     - 0.0
+     - +7.9
+     - 0
+     - 0
+     - 3484
+     - release 1.3: 30 spare groups fixed after global
+       placement, 147 hold buffers at the ECO; sign-off
+       passed (setup +6.8 ps, hold +7.5 ps, 9.60 mW),
+       recorded, :doc:`spare_cells`
+
 Node runs
 =========
 
@@ -530,3 +543,39 @@ ones that the run read.
      - ICGx2 gates, 387 cells added, 0 moved; sign-off
        passed (setup +29.7 ps, hold +7.6 ps, 200.8 mW),
        flat skew 50.3 ps, recorded, :doc:`functional_eco`
+   * - node-spares-1
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     -
+     - release 1.3, first try: clk spare flops as sinks
+       of the tree builder; bare tree mean 667 ps against
+       532 ps without them; not kept, :doc:`spare_cells`
+   * - node-spares-2
+     - ECO
+     - +22.9
+     - 0.0
+     - +8.4
+     - 0
+     - 0
+     -
+     - clk spare flops on own buffers beside the nearest
+       leaf; flat: earliest broadcast 39.5 ps at FF (under
+       40), 24 spare flops behind functional clock gates,
+       die 0.324 um wider; not kept, :doc:`spare_cells`
+   * - node-spares-3
+     - ECO
+     - +26.1
+     - 0.0
+     - +11.7
+     - 0
+     - 0
+     - 98,817
+     - ungated leaves only, logic column frozen, stall and
+       broadcast arrival held at the ECO (no pin short);
+       sign-off passed (setup +33.0 ps, hold +11.1 ps,
+       203.2 mW), flat skew 42.8 ps, recorded,
+       :doc:`spare_cells`
