@@ -1,8 +1,8 @@
 Clean-checkout sign-off of both levels
 ======================================
 
-``make signoff`` ran seven times on a fresh clone with an empty build
-folder. The last run, release-7, is release 1.2 and is described at the
+``make signoff`` ran eight times on a fresh clone with an empty build
+folder. The last run, release-8, is release 1.3 and is described at the
 end; the paragraph below is release 1.0's. Each run rebuilt the tile from synthesis to GDS, signed it off,
 rebuilt the node on the tile's views, signed it off, wrote the hand-off
 views, and ran the project's own checks. The last run, release-5, is
@@ -66,6 +66,12 @@ only in their time stamps.
      - release 1.2: tile, release 1.1's node and release 1.2's node
        SIGNOFF PASS with ``--release``, every own check passed on both
        nodes, in 105 minutes
+     - release 1.3, the new base with spare cells (:doc:`spare_cells`)
+   * - release-8
+     - d731183
+     - release 1.3: tile and node SIGNOFF PASS with ``--release``, the
+       node's equivalence proof and every own check passed, in
+       117 minutes
      -
 
 .. code-block:: text
@@ -482,3 +488,83 @@ and netlist, and ``make eco-equiv`` was again equivalent. ``.ci/run``
 passed from a clean clone of bd48cee with an empty HOME in 11.0 minutes
 (the tile's equivalence proof included), and earlier from clean clones of
 ee87320 (10.9 minutes) and 161d78d (10.4 minutes).
+
+Release 1.3 (release-8)
+-----------------------
+
+Release-8 is release 1.3: commit d731183, cloned beside the working
+checkout so that the lock was compared, ``make signoff
+SIGNOFF_FLAGS=--release RELEASE_1_1_VIEWS=DIR`` from an empty build folder,
+117 minutes (06:37 to 08:34) with layout steps on 4 threads and sign-off
+on 8. ``DIR`` held release 1.1's ``iqr_tile.lef`` and ``iqr_node.lef``,
+built in this session from a clean clone of 438d360. The run rebuilt the
+tile and the node from the RTL, signed both off with the release bars
+(nothing open, the locked limits, the outline, the goals of this release
+and the figures within 2% of ``runs/signoff.csv``: record 14 of 14 items at
+the tile and 19 of 19 at the node), proved the routed node equal to its
+synthesized netlist, wrote the hand-off views (manifest: commit d731183,
+work tree clean) and ran every own check. The figures had been recorded
+with ``SIGNOFF_FLAGS=--record`` on the working tree's final layouts just
+before, with release 1.2's ``iqr_node_eco`` rows dropped from the file
+(design review SP-3). Release-8's placed and final DEFs, SPEF, netlists,
+LEFs, the three corners' timing views of both levels, the node's
+constraints, the flat timing reports and the cell account are
+byte-identical to the working tree's; the GDS of both levels are equal to
+the working tree's once their date records are left out.
+
+.. code-block:: text
+
+   SIGNOFF PASS iqr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS iqr_node: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode settled
+   check_flat_timing: 0 failed
+   check-flat-timing-bad: the check failed on the early broadcast, as it must
+   check_floorplan: 0 failed                                         (tile, then node)
+   Vt with blocks: L 23.5%, R 62.9%, SL 13.7%
+   check_timing_views: iqr_tile, 32 slacks, 0 known differences, 0 failed
+   check_timing_views: iqr_node, 56 slacks, 0 known differences, 0 failed
+   check-timing-views-bad: the check failed on the moved arc, as it must
+   check_abstract: iqr_node, 0 failed
+   check-abstract-bad: the check failed on the moved pin, as it must
+   check_spares: 0 failed                                            (tile, then node)
+   check-spares-bad: removed_gate failed on group composition, as it must
+   check-spares-bad: moved_group failed on groups at the planned points, as it must
+   check-spares-bad: placed_flop failed on spare cells FIXED, as it must
+   check-spares-bad: crossed_tie failed on gate inputs on their group's ties, as it must
+   check-spares-bad: node_moved_group failed on the strips, as it must
+   compare_lef: 0 differences                                        (tile, then node)
+   compare-lef-bad: the comparison failed on the moved pin, as it must
+   iqr_tile: 4 chains, 1099 shift cycles, every chain passes
+   iqr_tile: every control output is known after reset
+   iqr_node: 17 chains, 4852 shift cycles, every chain passes
+   iqr_node: every control output is known after reset
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile
+     - Node
+   * - Setup / hold slack (ps)
+     - +6.8 / +7.5
+     - +33.0 / +11.1
+   * - Power on the workload (mW)
+     - 9.60 (goal 9.7)
+     - 203.2 (goal 206)
+   * - Cell area (um2)
+     - 3,461.3 (goal 3,520.9)
+     - 9,368.1 top cells (goal 10,500)
+   * - Static drop
+     - 0.62%
+     - 1.18%
+   * - Flat setup at SS / hold at FF (ps)
+     -
+     - +5.1 / +7.9
+   * - Flat clock mean / spread at SS (ps)
+     -
+     - 591.8 / 42.8 over 75,587 pins
+
+``.ci/run`` passed from clean clones with an empty HOME: of d731183 in 15.5
+minutes, and of 4216f85 (the spare pictures' script and the records after
+the release commit) in 18.0 minutes, that one beside the release run's
+node sign-off.

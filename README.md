@@ -11,58 +11,67 @@ the link ports.
 
 ![Routed tile](runs/iqr_tile.png)
 
-The routed tile, 72.2 um square (`runs/iqr_tile.png`); the routed node,
-390.4 x 344.8 um, is in `runs/iqr_node.png`, and release 1.2's node, with
-the cells of its functional ECO in red, in `runs/iqr_node_eco.png`.
+The routed tile of release 1.3, 72.2 um square (`runs/iqr_tile.png`); the
+routed node, 390.4 x 344.8 um, is in `runs/iqr_node.png`. Where the spare
+groups stand is drawn in `runs/iqr_tile_spares.png` and
+`runs/iqr_node_spares.png`, and release 1.2's node, with the cells of its
+functional ECO in red, in `runs/iqr_node_eco.png`.
 
-**Status: release 1.2, signed off.** Release 1.2 adds one read-only APB
-register, `GROUP_COUNT`, to release 1.1's node as a functional ECO of its
-routed database (`eco/`, `runs/functional_eco.rst`). `make signoff` from
-a clean checkout of the release commit ed10111 rebuilt the tile, release
-1.1's node and release 1.2's node from the RTL and the patch to GDS, and
-the sign-off command gave SIGNOFF PASS for all three with the release bars
-(`--release`: nothing open, the locked limits, the outline, the goals and
-the figures within 2% of `runs/signoff.csv` compared). The hand-off views,
-their checks and the project's own checks passed on both nodes in the same
-run. Every figure below is from that run (release-7 in
-`runs/release_signoff.rst`) unless its row names another; node figures
-are release 1.2's.
+**Status: release 1.3, signed off.** Release 1.3 is a new base at both
+levels: `GROUP_COUNT`, which release 1.2 added to release 1.1's routed
+node by a functional ECO, is in the RTL, and both levels carry spare cells
+so that a later fix can be wired on metal alone (`runs/spare_cells.rst`).
+`make signoff` from a clean checkout of the release commit d731183, beside
+the working checkout, rebuilt both levels from the RTL to GDS, and the
+sign-off command gave SIGNOFF PASS for the tile and the node with the
+release bars (`--release`: nothing open, the locked limits, the outline,
+the goals and the figures within 2% of `runs/signoff.csv` compared). The
+node's equivalence proof against its synthesized netlist, the hand-off
+views and every own check, bad-input cases included, passed in the same
+run, and its layouts are byte-identical to the working tree's on which
+the figures were recorded. Every figure below is from that run (release-8
+in `runs/release_signoff.rst`) unless its row names another.
 
 ## Targets and results
 
+Figures of release 1.3, from the release run (release-8 in
+`runs/release_signoff.rst`) unless the row names another run.
+
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Tile setup at SS, 5% OCV, extracted | slack >= 0 | +6.5 ps | tile sign-off |
-| Tile hold at FF | slack >= 0 | +5.6 ps | tile sign-off |
-| Node setup at SS, 5% OCV, extracted | slack >= 0 (ECO goal +5 ps) | +29.7 ps | ECO sign-off |
-| Node hold at FF | slack >= 0 (ECO goal +5 ps) | +7.6 ps | ECO sign-off |
-| Flat setup and hold across both levels, SS and FF, both modes | slack >= 0 | setup +12.0 ps at SS, hold +5.5 ps at FF | `make flat-timing-eco` |
-| DR-8 paths through the tiles' pins, flat, setup at SS | slack >= 0 | stall +188.2 ps, broadcasts +134.6 ps, gather +479.6 ps | `make flat-timing-eco` |
-| Earliest arrival at the tiles' broadcast and stall pins after the clock at the capturing register, SS and FF | >= 40 ps (the tile's minimum input delay) | broadcasts +45.1 ps, stall +100.4 ps at FF (release 1.1: +45.0, +100.3) | `make flat-timing-eco`, `make flat-timing` |
-| Clock insertion, every register and SRAM pin, both levels | 595 ps | 589.4 ps mean at SS over 74,517 pins | `make flat-timing-eco` |
-| Clock skew across the hierarchy | <= 100 ps | 50.3 ps | `make flat-timing-eco` |
+| Tile setup at SS, 5% OCV, extracted | slack >= 0 (goal +5 ps) | +6.8 ps | tile sign-off |
+| Tile hold at FF | slack >= 0 (goal +5 ps) | +7.5 ps | tile sign-off |
+| Node setup at SS, 5% OCV, extracted | slack >= 0 (goal +5 ps) | +33.0 ps | node sign-off |
+| Node hold at FF | slack >= 0 (goal +5 ps) | +11.1 ps | node sign-off |
+| Flat setup and hold across both levels, SS and FF, both modes | slack >= 0 | setup +5.1 ps at SS, hold +7.9 ps at FF | `make flat-timing` |
+| DR-8 paths through the tiles' pins, flat, setup at SS | slack >= 0 | stall +164.6 ps, broadcasts +125.3 ps, gather +424.5 ps | `make flat-timing` |
+| Earliest arrival at the tiles' broadcast and stall pins after the early clock at the capturing register, SS and FF | >= 40 ps (the tile's minimum input delay) | broadcasts +52.0 ps, stall +92.5 ps at FF | `make flat-timing` |
+| Clock insertion, every register and SRAM pin, both levels, spare flops included | 595 ps | 591.8 ps mean at SS over 75,587 pins | `make flat-timing` |
+| Clock skew across the hierarchy | <= 100 ps | 42.8 ps | `make flat-timing` |
 | Tile outline | 5,215 to 5,216 um2 (72.219 um square) | 5,215.6 um2 | tile sign-off |
-| Node outline | 134,600 to 134,620 um2 (390.420 x 344.790 um) | 134,613 um2 | ECO sign-off |
+| Node outline | 134,600 to 134,620 um2 (390.420 x 344.790 um) | 134,613 um2 | node sign-off |
+| Outline and pins against release 1.1 | equal | both abstracts: outline and every pin's shapes equal (426 and 1,035 pins) | `make compare-lef` |
 | Throughput | <= 512 cycles a group | 256 | bench run `workload` |
 | Cross-vector loop | <= 5 cycles | 4, by assertion | tile bench and node bench |
 | Stall holds every tile in the next cycle | required | by assertion and bench | tile bench `stalls` |
-| SLVT share of cells | <= 32% | tile 15.2%, top 11.6%, node with tiles 14.7%, final netlists | `make eco-checks` |
-| Static IR drop, tile | <= 1% | 0.63% | tile sign-off |
-| Static IR drop, node | <= 2% | 1.17% at the bumps, 3 mW per SRAM, 9.45 mW per tile | ECO sign-off |
-| Node power on its workload (goal) | <= 206 mW | 200.8 mW | ECO sign-off |
-| Top cell area (goal) | <= 10,500 um2 | 9,142.1 um2 | ECO sign-off |
-| ECO: start cells moved, cells added, nets rerouted (goals) | 0, <= 600, <= 1,500 | 0, 387 (23 removed), 572 | ECO sign-off `frozen` |
-| Tile power on its workload (release goal) | <= 9.7 mW | 9.45 mW (regular schedule) | tile sign-off |
-| Tile cell area (release goal) | <= 3,520.9 um2 | 3,400.0 um2 | tile sign-off |
-| Tile utilization at start | 58% | 58.1% (69% final) | `make check-floorplan` |
-| Channels between tiles | <= 10 um | 9.969 um (columns), 9.861 um (rows) | `make eco-checks` |
-| Tile cells | 24,000 planned, about 18,000 corrected | 17,809 synthesized, 19,238 placed, 20,127 final | tile sign-off, `make cell-account` |
-| Top cells | 17,000 planned, about 36,000 corrected (limit 34,000 x 1.5 at synthesis) | 36,759 synthesized (release 1.1: 36,317), 53,763 final (53,399) | ECO sign-off |
-| Node cells with 16 tiles | about 400,000 | 321,703 synthesized, 375,795 final (401,338 in the flat run with taps) | ECO sign-off, flat timing |
+| SLVT share of cells | <= 32% | tile 14.4%, top 9.0%, node with tiles 13.7%, final netlists | `make slvt-share` |
+| Static IR drop, tile | <= 1% | 0.62% | tile sign-off |
+| Static IR drop, node | <= 2% | 1.18% at the bumps | node sign-off |
+| Node power on its workload (goal) | <= 206 mW | 203.2 mW | node sign-off |
+| Top cell area (goal) | <= 10,500 um2 | 9,368.1 um2 | node sign-off |
+| Tile power on its workload (goal) | <= 9.7 mW | 9.60 mW (regular schedule) | tile sign-off |
+| Tile cell area (goal) | <= 3,520.9 um2 | 3,461.3 um2 | tile sign-off |
+| Spare cells, share of placed standard cells | 1% to 2% | tile 330 of 20,743 (1.59%), top 812 of 55,084 (1.47%) | `make check-spares` |
+| Spare reach | tile: every cell within 20 um; top: every cell outside the channels within 30 um, groups <= 60 um apart along the strips | 9.1 um; 19.2 um, 32.9 um | `make check-spares` |
+| Tile utilization at start | 58% | 58.1% | `make check-floorplan` |
+| Channels between tiles | <= 10 um | 9.969 um (columns), 9.861 um (rows) | `make check-node-floorplan` |
+| Tile cells | 24,000 planned, about 18,000 corrected | 17,809 synthesized, 20,743 final | tile sign-off, `make cell-account` |
+| Top cells | 17,000 planned, about 36,000 corrected (limit 34,000 x 1.5 at synthesis) | 36,759 synthesized, 55,084 final | node sign-off, `make cell-account` |
+| Node cells with 16 tiles | about 400,000 | 321,703 synthesized, 386,972 final (412,515 in the flat run with taps) | node sign-off, flat timing |
 | Tile count | 12 to 16 | 16 | `doc/specification.rst`, Size and tile count |
-| Views against their blocks, worst difference of interface slack | <= 3 ps | 2.32 ps (node fft, hold, FF shift), both releases | `make check-timing-views`, `make eco-checks` |
-| Node abstract against its DEF and GDS | every pin, the outline, obstructions | 1,035 pins, 1,140 shapes, M1 to M9 obstructed | `make check-abstract`, `make eco-checks` |
-| Scan chains, shift through every chain | all 17 | 17 pass; chain 7 now 4,693 flops, chain 16 124 | `make eco-checks` |
+| Views against their blocks, worst difference of interface slack | <= 3 ps | 1.09 ps (node `channel_row`, SS shift setup); tile 0.54 ps | `make check-timing-views` |
+| Node abstract against its DEF and GDS | every pin, the outline, obstructions | 1,035 pins, 1,140 shapes, M1 to M9 obstructed | `make check-abstract` |
+| Scan chains, shift through every chain | all 17 | 17 pass; chains 0 to 15 4,723 or 4,724 flops, chain 16 130 | `make netlist-checks` |
 | Coverage, lines and branches | >= 90% | node 99.9% / 99.6%, tile 100% / 100% | sign-off `coverage` |
 | Mutants caught (all / control) | >= 85% / 70% | node 93% / 85%, tile 97% / 95% (each on its own bench) | sign-off `mutants` |
 
@@ -70,52 +79,89 @@ Cell counts leave out taps, fill and macros. SRAM timing rests on the
 macro's typical-only view, derated by 10%, so every node timing figure
 that crosses an SRAM is an estimate.
 
+## Release 1.3
+
+Release 1.3 is commit d731183. It changes no behaviour against release
+1.2: `GROUP_COUNT` (`doc/interface.rst`, Group count) is now part of the
+locked RTL and bench, the group counter's unit bench is an extra bench of
+the node's sign-off, and the node bench's `GROUP_COUNT` checks run on the
+base. Release 1.2's patch, its ECO configuration and the make targets
+that only the ECO used are gone from main; release 1.2 stays buildable
+from its own commit.
+
+Spare cells (`doc/specification.rst`, Spare cells; `runs/spare_cells.rst`):
+
+- One group design per level, from the cells each netlist uses most: two
+  `SDFHx1` scan flops (the level's own flop master), NAND2, NOR2, AOI21,
+  OAI22, INV, XOR2 and a buffer, with the group's own tie-high and
+  tie-low; the top's group adds AOI22, XNOR2 and a second INV. No group
+  holds a clock gate: a register with an enable is wired from a spare flop
+  and a spare NAND or AOI, and the clock tree stays as signed off.
+- The tile has 30 groups on a 6 x 5 grid (330 cells, 1.59%); the top has
+  58 in its west and east strips and in the strips north and south of the
+  array, where the pass-through's port buffers are (812 cells, 1.47%).
+  The channels between the tiles keep their room for the broadcast,
+  gather and pass-through cells and hold no group.
+- Inputs on the group's ties, outputs open, gates dont_touch; the flops on
+  their domain's clock tree and on a scan chain of that domain (the top's
+  three groups nearest the APB registers on `pclk`). At the top the `clk`
+  spare flops get a clock buffer per group beside the nearest ungated
+  leaf, because as sinks of the tree builder they slowed the whole tree
+  by 135 ps.
+- Created after global placement, legalized and FIXED at once, so the
+  clock tree, routing and ECO stages leave them where the plan put them;
+  `make check-spares` holds both final layouts to the plan and to the
+  placed layouts, and CI holds the tile's placed layout. CI never places
+  the top, so it cannot check the top's spares.
+
+| Figure | Release 1.2 (ed10111) | Release 1.3 (d731183) |
+| --- | --- | --- |
+| Setup / hold, tile sign-off | +6.5 / +5.6 ps | +6.8 / +7.5 ps |
+| Setup / hold, node sign-off | +29.7 / +7.6 ps | +33.0 / +11.1 ps |
+| Tile power / cell area | 9.45 mW / 3,400.0 um2 | 9.60 mW / 3,461.3 um2 |
+| Node power on its workload | 200.8 mW | 203.2 mW |
+| Top cell area | 9,142.1 um2 | 9,368.1 um2 |
+| Top cells, final | 53,763 | 55,084 |
+| Spare cells: tile / top | none | 330 (45.9 um2) / 867 with 55 clock buffers (120.7 um2) |
+| Static drop, node | 1.17% | 1.18% |
+| Flat setup at SS / hold at FF | +12.0 / +5.5 ps | +5.1 / +7.9 ps |
+| Flat clock mean / spread at SS | 589.4 / 50.3 ps | 591.8 / 42.8 ps |
+| Earliest broadcast / stall after the early clock, FF | +45.1 / +100.4 ps | +52.0 / +92.5 ps |
+| Scan chains 0 to 15 / chain 16 | 4,654 to 4,693 / 124 flops | 4,723 or 4,724 / 130 flops |
+| Mutants caught, control | 17 of 20 | 17 of 20 |
+
+Other changes of the flow in this release: the top's logic column is a
+frozen setting, since deriving it from the synthesized area widened the
+die by 0.324 um once `GROUP_COUNT` was in the base (caught by `make
+compare-lef`); the node's ECO stage holds the stall and broadcast arrival
+at the tiles' pins to the tile's minimum input delay plus 7 ps
+(`doc/design_review.rst`, SP-5).
+
+The release run took 117 minutes on 15 cores, with layout steps on 4
+threads and sign-off on 8. Its DEFs, SPEF, netlists, LEFs, timing views of
+all corners, the node's constraints, the flat timing reports and the cell
+account are byte-identical to the working tree's on which
+`runs/signoff.csv` was recorded, and the GDS differ only in their date
+records. The commits after d731183 add the spare-placement pictures
+(`make spare-pictures`) and change records and documents only. `.ci/run`
+passed from clean clones of d731183 (15.5 minutes) and of 4216f85 with an
+empty HOME (`runs/release_signoff.rst`). `make handoff` writes release
+1.3's views, listed below under Release 1.1, with a manifest naming the
+commit.
+
+Releases and the commits that build them: release 1.0 c3f65dd, release
+1.1 438d360, release 1.2 ed10111, release 1.3 d731183. Each builds from
+a checkout of its commit with `make signoff`. Release 1.3's `make signoff`
+compares its abstracts with release 1.1's, so it needs
+`RELEASE_1_1_VIEWS`, a folder with the `iqr_tile.lef` and `iqr_node.lef`
+that `make handoff` builds from 438d360.
+
 ## Release 1.2
 
 Release 1.2 is commit ed10111, built and signed off by release-7
-(`runs/release_signoff.rst`). It adds `GROUP_COUNT` at 0x010: the number
-of groups whose word 63 has left the chain output since the last core
-reset, modulo 65,536, read-only, crossing to `pclk` as a Gray code through
-synchronizers and a filter of two equal samples (`doc/interface.rst`,
-Group count; `doc/specification.rst`, Group count). In release 1.1, 0x010
-is unmapped; that is the one visible difference.
-
-The RTL of release 1.1 is frozen, so the change is `eco/release_1_2.patch`
-(RTL, bench and a unit bench), which make applies to a copy under
-`build/iqr_node_eco/src` (`eco/README.rst`). The patch was derived from
-the two synthesized netlists (102 registers added, none changed, 17 output
-ports changed, 360 cells) and applied to release 1.1's final node database
-in seven stages with every start cell locked: no spare cells, an all-layer
-ECO (`runs/functional_eco.rst`). `signoff/iqr_node_eco.toml` signs it off
-with a `[frozen]` table against release 1.1's final DEF.
-
-| Figure | Release 1.1 (438d360) | Release 1.2 (ed10111) |
-| --- | --- | --- |
-| Setup / hold, node sign-off | +29.7 / +7.6 ps | +29.7 / +7.6 ps |
-| Node power on its workload | 201.2 mW | 200.8 mW |
-| Top cell area | 9,079.8 um2 | 9,142.1 um2 |
-| Top cells, final | 53,399 | 53,763 |
-| Static drop, node | 1.17% | 1.17% |
-| Flat setup at SS / hold at FF | +12.0 / +5.5 ps | +12.0 / +5.5 ps |
-| Flat clock mean / spread at SS | 588.9 / 43.4 ps | 589.4 / 50.3 ps |
-| Scan chain 7 / chain 16 | 4,655 / 60 flops | 4,693 / 124 flops |
-| Mutants caught, control | 18 of 20 | 17 of 20 |
-
-The release run took 105 minutes, and its DEFs, SPEF, netlists, LEFs and
-SS timing views of all three layouts are byte-identical to the working
-tree's on which `runs/signoff.csv` was recorded. The commits after
-ed10111 change records and documents, and two review fixes: the ECO
-script's DRC figure now fails on a report it cannot read, and the
-equivalence job no longer copies synthesis hints for a netlist golden.
-Rerun, the ECO gave byte-identical final DEF, SPEF and netlist, and the
-proof was again equivalent. `.ci/run` passed from a clean clone of the
-final commit with an empty HOME (`runs/release_signoff.rst`).
-
-The tile, the outline, the pins, the power grid and the abstract (LEF) are
-release 1.1's; the node's timing views, netlist, parasitics and GDS
-changed (`doc/integration.rst`, Release 1.2). `make handoff` writes both
-nodes' views, release 1.2's with a manifest of its own in
-`build/handoff/eco`.
+(`runs/release_signoff.rst`): `GROUP_COUNT` as a functional ECO of release
+1.1's routed node, with no spare cells, an all-layer ECO
+(`runs/functional_eco.rst`). Its figures are beside release 1.3's above.
 
 ## Release 1.1
 
@@ -190,51 +236,50 @@ what each timing model contains and leaves out, and the scan chains.
 
 ## RTL freeze and outline
 
-The RTL is frozen as of commit 7f5c563. Its only later change is
-comment-only (the tile's opening comment, commit ab4153c), with the
-synthesized netlist byte-identical and the equivalence proof passing.
-`rtl/`, `tb/` and `tests/cases/` stay as they are; release 1.2's change
-to them is the patch in `eco/`, applied to a copy.
+The RTL was frozen as of commit 7f5c563, and its one change since is the
+fold of release 1.3: release 1.2's `GROUP_COUNT` in `rtl/`, `tb/` and the
+node's design description, as locked by the specification. The tile's RTL
+is unchanged, and so is its synthesized netlist.
 
-The outline is fixed with it, and the specification's locked limits hold
+The outline is frozen with it, and the specification's locked limits hold
 it as a goal on the die area at each level. The tile's core holds its
 2,847 um2 of synthesized cells at the starting utilization of 58%, which
 gives a core of 4,898 um2 (rows of 70.038 x 69.930 um) and, with 1.08 um of
 margin, a die of 72.219 x 72.219 um. The node's 4 x 4 array keeps channels
 of 10 um at most on the placement grid (82.188 um and 82.080 um pitches, an
 array of 318.783 x 318.459 um). The SRAM column sets the core height, and
-the SRAM strip, the top's logic column, the array and an east strip for the
-chain-out registers set its width: a core of 386.100 x 340.470 um and a die
-of 390.420 x 344.790 um. `doc/specification.rst` (Levels and floorplan)
-gives the steps.
+the SRAM strip, the top's logic column (37.422 um, a frozen setting from
+release 1.3), the array and an east strip for the chain-out registers set
+its width: a core of 386.100 x 340.470 um and a die of 390.420 x 344.790
+um. `doc/specification.rst` (Levels and floorplan) gives the steps.
 
 ## Running
 
 `make ci` is the test command. It runs the model's tests, `signoff run
---only lock,design,bench,coverage,mutants` for the tile and the node, the
-tile's flow through global placement with scan, an equivalence proof of the
-placed tile against the RTL, `signoff run --early` on the placed tile and on
-the node's synthesized netlist, the floorplan check, and the tile's scan
-shift and four-state reset checks. It also applies release 1.2's patch to
-its copy (`make eco-src`) and runs `signoff run --only lock,design,bench`
-of `signoff/iqr_node_eco.toml`. `.ci/run` installs what it needs and
-calls it.
+--only lock,design,bench,coverage,mutants` for the tile and the node (the
+group counter's unit bench among the node's benches), the tile's flow
+through global placement with scan and spare cells, an equivalence proof
+of the placed tile against the RTL, `signoff run --early` on the placed
+tile and on the node's synthesized netlist, the floorplan check, the spare
+cell check of the placed tile, and the tile's scan shift and four-state
+reset checks. `.ci/run` installs what it needs and calls it.
 
-`make signoff` rebuilds both levels to GDS, through the ECO stage, and
-runs in turn the sign-off command on the tile and on release 1.1's node,
-then release 1.2's functional ECO (`eco-layout`, `eco-gds`, `eco-equiv`)
-and its sign-off (`eco-signoff`), the hand-off views of both nodes (`make
-handoff`) and the own checks (`make signoff-scripts`: flat timing of both
-nodes, floorplan, SLVT share, cell account, the views against their blocks
-with a bad view and a bad abstract that must fail, a bad flat report that
-must fail, scan shift and four-state reset checks; `make eco-checks`: the
-same on release 1.2's node, with a bad patch derivation that must fail). It runs every step even after a failure and
-lists the failures at the end. `SIGNOFF_FLAGS=--record` writes the figures
-to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release
+`make signoff RELEASE_1_1_VIEWS=DIR` rebuilds both levels to GDS, through
+the ECO stage, and runs in turn the sign-off command on the tile and on the
+node, the node's equivalence proof against its synthesized netlist (`make
+node-equiv`), the hand-off views (`make handoff`) and the own checks (`make
+signoff-scripts`: flat timing, floorplan, SLVT share, cell account, the
+views against their blocks with a bad view and a bad abstract that must
+fail, a bad flat report that must fail, the spare cells of both final
+layouts with five bad layouts that must fail, the abstracts against
+release 1.1's with a moved pin that must fail, scan shift and four-state
+reset checks). It runs every step even after a failure and lists the
+failures at the end. `SIGNOFF_FLAGS=--record` writes the figures to
+`runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release
 bars. Other targets: `tile-route`, `tile-eco`, `node-route`, `node-eco`,
 `flat-timing`, `cell-account`, `check-timing-views`, `check-abstract`,
-`netlist-checks`, and for release 1.2 `eco-src`, `eco-synth`, `eco-patch`,
-`eco-layout`, `eco-stages`, `eco-views`, `eco-picture` (`eco/README.rst`).
+`check-spares`, `compare-lef`, `netlist-checks`, `tile-routed-picture`,
+`node-routed-picture`.
 
 The project needs the installed `signoff` command, the project's sign-off.
 Only SIGNOFF PASS is signed off. The synthesis, place-and-route, simulation
@@ -243,8 +288,7 @@ and equivalence tools, their versions and which step each runs are listed in
 
 ## What is closed and what is open
 
-Nothing is open against the specification. `signoff/pending` is empty,
-and every check of the tile and of both nodes passed in the release run.
+Nothing is open against the specification. `signoff/pending` is empty.
 
 Closed:
 
@@ -258,21 +302,41 @@ Closed:
   (`runs/cell_account.rst`), and the views held to their blocks
   (`runs/view_checks.rst`).
 - Flat timing across both levels with the DR-8 paths, clock insertion and
-  skew over every register and SRAM clock pin, and the arrivals behind each
-  interface.
+  skew over every register and SRAM clock pin, the arrivals behind each
+  interface, and the earliest arrival at the tiles' stall and broadcast
+  pins.
 - Own scan-shift and four-state checks of both final netlists, floorplan
   and SLVT checks.
-- RTL freeze and the outline.
-- Release 1.1: the area and power recovery, with its four goals met
-  (`runs/recovery.rst`).
-- Release 1.2: `GROUP_COUNT` as a functional ECO, its bench and unit
-  bench, the patch derived from the synthesized netlists, the ECO's stages
-  and sign-off with its `[frozen]` table and goals, the own checks on both
-  nodes, and the measured arrival at the tiles' broadcast and stall pins
-  (`runs/functional_eco.rst`).
+- Release 1.1: the area and power recovery (`runs/recovery.rst`).
+- Release 1.2: `GROUP_COUNT` as a functional ECO (`runs/functional_eco.rst`).
+- Release 1.3: the fold of `GROUP_COUNT` into the base, spare cells at
+  both levels with their checks, the abstracts equal to release 1.1's, the
+  goals of both levels (`runs/spare_cells.rst`).
 
-Not checked, or checked only in part:
+Open, not checked, or checked only in part:
 
+- The node has no equivalence proof against its RTL: `make node-equiv`
+  proves the routed node equal to its own synthesized netlist, with the
+  settings of release 1.2's passing proof, because no run has yet decided
+  the node against its RTL (release 1.2: no answer within 30 minutes in
+  three settings). Sign-off's `equiv` (routed against synthesized) and
+  `rtl` (routed against the RTL, with points that rest on random
+  simulation) checks pass. The tile's placed netlist is proved against the
+  RTL, in CI too.
+- One control mutant survives the node bench: bit 11 of the stored group
+  count, which shows only after 2,048 groups (524,288 cycles, about a
+  minute of the node bench against its 40 s runs). The group counter's
+  unit bench, whose wrap run catches it, cannot kill a sign-off mutant,
+  since mutants are drawn in the node as a whole. Two more control
+  mutants (in the gather) and two of the whole draw survive, as in
+  release 1.2.
+- CI never places the top, so it cannot check the top's spare cells;
+  `make check-spares` checks them in `make signoff`.
+- Dont_touch is not in a DEF, so the spare check reads its effect (every
+  group's cells, masters, places and ties unchanged in the final layout),
+  not the attribute. The top cells in the channels are not within reach of
+  a spare group, by design. No metal-only change has yet been made on this
+  base.
 - The scan checks are shift simulations without delays or a capture
   cycle, so no stuck-at coverage is claimed.
 - The SRAM has a typical view only, so the node's timing across the SRAMs
@@ -281,50 +345,26 @@ Not checked, or checked only in part:
   inputs that a reset switches together, because neither the blocks' own
   timing nor sign-off counts that effect. `doc/integration.rst` (Timing
   models) gives what the margin would add.
-
-- Sign-off checks with nothing to judge (N/A) in the release run: antenna
-  (the kit has no antenna rules), rebuilt (no rebuilt view is listed) and
-  faults (no fault of the project's own is listed) in all three
-  configurations, frozen at the tile and release 1.1's node (which freeze
-  nothing), and macros and levels at the tile, which has no macro and no
-  level below it.
-- The equivalence checker proves release 1.2's routed node equal to the
-  patched copy's synthesized netlist, not to the patched RTL: against the
-  RTL it gave no answer within 30 minutes in three settings. Sign-off's
-  `rtl` check compares the routed node with the patched RTL and passes,
-  with 648 of 46,842 points resting on random simulation.
-- The unit bench of the group counter kills no sign-off mutant, since the
-  mutants are drawn in the node as a whole. One control mutant (bit 11 of
-  the stored count) survives the node bench; the unit bench's wrap run
-  catches it.
-- The cell account of release 1.2's node reads release 1.1's synthesized
-  netlist, so 106 of the patch's cells (39.0 um2) are unclassified.
-- The `clk` part of the patch sits in the channel between the middle tile
-  rows, pulled there by the core reset register as much as by
-  `chain_out_valid`; timing meets with the same margins.
-
 - The arrival at the tiles' broadcast and stall pins is held to 40 ps
-  after the early clock at the capturing register. Against the late clock
-  the broadcasts have -3.1 ps at FF, which is reported and not held (the
-  flat hold at those registers, +45.8 ps, counts both clocks' variation).
-  The tile's other registered inputs are not measured this way.
-- The cell account leaves 4 of the top's cells (1.8 um2) unclassified:
-  inverters that setup repair named as rebuffers, which it classes by net
-  only for buffers.
-- An explicit broadcast tree (trunks in the channels, or a spine with
-  column buffers) was tried in four forms and cost more area and power
-  than the router's own buffering, so the broadcasts are buffered by the
-  router (`runs/recovery.rst`, Broadcasts).
+  after the early clock at the capturing register; against the late clock
+  the broadcasts have +8.8 ps at FF (release 1.2: -3.1 ps), reported and
+  not held. The tile's other registered inputs are not measured this way.
+- The cell account leaves 17 of the top's cells (9.2 um2) unclassified.
+- An explicit broadcast tree was tried in four forms in release 1.1 and
+  cost more area and power than the router's own buffering
+  (`runs/recovery.rst`, Broadcasts).
+- Sign-off checks with nothing to judge (N/A) in the release run: antenna
+  (the kit has no antenna rules), rebuilt (no rebuilt view is listed),
+  faults (no fault of the project's own is listed) and frozen (neither
+  configuration freezes anything: this is a base, not an ECO) at both
+  levels, and macros and levels at the tile, which has no macro and no
+  level below it.
 
 Met with a thin margin:
 
-- Flat hold across both levels is +5.5 ps at FF, at the sample bus
-  input's port budget (`u_pass_through.first_stage_data[139]`), in both
-  releases. The tile's own hold is +5.6 ps at FF.
-- The flat clock spread grew from 43.4 to 50.3 ps at release 1.2: the
-  patch's gated registers are clocked at 565 ps, earlier than the tree's
-  own registers (limit 100 ps).
-- The node's timing views differ from its netlist by up to 2.32 ps at an
-  interface (fft hold, FF shift), against the view check's 3 ps.
+- Flat setup across both levels is +5.1 ps at SS (release 1.2: +12.0 ps).
+  The flat report gives the figure, not its path; the path was not looked
+  up in this release. The +5 ps goals are held on each level's sign-off.
+- Tile sign-off setup is +6.8 ps and hold +7.5 ps, 1.8 and 2.5 ps above the +5 ps goals; the tile's ECO stage aims at +5 ps (its own estimate +5.1 ps setup).
 
 Run records are in `runs/`, with `runs/runs.rst` as the table of runs.
