@@ -567,4 +567,6 @@ the working tree's once their date records are left out.
 ``.ci/run`` passed from clean clones with an empty HOME: of d731183 in 15.5
 minutes, and of 4216f85 (the spare pictures' script and the records after
 the release commit) in 18.0 minutes, that one beside the release run's
-node sign-off.
+node sign-off. It passed again from a clean clone of b2159f0 (the README
+and this record) in 16.3 minutes; the commit of this paragraph changes
+this record only.
