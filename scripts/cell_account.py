@@ -33,7 +33,6 @@ CLASSES = [
     ("port buffers", "port buffers"),
     ("remapped", "logic remapped by timing repair"),
     ("ties", "tie cells split per load"),
-    ("eco", "ECO cells"),
     ("spares", "spare cells, their ties and clock buffers"),
     ("unclassified", "unclassified"),
     ("macros", None),
@@ -53,7 +52,6 @@ NAMED = [
     (re.compile(r"^clkbuf_"), "tree"),
     (re.compile(r"^clkgate_enable\d+$"), "gate enables"),
     (re.compile(r"^hold\d+$"), "hold"),
-    (re.compile(r"^eco_"), "eco"),
     (re.compile(r"^spare_(g\d+_|clock_buffer_g\d+$)"), "spares"),
 ]
 REPEATER = re.compile(r"^(rebuffer|load_slew|max_length|wire|split)\d+$")

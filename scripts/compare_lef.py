@@ -6,6 +6,8 @@ import re
 import sys
 from pathlib import Path
 
+from check_floorplan import Report
+
 OUTLINE = ("CLASS", "FOREIGN", "ORIGIN", "SIZE")
 MACRO_OTHER = ("SYMMETRY", "SITE", "SOURCE", "EEQ", "PROPERTY", "DENSITY")
 PIN_OTHER = ("SHAPE", "TAPERRULE", "MUSTJOIN", "NETEXPR", "SUPPLYSENSITIVITY", "GROUNDSENSITIVITY", "PROPERTY")
@@ -156,15 +158,6 @@ def read_lef(path):
 def shown(shapes, limit=3):
     text = ", ".join(f"{layer} {shape}" for layer, shape in shapes[:limit])
     return text + (f" and {len(shapes) - limit} more" if len(shapes) > limit else "")
-
-
-class Report:
-    def __init__(self):
-        self.failures = 0
-
-    def check(self, passed, what, detail):
-        self.failures += not passed
-        print(f"{'PASS' if passed else 'FAIL'}  {what}: {detail}")
 
 
 def compare_macro(old, new, report):
