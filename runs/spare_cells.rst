@@ -169,7 +169,11 @@ early clock at FF, under the tile's 40 ps minimum input delay (design
 review SP-5). The node's ECO now reads the tile's clock behind each stall
 and broadcast pin from the tile's FF view and gives every pin short of
 47 ps a minimum delay that hold repair meets; on these layouts none was
-short (earliest 53.3 ps by its estimate, 52.0 ps in flat timing).
+short (earliest 53.3 ps by its estimate, 52.0 ps in flat timing), so the
+release's layouts never ran that repair. It ran once, in a scratch run of
+the ECO stage on the second layout with a 5 ps margin: it held 4 pins, and
+flat timing's earliest broadcast went from 39.5 to 44.2 ps. That run is not
+part of any committed layout.
 
 What failed or stayed unchecked
 -------------------------------
