@@ -568,5 +568,7 @@ the working tree's once their date records are left out.
 minutes, and of 4216f85 (the spare pictures' script and the records after
 the release commit) in 18.0 minutes, that one beside the release run's
 node sign-off. It passed again from a clean clone of b2159f0 (the README
-and this record) in 16.3 minutes; the commit of this paragraph changes
-this record only.
+and this record) in 16.3 minutes, and from a clean clone of c085d67 (after
+a review mend of two scripts that leaves the layouts and the cell account
+as they were) in 16.5 minutes. The commit of this sentence changes the
+README and this record only.

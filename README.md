@@ -143,9 +143,14 @@ all corners, the node's constraints, the flat timing reports and the cell
 account are byte-identical to the working tree's on which
 `runs/signoff.csv` was recorded, and the GDS differ only in their date
 records. The commits after d731183 add the spare-placement pictures
-(`make spare-pictures`) and change records and documents only. `.ci/run`
-passed from clean clones of d731183 (15.5 minutes) and of 4216f85 with an
-empty HOME (`runs/release_signoff.rst`). `make handoff` writes release
+(`make spare-pictures`), change records and documents, and make one review
+mend that leaves every layout as it was: `scripts/compare_lef.py` reuses
+the floorplan check's report class, and the cell account drops release
+1.2's ECO class, which no stage fills any more (rerun, `make compare-lef`
+gave 0 differences, `make compare-lef-bad` failed as it must, and the
+cell account came out byte-identical). `.ci/run` passed from clean clones
+of d731183 (15.5 minutes), of 4216f85 and of c085d67 (16.5 minutes, after
+the mend) with an empty HOME (`runs/release_signoff.rst`). `make handoff` writes release
 1.3's views, listed below under Release 1.1, with a manifest naming the
 commit.
 
