@@ -34,6 +34,12 @@ NOT_CHECKED = [
     "timing and clock skew at the spare flops",
 ]
 
+ASSIGNMENT_COLUMNS = ["gate", "function", "spare", "master", "group", "x_um", "y_um", "distance_um", "pins"]
+ASSIGNMENT_NOT_CHECKED = [
+    "the logic that the spares in use compute, which is left to the equivalence check",
+    "the assignment's gate, function, x_um, y_um and distance_um columns",
+]
+
 
 def fail(message):
     sys.exit(f"check_spares: {message}")
@@ -173,6 +179,39 @@ class Layout:
         return ends
 
 
+class Assignment:
+    """Spares that a metal-only ECO wires, one row each with the pins it
+    rewires. Raises ValueError on a row it cannot read."""
+
+    def __init__(self, path):
+        self.path = path
+        self.rows = []
+        lines = Path(path).read_text().splitlines()
+        header = lines[0].split("\t") if lines else []
+        missing = [column for column in ASSIGNMENT_COLUMNS if column not in header]
+        if missing:
+            raise ValueError(f"{path}: header lacks {' '.join(missing)}")
+        for number, line in enumerate(lines[1:], 2):
+            if not line.strip():
+                continue
+            fields = line.split("\t")
+            if len(fields) != len(header):
+                raise ValueError(f"{path}:{number}: {len(fields)} columns, the header has {len(header)}")
+            row = dict(zip(header, fields))
+            group = re.fullmatch(r"g?(\d+)", row["group"].strip())
+            if not group:
+                raise ValueError(f"{path}:{number}: unreadable group {row['group']}")
+            pins = {}
+            for item in row["pins"].split():
+                pin, equals, net = item.partition("=")
+                if not equals or not pin or not net or pin in pins:
+                    raise ValueError(f"{path}:{number}: unreadable or repeated pin {item}")
+                pins[pin] = net
+            if not pins:
+                raise ValueError(f"{path}:{number}: {row['spare']} has no pins")
+            self.rows.append((row["spare"].strip(), row["master"].strip(), int(group.group(1)), pins))
+
+
 class Spares:
     def __init__(self, design, settings):
         self.design = design
@@ -190,6 +229,7 @@ class Spares:
                 continue
             self.groups[int(match.group(1))][int(match.group(2))] = name
         self.names = {name for members in self.groups.values() for name in members.values()}
+        self.used = {}
 
     def box(self, group):
         boxes = [self.design.box(name) for name in self.groups[group].values()]
@@ -409,6 +449,75 @@ def check_node_spread(spares, settings, array, strips, report):
                      + f", limit {spacing:g} um")
 
 
+def check_assignment(spares, assignment, report):
+    design = spares.design
+    wrong = []
+    for spare, master, group, pins in assignment.rows:
+        if spare not in spares.names:
+            wrong.append(f"{spare} is no spare cell")
+            continue
+        if spare in spares.used:
+            wrong.append(f"{spare} listed twice")
+            continue
+        spares.used[spare] = pins
+        cell = design.cell(spare)
+        if cell != master:
+            wrong.append(f"{spare} is a {cell}, not {master}")
+        if int(SPARE.match(spare).group(1)) != group:
+            wrong.append(f"{spare} listed in group {group}")
+        role = spares.role(spare)
+        if role == "tie":
+            wrong.append(f"{spare} is its group's tie")
+        for pin in pins:
+            direction, use = design.pins[cell].get(pin, (None, None))
+            if direction is None or use in ("POWER", "GROUND"):
+                wrong.append(f"{spare} has no signal pin {pin}")
+            elif role == "flop" and pin not in ("D", "QN"):
+                wrong.append(f"{spare}/{pin} listed, but a flop keeps its scan and clock pins")
+    kinds = Counter(spares.role(spare) for spare in spares.used)
+    report.check(bool(assignment.rows) and not wrong, "spares in the assignment",
+                 f"{len(assignment.rows)} rows in {assignment.path}, {kinds['gate']} gates and {kinds['flop']} flops"
+                 + (f"; {len(wrong)} wrong: {shown(wrong)}" if wrong else ""))
+
+    unwired = []
+    for spare, pins in sorted(spares.used.items()):
+        for pin, net in sorted(pins.items()):
+            found = design.net_of.get((spare, pin))
+            if found != net:
+                unwired.append(f"{spare}/{pin} on {found or 'no net'}, not {net}")
+    listed = sum(len(pins) for pins in spares.used.values())
+    report.check(bool(spares.used) and not unwired, "spares in use wired as listed",
+                 f"{listed} pins of {len(spares.used)} spares"
+                 + (f"; {len(unwired)} pins differ: {shown(unwired)}" if unwired else ""))
+
+
+def usage_table(spares, report):
+    design = spares.design
+    cells = [name for name in sorted(spares.names) if spares.role(name) != "tie"]
+    types = list(dict.fromkeys(cell for cell in spares.plan if cell not in (spares.tie_high, spares.tie_low)))
+    used = Counter(design.cell(name) for name in cells if name in spares.used)
+    total = Counter(design.cell(name) for name in cells)
+    width = max(len(cell) for cell in types + ["all"])
+    report.line("spares in use by type")
+    report.line(f"  {'type':<{width}}  used  left")
+    for cell in types:
+        report.line(f"  {cell:<{width}}  {used[cell]:4d}  {total[cell] - used[cell]:4d}")
+    report.line(f"  {'all':<{width}}  {sum(used.values()):4d}  {len(cells) - sum(used.values()):4d}")
+
+    report.line("spares in use by group")
+    report.line("  group  used  left  cells in use")
+    idle = 0
+    for group, members in sorted(spares.groups.items()):
+        usable = [name for name in members.values() if spares.role(name) != "tie"]
+        taken = [name for name in usable if name in spares.used]
+        if taken:
+            report.line(f"  g{group:03d}   {len(taken):4d}  {len(usable) - len(taken):4d}  "
+                        + " ".join(name[len("spare_gNNN_"):] for name in taken))
+        else:
+            idle += 1
+    report.line(f"  {idle} other groups with none in use")
+
+
 def check_connections(spares, settings, clocks, report):
     design = spares.design
     private, tied, open_outputs, data = [], [], [], []
@@ -426,6 +535,8 @@ def check_connections(spares, settings, clocks, report):
                 if use in ("POWER", "GROUND"):
                     continue
                 net = design.net_of.get((name, pin))
+                if pin in spares.used.get(name, {}):
+                    continue
                 if role == "gate" and direction == "INPUT":
                     wanted = high if cell.startswith(("NAND", "AOI")) else low
                     if net != wanted:
@@ -435,18 +546,22 @@ def check_connections(spares, settings, clocks, report):
                 elif role == "flop" and pin == "D" and net != low:
                     data.append(f"{name}/D on {net or 'no net'}")
     gates = sum(spares.role(name) == "gate" for name in spares.names)
+    in_use = sum(spares.role(name) == "gate" for name in spares.used)
+    note = f" ({in_use} in use, their listed pins left out)" if spares.used else ""
     report.check(bool(spares.groups) and not private, "tie nets private to their group",
                  f"{2 * len(spares.groups) - len(private)} of {2 * len(spares.groups)}"
                  + (f"; {shown(private)}" if private else ""))
     report.check(bool(gates) and not tied, "gate inputs on their group's ties",
-                 f"{gates} gates, NAND and AOI inputs high, the rest low"
+                 f"{gates} gates{note}, NAND and AOI inputs high, the rest low"
                  + (f"; {len(tied)} pins wrong: {shown(tied)}" if tied else ""))
     report.check(bool(gates) and not open_outputs, "gate outputs open",
-                 f"{gates} gates" + (f"; {shown(open_outputs)}" if open_outputs else ""))
+                 f"{gates} gates{note}" + (f"; {shown(open_outputs)}" if open_outputs else ""))
 
     flops = sorted(name for name in spares.names if spares.role(name) == "flop")
+    in_use = sum(spares.role(name) == "flop" for name in spares.used)
+    note = f" ({in_use} in use, their listed pins left out)" if spares.used else ""
     report.check(bool(flops) and not data, "flop D on its group's low tie",
-                 f"{len(flops)} flops" + (f"; {shown(data)}" if data else ""))
+                 f"{len(flops)} flops{note}" + (f"; {shown(data)}" if data else ""))
 
     # clock and scan enable, back through the trees to their ports
     domains = {}
@@ -518,11 +633,20 @@ def check_chain(spares, flops, clocks, report):
         net = design.net_of.get((name, "QN"))
         loads = design.trace_forward(net) if net else []
         after = [neighbour(inst, pin) for inst, pin in loads]
-        if not loads or any(value not in ("port", own) for value in after):
+        if "QN" in spares.used.get(name, {}):
+            # A spare flop in use keeps its place in the chain and may also
+            # drive new logic, so only the chain loads must be of its domain.
+            wrong = not any(value in ("port", own) for value in after) \
+                or any(value not in (None, "port", own) for value in after)
+        else:
+            wrong = not loads or any(value not in ("port", own) for value in after)
+        if wrong:
             broken.append(f"{name}/QN to " + (shown([f"{inst}/{pin}" for inst, pin in loads]) or "nothing"))
         ports += (before == "port") + after.count("port")
+    driving = sum("QN" in spares.used.get(name, {}) for name in flops)
+    note = f" ({driving} in use with QN listed, which may drive new logic too)" if driving else ""
     report.check(bool(flops) and not broken, "flops on a scan chain of their own domain, QN to the chain only",
-                 f"{len(flops)} flops, {ports} links to a scan port"
+                 f"{len(flops)} flops{note}, {ports} links to a scan port"
                  + (f"; {len(broken)} wrong: {shown(broken)}" if broken else ""))
 
 
@@ -561,9 +685,11 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="the kit's LEFs, and at the node the macros' own")
     parser.add_argument("--placed", help="the placed DEF, to hold a later DEF's spare cells to their places")
     parser.add_argument("--out", help="a copy of the report")
+    parser.add_argument("--assignment", help="the spares that a metal-only ECO wires (tab-separated, one row a spare)")
     args = parser.parse_args()
 
-    for path in [args.def_file, args.settings, *args.lef] + ([args.placed] if args.placed else []):
+    optional = [path for path in (args.placed, args.assignment) if path]
+    for path in [args.def_file, args.settings, *args.lef] + optional:
         if not Path(path).is_file():
             fail(f"missing {path}")
     settings = read_settings(args.settings)
@@ -575,6 +701,7 @@ def main():
         pins = lef_pins(args.lef)
         design = Layout(DefNets(args.def_file), macros, pins)
         placed = DefNets(args.placed) if args.placed else None
+        assignment = Assignment(args.assignment) if args.assignment else None
     except (OSError, ValueError, IndexError) as error:
         fail(str(error))
     for cell in set(settings["SPARE_GROUP"].split() + [settings["SPARE_TIE_HIGH"], settings["SPARE_TIE_LOW"]]):
@@ -594,16 +721,22 @@ def main():
         plan = [point for strip in strips.values() for point in grid(strip, pitch)]
         clocks = ["clk", "pclk"]
 
+    if assignment:
+        report.line(f"assignment: {args.assignment}")
     check_composition(spares, settings, report)
     check_places(spares, placed, plan, report)
     if args.level == "tile":
         check_tile_spread(spares, settings, report)
     else:
         check_node_spread(spares, settings, array, strips, report)
+    if assignment:
+        check_assignment(spares, assignment, report)
     domains = check_connections(spares, settings, clocks, report)
     if args.level == "node":
         check_pclk_groups(spares, domains, report)
-    for item in NOT_CHECKED:
+    if assignment:
+        usage_table(spares, report)
+    for item in NOT_CHECKED + (ASSIGNMENT_NOT_CHECKED if assignment else []):
         report.line(f"NOT CHECKED  {item}")
     report.line(f"check_spares: {report.failures} failed")
     if args.out:
