@@ -258,3 +258,68 @@ groups to both levels for later metal-only ECOs.
        a minimum delay that hold repair meets.
      - ``make flat-timing`` fails under 40 ps;
        ``check-flat-timing-bad``
+   * - ME-1
+     - ``apb_pprot[0]``'s pin lies on M6 over the north SRAM pair, which
+       blocks M1 to M4 below it. A release 1.4 plan that froze M6 whole
+       could not wire the newly read input to anything.
+     - high
+     - The ECO routes its nets on M2 to M5 only. The router reaches the
+       pin through a via under it and runs M5 south past the SRAM's edge
+       and M4 through the gap between the SRAMs. Its only M6 shapes lie
+       inside the pin, so ``[frozen]`` keeps M6 to M9 with
+       ``apb_pprot[0]`` as the one exception.
+     - ``frozen`` of ``iqr_node_metal_eco``; ``make eco-stages`` lists
+       the shapes of each layer
+   * - ME-2
+     - A patch taken as whole cones, as in release 1.2, needs the
+       ``GROUP_COUNT`` parity tree again for ``apb_prdata[2]``, far more
+       XOR and XNOR gates than the groups beside the APB registers hold.
+     - high
+     - The patch is a rectification at existing nets: the old
+       ``apb_pslverr`` and ``apb_prdata[2]`` terms, the buffered
+       ``apb_pwrite`` (which every write enable and the snapshot's write
+       term contain), ``apb_psel`` and ``apb_penable``, the synchronized
+       APB reset and the address decode. 14 cells, tabulated against the
+       36 of groups 6, 10 and 12 before mapping.
+     - ``make eco-equiv`` (the ECO'd netlist against the patched copy's
+       synthesis); ``check-eco-points-bad``
+   * - ME-3
+     - ``apb_pprot[0]`` has no port buffer in release 1.3, because nothing
+       read it, and sign-off's electrical check wants one at every port.
+     - medium
+     - The spare BUFx3 nearest the pin (group 12's, 44.6 um from the pin
+       in x plus y, 37.0 um straight) buffers it and drives the patch.
+     - ``electrical`` of ``iqr_node_metal_eco``
+   * - ME-4
+     - The top's spare group has no OAI21, so a mapping that asks for one
+       finds none.
+     - low
+     - An OAI21 is mapped onto an OAI22 whose B2 stays on the group's low
+       tie.
+     - ``make eco-check-spares`` reads every pin that the assignment
+       leaves on its tie
+   * - ME-5
+     - A first wording both refused an unprivileged write and gave it
+       release 1.3's response.
+     - medium
+     - Every refused write, unprivileged or not, completes with
+       ``apb_pslverr``, changes no register and sends no snapshot.
+     - Node bench run ``privilege``
+   * - ME-6
+     - Flat setup fell from +12.0 to +5.1 ps at SS in release 1.3 while
+       each level's own slack rose, and the path was never read.
+     - low
+     - The path lies inside every tile (a 14-stage carry chain from
+       ``u_s3`` into ``u_s4``). Flat timing and the tile read it on the
+       router's parasitics, 7.4 ps worse than the tile's sign-off
+       extraction. A metal-only change of the node cannot move it.
+     - ``make eco-flat-timing``; ``runs/metal_eco.rst``
+   * - ME-7
+     - The spare check treats every spare as unused, so it would fail the
+       ECO'd layout or have to be switched off.
+     - medium
+     - ``check_spares.py --assignment`` reads the ECO's assignment: the
+       spares in use are exactly those listed and wired as listed, and
+       every other spare is still tied and unchanged.
+     - ``make eco-check-spares``; ``eco-check-spares-bad`` (a pin on
+       another net, an unlisted spare input off its tie)

@@ -143,7 +143,8 @@ registers, as the timing constraints apply them.
      - 3
      - west
      - 4 ns
-     - Ignored
+     - Protection. Bit 0 (privileged) is read from release 1.4 on, and
+       bits 2:1 are ignored. Before release 1.4 all three are ignored.
    * - ``apb_prdata``
      - out
      - 32
@@ -267,6 +268,17 @@ write to ``STATUS`` or ``GROUP_COUNT``. Such a write changes nothing.
 Byte strobes select the bytes written. Bits not listed read as zero and
 ignore writes.
 
+From release 1.4 the node takes configuration writes from privileged
+software only. A write with ``apb_pprot[0]`` low (a normal access) is
+refused at every address: it completes without wait states and with
+``apb_pslverr``, changes no register and sends no snapshot to the core,
+exactly as a write to ``STATUS`` does. An unprivileged write of 0x1 to
+``CONTROL``, which release 1.3 accepts and which sets ``enable``, is
+refused too. A write with ``apb_pprot[0]`` high behaves as in release 1.3,
+and reads are the same at every protection level. ``apb_pprot[2:1]`` are
+not read. Every refused write, for any reason, sets
+``STATUS.write_refused`` (see the table).
+
 ``GROUP_COUNT`` at 0x010 is part of the base RTL from release 1.3. Release
 1.2 added it as a functional ECO of release 1.1's node, with the same
 behaviour. In release 1.1, 0x010 is unmapped: every access to it gets
@@ -320,6 +332,15 @@ address above it are unmapped.
      - RO
      - 0
      - The core is out of reset and holds its configuration
+   * -
+     -
+     - 2 ``write_refused`` (release 1.4 on)
+     - RO
+     - 0
+     - A write has completed with ``apb_pslverr`` (unprivileged, to a
+       read-only register or to an unmapped address) since the last APB
+       reset. A core reset leaves it set. A read of ``STATUS`` in the
+       cycle after the refused write completes returns it set.
    * - 0x010
      - ``GROUP_COUNT`` (release 1.2 on)
      - 15:0 ``groups_sent``

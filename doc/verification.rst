@@ -143,6 +143,56 @@ that zeroes the read, a write to 0x010 taken, 0x014 aliased to 0x010, the
 group counted at word 0, the binary count crossing, the filter removed and
 a saturating count.
 
+Release 1.4 bench
+~~~~~~~~~~~~~~~~~
+
+Release 1.4's bench is the node bench with ``eco/release_1_4.patch``
+applied (``make eco-src``), run by the ECO's sign-off configuration and by
+CI. Every configuration write of the existing runs is privileged: the
+APB requester takes a protection for each transfer, and by default a write
+gets a random ``apb_pprot`` with bit 0 set. The bench's model of
+``STATUS`` holds ``write_refused``, set by every refused write and cleared
+by an APB reset, so every existing ``STATUS`` check now covers bit 2 too.
+A refused write no longer enters the model's list of snapshots, which
+makes the noise variance check stricter than in release 1.3.
+
+The requester drives its outputs 0.2 ns after the ``pclk`` edge and takes
+``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` at the falling edge
+before the edge that ends the access. Driving and sampling at the edge
+itself worked in the simulator but not in Verilator, which let a
+back-to-back read's setup phase reach the slave at the edge that should
+end the write before it, so the write was lost.
+
+The run ``privilege`` replaces the second ``stalls`` seed, because the
+bench allows twelve runs. It checks:
+
+* reads of every register and three unmapped addresses at all eight
+  protection values leave ``write_refused`` clear;
+* after an APB reset, one write to each of ``CONTROL`` (0x1),
+  ``NOISE_VARIANCE``, ``CHAIN_CREDITS``, ``STATUS``, ``GROUP_COUNT`` and
+  0x014 at each of the eight protection values: every unprivileged write
+  and every write to a read-only or unmapped address gets
+  ``apb_pslverr``, a back-to-back read of ``STATUS`` in the next cycle
+  returns ``write_refused`` set, and every register reads back as the
+  model has it;
+* an unprivileged write begun during an APB reset and one in the first
+  cycle after it are both refused;
+* ``write_refused`` survives a core reset and clears on the next APB
+  reset;
+* no refused write sends a snapshot: after an APB reset the registers
+  hold their reset values while the core keeps ``enable``,
+  ``first_node`` and a noise variance of 64, every refused write is
+  issued, and four seeded groups must then come out bit-exact at 64.
+
+All twelve runs pass in the simulator and in Verilator, 27 s together in
+Verilator. On release 1.3's RTL the ``privilege`` run fails at its first
+unprivileged write (``pslverr 0, expected 1``). In the simulator it also
+failed on copies of release 1.4's RTL with a refused write that still
+sends a snapshot, with ``apb_pprot[1]`` read in place of bit 0, with a
+core reset that clears ``write_refused``, and with the flag set two
+cycles late. A flag set one cycle late passes, since the earliest read of
+``STATUS`` ends two edges after the refused write.
+
 Tile bench
 ----------
 
