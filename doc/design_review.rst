@@ -265,9 +265,9 @@ groups to both levels for later metal-only ECOs.
      - high
      - The ECO routes its nets on M2 to M5 only. The router reaches the
        pin through a via under it and runs M5 south past the SRAM's edge
-       and M4 through the gap between the SRAMs. Its only M6 shapes lie
-       inside the pin, so ``[frozen]`` keeps M6 to M9 with
-       ``apb_pprot[0]`` as the one exception.
+       and M4 through the gap between the SRAMs. Its only M6 shapes are
+       the via's landing and a 92 nm stub on the pin, so ``[frozen]``
+       keeps M6 to M9 with ``apb_pprot[0]`` as the one exception.
      - ``frozen`` of ``iqr_node_metal_eco``; ``make eco-stages`` lists
        the shapes of each layer
    * - ME-2

@@ -425,7 +425,10 @@ In release 1.0, OpenSTA, timing the final netlist and parasitics with the
 same constraints, gave the same SS period for ``clk`` as the model. That
 comparison was not repeated for later releases. The view checks (``make
 check-timing-views``) hold each port's slack in the models to the netlist's
-within 3 ps, and the worst difference on release 1.3's layouts is @@VIEWS@@.
+within 3 ps, and the worst difference on release 1.3's layouts is 1.09 ps
+(the node's ``channel_row`` inputs, setup in shift mode at SS; 0.54 ps in
+the tile), from ``make check-timing-views`` on the working tree's layouts
+that the release run rebuilt.
 
 The clock tree paths in the models carry no on-chip variation derate and
 start from an ideal edge at the clock pin, without the SDC's driving cell.
@@ -533,6 +536,63 @@ The spare flops change the scan chains. Against releases 1.1 and 1.2:
 A metal-only ECO that takes a spare flop into use keeps it on its chain,
 so the lengths above stay; its polarity stays too, since the spare flop
 already drives the chain from its QN.
+
+Release 1.4
+-----------
+
+Release 1.4 takes configuration writes from privileged software only
+(:doc:`interface`, APB registers). The chip's APB master must issue every
+write to the node's registers with ``apb_pprot[0]`` high from release 1.4
+on. A write with ``apb_pprot[0]`` low completes in the usual two cycles
+with ``apb_pslverr`` high and changes nothing: ``CONTROL``,
+``NOISE_VARIANCE`` and ``CHAIN_CREDITS`` keep their values, no snapshot
+reaches the core, and ``STATUS.write_refused`` (bit 2) reads 1 until the
+next APB reset. Software that still writes unprivileged therefore sees
+every configuration write fail, and a node that is never enabled. Reads
+are answered at every protection level, so ``STATUS`` can be read to find
+out. ``apb_pprot[2:1]`` stay unread.
+
+The change is a metal-only ECO of release 1.3's node on its spare cells
+(``runs/metal_eco.rst``). The tile is release 1.3's, and so are all its
+views. Of the node, every cell is as and where it was, and M6 to M9 with
+V6 to V8 are unchanged but for ``apb_pprot[0]``'s via, whose M6 landing
+sits on the pin. The node's outline, pins and their order, power grid and
+clock tree are release 1.3's, so a chip floorplanned on release 1.1 to
+1.3 takes release 1.4 in place. These node views change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.4
+   * - GDS, DEF
+     - 30 nets rewired on M1 to M5 and V1 to V5, 14 spare cells in use
+   * - Netlist
+     - the same cells, with 14 spares wired and 5 pins moved onto the
+       patch
+   * - SPEF
+     - extracted again
+   * - Timing models (SS, TT, FF)
+     - written again, from the ECO'd layout
+   * - Abstract
+     - written again; the outline and every pin's shapes are equal to
+       release 1.1's
+   * - Constraints
+     - the node's constraints, unchanged
+
+The view checks on the ECO'd node passed (``make eco-check-timing-views``,
+``eco-check-abstract`` and ``eco-compare-lef`` on the working tree's
+layouts of release 1.4). The timing models agree with the netlist within
+1.10 ps on all 56 slacks (the worst on ``chain_in``, setup in shift mode
+at SS), against 1.09 ps in release 1.3. The ``apb`` interface's setup
+slack in the model fell from +1,557.1 to +1,378.1 ps at SS, because its
+inputs now pass the patch's gates; its hold slack moved by 1.2 ps. The
+abstract's 1,035 pins and 1,140 pin shapes match the DEF and the GDS, and
+its outline and every pin's shapes are equal to release 1.1's.
+
+The scan chains keep their lengths and polarities: the spare flop that
+holds ``write_refused`` (in group 10) stays on chain 16, and its scan
+output, QN, already drove the chain.
 
 Open items
 ----------

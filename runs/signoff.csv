@@ -16,6 +16,23 @@ iqr_node,setup_slack_ns,0.032965
 iqr_node,synth_cells,36759
 iqr_node,timed_endpoints,70156
 iqr_node,wire_length_um,1.21321e+06
+iqr_node_metal_eco,bench_cycles,10656
+iqr_node_metal_eco,bench_cycles_per_group,256
+iqr_node_metal_eco,bench_steady_from_ns,4037
+iqr_node_metal_eco,bench_steady_to_ns,9157
+iqr_node_metal_eco,cell_area_um2,9368.15
+iqr_node_metal_eco,core_area_um2,125388
+iqr_node_metal_eco,die_area_um2,134613
+iqr_node_metal_eco,excepted_endpoints,180
+iqr_node_metal_eco,exceptions,10
+iqr_node_metal_eco,hold_slack_ns,0.011131
+iqr_node_metal_eco,max_delays_ns,1
+iqr_node_metal_eco,period_ns,1
+iqr_node_metal_eco,power_mw,203.175
+iqr_node_metal_eco,setup_slack_ns,0.032964
+iqr_node_metal_eco,synth_cells,36792
+iqr_node_metal_eco,timed_endpoints,70158
+iqr_node_metal_eco,wire_length_um,1.21378e+06
 iqr_tile,cell_area_um2,3461.32
 iqr_tile,core_area_um2,4897.76
 iqr_tile,die_area_um2,5215.58
