@@ -616,8 +616,9 @@ only in part or met with a thin margin:
        gate inputs that a reset switches together.
      - Timing models
    * - Flat setup across both levels is +5.1 ps at SS (release 1.2:
-       +12.0 ps); flat hold is +7.9 ps at FF. The flat report gives the
-       figure, not its path.
+       +12.0 ps), in releases 1.3 and 1.4; flat hold is +7.9 ps at FF. The
+       path lies inside every tile and is read on the router's extraction
+       (``runs/metal_eco.rst``, Flat setup).
      - ``make flat-timing``
    * - The node's routed netlist is proved equal to its synthesized
        netlist, not to its RTL; sign-off's ``rtl`` check compares it with

@@ -403,6 +403,41 @@ the README.
        frozen setting. Seen to fail on the tile's LEF with ``clk`` moved
        1 um north (``compare-lef-bad``)
 
+Release 1.4's metal-only ECO adds three checks, run by ``make
+metal-eco-checks`` on the ECO'd node with the checks above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - Result on release 1.4
+   * - The derivation of the patch: the release 1.3 netlist with the new
+       terms must match the patched copy's synthesis on 65,536 patterns
+       over the APB block, and nothing else of the block may change
+     - ``eco-patch``; ``check-eco-points-bad``
+     - 189 items alike, 160 outside the change unchanged. Fails on a copy
+       of the release 1.3 netlist with the write decode's ``_42793_``
+       changed from AND4 to OR4 (26 items unlike)
+   * - The spares in use are exactly those of the ECO's assignment, each
+       pin on its listed net, every input not listed still on its tie;
+       every other spare still tied and unchanged; every other spare item
+       as for release 1.3
+     - ``eco-check-spares``; ``eco-check-spares-bad``
+     - 14 in use, 682 free. Fails on the assignment with one pin put on
+       another net, and on the layout with an unused XOR2's input taken
+       off its tie, each on its own item alone
+   * - Shapes added and removed on every layer against release 1.3's
+       final layout, with the nets that changed
+     - ``eco-stages`` (``scripts/layer_changes.py``)
+     - a report, read against the frozen layers; on final.def against
+       itself it gives 0 changes, and one edited segment shows on its
+       layer
+
+The reset check on the ECO'd node reads ``STATUS`` throughout (it holds
+``apb_paddr`` at 0x00C), so ``apb_prdata[2]``, which carries
+``write_refused``, must be known after the APB reset.
+
 Each was seen to fail on a bad input: a cut or crossed chain, a wrong
 length or polarity, untied test enables, an unreset control output, pins
 on the wrong layer, a lowered SLVT limit, a tile parasitics file without

@@ -579,3 +579,25 @@ ones that the run read.
        sign-off passed (setup +33.0 ps, hold +11.1 ps,
        203.2 mW), flat skew 42.8 ps, recorded,
        :doc:`spare_cells`
+   * - node-metal-eco-1
+     - metal-only ECO
+     - +26.1
+     - 0.0
+     - +11.7
+     - 0
+     - 0
+     - 98,817
+     - release 1.4 on release 1.3's spares; ``apb_pprot[0]``
+       allowed M6 and took 18 um of new M6 across the SRAM;
+       not kept, :doc:`metal_eco`
+   * - node-metal-eco-2
+     - metal-only ECO
+     - +26.1
+     - 0.0
+     - +11.7
+     - 0
+     - 0
+     - 98,817
+     - every touched net on M2 to M5, 30 nets rerouted, 0
+       router violations; sign-off passed (setup +33.0 ps,
+       hold +11.1 ps, 203.2 mW), recorded, :doc:`metal_eco`

@@ -1,10 +1,10 @@
 # Metal-only ECO: routing of the nets that the patch touched, every other wire held
 
 # The router moves neighbouring wires and clock trunks when it reroutes a
-# few nets in a routed design. So this session starts from the DEF (the
-# database crashes it), turns every other net into a special net with its
-# shapes as special wires, which the router treats as fixed, and routes the
-# touched nets alone. Their new wiring is spliced into the ECO's DEF after.
+# few nets in a routed design. So this session starts from the DEF, turns
+# every other net into a special net with its shapes as special wires,
+# which the router treats as fixed, and routes the touched nets alone.
+# Their new wiring is spliced into the ECO's DEF after.
 
 source flow/common/setup.tcl
 
