@@ -436,7 +436,9 @@ metal-eco-checks`` on the ECO'd node with the checks above:
 
 The reset check on the ECO'd node reads ``STATUS`` throughout (it holds
 ``apb_paddr`` at 0x00C), so ``apb_prdata[2]``, which carries
-``write_refused``, must be known after the APB reset.
+``write_refused``, must be known after the APB reset. It was known 24 ns
+into the reset, and ``eco-xcheck-bad`` shows the check failing on a copy
+of the netlist whose ``write_refused`` never clears.
 
 Each was seen to fail on a bad input: a cut or crossed chain, a wrong
 length or polarity, untied test enables, an unreset control output, pins

@@ -75,6 +75,19 @@ eco-netlist-checks:
 	$(MAKE) -k node-scan-sim node-xcheck CHECKS=$(ECO_CHECKS) TILE_CHECK_NETLIST=$(TILE)/final.v \
 		NODE_CHECK_NETLIST=$(ECO)/final.v NODE_XCHECK="$(ECO_XCHECK)"
 
+# The reset check must fail on a copy of the ECO'd netlist whose
+# write_refused never clears: the APB reset term of its AOI21 tied low.
+ECO_XCHECK_BAD := $(ECO_CHECKS)/xcheck_bad
+$(ECO_XCHECK_BAD)/iqr_node.v: $(ECO)/final.v
+	@mkdir -p $(@D)
+	sed "/spare_g011_04_aoi21x1 (/,/;/ s/\.B(_01198_)/.B(1'b0)/" $< > $@
+	! cmp -s $< $@
+eco-xcheck-bad: $(ECO_XCHECK_BAD)/iqr_node.v
+	! $(MAKE) node-xcheck CHECKS=$(ECO_XCHECK_BAD) TILE_CHECK_NETLIST=$(TILE)/final.v \
+		NODE_CHECK_NETLIST=$(ECO_XCHECK_BAD)/iqr_node.v NODE_XCHECK="$(ECO_XCHECK)" > $(ECO_XCHECK_BAD)/log.txt 2>&1
+	grep -q "unknown after reset: apb_prdata\[2\]" $(ECO_XCHECK_BAD)/iqr_node/xcheck/result.txt
+	@echo "eco-xcheck-bad: the reset check failed on the write_refused that never clears, as it must"
+
 # spares in use exactly as the ECO's assignment lists them
 eco-check-spares: $(ECO)/final.def $(ECO)/assignment.tsv $(NODE)/placed.def $(SPARE_SCRIPTS) flow/node/config.mk
 	@mkdir -p $(ECO_CHECKS)
@@ -128,7 +141,7 @@ check-eco-points-bad: $(NODE)/final.v $(ECO)/synth.v scripts/eco_points.py
 # Every check runs even after a failure, and the failures are listed at the end.
 ECO_OWN_CHECKS := eco-flat-timing eco-check-node-floorplan eco-slvt-share eco-cell-account eco-check-timing-views \
 	eco-check-timing-views-bad eco-check-abstract eco-check-abstract-bad eco-compare-lef eco-netlist-checks \
-	eco-check-spares eco-check-spares-bad check-eco-points-bad
+	eco-check-spares eco-check-spares-bad check-eco-points-bad eco-xcheck-bad
 metal-eco-checks:
 	@failed=""; for target in $(ECO_OWN_CHECKS); do \
 		$(MAKE) $$target || failed="$$failed $$target"; done; \

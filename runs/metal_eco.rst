@@ -558,7 +558,11 @@ What failed or stayed unchecked
 * The ECO'd node's equivalence with its RTL rests, as release 1.3's does,
   on sign-off's ``rtl`` check (647 of 46,909 points on random runs); the
   project's own proof is against the patched synthesized netlist.
-* The reset check's new ``--hold`` option was not run on a bad netlist.
+* The reset check with ``STATUS`` read throughout was first run only on
+  the good netlist. ``make eco-xcheck-bad``, added after the release
+  commit and so not part of the release run, ties the APB reset term of
+  ``write_refused``'s AOI21 low in a copy of the ECO'd netlist; the check
+  then fails (``apb_prdata[2]`` unknown to the end), as it must.
 * dont_touch is not in a DEF, so the spare check reads its effect, not the
   attribute. The ECO cleared dont_touch on the 14 spares in its session,
   since the database refuses to connect such a cell, and the final
