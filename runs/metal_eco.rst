@@ -189,8 +189,8 @@ Six gates lie more than 30 um from their connections: their connections
 themselves span the APB block at x of about 20 um and the spare rows at
 y of 158 and 187 um, and each took the nearest free spare of its type, so
 no other spare was closer. Two gates went to groups 11 and 13, next to
-10 and 12, because the three NAND2 and AOI21 of the nearer groups were
-taken. The flop's QN already drives scan chain 16 and keeps doing so, so
+10 and 12 in the same rows, because the NAND2 and AOI21 of groups 10 and
+12 were taken and group 6's lie 57 um further south. The flop's QN already drives scan chain 16 and keeps doing so, so
 the chains are unchanged. The patch leaves no logic dead: every old net
 that loses loads keeps its driver and drives the new gates. In all, 14
 spares are in use and 682 stay free (:doc:`../doc/verification`,
@@ -255,9 +255,9 @@ there is no fill to redo.
 
 The stage slacks are the router's own on its extraction, and the power
 figures are the sign-off's on the workload (release 1.3's from its own
-sign-off). The router's vectorless estimate is 78.5 mW before and after. The node's worst setup path (in the
-rotation unit) and worst hold path are not near the change; the APB paths
-have a 10 ns clock.
+sign-off). The router's vectorless estimate is 78.5 mW before and after.
+The node's worst setup path (in the rotation unit) and worst hold path
+are not near the change, and the APB paths have a 10 ns clock.
 
 ``apb_pprot[0]`` (ME-1). Its pin is on M6 at the west edge over the north
 SRAM pair, which blocks M1 to M4. The router, held to M5, reached it
