@@ -1,8 +1,8 @@
 Clean-checkout sign-off of both levels
 ======================================
 
-``make signoff`` ran eight times on a fresh clone with an empty build
-folder. The last run, release-8, is release 1.3 and is described at the
+``make signoff`` ran nine times on a fresh clone with an empty build
+folder. The last run, release-9, is release 1.4 and is described at the
 end; the paragraph below is release 1.0's. Each run rebuilt the tile from synthesis to GDS, signed it off,
 rebuilt the node on the tile's views, signed it off, wrote the hand-off
 views, and ran the project's own checks. The last run, release-5, is
@@ -72,6 +72,12 @@ only in their time stamps.
      - release 1.3: tile and node SIGNOFF PASS with ``--release``, the
        node's equivalence proof and every own check passed, in
        117 minutes
+     -
+   * - release-9
+     - 51a24d6
+     - release 1.4: tile, node and ECO'd node SIGNOFF PASS with
+       ``--release``, both nodes' proofs and every own check passed, in
+       212 minutes
      -
 
 .. code-block:: text
@@ -572,3 +578,53 @@ and this record) in 16.3 minutes, and from a clean clone of c085d67 (after
 a review mend of two scripts that leaves the layouts and the cell account
 as they were) in 16.5 minutes. The commit of this sentence changes the
 README and this record only.
+
+Release 1.4 (release-9)
+-----------------------
+
+Release-9 is release 1.4: commit 51a24d6, cloned beside the working
+checkout, ``make signoff SIGNOFF_FLAGS=--release RELEASE_1_1_VIEWS=DIR``
+from an empty build folder, 212 minutes (11:47 to 15:19) on 15
+cores, with layout steps on 4 threads and sign-off on 8. It rebuilt
+release 1.3's tile and node from the RTL to GDS and signed them off,
+applied release 1.4's patch, ran the metal-only ECO on the node's final
+database (:doc:`metal_eco`) and signed the ECO'd node off. All three gave
+SIGNOFF PASS with the release bars: nothing open, the locked limits
+(0 of 49 locked files changed), the goals, the ECO's frozen layers, and
+the figures within 2% of ``runs/signoff.csv`` (record 14 of 14, 19 of 19
+and 19 of 19 items). Both nodes' proofs against their synthesized
+netlists gave EQUIVALENT, and the hand-off views of both releases and
+every own check of both nodes passed, bad-input cases included.
+
+.. code-block:: text
+
+   SIGNOFF PASS iqr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS iqr_node: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS iqr_node_metal_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   PASS  frozen       15 of 15 items passed
+   PASS  goals        12 of 12 items passed
+   eqcheck (node-equiv, eco-equiv): Verdict: EQUIVALENT (exit 0)
+   check_flat_timing: 0 failed (release 1.3's node and the ECO'd node)
+   check_floorplan: 0 failed (tile, node, ECO'd node)
+   check_timing_views: iqr_node, 56 slacks, 0 known differences, 0 failed (both nodes)
+   check_abstract: iqr_node, 0 failed (both nodes)
+   compare_lef: 0 differences (tile, node, ECO'd node against release 1.1)
+   check_spares: 0 failed (tile, node, and the ECO'd node against its assignment)
+   iqr_node: 17 chains, 4852 shift cycles, every chain passes (both nodes)
+   iqr_node: every control output is known after reset (both nodes; STATUS read on the ECO'd one)
+   eco-check-spares-bad: other_net failed on spares in use wired as listed alone, as it must
+   eco-check-spares-bad: untied failed on gate inputs on their group's ties alone, as it must
+   check-eco-points-bad: the derivation failed on the changed gate, as it must
+
+The release run's DEFs, SPEF, netlists, LEFs, timing views of all
+corners, constraints, flat timing report and cell account of all three
+layouts, and release 1.4's patch, assignment, rewiring and synthesized
+netlist, are byte-identical to the working tree's on which
+``runs/signoff.csv`` was recorded. The GDS differ only in their date
+records.
+
+``.ci/run`` passed from a clean clone of 51a24d6 with an empty HOME in
+17.9 minutes (beside the release run's tile and node sign-off), and from
+a clean clone of 1f9fa74 (records and documents, and ``make
+eco-xcheck-bad``, which came after the release commit) in 18.9 minutes.
+The commit of this section changes the README and this record only.

@@ -14,70 +14,149 @@ the link ports.
 The routed tile of release 1.3, 72.2 um square (`runs/iqr_tile.png`); the
 routed node, 390.4 x 344.8 um, is in `runs/iqr_node.png`. Where the spare
 groups stand is drawn in `runs/iqr_tile_spares.png` and
-`runs/iqr_node_spares.png`, and release 1.2's node, with the cells of its
-functional ECO in red, in `runs/iqr_node_eco.png`.
+`runs/iqr_node_spares.png`. Release 1.4's metal-only ECO, with the spares
+in use and the rerouted nets, is in `runs/iqr_node_metal_eco.png` and, for
+the APB corner, `runs/iqr_node_metal_eco_apb.png`; release 1.2's node,
+with the cells of its functional ECO in red, is in `runs/iqr_node_eco.png`.
 
-**Status: release 1.3, signed off.** Release 1.3 is a new base at both
-levels: `GROUP_COUNT`, which release 1.2 added to release 1.1's routed
-node by a functional ECO, is in the RTL, and both levels carry spare cells
-so that a later fix can be wired on metal alone (`runs/spare_cells.rst`).
-`make signoff` from a clean checkout of the release commit d731183, beside
-the working checkout, rebuilt both levels from the RTL to GDS, and the
-sign-off command gave SIGNOFF PASS for the tile and the node with the
-release bars (`--release`: nothing open, the locked limits, the outline,
-the goals and the figures within 2% of `runs/signoff.csv` compared). The
-node's equivalence proof against its synthesized netlist, the hand-off
-views and every own check, bad-input cases included, passed in the same
-run, and its layouts are byte-identical to the working tree's on which
-the figures were recorded. Every figure below is from that run (release-8
-in `runs/release_signoff.rst`) unless its row names another.
+**Status: release 1.4, signed off.** Release 1.4 refuses unprivileged
+configuration writes (`doc/interface.rst`, APB registers): a write with
+`apb_pprot[0]` low gets `apb_pslverr`, changes nothing, and sets
+`STATUS.write_refused`. It is a metal-only ECO of release 1.3's node,
+wired on the spare cells that release 1.3 placed: every cell stays as and
+where it was, fill included, and M6 to M9 keep their shapes but for
+`apb_pprot[0]`'s via on its pin (`runs/metal_eco.rst`). The tile is
+release 1.3's. `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of the release commit 51a24d6, beside the working checkout,
+rebuilt release 1.3's tile and node from the RTL to GDS and signed them
+off, applied release 1.4's patch, ran the ECO on the node's final database
+and signed the ECO'd node off: SIGNOFF PASS for `iqr_tile`, `iqr_node` and
+`iqr_node_metal_eco` with the release bars (`--release`: nothing open, the
+locked limits, the frozen layers, the goals and the figures within 2% of
+`runs/signoff.csv` compared). Both nodes' proofs against their synthesized
+netlists, the hand-off views of both releases and every own check of both
+nodes, bad-input cases included, passed in the same run, and its layouts
+are byte-identical to the working tree's on which the figures were
+recorded (the GDS but for their date records). Every figure below is from that run (release-9 in
+`runs/release_signoff.rst`) unless its row names another.
 
 ## Targets and results
 
-Figures of release 1.3, from the release run (release-8 in
-`runs/release_signoff.rst`) unless the row names another run.
+Figures of release 1.4, from the release run (release-9 in
+`runs/release_signoff.rst`) unless the row names another run. The tile is
+release 1.3's, so its rows are release 1.3's tile, rebuilt and signed off
+again by the same run; the node rows are the ECO'd node's.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Tile setup at SS, 5% OCV, extracted | slack >= 0 (goal +5 ps) | +6.8 ps | tile sign-off |
 | Tile hold at FF | slack >= 0 (goal +5 ps) | +7.5 ps | tile sign-off |
-| Node setup at SS, 5% OCV, extracted | slack >= 0 (goal +5 ps) | +33.0 ps | node sign-off |
-| Node hold at FF | slack >= 0 (goal +5 ps) | +11.1 ps | node sign-off |
-| Flat setup and hold across both levels, SS and FF, both modes | slack >= 0 | setup +5.1 ps at SS, hold +7.9 ps at FF | `make flat-timing` |
-| DR-8 paths through the tiles' pins, flat, setup at SS | slack >= 0 | stall +164.6 ps, broadcasts +125.3 ps, gather +424.5 ps | `make flat-timing` |
-| Earliest arrival at the tiles' broadcast and stall pins after the early clock at the capturing register, SS and FF | >= 40 ps (the tile's minimum input delay) | broadcasts +52.0 ps, stall +92.5 ps at FF | `make flat-timing` |
-| Clock insertion, every register and SRAM pin, both levels, spare flops included | 595 ps | 591.8 ps mean at SS over 75,587 pins | `make flat-timing` |
-| Clock skew across the hierarchy | <= 100 ps | 42.8 ps | `make flat-timing` |
+| Node setup at SS, 5% OCV, extracted | slack >= 0 (goal +5 ps) | +33.0 ps | ECO sign-off |
+| Node hold at FF | slack >= 0 (goal +5 ps) | +11.1 ps | ECO sign-off |
+| ECO: cells added, removed, moved, resized (goal) | 0 each | 0, 0, 0, 0 | ECO sign-off |
+| ECO: nets rerouted (goal) | <= 200 | 30 | ECO sign-off |
+| ECO: masks M6 to M9 and V6 to V8 | unchanged, but for `apb_pprot[0]` on M6 | unchanged; M6 2 shapes of `apb_pprot[0]` at its pin | ECO sign-off `frozen`, `make eco-stages` |
+| ECO: patch against the patched RTL's synthesis | equivalent | EQUIVALENT | `make eco-equiv` |
+| Flat setup and hold across both levels, SS and FF, both modes | slack >= 0 | setup +5.1 ps at SS, hold +7.9 ps at FF | `make eco-flat-timing` |
+| DR-8 paths through the tiles' pins, flat, setup at SS | slack >= 0 | stall +164.5 ps, broadcasts +125.2 ps, gather +424.5 ps | `make eco-flat-timing` |
+| Earliest arrival at the tiles' broadcast and stall pins after the early clock at the capturing register, SS and FF | >= 40 ps (the tile's minimum input delay) | broadcasts +52.0 ps, stall +92.5 ps at FF | `make eco-flat-timing` |
+| Clock insertion, every register and SRAM pin, both levels, spare flops included | 595 ps | 591.9 ps mean at SS over 75,587 pins | `make eco-flat-timing` |
+| Clock skew across the hierarchy | <= 100 ps | 42.8 ps | `make eco-flat-timing` |
 | Tile outline | 5,215 to 5,216 um2 (72.219 um square) | 5,215.6 um2 | tile sign-off |
-| Node outline | 134,600 to 134,620 um2 (390.420 x 344.790 um) | 134,613 um2 | node sign-off |
-| Outline and pins against release 1.1 | equal | both abstracts: outline and every pin's shapes equal (426 and 1,035 pins) | `make compare-lef` |
-| Throughput | <= 512 cycles a group | 256 | bench run `workload` |
+| Node outline | 134,600 to 134,620 um2 (390.420 x 344.790 um) | 134,613 um2 | ECO sign-off |
+| Outline and pins against release 1.1 | equal | both abstracts: outline and every pin's shapes equal (426 and 1,035 pins) | `make compare-lef`, `make eco-compare-lef` |
+| Throughput | <= 512 cycles a group | 256 | bench run `workload`, ECO sign-off |
 | Cross-vector loop | <= 5 cycles | 4, by assertion | tile bench and node bench |
 | Stall holds every tile in the next cycle | required | by assertion and bench | tile bench `stalls` |
-| SLVT share of cells | <= 32% | tile 14.4%, top 9.0%, node with tiles 13.7%, final netlists | `make slvt-share` |
+| SLVT share of cells | <= 32% | tile 14.4%, top 9.0%, node with tiles 13.7%, final netlists | `make slvt-share`, `make eco-slvt-share` |
 | Static IR drop, tile | <= 1% | 0.62% | tile sign-off |
-| Static IR drop, node | <= 2% | 1.18% at the bumps | node sign-off |
-| Node power on its workload (goal) | <= 206 mW | 203.2 mW | node sign-off |
-| Top cell area (goal) | <= 10,500 um2 | 9,368.1 um2 | node sign-off |
+| Static IR drop, node | <= 2% | 1.18% at the bumps | ECO sign-off |
+| Node power on its workload (goal) | <= 206 mW | 203.2 mW | ECO sign-off |
+| Top cell area (goal) | <= 10,500 um2 | 9,368.1 um2 | ECO sign-off |
 | Tile power on its workload (goal) | <= 9.7 mW | 9.60 mW (regular schedule) | tile sign-off |
 | Tile cell area (goal) | <= 3,520.9 um2 | 3,461.3 um2 | tile sign-off |
-| Spare cells, share of placed standard cells | 1% to 2% | tile 330 of 20,743 (1.59%), top 812 of 55,084 (1.47%) | `make check-spares` |
+| Spare cells, share of placed standard cells | 1% to 2% | tile 330 of 20,743 (1.59%), top 812 of 55,084 (1.47%); 14 of the top's in use after the ECO | `make check-spares`, `make eco-check-spares` |
 | Spare reach | tile: every cell within 20 um; top: every cell outside the channels within 30 um, groups <= 60 um apart along the strips | 9.1 um; 19.2 um, 32.9 um | `make check-spares` |
 | Tile utilization at start | 58% | 58.1% | `make check-floorplan` |
-| Channels between tiles | <= 10 um | 9.969 um (columns), 9.861 um (rows) | `make check-node-floorplan` |
+| Channels between tiles | <= 10 um | 9.969 um (columns), 9.861 um (rows) | `make eco-check-node-floorplan` |
 | Tile cells | 24,000 planned, about 18,000 corrected | 17,809 synthesized, 20,743 final | tile sign-off, `make cell-account` |
-| Top cells | 17,000 planned, about 36,000 corrected (limit 34,000 x 1.5 at synthesis) | 36,759 synthesized, 55,084 final | node sign-off, `make cell-account` |
+| Top cells | 17,000 planned, about 36,000 corrected (limit 34,000 x 1.5 at synthesis) | 36,759 synthesized (release 1.4's copy 36,812), 55,084 final | node sign-off, `make cell-account` |
 | Node cells with 16 tiles | about 400,000 | 321,703 synthesized, 386,972 final (412,515 in the flat run with taps) | node sign-off, flat timing |
 | Tile count | 12 to 16 | 16 | `doc/specification.rst`, Size and tile count |
-| Views against their blocks, worst difference of interface slack | <= 3 ps | 1.09 ps (node `channel_row`, SS shift setup); tile 0.54 ps | `make check-timing-views` |
-| Node abstract against its DEF and GDS | every pin, the outline, obstructions | 1,035 pins, 1,140 shapes, M1 to M9 obstructed | `make check-abstract` |
-| Scan chains, shift through every chain | all 17 | 17 pass; chains 0 to 15 4,723 or 4,724 flops, chain 16 130 | `make netlist-checks` |
-| Coverage, lines and branches | >= 90% | node 99.9% / 99.6%, tile 100% / 100% | sign-off `coverage` |
-| Mutants caught (all / control) | >= 85% / 70% | node 93% / 85%, tile 97% / 95% (each on its own bench) | sign-off `mutants` |
+| Views against their blocks, worst difference of interface slack | <= 3 ps | 1.10 ps (node `chain_in`, SS shift setup); tile 0.54 ps | `make eco-check-timing-views`, `make check-timing-views` |
+| Node abstract against its DEF and GDS | every pin, the outline, obstructions | 1,035 pins, 1,140 shapes, M1 to M9 obstructed | `make eco-check-abstract` |
+| Scan chains, shift through every chain | all 17 | 17 pass; chains 0 to 15 4,723 or 4,724 flops, chain 16 130 | `make eco-netlist-checks` |
+| Coverage, lines and branches | >= 90% | node 99.9% / 99.6% (release 1.4's bench), tile 100% / 100% | sign-off `coverage` |
+| Mutants caught (all / control) | >= 85% / 70% | node 93% / 85% (release 1.4's bench), tile 97% / 95% (each on its own bench) | sign-off `mutants` |
 
 Cell counts leave out taps, fill and macros. SRAM timing rests on the
 macro's typical-only view, derated by 10%, so every node timing figure
 that crosses an SRAM is an estimate.
+
+## Release 1.4
+
+Release 1.4 is commit 51a24d6. Its change is `eco/release_1_4.patch`
+(RTL and bench), applied by make to a copy under `build/`; `rtl/`, `tb/`,
+the constraints and the flow stay release 1.3's, so release 1.3 builds and
+signs off beside it in the same `make signoff`.
+
+- The patch is a rectification of release 1.3's routed netlist
+  (`scripts/eco_points.py`): the nets that already compute the buffered
+  `apb_pwrite`, `apb_psel` and `apb_penable`, the synchronized APB reset,
+  the address decode and the old `apb_pslverr` and `apb_prdata[2]` terms
+  are found by simulated signature, and 14 gates go in front of their
+  loads. Whole cones, as in release 1.2, would have needed the
+  `GROUP_COUNT` parity tree again.
+- The gates sit on the nearest free spares of their types
+  (`scripts/eco_map.py`): 8 in group 12, 4 in group 10, one each in 11
+  and 13; the new register is a `pclk` spare flop of group 10, and
+  `apb_pprot[0]`'s port buffer is group 12's BUFx3, 44.6 um from the pin.
+- The layout stages rewire release 1.3's final database, route the 30
+  touched nets on M2 to M5 with every other net held as special wiring,
+  splice the new wiring into the DEF, and extract (`make metal-eco`).
+  `apb_pprot[0]`'s pin is on M6 over an SRAM; its net drops through a via
+  under the pin and runs on M5 and M4 around the SRAM.
+- `signoff/iqr_node_metal_eco.toml` signs it off with the node's locked
+  limits, a `[frozen]` table (ports, pins, pin order, outline, placement,
+  base layers, clock tree, M6 to M9 and V6 to V8, with `apb_pprot[0]` the
+  one exception on M6) and its own goals. The project's own checks run on
+  the ECO'd node as on release 1.3's (`make metal-eco-checks`), the spare
+  check against the ECO's assignment, and `make eco-equiv` proves the
+  ECO'd netlist equal to the patched copy's synthesized netlist.
+
+| Figure | Release 1.3 (d731183) | Release 1.4 (51a24d6) |
+| --- | --- | --- |
+| Setup / hold, node sign-off | +33.0 / +11.1 ps | +33.0 / +11.1 ps |
+| Node power on its workload | 203.2 mW | 203.2 mW |
+| Top cell area / cells, final | 9,368.1 um2 / 55,084 | 9,368.1 um2 / 55,084 |
+| Cells added, removed, moved, resized | | 0 |
+| Nets rerouted / shapes added, removed | | 30 / 764, 274 on M1 to M6 |
+| Spare cells of the top in use | 0 of 696 | 14 of 696 |
+| Static drop, node | 1.18% | 1.18% |
+| Flat setup at SS / hold at FF | +5.1 / +7.9 ps | +5.1 / +7.9 ps |
+| Flat clock mean / spread at SS | 591.8 / 42.8 ps | 591.9 / 42.8 ps |
+| `apb` interface setup at SS, in the node's model | +1,557.1 ps | +1,378.1 ps |
+| Views against the netlist, worst difference | 1.09 ps | 1.10 ps |
+| Node bench runs | 12 (two `stalls` seeds) | 12 (`privilege` for the second `stalls` seed) |
+| Mutants caught, all / control | 28 / 17 of 30 / 20 | 28 / 17 of 30 / 20 |
+
+The release run (release-9) took 212 minutes on 15 cores and rebuilt both
+releases; its DEFs, SPEF, netlists, LEFs, timing views, flat timing
+reports and cell accounts are byte-identical to the working tree's on
+which `runs/signoff.csv` was recorded, and the GDS differ only in their
+date records. `.ci/run` passed from clean clones of 51a24d6 (17.9
+minutes) and 1f9fa74 (18.9 minutes) with an empty HOME. The commits after
+51a24d6 add records and documents, the tools README, and `make
+eco-xcheck-bad`, which the release run did not run. The figures here are
+those of commit 51a24d6.
+
+The flat setup path (+5.1 ps) lies inside every tile and moves with the
+tile's parasitics, not with the node (`runs/metal_eco.rst`, Flat setup).
+The chip's APB master must issue configuration writes as privileged from
+release 1.4 on (`doc/integration.rst`, Release 1.4). `make handoff` writes
+release 1.4's views with release 1.3's tile into `build/handoff/metal_eco`
+(the manifest names the commit), and release 1.3's views into
+`build/handoff` as before.
 
 ## Release 1.3
 
@@ -155,8 +234,9 @@ the mend) with an empty HOME (`runs/release_signoff.rst`). `make handoff` writes
 commit.
 
 Releases and the commits that build them: release 1.0 c3f65dd, release
-1.1 438d360, release 1.2 ed10111, release 1.3 d731183. Each builds from
-a checkout of its commit with `make signoff`. Release 1.3's `make signoff`
+1.1 438d360, release 1.2 ed10111, release 1.3 d731183, release 1.4
+51a24d6. Each builds from a checkout of its commit with `make signoff`;
+release 1.4's also rebuilds and signs off release 1.3. Release 1.3's `make signoff`
 compares its abstracts with release 1.1's, so it needs
 `RELEASE_1_1_VIEWS`, a folder with the `iqr_tile.lef` and `iqr_node.lef`
 that `make handoff` builds from 438d360.
@@ -267,7 +347,9 @@ through global placement with scan and spare cells, an equivalence proof
 of the placed tile against the RTL, `signoff run --early` on the placed
 tile and on the node's synthesized netlist, the floorplan check, the spare
 cell check of the placed tile, and the tile's scan shift and four-state
-reset checks. `.ci/run` installs what it needs and calls it.
+reset checks. It also applies release 1.4's patch (`make eco-src`) and runs
+`signoff run --only lock,design,bench` of `signoff/iqr_node_metal_eco.toml`.
+`.ci/run` installs what it needs and calls it.
 
 `make signoff RELEASE_1_1_VIEWS=DIR` rebuilds both levels to GDS, through
 the ECO stage, and runs in turn the sign-off command on the tile and on the
@@ -278,13 +360,20 @@ views against their blocks with a bad view and a bad abstract that must
 fail, a bad flat report that must fail, the spare cells of both final
 layouts with five bad layouts that must fail, the abstracts against
 release 1.1's with a moved pin that must fail, scan shift and four-state
-reset checks). It runs every step even after a failure and lists the
-failures at the end. `SIGNOFF_FLAGS=--record` writes the figures to
+reset checks), then release 1.4: the ECO's stages on the node's final
+database (`make metal-eco`), its sign-off (`make metal-eco-signoff`), its
+proof against the patched copy's synthesis (`make eco-equiv`), its
+hand-off views and its own checks (`make metal-eco-checks`: the same checks
+on the ECO'd node, the spare check against the ECO's assignment with two
+bad cases, the derivation on a bad netlist and the reset check on a
+netlist whose `write_refused` never clears, which must fail). It runs
+every step even after a failure and lists the failures at the end. `SIGNOFF_FLAGS=--record` writes the figures to
 `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release
 bars. Other targets: `tile-route`, `tile-eco`, `node-route`, `node-eco`,
 `flat-timing`, `cell-account`, `check-timing-views`, `check-abstract`,
 `check-spares`, `compare-lef`, `netlist-checks`, `tile-routed-picture`,
-`node-routed-picture`.
+`node-routed-picture`, and for release 1.4 `eco-src`, `eco-synth`,
+`eco-patch`, `eco-map`, `eco-layout`, `eco-stages`, `eco-pictures`.
 
 The project needs the installed `signoff` command, the project's sign-off.
 Only SIGNOFF PASS is signed off. The synthesis, place-and-route, simulation
@@ -317,6 +406,10 @@ Closed:
 - Release 1.3: the fold of `GROUP_COUNT` into the base, spare cells at
   both levels with their checks, the abstracts equal to release 1.1's, the
   goals of both levels (`runs/spare_cells.rst`).
+- Release 1.4: privileged configuration writes as a metal-only ECO of
+  release 1.3's node on its spares, with its own sign-off configuration,
+  frozen masks and goals, its proof, bench and own checks
+  (`runs/metal_eco.rst`); the flat setup path read (design review ME-6).
 
 Open, not checked, or checked only in part:
 
@@ -340,8 +433,20 @@ Open, not checked, or checked only in part:
 - Dont_touch is not in a DEF, so the spare check reads its effect (every
   group's cells, masters, places and ties unchanged in the final layout),
   not the attribute. The top cells in the channels are not within reach of
-  a spare group, by design. No metal-only change has yet been made on this
-  base.
+  a spare group, by design.
+- Release 1.4: the ECO'd node has no proof against the patched RTL of its
+  own; `make eco-equiv` proves it against the patched copy's synthesized
+  netlist (the new register paired with its spare by name in a copy of
+  the golden), and sign-off's `equiv` and `rtl` pass. The points are found
+  by random simulation, and the proofs decide them. Six patch gates lie
+  30.9 to 44.6 um from their connections, over the 30 um the mapping aims
+  at. No mutant of the draw fell on the unprivileged-write term; the one
+  in the changed logic (the clear value of `write_refused`) is caught. The
+  `privilege` run took the place of the second `stalls` seed in release
+  1.4's bench. `make eco-xcheck-bad` (the reset check on a netlist whose
+  `write_refused` never clears, which must fail) came after the release
+  commit, so the release run did not run it; it failed as it must in the
+  working tree.
 - The scan checks are shift simulations without delays or a capture
   cycle, so no stuck-at coverage is claimed.
 - The SRAM has a typical view only, so the node's timing across the SRAMs
@@ -360,16 +465,19 @@ Open, not checked, or checked only in part:
   (`runs/recovery.rst`, Broadcasts).
 - Sign-off checks with nothing to judge (N/A) in the release run: antenna
   (the kit has no antenna rules), rebuilt (no rebuilt view is listed),
-  faults (no fault of the project's own is listed) and frozen (neither
-  configuration freezes anything: this is a base, not an ECO) at both
-  levels, and macros and levels at the tile, which has no macro and no
-  level below it.
+  faults (no fault of the project's own is listed) at every level, frozen
+  at the tile and release 1.3's node (a base, not an ECO), and macros and
+  levels at the tile, which has no macro and no level below it.
 
 Met with a thin margin:
 
-- Flat setup across both levels is +5.1 ps at SS (release 1.2: +12.0 ps).
-  The flat report gives the figure, not its path; the path was not looked
-  up in this release. The +5 ps goals are held on each level's sign-off.
+- Flat setup across both levels is +5.1 ps at SS (release 1.2: +12.0 ps),
+  in release 1.3 and 1.4 alike. The path lies inside every tile (a carry
+  chain from `u_s3` into `u_s4`), and flat timing reads it on the router's
+  extraction, 7.4 ps worse than the tile's sign-off extraction
+  (`runs/metal_eco.rst`, Flat setup). A later base of the tile would have
+  to close it; no node change moves it. The +5 ps goals are held on each
+  level's sign-off.
 - Tile sign-off setup is +6.8 ps and hold +7.5 ps, 1.8 and 2.5 ps above the +5 ps goals; the tile's ECO stage aims at +5 ps (its own estimate +5.1 ps setup).
 
 Run records are in `runs/`, with `runs/runs.rst` as the table of runs.
