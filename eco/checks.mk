@@ -82,7 +82,9 @@ $(ECO_XCHECK_BAD)/iqr_node.v: $(ECO)/final.v
 	@mkdir -p $(@D)
 	sed "/spare_g011_04_aoi21x1 (/,/;/ s/\.B(_01198_)/.B(1'b0)/" $< > $@
 	! cmp -s $< $@
+# A report left by an earlier run must not pass for this one.
 eco-xcheck-bad: $(ECO_XCHECK_BAD)/iqr_node.v
+	rm -rf $(ECO_XCHECK_BAD)/iqr_node/xcheck
 	! $(MAKE) node-xcheck CHECKS=$(ECO_XCHECK_BAD) TILE_CHECK_NETLIST=$(TILE)/final.v \
 		NODE_CHECK_NETLIST=$(ECO_XCHECK_BAD)/iqr_node.v NODE_XCHECK="$(ECO_XCHECK)" > $(ECO_XCHECK_BAD)/log.txt 2>&1
 	grep -q "unknown after reset: apb_prdata\[2\]" $(ECO_XCHECK_BAD)/iqr_node/xcheck/result.txt
