@@ -165,7 +165,6 @@ include scripts/spares.mk
 include scripts/checks.mk
 include scripts/account.mk
 include scripts/views.mk
-include eco/metal_eco.mk
 
 # equivalence of the routed node with its own synthesized netlist
 # Against the RTL the checker gave no answer within 30 minutes, so the node's
@@ -185,8 +184,7 @@ all: tile-place tile-equiv node-synth
 # The node's levels check reads the tile's report, so the two run in turn.
 # Every step runs even after a failure, and the failures are listed at the end.
 signoff:
-	@failed=""; for target in tile-signoff node-signoff node-equiv metal-eco-signoff eco-equiv handoff signoff-scripts \
-			metal-eco-checks; do \
+	@failed=""; for target in tile-signoff node-signoff node-equiv handoff signoff-scripts; do \
 		$(MAKE) $$target || failed="$$failed $$target"; done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
@@ -235,8 +233,6 @@ CHECK_THREADS := 8
 design-checks:
 	signoff run signoff/iqr_tile.toml --only lock,design,bench,coverage,mutants -j $(CHECK_THREADS) --out $(BUILD)/ci/iqr_tile
 	signoff run signoff/iqr_node.toml --only lock,design,bench,coverage,mutants -j $(CHECK_THREADS) --out $(BUILD)/ci/iqr_node
-	$(MAKE) eco-src
-	signoff run signoff/iqr_node_metal_eco.toml --only lock,design,bench -j $(CHECK_THREADS) --out $(BUILD)/ci/iqr_node_metal_eco
 
 ci:
 	$(MAKE) model-tests

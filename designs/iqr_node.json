@@ -78,7 +78,7 @@
       "+test=framing",
       "+test=credits",
       "+test=extreme",
-      "+test=stalls +seed=5"
+      "+test=privilege"
     ]
   },
   "spec": "doc/specification.rst",

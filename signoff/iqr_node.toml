@@ -82,6 +82,14 @@ what = "unread_input"
 names = ["apb_pprot", "apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "apb_pstrb[3]"]
 reason = "APB4 signals that the node ignores: no register checks protection, addresses are word aligned, and no register has bits above 16"
 
+# The node bench's second stalls seed. The bench holds twelve runs, the
+# privilege run among them, so this run stands here with the same files.
+[[extra_bench]]
+top = "iqr_node_tb"
+files = ["tb/row_source.sv", "tb/chain_source.sv", "tb/chain_sink.sv", "tb/apb_master.sv", "tb/pass_through_check.sv", "tb/group_count_check.sv", "tb/iqr_node_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=stalls +seed=5"]
+
 # Unit bench of the group counter and its crossing: random clock ratios and
 # a delay of its own on each Gray bit. The last run sends a word every cycle
 # until the count wraps.

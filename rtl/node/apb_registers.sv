@@ -8,6 +8,12 @@
 // chain out. The count arrives as a Gray code and crosses through its own
 // synchronizer and a filter of two equal samples, with no reset on the pclk
 // side, so an APB reset leaves it as it is.
+//
+// From release 1.4 only privileged writes (apb_pprot[0] = 1) change the
+// configuration. Any other write is refused like a write to STATUS: it gets
+// apb_pslverr, changes no register and sends no snapshot. STATUS bit 2,
+// write_refused, records that some write was refused since the last APB
+// reset. apb_pprot[2:1] are not read.
 
 module apb_registers (
   input  logic        pclk,
@@ -100,16 +106,29 @@ module apb_registers (
   logic       group_count_select;
   logic [1:0] offset;
   logic       access_error;
+  logic       unprivileged_write;
   logic       register_write;
+  logic       write_refused;
 
   assign offset = apb_paddr[3:2];
   assign group_count_select = apb_paddr[11:4] == 8'd1 && offset == GROUP_COUNT_OFFSET;
   assign mapped = apb_paddr[11:4] == 8'd0 || group_count_select;
-  assign access_error = !mapped || (apb_pwrite && (group_count_select || offset == STATUS_OFFSET));
+  assign unprivileged_write = apb_pwrite && !apb_pprot[0];
+  assign access_error = !mapped || unprivileged_write || (apb_pwrite && (group_count_select || offset == STATUS_OFFSET));
   assign register_write = apb_psel && apb_penable && apb_active && apb_pwrite && !access_error;
 
   assign apb_pready = apb_active;
   assign apb_pslverr = apb_psel && apb_penable && access_error;
+
+  // A write transfer completes when apb_pready is high, and apb_pready is
+  // apb_active, so the set term needs no apb_active of its own: the
+  // register is held clear while apb_active is low.
+  always_ff @(posedge pclk) begin
+    if (!apb_active)
+      write_refused <= 1'b0;
+    else if (apb_psel && apb_penable && apb_pwrite && access_error)
+      write_refused <= 1'b1;
+  end
 
   // Registers
   logic        control_enable;
@@ -158,7 +177,7 @@ module apb_registers (
         CONTROL_OFFSET: apb_prdata[1:0] = {control_first_node, control_enable};
         NOISE_VARIANCE_OFFSET: apb_prdata[16:0] = noise_variance;
         CHAIN_CREDITS_OFFSET: apb_prdata[5:0] = chain_credits;
-        default: apb_prdata[1:0] = {core_ready_pclk, framing_error_pclk};
+        default: apb_prdata[2:0] = {write_refused, core_ready_pclk, framing_error_pclk};
       endcase
     end
   end
