@@ -1,7 +1,7 @@
 # Node, functional mode (ps, fF)
 
 # clocks
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period 909 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
@@ -79,9 +79,9 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[16]}]
 # clocks. The request, snapshot and status paths into clk are bounded to one
 # core cycle, so the snapshot has settled before the synchronized request
 # takes it.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # The acknowledge and status synchronizers on pclk get the same bound.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # Hold has no meaning between asynchronous clocks.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # The same, from clk into the pclk synchronizers.

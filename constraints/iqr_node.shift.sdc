@@ -45,9 +45,9 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 # clk and pclk crossings
 # No chain crosses between the clocks, but the flops' data pins are still
 # timed while shifting, so the functional crossings keep their bound.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # The same bound into the pclk synchronizers.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # Hold has no meaning between asynchronous clocks.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # The same, from clk into pclk.

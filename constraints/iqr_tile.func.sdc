@@ -1,6 +1,6 @@
 # Tile, functional mode (ps, fF)
 
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period 909 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -30,16 +30,16 @@ set outside [at_mean_arrival clk]
 
 # broadcasts and the other inputs registered at their pins
 set registered [get_ports {rst tile_index* command_* rotation_* coefficient_* load_*}]
-set_input_delay {*}$outside -max 800 $registered
+set_input_delay {*}$outside -max 709 $registered
 set_input_delay {*}$outside -min 40 $registered
 
 # stall, into the clock gates' enables
-set_input_delay {*}$outside -max 750 [get_ports stall]
+set_input_delay {*}$outside -max 659 [get_ports stall]
 set_input_delay {*}$outside -min 40 [get_ports stall]
 
 # terms to the gather
 set terms [get_ports term_*]
-set_output_delay {*}$outside -max 850 $terms
+set_output_delay {*}$outside -max 759 $terms
 set_output_delay {*}$outside -min 0 $terms
 
 # The scan ports join only scan paths at the node, so this mode holds them to

@@ -1,4 +1,4 @@
-# Node: the specification's limits
+# Node at the 1.1 GHz grade: the specification's limits
 kind = "block"
 kit = "asap7"
 
@@ -18,13 +18,13 @@ top_supply_layer = "M9"
 macro_mw.fakeram_256x128 = 3.0
 
 [timing]
-max_delay_ns = 1.0
+max_delay_ns = 0.909
 
-# core clock
+# core clock, 1.1 GHz grade
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 1.0
+period_ns = 0.909
 uncertainty_ns = [0.008, 0.030]
 
 # APB clock, asynchronous to the core clock

@@ -1,4 +1,4 @@
-# Tile partition: the specification's limits
+# Tile partition at the 1.1 GHz grade: the specification's limits
 kind = "block"
 kit = "asap7"
 
@@ -15,13 +15,13 @@ top_layer = "M5"
 top_supply_layer = "M5"
 
 [timing]
-max_delay_ns = 1.0
+max_delay_ns = 0.909
 
-# core clock
+# core clock, 1.1 GHz grade
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 1.0
+period_ns = 0.909
 uncertainty_ns = [0.008, 0.030]
 
 # scan shift

@@ -96,8 +96,8 @@ export PASS_THROUGH_ROWS = 6
 export BROADCAST_WIDTH = 12
 export BROADCAST_SPAN = 30
 export SETUP_MARGIN = 0
-export TILE_STALL_BUDGET = 550
-export TILE_INPUT_BUDGET = 650
+export TILE_STALL_BUDGET = 459
+export TILE_INPUT_BUDGET = 559
 
 # spare cells
 # Groups stand at most SPARE_PITCH um apart in the strips around the array,
