@@ -10,7 +10,6 @@ from pathlib import Path
 from layout_data import Def, kind, lef_macros, netlist_cells
 
 UTILIZATION_TOLERANCE = 1.0
-ASPECT_TOLERANCE = 0.1
 # Global placement leaves cells off the site grid, a few nm past the core edge.
 EDGE_TOLERANCE = 0.01
 ALLOWED_LAYERS = ["M1", "M2", "M3", "M4", "M5"]
@@ -48,6 +47,21 @@ class Report:
         print(f"{'PASS' if passed else 'FAIL'}  {what}: {detail}")
 
 
+def check_fixed_outline(layout, settings, report):
+    """The outline is fixed by coordinates; the netlist must fit it. The
+    rows give the core; where macros cut the rows (the node's SRAM strip),
+    the rows must lie inside the fixed core and reach its other edges."""
+    def shown(values):
+        return ", ".join(f"{value:.3f}" for value in values)
+    die = [float(value) for value in settings["DIE_AREA"].split()]
+    report.check(len(die) == 4 and all(abs(a - b) <= 0.001 for a, b in zip(layout.die, die)),
+                 "die at its fixed coordinates", f"({shown(layout.die)}), DIE_AREA ({shown(die)})")
+    core = [float(value) for value in settings["CORE_AREA"].split()]
+    rows = layout.core()
+    inside = (len(core) == 4 and rows[0] >= core[0] - 0.001 and all(abs(a - b) <= 0.001 for a, b in zip(rows[1:], core[1:])))
+    report.check(inside, "rows on the fixed core", f"rows ({shown(rows)}), CORE_AREA ({shown(core)})")
+
+
 def check_outline(layout, settings, macros, synth, report):
     x0, y0, x1, y1 = layout.core()
     core_area = (x1 - x0) * (y1 - y0)
@@ -58,10 +72,7 @@ def check_outline(layout, settings, macros, synth, report):
                  f"{utilization:.1f}% of a {x1 - x0:.2f} x {y1 - y0:.2f} um core "
                  f"({synth_area:.0f} um2 synthesized), target {target:g}% +- {UTILIZATION_TOLERANCE:g}")
 
-    aspect = (y1 - y0) / (x1 - x0)
-    wanted = float(settings["CORE_ASPECT_RATIO"])
-    report.check(abs(aspect - wanted) <= ASPECT_TOLERANCE, "core aspect ratio",
-                 f"{aspect:.3f}, target {wanted:g} +- {ASPECT_TOLERANCE:g}")
+    check_fixed_outline(layout, settings, report)
 
     placed_area = 0.0
     outside = []
@@ -234,6 +245,7 @@ def check_array(layout, settings, macros, report):
                      f"{min(gaps):.3f} to {max(gaps):.3f} um, limit {limit:g} um")
     x0, y0, x1, y1 = layout.die
     print(f"      die {x1 - x0:.3f} x {y1 - y0:.3f} um, tile {width:.3f} x {height:.3f} um")
+    check_fixed_outline(layout, settings, report)
 
 
 def main():

@@ -1,6 +1,11 @@
 # Node layout settings
 
 # floorplan
+# The outline is release 1.1's, fixed by coordinates (um). The floorplan
+# derives the array and the strips from the tile and SRAM views and stops
+# if they no longer give this outline.
+export DIE_AREA = 0 0 390.42 344.79
+export CORE_AREA = 2.16 2.16 388.26 342.63
 export CORE_MARGIN = 2.16
 export PLACE_SITE = asap7sc7p5t
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R

@@ -70,10 +70,14 @@ puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" \
 puts [format "floorplan: logic %.0f um2, logic column %.3f um (%.1f%% utilized), channels %.3f um across and %.3f um down" \
     $logic_area $logic_width [expr {100 * $logic_area / ($logic_width * $core_height)}] [expr {$tile_pitch_x - $tile_width}] [expr {$tile_pitch_y - $tile_height}]]
 
-# outline
-initialize_floorplan -site $::env(PLACE_SITE) \
-    -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
-    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+# outline, at fixed coordinates, which the derived sizes must give
+set derived [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+foreach value $derived fixed $::env(CORE_AREA) {
+    if {abs($value - $fixed) > 0.001} {
+        error "floorplan: the views give a core of $derived, not the fixed CORE_AREA $::env(CORE_AREA)"
+    }
+}
+initialize_floorplan -site $::env(PLACE_SITE) -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_layers
 

@@ -1,9 +1,12 @@
 # Tile layout settings
 
 # floorplan
+# The outline is release 1.1's, fixed by coordinates (um), so that a larger
+# netlist cannot move it. CORE_UTILIZATION is the start utilization that
+# make check-floorplan expects of the synthesized netlist on this core.
+export DIE_AREA = 0 0 72.219 72.219
+export CORE_AREA = 1.08 1.08 71.118 71.01
 export CORE_UTILIZATION = 58
-export CORE_ASPECT_RATIO = 1
-export CORE_MARGIN = 1.08
 export PLACE_SITE = asap7sc7p5t
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE = 25

@@ -7,9 +7,8 @@ source flow/common/checks.tcl
 
 open_netlist $out/synth.v iqr_tile
 
-# outline
-initialize_floorplan -site $::env(PLACE_SITE) -utilization $::env(CORE_UTILIZATION) \
-    -aspect_ratio $::env(CORE_ASPECT_RATIO) -core_space $::env(CORE_MARGIN)
+# outline, at fixed coordinates
+initialize_floorplan -site $::env(PLACE_SITE) -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_layers
 
