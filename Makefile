@@ -105,7 +105,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.hash
 
 # tile layout
 TILE := $(BUILD)/iqr_tile
-TILE_COMMON := flow/common/setup.tcl flow/common/checks.tcl flow/common/report.tcl flow/common/pins.tcl flow/common/spares.tcl \
+TILE_COMMON := flow/common/setup.tcl flow/common/checks.tcl flow/common/report.tcl flow/common/gap.tcl flow/common/pins.tcl flow/common/spares.tcl \
 	flow/common/scan.tcl flow/tile/config.mk $(iqr_tile_SDC) tools/tools.mk $(REPAIR_SETTINGS_TCL)
 
 $(TILE)/floorplan.hash: $(TILE)/synth.v FORCE

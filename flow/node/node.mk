@@ -9,7 +9,7 @@ TILE_LIB ?= $(TILE)/iqr_tile_ss.lib
 TILE_FAST_LIB ?= $(subst _ss.lib,_ff.lib,$(TILE_LIB))
 
 NODE_VIEWS := $(SRAM_LEF) $(SRAM_LIB) $(TILE_LEF) $(TILE_LIB)
-NODE_COMMON := flow/common/setup.tcl flow/common/checks.tcl flow/common/report.tcl flow/common/pins.tcl flow/common/spares.tcl \
+NODE_COMMON := flow/common/setup.tcl flow/common/checks.tcl flow/common/report.tcl flow/common/gap.tcl flow/common/pins.tcl flow/common/spares.tcl \
 	flow/common/scan.tcl flow/node/config.mk $(wildcard constraints/iqr_node.*.sdc) tools/tools.mk $(REPAIR_SETTINGS_TCL) $(NODE_VIEWS)
 NODE_STAGES := $(NODE)/floorplan.odb $(NODE)/pdn.odb $(NODE)/placed.odb
 

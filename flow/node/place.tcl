@@ -5,6 +5,7 @@ source flow/common/scan.tcl
 source flow/common/checks.tcl
 source flow/common/report.tcl
 source flow/common/spares.tcl
+source flow/common/gap.tcl
 source flow/node/scan.tcl
 source flow/node/tile_nets.tcl
 
@@ -166,6 +167,9 @@ set budget_pins [hold_tile_budgets]
 
 # repair
 repair_design
+# the gap that timing repair has to close, with slews and loads repaired
+estimate_parasitics -placement
+report_gap $out/placed_gap.txt
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 

@@ -5,6 +5,7 @@ source flow/common/scan.tcl
 source flow/common/checks.tcl
 source flow/common/report.tcl
 source flow/common/spares.tcl
+source flow/common/gap.tcl
 
 open_stage pdn
 
@@ -33,6 +34,8 @@ estimate_parasitics -placement
 repair_design_with_scan_enable $::env(SCAN_ENABLE)
 detailed_placement
 estimate_parasitics -placement
+# the gap that timing repair has to close, with slews and loads repaired
+report_gap $out/placed_gap.txt
 repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
 detailed_placement
 optimize_mirroring
