@@ -28,6 +28,11 @@ read_sdc -read_dir $::env(SDC_DIR) $::env(SDC)
 # scan step of the layout.
 set_clock_gating -cells $::env(CLOCK_GATE) -min_bits $::env(CLOCK_GATE_MIN_BITS) -not_behind_gates
 
+# Figures of the layout estimate that differ from the defaults, per level
+if {$::env(ESTIMATE_FIGURES) ne ""} {
+    set_layout_estimate -figures $::env(ESTIMATE_FIGURES)
+}
+
 synthesize -effort $::env(EFFORT) -stages $out/stages
 write_hints $out/hints
 

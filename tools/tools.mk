@@ -6,6 +6,11 @@ EQUIV_VERSION := eqcheck 0.14.0
 
 SYNTH_EFFORT ?= high
 
+# Layout estimate figures of each level (aim: the share of the period that
+# synthesis builds for).
+iqr_tile_SYNTH_FIGURES ?=
+iqr_node_SYNTH_FIGURES ?=
+
 # synthesis: $(call synthesize,LEVEL)
 define synthesize
 	@echo "synthesis: $(1)"
@@ -15,6 +20,7 @@ define synthesize
 	SDC=$($(1)_SDC) SDC_DIR=$(SIGNOFF_HOME) \
 	LEF_FILES="$(LEF_FILES) $($(1)_MACRO_LEFS)" LIB_FILES="$(LIB_FILES) $($(1)_MACRO_LIBS)" \
 	DONT_USE="$(DONT_USE)" CLOCK_GATE=$(CLOCK_GATE) CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) \
+	ESTIMATE_FIGURES="$($(1)_SYNTH_FIGURES)" \
 	gatesyn --run-record $(BUILD)/$(1)/synth_record.json tools/synth.tcl > $(BUILD)/$(1)/synth.log 2>&1 \
 		|| { tail -30 $(BUILD)/$(1)/synth.log; exit 1; }
 	@tools/hooks/check_log.sh synth $(BUILD)/$(1)/synth.log
