@@ -97,7 +97,7 @@ FORCE:
 SYNTH_SETTINGS = $(LIB_FILES) | $(LEF_FILES) | $(DONT_USE) | $(CLOCK_GATE) $(CLOCK_GATE_MIN_BITS) | $(SYNTH_EFFORT)
 
 $(BUILD)/%/synth.hash: FORCE
-	$(call stamp,$@,$($*_RTL) $(foreach dir,$($*_INCLUDES),$(wildcard $(dir)/*.svh)) $($*_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_SETTINGS) $($*_BLACKBOXES) $($*_MACRO_LIBS))
+	$(call stamp,$@,$($*_RTL) $(foreach dir,$($*_INCLUDES),$(wildcard $(dir)/*.svh)) $($*_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_SETTINGS) $($*_BLACKBOXES) $($*_MACRO_LIBS) $($*_SYNTH_FIGURES))
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.hash
 	$(call synthesize,$*)

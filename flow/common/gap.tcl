@@ -35,7 +35,7 @@ proc report_gap {file} {
         lassign $entry pin slack
         puts $channel "path $family"
         with_output_to_variable text {
-            report_checks -to $pin -path_delay max -fields {fanout cap slew} -digits 1
+            report_checks -to $pin -path_delay max -fields {input_pins fanout cap slew} -digits 1
         }
         puts $channel $text
         puts $channel "end_path"
