@@ -9,7 +9,10 @@ folded so far, folds its own eight channel rows into it by Givens
 rotations, and passes the factor on. The last node's consumer reads the
 MMSE equalizer weights from the factor with no back-substitution.
 
-The node runs at 1.0 GHz in ASAP7 at the slow corner (SS, 0.63 V, 100 C).
+The node runs at 1.1 GHz (0.909 ns) in ASAP7 at the slow corner (SS, 0.63
+V, 100 C). This is the speed grade of release 2.0. Releases 1.0 to 1.4 ran
+the same design at 1.0 GHz, and every port behaves in every cycle as in
+release 1.4.
 It is built from a hardened tile, placed 16 times, and a top that holds the
 four SRAM macros, the rotation unit, the sequencer and the link ports.
 Ports, registers and resets are in :doc:`interface`.
@@ -429,7 +432,7 @@ Clocks, resets and modes
      - Period
      - Use
    * - ``clk``
-     - 1.0 ns
+     - 0.909 ns
      - Core, tiles, SRAMs, links, pass-through
    * - ``pclk``
      - 10 ns
@@ -667,10 +670,13 @@ The tile count may be 12 to 16. Sixteen tiles give the count nearest
 400,000 (about 321,000 synthesized, more once placed), so the count stays
 at 16, one tile per user.
 
-The tile's outline follows from its synthesized area at the starting
-utilization of 58%: 2,847 / 0.58 gives about 4,900 um2 of core, a square
-of 70.0 um on the placement grid, and with 1.08 um of margin each side the
-die is 72.2 um square.
+The outlines are release 1.1's and are fixed by coordinates, so that the
+grade drops into the chip's floorplan unchanged. The tile's die is 72.219
+um square and its core runs from (1.08, 1.08) to (71.118, 71.01) um,
+4,897.8 um2. That core was sized from release 1.1's synthesized area at
+the starting utilization of 58%, and it still sets the synthesized tile's
+area: 57% to 59% of the core is 2,792 to 2,890 um2. The node's die is
+390.42 x 344.79 um with a 2.16 um margin.
 
 Port budgets at the tile boundary
 ---------------------------------
@@ -682,22 +688,42 @@ Port budgets at the tile boundary
      - Top
      - Tile
      - Sum
+     - At 1.0 GHz
    * - Stall register to the tile's clock-gate clock pins
-     - 0.55 ns
+     - 0.459 ns
      - 0.25 ns
-     - 0.80 ns
+     - 0.709 ns
+     - 0.55 + 0.25 ns
    * - Broadcasts into the tile
-     - 0.65 ns
+     - 0.559 ns
      - 0.20 ns
-     - 0.85 ns
+     - 0.759 ns
+     - 0.65 + 0.20 ns
    * - Tile ``term_`` outputs to the gather registers
-     - 0.70 ns
+     - 0.609 ns
      - 0.15 ns
-     - 0.85 ns
+     - 0.759 ns
+     - 0.70 + 0.15 ns
 
-Each sum leaves 0.15 ns of the 1.0 ns period for the 100 ps of skew
+The sums leave 0.15 ns of the 0.909 ns period (0.20 ns for the stall) for the 100 ps of skew
 allowed across the levels, clock-path derates, and, for the stall, the
 clock gate's clock arriving about one gate delay ahead of its registers.
+
+The tile's shares stay as they were at 1.0 GHz, and the top gives up the
+whole 91 ps of the shorter period. Every tile input is captured in a
+register beside its pin and every term output leaves a register, so no
+change inside the tile can shorten these paths. The tile's constraints
+therefore set its input delays to 0.909 - 0.20 = 0.709 ns for the
+broadcasts, 0.909 - 0.25 = 0.659 ns for the stall and an output delay of
+0.909 - 0.15 = 0.759 ns on the terms. The node holds the top's shares with
+``TILE_STALL_BUDGET`` (459 ps) and ``TILE_INPUT_BUDGET`` (559 ps). Release
+1.3's flat timing met these paths with 164.5, 125.2 and 424.5 ps to spare
+at 1.0 GHz, which leaves about 74, 34 and 334 ps at the new period before
+any work at the top.
+
+The node's own port budgets are absolute delays of the neighbours and do
+not shrink with our clock: 400 ps on the channel-row input, 500 ps on the
+chain ports and 450 ps on the sample bus, 4 ns on APB.
 
 The budgets also bound the earliest arrival. The top delivers the stall and
 every registered tile input no earlier than 40 ps after the clock at the
