@@ -1,15 +1,16 @@
 #!/usr/bin/env python3
-"""Release 1.4's APB change as a rectification of release 1.3's routed node netlist.
+"""A netlist change as a rectification of the base release's routed netlist.
 
-We simulate both netlists bit-parallel over the APB block, cut at registers,
+We simulate both netlists bit-parallel over one block, cut at registers,
 ports and macro outputs, and list what differs. The patch is a small template
-written from the change, over nets of the old netlist that are found by their
-simulated signature, and it must make the old netlist match the new one on
-every pattern.
+written from the change (a Python file given with --template), over nets of
+the old netlist that are found by their simulated signature, and it must make
+the old netlist match the new one on every pattern.
 """
 
 import argparse
 import gzip
+import importlib.util
 import random
 import re
 import sys
@@ -18,11 +19,6 @@ from pathlib import Path
 
 from check_floorplan import read_settings
 from gate_netlist import Connectivity, NetlistError, expand, read_netlist
-
-BLOCK = "u_apb_registers."
-BLOCK_PORTS = ("apb_prdata", "apb_pslverr", "apb_pready")
-SCAN_ENABLE = "scan_en"
-NEW_REGISTER = BLOCK + "write_refused"
 
 PATTERNS = 65536
 MASK = (1 << PATTERNS) - 1
@@ -243,9 +239,11 @@ def register_key(instance_name):
 class Design:
     """One flat netlist with its cells' functions."""
 
-    def __init__(self, path, cells):
+    def __init__(self, path, cells, block, block_ports):
         self.path = path
         self.cells = cells
+        self.block = block
+        self.block_ports_named = block_ports
         try:
             modules = read_netlist(path)
         except (OSError, NetlistError) as error:
@@ -309,10 +307,10 @@ class Design:
         return self.connectivity.net(bit)
 
     def block_registers(self):
-        return sorted(key for key in self.registers if key.startswith(BLOCK))
+        return sorted(key for key in self.registers if key.startswith(self.block))
 
     def block_ports(self):
-        return [bit for port in BLOCK_PORTS for bit in self.module.bits(port)]
+        return [bit for port in self.block_ports_named for bit in self.module.bits(port)]
 
     # A register's clock is traced back through buffers, inverters and clock
     # gates to a port. The register holds while any gate on the way is off.
@@ -381,16 +379,17 @@ class Patch:
 class Simulation:
     """Values of the nets of a design (and a patch) on the shared patterns."""
 
-    def __init__(self, design, variables, patch=None):
+    def __init__(self, design, variables, template, patch=None):
         self.design = design
         self.variables = variables
+        self.template = template
         self.patch = patch or Patch()
         self.values = {}
         self.depth = {}
 
     def variable(self, name):
         if name not in self.variables:
-            self.variables[name] = random_word(name)
+            self.variables[name] = random_word(name, self.template.block, self.template.seed)
         return self.variables[name]
 
     def input_net(self, instance, pin):
@@ -453,7 +452,7 @@ class Simulation:
             name = self.patch.outputs[net]
             function, _ = self.patch.gates[name]
             if function == "DFFQN":
-                return self.variable(NEW_REGISTER) ^ MASK, 0
+                return self.variable(self.template.new_registers[name]) ^ MASK, 0
             return gate_value(function, values), depth
         source = self.design.driver(net)
         if source is None:
@@ -462,7 +461,9 @@ class Simulation:
                 fail(f"{self.design.path}: net {net} has no driver")
             return self.variable(macro), 0
         if source[0] == "port":
-            return (0 if source[1] == SCAN_ENABLE else self.variable(source[1])), 0
+            if source[1] in self.template.constants:
+                return (MASK if self.template.constants[source[1]] else 0), 0
+            return self.variable(source[1]), 0
         instance, pin = source
         cell = self.design.cell(instance)
         if cell.clock_gate:
@@ -477,9 +478,9 @@ class Simulation:
 
     def next_state(self, key):
         """The register's next value: its D function, or hold while a clock gate is off."""
-        if key == NEW_REGISTER and key not in self.design.registers:
+        if key not in self.design.registers:
             for name, (function, pins) in self.patch.gates.items():
-                if function == "DFFQN":
+                if function == "DFFQN" and self.template.new_registers.get(name) == key:
                     return self.net(pins["D"])
             return None
         instance = self.design.registers[key]
@@ -518,15 +519,15 @@ class Simulation:
 BIASES = (("and", 5), ("and", 3), ("and", 1), ("or", 3), ("or", 5))
 
 
-def random_word(name):
+def random_word(name, block, seed):
     if "[" in name:
         bus = name.split("[")[0]
     else:
-        bus = "registers" if name.startswith(BLOCK) else "ports"
+        bus = "registers" if name.startswith(block) else "ports"
     word = 0
     for chunk in range(PATTERNS // CHUNK):
-        kind, count = random.Random(f"{SEED}:{bus}:{chunk}").choice(BIASES)
-        generator = random.Random(f"{SEED}:{name}:{chunk}")
+        kind, count = random.Random(f"{seed}:{bus}:{chunk}").choice(BIASES)
+        generator = random.Random(f"{seed}:{name}:{chunk}")
         bits = generator.getrandbits(CHUNK)
         for _ in range(count - 1):
             bits = bits & generator.getrandbits(CHUNK) if kind == "and" else bits | generator.getrandbits(CHUNK)
@@ -536,6 +537,8 @@ def random_word(name):
 
 def fanout_nets(design, start):
     """Nets that a net reaches through logic, up to registers."""
+    if start is None:
+        return set()
     seen = {start}
     pending = [start]
     while pending:
@@ -554,21 +557,6 @@ def fanout_nets(design, start):
     return seen
 
 
-# Symbolic nets, as functions of the cut variables
-
-def address_zero(value):
-    zero = MASK
-    for bit in range(4, 12):
-        zero &= value(f"apb_paddr[{bit}]") ^ MASK
-    return zero
-
-
-SYMBOLS = {
-    "transfer": lambda value: value("apb_psel") & value("apb_penable"),
-    "active": lambda value: value(BLOCK + "u_preset_sync.data_out"),
-    "status_read": lambda value: address_zero(value) & value("apb_paddr[3]") & value("apb_paddr[2]"),
-}
-
 # Spare masters for each patch function. OAI21 is an OAI22 with B2 on the
 # group's low tie, because the groups hold no OAI21.
 SPARE_MASTERS = {
@@ -584,7 +572,6 @@ SPARE_MASTERS = {
     "XNOR2": "XNOR2x2_ASAP7_75t_R",
     "DFFQN": "SDFHx1_ASAP7_75t_R",
 }
-PCLK_GROUPS = (6, 10, 12)
 
 
 def buffer_pins(cell):
@@ -619,13 +606,13 @@ def output_buffer(design, port):
 class Points:
     """Nets of the old netlist found by their signature, in either polarity.
 
-    A net that the moved apb_pwrite loads reach changes with the patch, so it
-    is taken only for the old error and read terms, which are meant to change.
+    A net that the moved loads reach changes with the patch, so it is taken
+    only as an anchor, which the template names because it is meant to change.
     A symbol that no single net carries is taken as the AND of a few nets
     that each hold it, picked greedily.
     """
 
-    def __init__(self, simulation, moved_net, anchors):
+    def __init__(self, simulation, moved_net, anchors, symbols):
         self.simulation = simulation
         self.downstream = fanout_nets(simulation.design, moved_net)
         self.clean = defaultdict(list)
@@ -639,7 +626,7 @@ class Points:
             self.every[simulation.values[net]].append(net)
             if net not in self.downstream:
                 self.clean[simulation.values[net]].append(net)
-        self.targets = {symbol: function(simulation.variable) for symbol, function in SYMBOLS.items()}
+        self.targets = {symbol: function(simulation.variable) for symbol, function in symbols.items()}
         self.anchors = dict(anchors)
         self.targets.update({symbol: simulation.values[net] for symbol, net in anchors.items()})
         self.factors = {symbol: self.cover(symbol) for symbol in self.targets}
@@ -730,71 +717,76 @@ class Builder:
         return self.conjunction(self.terms(symbol), polarity)
 
 
-# Release 1.4's template. Every old write enable already holds apb_pwrite, so
-# an apb_pwrite that is low for an unprivileged write corrects them all, and
-# the snapshot's write term with them. Only the error for such a write, the
-# refused-write flag and its read are new terms.
-def build_patch(points, pwrite, pwrite_loads, pslverr_pin, prdata_pin, read_form, prefer_nor):
-    build = Builder(points, prefer_nor)
-    gate = build.patch.gate
-
-    # privileged write in front of every old apb_pwrite load
-    privileged = gate("BUF", name="eco_pprot_buffer", A="apb_pprot[0]")
-    not_privileged_write = gate("NAND2", A=pwrite, B=privileged)
-    pwrite_effective = gate("INV", A=not_privileged_write)
-    for instance, pin in pwrite_loads:
-        build.patch.move(instance, pin, pwrite_effective)
-
-    # pslverr = old term | transfer & pwrite & !pprot[0]
-    # The XNOR2 gives !(pwrite & !pprot[0]) because the effective write lies within pwrite.
-    not_refused = gate("XNOR2", A=pwrite, B=pwrite_effective)
-    pslverr = gate("OAI21", A1=build.net("transfer", False), A2=not_refused, B=build.net("pslverr_old", False))
-    build.patch.move(*pslverr_pin, pslverr)
-
-    # write_refused next = active & (write_refused | pwrite & pslverr)
-    flag_n = "eco_write_refused_qn"
-    not_error_write = gate("NAND2", A=pwrite, B=pslverr)
-    flag_next = gate("AOI21", A1=flag_n, A2=not_error_write, B=build.net("active", False))
-    gate("DFFQN", name="eco_write_refused", D=flag_next, QN=flag_n)
-
-    # prdata[2] = old term | status_read & write_refused
-    terms = build.terms("status_read") + [(None, flag_n)]
-    half = (len(terms) + 1) // 2
-    if read_form == "OAI21":
-        prdata = gate("OAI21", A1=build.conjunction(terms[:half], False), A2=build.conjunction(terms[half:], False),
-                      B=build.net("prdata2_old", False))
-    elif read_form == "NAND2":
-        prdata = gate("NAND2", A=build.net("prdata2_old", False), B=build.conjunction(terms, False))
-    else:
-        prdata = gate("INV", A=gate("AOI21", A1=build.conjunction(terms[:half], True),
-                                    A2=build.conjunction(terms[half:], True), B=build.net("prdata2_old")))
-    build.patch.move(*prdata_pin, prdata)
-    return build
-
-
-READ_FORMS = ("OAI21", "NAND2", "AOI21")
-
 
 def differences(first, second, names):
     return [name for name in names if first.get(name) != second.get(name)]
+
+
+class Template:
+    """The change's own part: the block, its ports, the symbols, and the
+    function that writes the patch from the points.
+
+    A template file sets BLOCK (the prefix of the block's registers), PORTS
+    and the functions prepare(design, simulation) and build(builder, context,
+    form). It may set CONSTANTS (port: 0 or 1), NEW_REGISTERS (patch flop:
+    register of the new netlist), SYMBOLS (name: function of the cut
+    variables), FORMS and SEED. input_buffer, output_buffer, fail and MASK are
+    there for it to use.
+    """
+
+    def __init__(self, path):
+        spec = importlib.util.spec_from_file_location("eco_template", path)
+        if spec is None or not Path(path).is_file():
+            fail(f"missing template {path}")
+        module = importlib.util.module_from_spec(spec)
+        module.input_buffer, module.output_buffer, module.fail, module.MASK = input_buffer, output_buffer, fail, MASK
+        try:
+            spec.loader.exec_module(module)
+        except Exception as error:
+            fail(f"{path}: {type(error).__name__}: {error}")
+        missing = [name for name in ("BLOCK", "PORTS", "prepare", "build") if not hasattr(module, name)]
+        if missing:
+            fail(f"{path} lacks {' '.join(missing)}")
+        self.path = path
+        self.block = module.BLOCK
+        self.ports = tuple(module.PORTS)
+        self.constants = dict(getattr(module, "CONSTANTS", {}))
+        self.new_registers = dict(getattr(module, "NEW_REGISTERS", {}))
+        self.symbols = dict(getattr(module, "SYMBOLS", {}))
+        self.forms = tuple(getattr(module, "FORMS", (None,)))
+        self.seed = getattr(module, "SEED", SEED)
+        self.prepare = module.prepare
+        self.write = module.build
+
+    def build(self, points, context, form, prefer_nor):
+        builder = Builder(points, prefer_nor)
+        self.write(builder, context, form)
+        return builder
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--old", required=True, help="routed netlist of the release in silicon")
     parser.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
+    parser.add_argument("--template", required=True, help="the change's template (Python)")
     parser.add_argument("--lib", nargs="+", required=True, help="the kit's Liberty files")
-    parser.add_argument("--settings", default=str(Path(__file__).resolve().parent.parent / "flow/node/config.mk"),
-                        help="the node's flow settings, for the spare groups")
+    parser.add_argument("--settings", required=True, help="the level's flow settings, for the spare groups")
+    parser.add_argument("--groups", nargs="+", type=int, required=True,
+                        help="numbers of the spare groups that may hold the patch")
     parser.add_argument("--out", required=True, help="patch")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
+    for path in [args.old, args.new, args.settings, *args.lib]:
+        if not Path(path).is_file():
+            fail(f"missing {path}")
+    template = Template(args.template)
     try:
         cells = read_liberty(args.lib)
     except (OSError, ValueError) as error:
         fail(str(error))
-    old, new = Design(args.old, cells), Design(args.new, cells)
+    old = Design(args.old, cells, template.block, template.ports)
+    new = Design(args.new, cells, template.block, template.ports)
     lines = []
 
     def say(text=""):
@@ -803,7 +795,7 @@ def main():
 
     # a. both netlists on the same patterns
     variables = {}
-    old_run, new_run = Simulation(old, variables), Simulation(new, variables)
+    old_run, new_run = Simulation(old, variables, template), Simulation(new, variables, template)
     ports = old.block_ports()
     if ports != new.block_ports() or not ports:
         fail("the block's ports differ between the netlists")
@@ -812,6 +804,7 @@ def main():
     after = new_run.outcomes([key for key in registers if key in new.registers], ports)
     say(f"old: {args.old}")
     say(f"new: {args.new}")
+    say(f"template: {args.template}")
     say(f"{len(old.block_registers())} old and {len(new.block_registers())} new registers of the block, "
         f"{len(ports)} port bits, {len(variables)} free inputs, {PATTERNS} patterns")
 
@@ -823,32 +816,24 @@ def main():
     for name in changed:
         where = "" if name in before and name in after else (" (new only)" if name in after else " (old only)")
         say(f"  {name}{where}")
-    if NEW_REGISTER not in new.registers:
-        fail(f"{args.new} has no register {NEW_REGISTER}")
+    for register in template.new_registers.values():
+        if register not in new.registers:
+            fail(f"{args.new} has no register {register}")
 
     # c. anchors and points in the old netlist
-    pwrite = input_buffer(old, "apb_pwrite")
-    pwrite_loads = sorted((instance.name, pin) for instance, pin in old.loads(pwrite) if instance != "port")
-    outside = [f"{name}/{pin}" for name, pin in pwrite_loads
-               if not any(old.pin_net(old.instances[name], output) in old_run.values
-                          for output, direction in old.cell(old.instances[name]).directions.items()
-                          if direction == "output")]
-    if outside or not pwrite_loads:
-        fail(f"loads of {pwrite} outside the block: {' '.join(outside) or 'none at all'}")
-    pslverr_pin, pslverr_old = output_buffer(old, "apb_pslverr")
-    prdata_pin, prdata_old = output_buffer(old, "apb_prdata[2]")
-    points = Points(old_run, pwrite, {"pslverr_old": pslverr_old, "prdata2_old": prdata_old})
+    context = template.prepare(old, old_run)
+    points = Points(old_run, context.get("moved"), context.get("anchors", {}), template.symbols)
 
-    # d. the cheapest form of the template that the three pclk groups can hold
+    # d. the cheapest form of the template that the groups can hold
     held = Counter()
     for master in read_settings(args.settings).get("SPARE_GROUP", "").split():
-        held[master] += len(PCLK_GROUPS)
+        held[master] += len(args.groups)
     if not held:
         fail(f"{args.settings} has no SPARE_GROUP")
     options = []
-    for form in READ_FORMS:
+    for form in template.forms:
         for prefer_nor in (False, True):
-            build = build_patch(points, pwrite, pwrite_loads, pslverr_pin, prdata_pin, form, prefer_nor)
+            build = template.build(points, context, form, prefer_nor)
             if build.missing:
                 continue
             needed = Counter()
@@ -857,24 +842,23 @@ def main():
             fits = all(count <= held[master] for master, count in needed.items())
             options.append((not fits, sum(needed.values()), len(options), form, prefer_nor, needed, build))
     if not options:
-        build = build_patch(points, pwrite, pwrite_loads, pslverr_pin, prdata_pin, READ_FORMS[0], False)
+        build = template.build(points, context, template.forms[0], False)
         fail(f"points not found in {args.old}: {', '.join(build.missing)}")
     options.sort(key=lambda option: option[:3])
     short, total, _, form, prefer_nor, needed, build = options[0]
     patch = build.patch
 
-    patched_run = Simulation(old, variables, patch)
+    patched_run = Simulation(old, variables, template, patch)
     patched = patched_run.outcomes(registers, ports)
     wrong = differences(patched, after, names)
     disturbed = differences(patched, before, [name for name in names if name not in changed])
 
     say()
-    say(f"buffered apb_pwrite: {pwrite}, {len(pwrite_loads)} loads moved")
-    say(f"apb_pslverr buffer input: {pslverr_old} ({'/'.join(pslverr_pin)})")
-    say(f"apb_prdata[2] buffer input: {prdata_old} ({'/'.join(prdata_pin)})")
+    for note in context.get("notes", []):
+        say(note)
     say()
     say("points (symbol: nets of each factor, true / complement, and candidates of the whole):")
-    for symbol in list(SYMBOLS) + list(points.anchors):
+    for symbol in list(template.symbols) + list(points.anchors):
         counted = f"{len(points.candidates(symbol, True))} / {len(points.candidates(symbol, False))} candidates"
         factors = points.factors[symbol]
         shown = " & ".join(f"({true or '-'} / {complement or '-'})" for true, complement in factors) or "not found"
@@ -882,17 +866,17 @@ def main():
     say()
     say("forms tried (cells, fits the groups): " + ", ".join(
         f"{option[3]}/{'NOR2' if option[4] else 'NAND2'} {option[1]} {'no' if option[0] else 'yes'}" for option in options))
-    say(f"taken: {form} read term, {'NOR2' if prefer_nor else 'NAND2'} first for decodes")
+    say(f"taken: form {form}, {'NOR2' if prefer_nor else 'NAND2'} first for decodes")
 
     say()
-    say("cells needed against groups " + ", ".join(str(group) for group in PCLK_GROUPS) + ":")
+    say("cells needed against groups " + ", ".join(str(group) for group in args.groups) + ":")
     say(f"  {'master':22} {'needed':>6} {'held':>5}")
     for master in sorted(set(needed) | set(held)):
         say(f"  {master:22} {needed[master]:6} {held[master]:5}")
     say(f"  {'total':22} {sum(needed.values()):6} {sum(held.values()):5}")
     say("  by function: " + ", ".join(f"{function} {count}" for function, count in sorted(patch.cells().items())))
     if short:
-        say("  the three groups cannot hold this patch")
+        say("  the groups cannot hold this patch")
 
     say()
     say(f"patched old against new: {len(names)} items, {len(wrong)} differ")
