@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Places the gates of an ECO patch on the node's spare cells and writes the router's edits."""
+"""Places the gates of an ECO patch on a level's spare cells and writes the router's edits."""
 
 import argparse
 import os
@@ -14,8 +14,6 @@ from layout_data import DefNets, lef_macros, lef_pins
 
 SPARE = re.compile(r"^spare_g(\d{3})_(\d{2})_([a-z0-9]+)$")
 TURNED = ("W", "E", "FW", "FE")
-PORT_BUFFER_INPUT = "apb_pprot[0]"
-FLOP_CLOCK = "pclk"
 
 # Pin of the spare master for each patch pin, where they differ. An OAI21 is
 # an OAI22 whose B2 stays on the low tie.
@@ -81,7 +79,7 @@ def pin_places(path, units):
 
 
 class Floor:
-    """Places and connections of the routed node."""
+    """Places and connections of the routed layout."""
 
     def __init__(self, def_path, lefs):
         try:
@@ -149,13 +147,16 @@ def manhattan(first, second):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--patch", required=True)
-    parser.add_argument("--def", dest="def_file", required=True, help="the routed node DEF")
-    parser.add_argument("--settings", required=True, help="the node's flow settings (config.mk)")
+    parser.add_argument("--def", dest="def_file", required=True, help="the routed DEF of the base")
+    parser.add_argument("--settings", required=True, help="the level's flow settings (config.mk)")
     parser.add_argument("--lef", nargs="+", default=os.environ.get("LEF_FILES", "").split(),
                         help="the kit's LEFs (default: $LEF_FILES)")
     parser.add_argument("--out-assignment", required=True)
     parser.add_argument("--out-rewire", required=True)
     parser.add_argument("--reach", type=float, default=30.0, help="um from a gate's connections")
+    parser.add_argument("--port-buffers", nargs="*", default=[],
+                        help="input ports that a patch BUF buffers as the port's own buffer, placed nearest the pin")
+    parser.add_argument("--flop-clock", help="the port whose clock a spare flop must take, needed for a patch flop")
     args = parser.parse_args()
 
     if not args.lef:
@@ -167,6 +168,8 @@ def main():
     if "SPARE_TIE_LOW" not in settings or "SPARE_GROUP" not in settings:
         fail(f"{args.settings} lacks SPARE_GROUP or SPARE_TIE_LOW")
     gates, moves = read_patch(args.patch)
+    if any(function == "DFFQN" for function, _ in gates.values()) and not args.flop_clock:
+        fail(f"{args.patch} has a flop, and no --flop-clock is given")
     floor = Floor(args.def_file, args.lef)
     components = floor.layout.components
 
@@ -198,7 +201,7 @@ def main():
             if floor.net_of.get((name, "D")) != low:
                 continue
             source, inversions = floor.clock_source(name)
-            if source != FLOP_CLOCK or inversions % 2:
+            if source != args.flop_clock or inversions % 2:
                 continue
         elif cell.startswith("TIE"):
             continue
@@ -258,14 +261,17 @@ def main():
 
     assignment = {}
 
-    # The buffer of apb_pprot[0] is the port's own input buffer, so it takes
-    # the free BUFx3 nearest the pin, whatever its loads.
-    buffers = [gate for gate, (function, pins) in gates.items() if function == "BUF" and pins.get("A") == PORT_BUFFER_INPUT]
-    for gate in buffers:
-        pin = floor.ports.get(PORT_BUFFER_INPUT)
+    # A port buffer is the port's own input buffer, so it takes the free
+    # buffer nearest the pin, whatever its loads.
+    for port in args.port_buffers:
+        buffers = [gate for gate, (function, pins) in gates.items() if function == "BUF" and pins.get("A") == port]
+        pin = floor.ports.get(def_name(port))
         if pin is None:
-            fail(f"{args.def_file} has no pin {PORT_BUFFER_INPUT}")
-        assignment[gate] = take(gate, [(manhattan(pin, floor.centre(spare)), spare) for spare in free[master(gate)]])
+            fail(f"{args.def_file} has no pin {port}")
+        if not buffers:
+            fail(f"{args.patch} has no BUF on {port}")
+        for gate in buffers:
+            assignment[gate] = take(gate, [(manhattan(pin, floor.centre(spare)), spare) for spare in free[master(gate)]])
 
     # the rest, those with most fixed connections first
     order = list(gates)
@@ -322,7 +328,8 @@ def main():
 
     print(f"{len(gates)} gates on spares, {len(moved)} pins moved, {len(edits)} edits")
     print(f"distance: for an existing net the nearest of its pins, for a patch net the farthest, "
-          f"largest over the gate's nets (Manhattan, cell centres); {PORT_BUFFER_INPUT} buffer to the pin")
+          f"largest over the gate's nets (Manhattan, cell centres)"
+          + "".join(f"; {port} buffer to the pin" for port in args.port_buffers))
     for line in rows:
         print("  " + line.replace("\t", "  "))
     if beyond:
