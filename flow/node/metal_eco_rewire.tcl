@@ -1,7 +1,10 @@
-# Metal-only ECO: the patch's connections on release 1.3's final node database
+# Metal-only ECO: the patch's connections on the base release's final database
 
 source flow/common/setup.tcl
 
+foreach name {ECO_START ECO_REWIRE} {
+    if {![info exists ::env($name)] || ![file isfile $::env($name)]} { error "rewire: $name names no file" }
+}
 read_db $::env(ECO_START)
 set block [ord::get_db_block]
 set cells [llength [$block getInsts]]

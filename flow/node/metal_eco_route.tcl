@@ -59,6 +59,9 @@ puts "route: $held nets held as special wires, [llength $touched] to route, $cle
 
 # Touched nets stay on M2 to ECO_TOP_LAYER, so that the masks above it
 # keep their shapes. A pin above that range is still reached by a via.
+if {![info exists ::env(ECO_TOP_LAYER)] || [[ord::get_db_tech] findLayer $::env(ECO_TOP_LAYER)] eq "NULL"} {
+    error "route: ECO_TOP_LAYER names no layer of the technology"
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set layer_nets $touched
 set layer_range $::env(MIN_ROUTING_LAYER)-$::env(ECO_TOP_LAYER)
