@@ -268,8 +268,9 @@ groups to both levels for later metal-only ECOs.
        and M4 through the gap between the SRAMs. Its only M6 shapes are
        the via's landing and a 92 nm stub on the pin, so ``[frozen]``
        keeps M6 to M9 with ``apb_pprot[0]`` as the one exception.
-     - ``frozen`` of ``iqr_node_metal_eco``; ``make eco-stages`` lists
-       the shapes of each layer
+     - ``frozen`` of ``iqr_node_metal_eco``. ``make eco-stages`` left main
+       with release 1.4's configuration; ``eco-scripts-bad`` shows the
+       layer count failing on a via that it cannot read
    * - ME-2
      - A patch taken as whole cones, as in release 1.2, needs the
        ``GROUP_COUNT`` parity tree again for ``apb_prdata[2]``, far more
@@ -282,7 +283,9 @@ groups to both levels for later metal-only ECOs.
        APB reset and the address decode. 14 cells, tabulated against the
        36 of groups 6, 10 and 12 before mapping.
      - ``make eco-equiv`` (the ECO'd netlist against the patched copy's
-       synthesis); ``check-eco-points-bad``
+       synthesis) and ``check-eco-points-bad`` left main with release
+       1.4's configuration. ``eco-scripts-bad`` keeps the derivation's
+       bad case, a base netlist with one NAND2 turned into a NOR2
    * - ME-3
      - ``apb_pprot[0]`` has no port buffer in release 1.3, because nothing
        read it, and sign-off's electrical check wants one at every port.
@@ -296,8 +299,9 @@ groups to both levels for later metal-only ECOs.
      - low
      - An OAI21 is mapped onto an OAI22 whose B2 stays on the group's low
        tie.
-     - ``make eco-check-spares`` reads every pin that the assignment
-       leaves on its tie
+     - ``make eco-check-spares`` left main with release 1.4's
+       configuration. ``eco-scripts-bad`` fails an unused inverter's
+       input taken off its tie
    * - ME-5
      - A first wording both refused an unprivileged write and gave it
        release 1.3's response.
@@ -313,7 +317,8 @@ groups to both levels for later metal-only ECOs.
        ``u_s3`` into ``u_s4``). Flat timing and the tile read it on the
        router's parasitics, 7.4 ps worse than the tile's sign-off
        extraction. A metal-only change of the node cannot move it.
-     - ``make eco-flat-timing``; ``runs/metal_eco.rst``
+     - ``make eco-flat-timing``, which left main with release 1.4's
+       configuration; ``runs/metal_eco.rst``
    * - ME-7
      - The spare check treats every spare as unused, so it would fail the
        ECO'd layout or have to be switched off.
@@ -321,5 +326,7 @@ groups to both levels for later metal-only ECOs.
      - ``check_spares.py --assignment`` reads the ECO's assignment: the
        spares in use are exactly those listed and wired as listed, and
        every other spare is still tied and unchanged.
-     - ``make eco-check-spares``; ``eco-check-spares-bad`` (a pin on
-       another net, an unlisted spare input off its tie)
+     - ``make eco-check-spares`` and ``eco-check-spares-bad`` left main
+       with release 1.4's configuration. ``eco-scripts-bad`` keeps both
+       bad cases (a pin on another net, an unlisted spare input off its
+       tie)

@@ -403,8 +403,10 @@ the README.
        frozen setting. Seen to fail on the tile's LEF with ``clk`` moved
        1 um north (``compare-lef-bad``)
 
-Release 1.4's metal-only ECO adds three checks, run by ``make
-metal-eco-checks`` on the ECO'd node with the checks above:
+Release 1.4's metal-only ECO added three checks, run by ``make
+metal-eco-checks`` on the ECO'd node with the checks above. Their
+targets left main with release 1.4's configuration, which builds from
+commit 51a24d6:
 
 .. list-table::
    :header-rows: 1
@@ -439,6 +441,21 @@ The reset check on the ECO'd node reads ``STATUS`` throughout (it holds
 ``write_refused``, must be known after the APB reset. It was known 24 ns
 into the reset, and ``eco-xcheck-bad`` shows the check failing on a copy
 of the netlist whose ``write_refused`` never clears.
+
+The ECO scripts stay for the next metal-only change of any base. ``make
+eco-scripts`` runs each of them on a tile-sized case of a few ASAP7
+cells with two spare groups and compares its output with the expected
+file. ``make eco-scripts-bad`` runs six bad cases, each one edit away
+from a good input, and every one must fail. The derivation fails on the
+base netlist with one NAND2 turned into a NOR2 (one item unlike the new
+netlist), and the mapping on a patch with a third NAND2, which the two
+groups cannot hold. The splice fails on the router's copy of a touched
+net that lacks one of its pins, and the layer count on a via that
+neither the DEF nor the technology LEF defines. The spare check with the
+assignment fails on a listed pin put on another net and on an unused
+inverter's input taken off its tie, each on its own item alone. A case
+counts only when its script exits non-zero with the expected message, so
+a crash or a missing kit file fails the target.
 
 Each was seen to fail on a bad input: a cut or crossed chain, a wrong
 length or polarity, untied test enables, an unreset control output, pins
