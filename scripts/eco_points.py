@@ -514,7 +514,7 @@ class Simulation:
 
 # Patterns: in each chunk the bits of one bus share a strong bias, and so do
 # the single-bit ports and the single-bit registers, so that a wide compare (an
-# address equal to zero, say) or a whole APB write comes true often enough. A
+# address equal to zero, say) or a whole bus write comes true often enough. A
 # bias is made by an AND or an OR of several fair words (AND of five gives 1/32).
 BIASES = (("and", 5), ("and", 3), ("and", 1), ("or", 3), ("or", 5))
 
