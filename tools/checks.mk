@@ -10,3 +10,11 @@ define simulate
 	@poppy sim -nospecify --threads $(THREADS) --top $(1) $(2) $(foreach model,$(CELL_MODELS),-v $(model)) \
 		> $(3) 2>&1 || { tail -20 $(3); exit 1; }
 endef
+
+# RTL run in four states: $(call simulate_rtl,TOP,ARGUMENTS,LOG). ARGUMENTS
+# holds the sources, include folders, file lists and plusargs. A run that
+# ends in $fatal, $error or a failed assertion exits non-zero.
+define simulate_rtl
+	@echo "simulation: $(1)"
+	@poppy sim --threads $(THREADS) --top $(1) $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef
