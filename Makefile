@@ -163,6 +163,7 @@ $(BUILD)/early/iqr_node.pass: $(BUILD)/early/iqr_node.hash
 include flow/node/node.mk
 include scripts/spares.mk
 include scripts/checks.mk
+include scripts/lockstep.mk
 include scripts/account.mk
 include scripts/views.mk
 
