@@ -166,6 +166,7 @@ include scripts/checks.mk
 include scripts/lockstep.mk
 include scripts/account.mk
 include scripts/views.mk
+include eco/scripts.mk
 
 # equivalence of the routed node with its own synthesized netlist
 # Against the RTL the checker gave no answer within 30 minutes, so the node's
