@@ -6,7 +6,7 @@ LOCKSTEP_SEED := 1
 LOCKSTEP_TILE_CYCLES := 1000000
 LOCKSTEP_NODE_GROUPS := 100
 LOCKSTEP_ROTATION_ROWS := 4000
-LOCKSTEP_RUNS := tile node rsqrt rotation
+LOCKSTEP_RUNS := tile node rsqrt rotation first_node
 
 # The runs read the RTL under LOCKSTEP_RTL and write under LOCKSTEP_OUT, so
 # that lockstep-bad can point them at a changed copy.
@@ -21,6 +21,8 @@ LOCKSTEP_tile_ARGS = $(LOCKSTEP_MODELS) $(call lockstep_new,iqr_tile) -f $(LOCKS
 	tests/lockstep/tile_lockstep.sv +cycles=$(LOCKSTEP_TILE_CYCLES)
 LOCKSTEP_node_ARGS = -I $(LOCKSTEP_RTL)/node $(LOCKSTEP_MODELS) $(call lockstep_new,iqr_node) -f $(LOCKSTEP_BASE)/base.f \
 	tests/lockstep/node_lockstep.sv +groups=$(LOCKSTEP_NODE_GROUPS)
+LOCKSTEP_first_node_ARGS = -I $(LOCKSTEP_RTL)/node $(LOCKSTEP_MODELS) $(call lockstep_new,iqr_node) \
+	-f $(LOCKSTEP_BASE)/base.f tests/lockstep/first_node_lockstep.sv
 LOCKSTEP_rsqrt_ARGS = -I $(LOCKSTEP_RTL)/node +incdir+$(LOCKSTEP_BASE)/rtl/node $(LOCKSTEP_RTL)/node/rsqrt.sv \
 	$(LOCKSTEP_BASE)/rtl/node/rsqrt_base.sv tests/lockstep/rsqrt_lockstep.sv
 LOCKSTEP_rotation_ARGS = -I $(LOCKSTEP_RTL)/node +incdir+$(LOCKSTEP_BASE)/rtl/node $(LOCKSTEP_RTL)/node/rsqrt.sv \
