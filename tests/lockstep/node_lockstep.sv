@@ -381,6 +381,19 @@ module node_lockstep;
     return complete_groups;
   endfunction
 
+  // An idle period is accepted only in the state of finding LS-1 of the design
+  // review, in both nodes. The core holds first_node, and either the oldest
+  // group waits for factors from the discarded chain input, or chain words
+  // taken while the core held CONTROL's reset value set the framing error.
+  `define LS1_STATE(node) \
+    (node.u_sequencer.config_first_node === 1'b1 \
+     && ((node.u_sequencer.feed_state === 2'd2 && node.u_sequencer.feed_from_seed === 1'b0) \
+         || node.u_sequencer.framing_error === 1'b1))
+
+  function automatic bit known_idle();
+    return `LS1_STATE(dut) && `LS1_STATE(base);
+  endfunction
+
   task automatic segment(input int target);
     longint start = groups_sent();
     // Only a core reset clears a framing error.
@@ -400,12 +413,13 @@ module node_lockstep;
         last_words = out_words_total;
         last_progress = cycle;
       end
-      // Both nodes can sit idle with rows buffered after resets that overlap
-      // (seen after a core and an APB reset together in first-node mode). The
-      // chain-wide reset brings them back, and the run goes on, counting it.
+      // A first node can sit idle with rows buffered when its core took
+      // CONTROL's reset value after a reset (finding LS-1). The chain-wide
+      // reset brings it back, and the run goes on, counting it.
       if (cycle - last_progress > STALL_LIMIT) begin
         $display("lockstep %s: no chain output for %0d clk cycles at cycle %0d (rows %0d, first_node %b), core reset",
                  name, STALL_LIMIT, cycle, rows_taken, first_node);
+        if (!known_idle()) $fatal(1, "lockstep %s: idle at cycle %0d in a state other than LS-1", name, cycle);
         if (++idle_recoveries > 5) $fatal(1, "lockstep %s: too many idle periods", name);
         core_reset();
         last_progress = cycle;
