@@ -330,3 +330,25 @@ groups to both levels for later metal-only ECOs.
        with release 1.4's configuration. ``eco-scripts-bad`` keeps both
        bad cases (a pin on another net, an unlisted spare input off its
        tie)
+   * - LS-1
+     - A first node idles for good with rows buffered. Its core takes
+       ``CONTROL``'s reset value (``first_node`` clear) in two legal orders:
+       ``rst_n`` rising before ``presetn`` after both resets, and a rewrite
+       that starts with ``NOISE_VARIANCE`` after an APB reset alone. A
+       group that completes in that window is bound to the chain input
+       (``feed_from_seed`` clear). Once ``first_node`` is set again the
+       chain input is discarded, so the group never gets its factor.
+       ``enable``, the credits and ``start_rounds[6]`` all allow a start,
+       but ``feed_delivered`` stays 0 and only a core reset leaves the
+       state. The interface gives no rule for a change of ``first_node``
+       with groups buffered, and by its words (``enable``, Channel-row
+       input) the group should be seeded and started.
+     - medium
+     - None in the RTL, because release 1.4 idles in the same cycles and
+       every port must match it. Software sets ``first_node`` while
+       ``rst_n`` is held low, in the order of the integration notes
+       (Credits), and writes ``CONTROL`` first after an APB reset. The
+       interface needs that rule under Configuration transfer.
+     - ``make lockstep-first_node``: both orders idle for 20,000 cycles in
+       both nodes, and the usual order and a core reset send. The node
+       lockstep run accepts an idle period only in this state
