@@ -154,7 +154,13 @@ node-routed-picture: runs/iqr_node.png
 FLAT := $(BUILD)/checks/flat
 FLAT_NODE := $(NODE)
 FLAT_RUNS := ss_func ff_func ss_shift ff_shift
-FLAT_INPUTS := $(FLAT_NODE)/final.v $(FLAT_NODE)/final.spef $(TILE)/final.v $(TILE)/final.spef
+# Parasitics are sign-off's own extraction of each level, one file a corner,
+# so that flat timing and each level's sign-off read the same wires. The
+# router's extraction read 7.4 ps worse on release 1.3's worst flat path.
+FLAT_EXTRACTION := $(BUILD)/signoff
+flat_spef = $(FLAT_EXTRACTION)/$(1)/parasitics/$(2).spef
+FLAT_INPUTS := $(FLAT_NODE)/final.v $(TILE)/final.v \
+	$(foreach level,iqr_node iqr_tile,$(foreach corner,SS FF,$(call flat_spef,$(level),$(corner))))
 FLAT_LEFS := $(LEF_FILES) $(SRAM_LEF)
 CLOCK_INSERTION := $(shell sed -n 's/^export CLOCK_INSERTION = *//p' flow/node/config.mk)
 INSERTION_TOLERANCE := 10
@@ -173,8 +179,8 @@ $(FLAT)/%.txt: export TIMING_LEFS = $(FLAT_LEFS)
 $(FLAT)/%.txt: export TIMING_LIBS = $(if $(filter ss_%,$*),$(LIB_FILES),$(FAST_LIB_FILES)) $(SRAM_LIB)
 $(FLAT)/%.txt: export TILE_NETLIST = $(TILE)/final.v
 $(FLAT)/%.txt: export NODE_NETLIST = $(FLAT_NODE)/final.v
-$(FLAT)/%.txt: export TILE_SPEF = $(TILE)/final.spef
-$(FLAT)/%.txt: export NODE_SPEF = $(FLAT_NODE)/final.spef
+$(FLAT)/%.txt: export TILE_SPEF = $(call flat_spef,iqr_tile,$(if $(filter ss_%,$*),SS,FF))
+$(FLAT)/%.txt: export NODE_SPEF = $(call flat_spef,iqr_node,$(if $(filter ss_%,$*),SS,FF))
 
 FLAT_CHECK = python3 scripts/check_flat_timing.py --tiles 16 --insertion $(or $(CLOCK_INSERTION),missing) \
 	--insertion-tolerance $(INSERTION_TOLERANCE) --max-skew $(MAX_SKEW) --earliest $(or $(TILE_MIN_INPUT_DELAY),missing)
