@@ -169,9 +169,9 @@ module rotation_unit (
 
   // reciprocal square root
   logic signed [4:0] exponent;
-  logic [15:0]       mantissa;
+  logic [3:0][15:0]  mantissa;
 
-  rsqrt u_rsqrt (
+  rsqrt #(.COPIES(4)) u_rsqrt (
     .clk           (clk),
     .rst           (rst),
     .stall         (stall),
@@ -238,11 +238,15 @@ module rotation_unit (
   end
 
   // mantissa products, by byte of the mantissa
-  logic signed [8:0] mantissa_high;
-  logic signed [8:0] mantissa_low;
+  logic signed [8:0] real_mantissa_high;
+  logic signed [8:0] real_mantissa_low;
+  logic signed [8:0] imag_mantissa_high;
+  logic signed [8:0] imag_mantissa_low;
 
-  assign mantissa_high = {1'b0, mantissa[15:8]};
-  assign mantissa_low = {1'b0, mantissa[7:0]};
+  assign real_mantissa_high = {1'b0, mantissa[2][15:8]};
+  assign real_mantissa_low = {1'b0, mantissa[2][7:0]};
+  assign imag_mantissa_high = {1'b0, mantissa[3][15:8]};
+  assign imag_mantissa_low = {1'b0, mantissa[3][7:0]};
 
   logic [43:0]        stage10_norm_square_high;
   logic [43:0]        stage10_norm_square_low;
@@ -255,14 +259,14 @@ module rotation_unit (
 
   always_ff @(posedge clk) begin
     if (!stall) begin
-      stage10_norm_square_high <= stage9_norm_square * mantissa[15:8];
-      stage10_norm_square_low <= stage9_norm_square * mantissa[7:0];
-      stage10_norm_high <= stage9_norm * mantissa[15:8];
-      stage10_norm_low <= stage9_norm * mantissa[7:0];
-      stage10_real_high <= stage9_real * mantissa_high;
-      stage10_real_low <= stage9_real * mantissa_low;
-      stage10_imag_high <= stage9_imag * mantissa_high;
-      stage10_imag_low <= stage9_imag * mantissa_low;
+      stage10_norm_square_high <= stage9_norm_square * mantissa[0][15:8];
+      stage10_norm_square_low <= stage9_norm_square * mantissa[0][7:0];
+      stage10_norm_high <= stage9_norm * mantissa[1][15:8];
+      stage10_norm_low <= stage9_norm * mantissa[1][7:0];
+      stage10_real_high <= stage9_real * real_mantissa_high;
+      stage10_real_low <= stage9_real * real_mantissa_low;
+      stage10_imag_high <= stage9_imag * imag_mantissa_high;
+      stage10_imag_low <= stage9_imag * imag_mantissa_low;
     end
   end
 

@@ -3,7 +3,9 @@
 // and refine it with one Newton step. The exponent leaves one cycle ahead of
 // the mantissa, so that a user can align its own operands to it in the cycle
 // where the last stage finishes.
-module rsqrt (
+module rsqrt #(
+  parameter int COPIES = 1
+) (
   input  logic              clk,
   input  logic              rst,
   input  logic              stall,
@@ -11,7 +13,7 @@ module rsqrt (
   input  logic [35:0]       operand,
   output logic signed [4:0] exponent,
   output logic              result_valid,
-  output logic [15:0]       mantissa
+  output logic [COPIES-1:0][15:0] mantissa
 );
 
   localparam int LATENCY = 6;
@@ -166,9 +168,13 @@ module rsqrt (
   assign refined = stage5_seed + 16'(stage5_correction >>> 17);
   assign refined_tie = stage5_correction[16:0] == 17'h0;
 
+  // A user with many products takes copies of the result register, so
+  // that each copy's Booth selects drive only its own products.
   always_ff @(posedge clk) begin
     if (!stall) begin
-      mantissa <= {refined[15:1], refined[0] & !refined_tie};
+      for (int copy = 0; copy < COPIES; copy++) begin
+        mantissa[copy] <= {refined[15:1], refined[0] & !refined_tie};
+      end
     end
   end
 
