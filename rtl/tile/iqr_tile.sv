@@ -215,9 +215,19 @@ module iqr_tile (
 
   // Write ports, from later stages (declared with the stages below).
   /* verilator lint_off UNUSEDSIGNAL */
-  control_t s6_control_q, s7_control_q;  // x write: op and slot; F write: slot and entry
+  control_t s6_control_q;  // x write: op and slot
   /* verilator lint_on UNUSEDSIGNAL */
   entry_t   s6_cross_q, s7_factor_q;
+
+  // F write selects, one for each slot and entry, decoded with the valid
+  // bit a stage ahead. Only the stall then stands between a register and
+  // the F column's clock-gate enables, whose budget is the tightest in the
+  // tile. Like the valid bits, they load whenever the tile runs.
+  logic [1:0][15:0] write_select_d, write_select_q;
+
+  iqr_tile_reg #(.W(32), .CLEAR(1'b1)) u_write_select (
+    .clk, .scan_en, .enable(run), .clear(rst_q), .d(write_select_d), .q(write_select_q)
+  );
 
   for (genvar s = 0; s < 2; s++) begin : slot
     // The copy to active at entry 0 reads pending before a same-cycle coefficient write.
@@ -246,7 +256,7 @@ module iqr_tile (
     for (genvar j = 0; j < 16; j++) begin : entry
       iqr_tile_reg #(.W(36)) u_factor (
         .clk, .scan_en, .clear(1'b0),
-        .enable(run && stage_valid[7] && s7_control_q.slot == 1'(s) && s7_control_q.entry == 4'(j)),
+        .enable(run && write_select_q[s][j]),
         .d(s7_factor_q), .q(factor_q[s][j])
       );
     end
@@ -446,12 +456,19 @@ module iqr_tile (
   assign s6_control_q = s6_q.control;
   assign s6_cross_q   = s6_q.x;
 
+  always_comb begin
+    write_select_d = '0;
+    if (stage_valid[6]) begin
+      write_select_d[s6_q.control.slot][s6_q.control.entry] = 1'b1;
+    end
+  end
+
   // ---------------------------------------------------------------------------------
   // Stage 7: x written (above); the entry that F keeps and the term uses; unload entry
   // ---------------------------------------------------------------------------------
 
   typedef struct packed {
-    control_t control;
+    logic [1:0] op;
     entry_t   factor;       // written to F[slot][entry] and used for the term
     lane_t    coefficient;
     lane_t    unload;       // rotated entry in link format
@@ -465,7 +482,7 @@ module iqr_tile (
   assign takes_load = s6_q.control.op == OP_LOAD || s6_q.control.op == OP_UNLOAD_LOAD;
 
   assign s7_d = '{
-    control:     s6_q.control,
+    op:          s6_q.control.op,
     factor:      takes_load ? loaded : s6_q.factor,
     coefficient: s6_q.coefficient,
     unload:      '{im: to_link(s6_q.factor.im), re: to_link(s6_q.factor.re)}
@@ -475,7 +492,6 @@ module iqr_tile (
     .clk, .scan_en, .enable(run && stage_valid[6]), .clear(1'b0), .d(s7_d), .q(s7_q)
   );
 
-  assign s7_control_q = s7_q.control;
   assign s7_factor_q  = s7_q.factor;
 
   // ---------------------------------------------------------------------------------
@@ -509,7 +525,7 @@ module iqr_tile (
   s8_t s8_d, s8_q;
 
   assign s8_d = '{
-    op:      s7_q.control.op,
+    op:      s7_q.op,
     fre_hre: times_halves(s7_q.factor.re, s7_q.coefficient.re),
     fim_him: times_halves(s7_q.factor.im, s7_q.coefficient.im),
     fim_hre: times_halves(s7_q.factor.im, s7_q.coefficient.re),
