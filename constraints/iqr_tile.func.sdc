@@ -43,8 +43,12 @@ set_output_delay {*}$outside -max 759 $terms
 set_output_delay {*}$outside -min 0 $terms
 
 # The scan ports join only scan paths at the node, so this mode holds them to
-# the node's budget for its other ports.
+# the node's budget for its other ports. Each scan input comes from a node
+# port through the node's repeaters or from the tile's own scan output, no
+# earlier than 40 ps after the clock, like the broadcasts. From 0 ps the
+# tile put 155 ps of hold cells behind its scan inputs, which the node's
+# scan paths then lacked at setup.
 set_input_delay {*}$outside -max 500 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_input_delay {*}$outside -min 40 [get_ports scan_in*]
 set_output_delay {*}$outside -max 500 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -24,6 +24,6 @@ set inputs [get_ports {rst stall tile_index* command_* rotation_* coefficient_* 
 set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 40 $inputs
 set_input_delay {*}$outside -max 4000 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_input_delay {*}$outside -min 40 [get_ports scan_in*]
 set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

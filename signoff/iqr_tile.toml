@@ -19,7 +19,7 @@ sdc = ["constraints/iqr_tile.shift.sdc"]
 [[timing.port]]
 name = ["rst", "tile_index*", "command_*", "rotation_*", "coefficient_*", "load_*"]
 modes = ["func"]
-input_ns = [0.04, 0.8]
+input_ns = [0.04, 0.709]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -27,7 +27,7 @@ load_ff = 4.0
 [[timing.port]]
 name = ["stall"]
 modes = ["func"]
-input_ns = [0.04, 0.75]
+input_ns = [0.04, 0.659]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -35,12 +35,20 @@ load_ff = 4.0
 [[timing.port]]
 name = ["term_*"]
 modes = ["func"]
-output_ns = [0.0, 0.85]
+output_ns = [0.0, 0.759]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 # The scan ports join only scan paths at the node, so in this mode they get
-# the node's budget for its other ports.
+# the node's budget for its other ports. Scan inputs arrive no earlier than
+# 40 ps, from the node's repeaters or the tile's own scan outputs.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.04, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
@@ -52,6 +60,13 @@ load_ff = 4.0
 # the node's repeaters in scan shift
 [[timing.port]]
 name = ["rst", "tile_index*", "command_*", "rotation_*", "coefficient_*", "load_*", "stall"]
+modes = ["shift"]
+input_ns = [0.04, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_in*"]
 modes = ["shift"]
 input_ns = [0.04, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
