@@ -8,7 +8,7 @@ SYNTH_EFFORT ?= high
 
 # Layout estimate figures of each level (aim: the share of the period that
 # synthesis builds for).
-iqr_tile_SYNTH_FIGURES ?= aim 0.955
+iqr_tile_SYNTH_FIGURES ?= aim 0.975
 iqr_node_SYNTH_FIGURES ?= aim 0.85
 
 # synthesis: $(call synthesize,LEVEL)
