@@ -99,12 +99,12 @@ files = ["tb/apb_master.sv", "tb/group_count_check.sv", "tb/group_count_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4 +wrap"]
 
-# Power and area goals of release 1.1, kept with the spare cells of release
-# 1.3. Release 1.0 drew 217.5 mW on the workload, and the top's cells took
-# 12,309.4 um2.
+# Power at 1.1 GHz: release 1.3's 203.2 mW at 1.0 GHz is 223.5 mW for the
+# same energy a group, and the grade may add 4% for its faster cells. The
+# top's cell area keeps release 1.1's goal.
 [[goal]]
 figure = "power_mw"
-max = 206
+max = 232
 
 [[goal]]
 figure = "cell_area_um2"

@@ -87,16 +87,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement, and the RTL only declares the ports with scan_out tied low"
 
-# Power and area goals of release 1.1, kept with the spare cells of release
-# 1.3. Release 1.0 drew 10.01 mW on the workload, and its cells took
-# 3,520.9 um2.
+# Power at 1.1 GHz: release 1.3's 9.60 mW at 1.0 GHz is 10.56 mW for the
+# same energy a group, and the grade may add 4% for its faster cells.
 [[goal]]
 figure = "power_mw"
-max = 9.7
+max = 11.0
 
+# Cell area within 75.5% of the 4,897.8 um2 core.
 [[goal]]
 figure = "cell_area_um2"
-max = 3520.9
+max = 3700
 
 # A metal-only ECO on this base starts from these margins.
 [[goal]]
