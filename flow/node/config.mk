@@ -44,9 +44,10 @@ export PDN_TOP_PITCH = 7.2
 # static drop, typical corner
 export SUPPLY_VOLTS = 0.7
 export IR_LIMIT_PCT = 2.0
+# The SRAMs have no power in their views: 3 mW each is the specification's
+# assumption. The tiles draw the power that the tile's sign-off measured on
+# its workload (make passes it from that run's report).
 export SRAM_POWER_MW = 3.0
-# The tile's power on its own sign-off workload
-export TILE_POWER_MW = 8
 export BUMP_PITCH = 30
 export BUMP_SIZE = 16
 

@@ -21,6 +21,10 @@ set_pdnsim_net_voltage -net VDD -voltage $supply
 
 # The SRAMs and tiles have no power in their views, so they draw their
 # budgets, spread over their supply pins.
+if {![string is double -strict $::env(TILE_POWER_MW)]} {
+    error "ir: no measured tile power ($::env(TILE_POWER_MW))"
+}
+puts "ir: tiles at $::env(TILE_POWER_MW) mW each, SRAMs at $::env(SRAM_POWER_MW) mW each
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     switch [[$inst getMaster] getName] {

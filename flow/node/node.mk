@@ -98,11 +98,14 @@ $(NODE)/placed_congestion.txt: $(NODE)/placed.odb flow/common/congestion.tcl
 	@grep -E "$(CONGESTION_LINES)" $(NODE)/placed_congestion.log | tee $@
 $(NODE)/placed_congestion.txt: private LIB_FILES += $(SRAM_LIB) $(TILE_LIB)
 
-# static drop at the bumps, typical corner
-$(NODE)/placed_ir.txt: $(NODE)/placed.odb flow/node/ir.tcl
+# static drop at the bumps, typical corner, with each tile drawing the power
+# that the tile's sign-off measured
+TILE_REPORT := $(BUILD)/signoff/iqr_tile/report.json
+$(NODE)/placed_ir.txt: $(NODE)/placed.odb flow/node/ir.tcl $(TILE_REPORT)
 	$(call layout,iqr_node,flow/node/ir.tcl,placed,_ir)
 	@grep "^ir:" $(NODE)/placed_ir.log | tee $@
 $(NODE)/placed_ir.txt: private LIB_FILES += $(SRAM_LIB) $(TILE_LIB)
+$(NODE)/placed_ir.txt: export TILE_POWER_MW = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(TILE_REPORT) 2>/dev/null || echo missing)
 
 # sign-off of constraints and taps on the placed node
 $(NODE)/early.pass: $(NODE)/placed.def $(wildcard constraints/iqr_node.*.sdc) signoff/iqr_node.toml signoff/iqr_node.limits.toml
