@@ -18,3 +18,7 @@ define simulate_rtl
 	@echo "simulation: $(1)"
 	@poppy sim --threads $(THREADS) --top $(1) $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 endef
+
+# A script on a layout database in the router's session, one thread:
+# $(call odb_session,SCRIPT,ENVIRONMENT,LOG). The status is the script's.
+odb_session = env $(2) laypnr -no_splash -threads 1 -exit $(1) > $(3) 2>&1
