@@ -99,6 +99,7 @@ dict for {group pins} $spare_groups {
         if {$miss < $best_miss} { set best_miss $miss; set best_cell [$buffer getMaster] }
     }
     $buffer swapMaster $best_cell
+    $buffer setDoNotTouch 1
     puts [format "cts: spare group %s by %s beside %s, %.1f um away, %.1f ps from its registers" $group \
         [$best_cell getName] [$leaf getName] [ord::dbu_to_microns [lindex $nearest 1]] $best_miss]
 }
