@@ -195,7 +195,8 @@ ROUTED_CHECKS := $(BUILD)/checks/routed
 signoff-scripts:
 	@failed=""; for target in flat-timing check-floorplan check-node-floorplan slvt-share cell-account \
 			check-timing-views check-timing-views-bad check-abstract check-abstract-bad check-flat-timing-bad \
-			check-spares check-spares-bad compare-lef compare-lef-bad; do \
+			check-spares check-spares-bad check-spares-dont-touch check-spares-dont-touch-bad compare-lef compare-lef-bad \
+			lockstep lockstep-bad eco-scripts eco-scripts-bad; do \
 		$(MAKE) $$target || failed="$$failed $$target"; done; \
 	$(MAKE) -k netlist-checks CHECKS=$(ROUTED_CHECKS) TILE_CHECK_NETLIST=$(TILE)/final.v \
 		NODE_CHECK_NETLIST=$(NODE)/final.v || failed="$$failed netlist-checks"; \
@@ -246,6 +247,10 @@ ci:
 	$(MAKE) check-tile-spares-placed
 	$(MAKE) tile-scan-sim
 	$(MAKE) tile-xcheck
+	$(MAKE) lockstep
+	$(MAKE) lockstep-bad
+	$(MAKE) eco-scripts
+	$(MAKE) eco-scripts-bad
 
 clean:
 	rm -rf $(TILE) $(BUILD)/iqr_node $(BUILD)/early
