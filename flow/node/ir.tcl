@@ -24,7 +24,7 @@ set_pdnsim_net_voltage -net VDD -voltage $supply
 if {![string is double -strict $::env(TILE_POWER_MW)]} {
     error "ir: no measured tile power ($::env(TILE_POWER_MW))"
 }
-puts "ir: tiles at $::env(TILE_POWER_MW) mW each, SRAMs at $::env(SRAM_POWER_MW) mW each
+puts "ir: tiles at $::env(TILE_POWER_MW) mW each, SRAMs at $::env(SRAM_POWER_MW) mW each"
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     switch [[$inst getMaster] getName] {
