@@ -87,3 +87,21 @@ node-scan-sim: $(NODE_CHECKS)/scan.pass
 tile-xcheck: $(TILE_CHECKS)/xcheck.pass
 node-xcheck: $(NODE_CHECKS)/xcheck.pass
 netlist-checks: tile-scan-sim tile-xcheck node-scan-sim node-xcheck
+
+# Worst slack by stage and interface, before repair at placement and on the
+# routed layout with sign-off's extraction at SS
+GAP := $(BUILD)/checks/gap
+GAP_LEVELS := iqr_tile iqr_node
+$(GAP)/%_final.txt: $(BUILD)/%/final.odb $(BUILD)/signoff/%/parasitics/SS.spef flow/common/gap_final.tcl flow/common/gap.tcl
+	@mkdir -p $(@D)
+	$(call layout,$*,flow/common/gap_final.tcl,final,_gap)
+$(GAP)/%_final.txt: export GAP_SPEF = $(BUILD)/signoff/$*/parasitics/SS.spef
+$(GAP)/%_final.txt: export GAP_REPORT = $@
+$(GAP)/iqr_node_final.txt: private LIB_FILES += $(SRAM_LIB) $(TILE_LIB)
+
+.PHONY: gap-tables
+gap-tables: $(foreach level,$(GAP_LEVELS),$(GAP)/$(level)_final.txt $(BUILD)/$(level)/placed_gap.txt)
+	@for level in $(GAP_LEVELS); do for stage in placed final; do \
+		file=$$( [ $$stage = placed ] && echo $(BUILD)/$$level/placed_gap.txt || echo $(GAP)/$${level}_final.txt ); \
+		echo "== $$level $$stage"; python3 scripts/gap_table.py $$level $$file --limit $$( [ $$stage = placed ] && echo -45 || echo 0 ) \
+			| tee $(GAP)/$${level}_$${stage}_table.txt; done; done
