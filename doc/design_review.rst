@@ -348,7 +348,100 @@ groups to both levels for later metal-only ECOs.
        every port must match it. Software sets ``first_node`` while
        ``rst_n`` is held low, in the order of the integration notes
        (Credits), and writes ``CONTROL`` first after an APB reset. The
-       interface needs that rule under Configuration transfer.
+       rule stands in :doc:`interface` under Configuration transfer.
      - ``make lockstep-first_node``: both orders idle for 20,000 cycles in
        both nodes, and the usual order and a core reset send. The node
        lockstep run accepts an idle period only in this state
+   * - R1
+     - Release 1.4's bench dropped the second ``stalls`` seed for the
+       privilege run, because a bench holds twelve runs.
+     - low
+     - The seed runs again as an extra bench of the node's sign-off with
+       the same files (``+test=stalls +seed=5``), beside the twelve runs
+       of the bench.
+     - Node sign-off ``bench``: 16 runs pass, the extra one among them
+   * - R2
+     - Flat timing read the router's extraction of the tile, the tile's
+       sign-off its own; release 1.3's worst flat path read 7.4 ps worse
+       in flat timing.
+     - medium
+     - Flat timing reads the parasitics that each level's sign-off run
+       extracted, one file a corner, so both judge the same wires.
+     - ``make flat-timing`` in ``make signoff``, after both sign-off runs
+   * - R3
+     - Release 1.4's ECO'd database lost ``dont_touch`` on its spares when
+       it was read back from its DEF.
+     - medium
+     - A check reads each level's final database. It found the node's 54
+       spare clock buffers without ``dont_touch`` (they are added with the
+       tree), which now take it when they are sized.
+     - ``make check-spares-dont-touch`` (330 of 330 tile spares, 866 of
+       866 top spares) and ``check-spares-dont-touch-bad`` (one spare
+       cleared in a copy fails)
+   * - SG-1
+     - The tile's port budgets are absolute (0.80, 0.75 and 0.85 ns) and
+       closed at 1.0 GHz with about 5 ps to spare. Kept, they miss by 64
+       to 86 ps at 0.909 ns, and every input is captured at its pin.
+     - high
+     - The tile keeps its shares (0.20, 0.25 and 0.15 ns) and the top
+       gives up the 91 ps: 0.709, 0.659 and 0.759 ns at the tile,
+       ``TILE_STALL_BUDGET`` 459 ps and ``TILE_INPUT_BUDGET`` 559 ps at the
+       node (:doc:`specification`, Port budgets at the tile boundary).
+     - Tile sign-off ``sdc`` and ``slack`` with these budgets; flat timing
+       of the DR-8 paths
+   * - SG-2
+     - Slack after repair hides the RTL's gap, since repair closes to its
+       own margin.
+     - medium
+     - Placement writes every endpoint's slack before ``repair_timing``;
+       the gate was -45 ps before repair and 0 ps after the tree. The tile
+       met the first (-14.4 ps); the node did not (broadcasts -269.8 ps,
+       rotation unit -197.4 ps) and met the second (0.0 ps, worst
+       endpoint +15.5 ps).
+     - ``runs/speed_grade.rst``; ``make gap-tables``
+   * - SG-3
+     - The tile's outline followed its synthesized area at 58%, so a
+       larger netlist would move the outline.
+     - high
+     - Both floorplans take die and core as fixed coordinates
+       (``DIE_AREA``, ``CORE_AREA``); the node stops if its views no longer
+       give that core. The tile's start utilization is checked against 58%
+       +- 1 on the fixed core.
+     - ``make check-floorplan`` (58.7%) and ``check-node-floorplan``;
+       ``make compare-lef`` (0 differences) and ``compare-lef-bad``
+   * - SG-4
+     - Power goals carried over from release 1.1 left the grade 1.3%.
+     - medium
+     - From release 1.3's measured energy a group plus 4%: 232 mW for the
+       node and 11.0 mW for the tile.
+     - Sign-off ``goals`` (tile 10.821 mW)
+   * - SG-5
+     - Random node groups reach a rounding tie of the rsqrt about once in
+       131,072 operands, so a broken tie would pass the node lockstep.
+     - high
+     - The rsqrt runs in lockstep over every mantissa, and every rounding
+       of the rotation unit and the tile gets directed ties and
+       saturation.
+     - ``make lockstep`` and ``lockstep-bad`` (both tie plants caught)
+   * - SG-6
+     - The tile's area goal was stated against the die, not the core.
+     - low
+     - 3,700 um2, 75.5% of the 4,897.8 um2 core.
+     - Tile sign-off ``goals`` (3,487.9 um2)
+   * - SG-7
+     - Added registers change the scan chains' lengths.
+     - medium
+     - :doc:`integration` (Release 2.0) gives the new lengths and
+       polarities.
+     - ``make netlist-checks`` (17 chains shifted)
+   * - SG-8
+     - A missed period cannot be released as pending.
+     - medium
+     - Both levels close at 0.909 ns; nothing is pending.
+     - Release sign-off runs of both levels
+   * - SG-9
+     - The node's own drop estimate gave each tile 8 mW.
+     - low
+     - Each tile draws the power that the tile's sign-off measured; the
+       SRAMs' 3 mW is labelled as the specification's assumption.
+     - ``make node-ir``

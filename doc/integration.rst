@@ -454,13 +454,12 @@ scan chains. With ``scan_en`` high every flop takes its scan input and
 every clock gate is open. Chains 0 to 15 shift on ``clk`` and chain 16 on
 ``pclk``, both with a 10 ns period (``constraints/iqr_node.shift.sdc``).
 Chain ``k`` enters at ``scan_in[k]``, runs through the four chains of
-``u_tile_k`` (970, 971, 970 and 971 flops) and then through 841 or 842 of
+``u_tile_k`` (977, 977, 977 and 978 flops) and then through 844 or 845 of
 the top's registers, and leaves at ``scan_out[k]``. Chain 16 holds the APB
 registers.
 
 The lengths come from the chain trace of the scan check
-(``scripts/scan_chains.py`` on the final netlists of release 1.3, the
-working tree's layouts that the release run rebuilt byte for byte):
+(``scripts/scan_chains.py`` on the final netlists of release 2.0):
 
 .. list-table::
    :header-rows: 1
@@ -469,23 +468,23 @@ working tree's layouts that the release run rebuilt byte for byte):
      - Clock
      - Flops
      - Output
-   * - 0 to 14
+   * - 0 to 15, but 5, 10 and 15
      - ``clk``
-     - 4,724
+     - 4,754
      - true
-   * - 15
+   * - 5, 10 and 15
      - ``clk``
-     - 4,723
+     - 4,753
      - inverted
    * - 16
      - ``pclk``
-     - 130
-     - true
+     - 133
+     - inverted
 
 An inverted chain has an odd number of inversions along it and delivers
 the complement of what was shifted in, which the chip's patterns must
 allow for. A full load takes as many shift cycles as the longest chain,
-4,724.
+4,754.
 
 The project's scan check (``make netlist-checks``) is a shift simulation of
 the final netlists without cell delays. It shifts patterns through every
@@ -593,6 +592,64 @@ its outline and every pin's shapes are equal to release 1.1's.
 The scan chains keep their lengths and polarities: the spare flop that
 holds ``write_refused`` (in group 10) stays on chain 16, and its scan
 output, QN, already drove the chain.
+
+Release 2.0
+-----------
+
+Release 2.0 is the node's 1.1 GHz speed grade: ``clk`` runs at 0.909 ns
+at SS, 0.63 V, 100 C. It replaces release 1.4 with no change at the chip's
+top but the clock and the scan chain lengths. Every port behaves as in
+release 1.4 in every cycle, privileged writes included (:doc:`interface`).
+The outline, the pins and their order, the routing layers, the power
+grid's pins and the 595 ps insertion delay are release 1.1's, so the grade
+drops into a floorplan and clock plan made for releases 1.1 to 1.4. The
+port budgets at the node's edge keep their absolute delays (400 ps on the
+channel-row input, 500 ps on the chain ports and scan, 450 ps on the
+sample bus, 4 ns on APB), and the ``pclk`` crossings are bounded to 0.909
+ns. Every view is new, from layouts built again from the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 2.0
+   * - GDS, DEF, netlists, SPEF
+     - both levels rebuilt from the RTL
+   * - Timing models (SS, TT, FF)
+     - written again, each corner in a session of its own; they agree
+       with the netlists within 0.96 ps on all 56 node slacks (scan, setup
+       in shift mode at SS) and 0.54 ps on the tile's 32
+   * - Abstracts
+     - written again; the outline and every pin's shapes of both are
+       equal to release 1.1's (``make compare-lef``, 0 differences)
+   * - Constraints
+     - ``clk`` at 909 ps and the crossings' bound at 909 ps; port budgets
+       as before
+
+The view figures are from ``make check-timing-views`` and ``make
+compare-lef`` on the working tree's layouts of release 2.0.
+
+The tile gained 27 registers (the F write selects), and the rotation unit
+48 (copies of the rsqrt's result), so every chain is longer. From the chain
+trace of the scan check on the final netlists of release 2.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Release 1.3 and 1.4
+     - Release 2.0
+   * - Tile chains 0 to 3
+     - 970, 971, 970, 971
+     - 977, 977, 977, 978; 0 to 2 inverted, 3 true
+   * - 0 to 15
+     - 4,724, true; 15: 4,723, inverted
+     - 4,754, true; 5, 10 and 15: 4,753, inverted
+   * - 16 (``pclk``)
+     - 130, true
+     - 133, inverted
+
+A full load now takes 4,754 shift cycles.
 
 Open items
 ----------

@@ -8,6 +8,13 @@ and row formats, the resets, and the outcome wherever two requests meet on
 one register or resource. The tile's own ports are at the end, because the
 node's integrators never see them.
 
+Release 2.0 is the node's 1.1 GHz speed grade (``clk`` at 0.909 ns). Every
+port of the node and of the tile behaves as in release 1.4 in every cycle:
+from either reset, under stall, backpressure and credits, with the same
+latencies, the same throughput of 256 cycles a group and the same
+privileged configuration writes. Only logic between registers changed, and
+registers were added only as copies or decodes of existing ones.
+
 Ports
 -----
 
@@ -366,6 +373,15 @@ holds a mixture of two writes.
 * The chain-out credit count is loaded from the first snapshot after each
   core reset and counts from there. Later writes to ``CHAIN_CREDITS`` take
   effect at the next core reset.
+* ``first_node`` must be set while ``rst_n`` is held low, and after an APB
+  reset ``CONTROL`` must be written first. A group whose rows complete
+  while the core holds ``first_node`` clear waits for its factor on the
+  chain input. On a first node that input is discarded once ``first_node``
+  is set, so the node stays idle with rows buffered until a core reset.
+  The snapshot taken at the end of a core reset carries ``CONTROL``'s
+  reset value if ``rst_n`` rises before the register is written, and so
+  does the snapshot of a ``NOISE_VARIANCE`` write that follows an APB
+  reset. Every release behaves this way.
 
 Group count
 ~~~~~~~~~~~
@@ -381,7 +397,7 @@ count did not hold. Reads are exact in these terms:
 * Latency: a read includes every group whose word 63 was on
   ``chain_out`` 6 ``pclk`` cycles or more before the ``pclk`` edge that
   ends the read's access phase. In general the bound is 5 ``pclk`` cycles
-  plus 2 ``clk`` cycles plus the crossing's 1 ns; at the nominal clocks
+  plus 2 ``clk`` cycles plus the crossing's 0.909 ns; at the nominal clocks
   that is under 6 ``pclk`` cycles. A read never includes a group whose
   word 63 was not yet on ``chain_out`` at that edge.
 * A read returns a value that the count held within that window, never a

@@ -146,9 +146,8 @@ a saturating count.
 Release 1.4 bench
 ~~~~~~~~~~~~~~~~~
 
-Release 1.4's bench is the node bench with ``eco/release_1_4.patch``
-applied (``make eco-src``), run by the ECO's sign-off configuration and by
-CI. Every configuration write of the existing runs is privileged: the
+Release 1.4's change is folded into the RTL and the bench from release
+2.0 on, so this is now the node bench itself. Every configuration write of the existing runs is privileged: the
 APB requester takes a protection for each transfer, and by default a write
 gets a random ``apb_pprot`` with bit 0 set. The bench's model of
 ``STATUS`` holds ``write_refused``, set by every refused write and cleared
@@ -163,8 +162,10 @@ itself worked in the simulator but not in Verilator, which let a
 back-to-back read's setup phase reach the slave at the edge that should
 end the write before it, so the write was lost.
 
-The run ``privilege`` replaces the second ``stalls`` seed, because the
-bench allows twelve runs. It checks:
+The run ``privilege`` took the place of the second ``stalls`` seed in
+release 1.4, because the bench allows twelve runs. From release 2.0 that
+seed runs again as an extra bench of the node's sign-off, with the same
+files (``+test=stalls +seed=5``). The privilege run checks:
 
 * reads of every register and three unmapped addresses at all eight
   protection values leave ``write_refused`` clear;
@@ -192,6 +193,79 @@ sends a snapshot, with ``apb_pprot[1]`` read in place of bit 0, with a
 core reset that clears ``write_refused``, and with the flag set two
 cycles late. A flag set one cycle late passes, since the earliest read of
 ``STATUS`` ends two edges after the refused write.
+
+Lockstep with the base RTL
+--------------------------
+
+The 1.1 GHz grade changes logic between registers, but every port of the
+tile and of the node must keep release 1.4's value in every cycle. We
+check this by simulating the working RTL beside the base RTL of commit
+162b192, the commit that folded release 1.4's change, on the same
+stimulus. ``scripts/lockstep_base.py`` takes the base copy from git and
+renames each of its modules (suffix ``_base``), so that both compile into
+one run; the SRAM and clock-gate models are shared. Every output is
+compared in four states in every cycle, so an X on one side is a
+difference, and a run stops at the first difference with the port, the
+cycle and both values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+     - Size
+     - Time
+   * - tile
+     - random legal commands, loads and coefficients, short and long
+       stalls, stall with commands, ``rst`` in mid-traffic; operands at the
+       extremes, powers of two and values with cleared low bits
+     - 1,000,000 cycles
+     - 5 s
+   * - node
+     - rows, chain input and withheld chain-out credits, APB reads and
+       writes of every register at every ``pprot``, core and APB resets in
+       mid-traffic, a framing error, both modes
+     - 152 groups
+     - 5 s
+   * - rsqrt
+     - every mantissa in [2^16, 2^18) at exponents 0 to 9, every operand
+       from 64 to 65,535, the largest operands, stalls and resets
+     - 196,608 mantissas, 314,010 cycles
+     - 2 s
+   * - rotation unit
+     - directed rows: full scale, ties of the energy rounding, powers of
+       two, cleared low bits, zeros, small and random values
+     - 4,000 rows
+     - 1 s
+   * - first node
+     - the orders of resets and ``CONTROL`` writes of design review LS-1,
+       with the chain input tied low
+     - 42,767 cycles
+     - 4 s
+
+The tile run counts, in the base tile, the ties and saturations of
+``round_saturate16``, ``to_link`` and ``round12`` and fails with fewer than
+100 of any; the last run saw 14,723, 66,447 and 14,364 ties and 120,929
+and 29,004 saturations. The rotation unit run does the same for the
+energy, norm, cosine and sine ties and the G and cosine clamps, with a
+floor of 20 (5,566, 113, 259 and 3,655 ties; 3,392 and 3,965 clamps). The
+rsqrt's final rounding has a tie term that no legal mantissa reaches in
+the rsqrt run, so a change there would not be seen; we did not prove that
+it is unreachable.
+
+``make lockstep`` runs all five. ``make lockstep-bad`` plants two one-bit
+tie changes in copies of the RTL (ties to odd in the tile's
+``round_saturate16``, ties rounded up in the rsqrt's product p) and passes
+only when each is caught by its own run: the tile change by the tile, node
+and first-node runs, the rsqrt change by the rsqrt and rotation unit runs.
+Both targets are part of CI and of ``make signoff``. On the released RTL
+every run passes. While the rotation unit's copies of the mantissa were
+written, the run caught a product that had lost its sign (a concatenation
+made it unsigned) at cycle 18, before any other check ran.
+
+The node run accepts one kind of idle period, after 50,000 quiet cycles,
+only if both nodes are in the state of design review LS-1, and fails after
+more than five.
 
 Tile bench
 ----------
