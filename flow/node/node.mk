@@ -160,10 +160,18 @@ FLAT_RUNS := ss_func ff_func ss_shift ff_shift
 # Parasitics are sign-off's own extraction of each level, one file a corner,
 # so that flat timing and each level's sign-off read the same wires. The
 # router's extraction read 7.4 ps worse on release 1.3's worst flat path.
+# Sign-off's node extraction writes no net for the 20 unread APB inputs,
+# which the netlist leaves open, and the timer then reports their pins as
+# not found; a copy gives each an empty net, as the router's extraction does.
 FLAT_EXTRACTION := $(BUILD)/signoff
 flat_spef = $(FLAT_EXTRACTION)/$(1)/parasitics/$(2).spef
+FLAT_NODE_SPEF = $(FLAT)/iqr_node_$(1).spef
 FLAT_INPUTS := $(FLAT_NODE)/final.v $(TILE)/final.v \
-	$(foreach level,iqr_node iqr_tile,$(foreach corner,SS FF,$(call flat_spef,$(level),$(corner))))
+	$(foreach corner,SS FF,$(call flat_spef,iqr_tile,$(corner)) $(call FLAT_NODE_SPEF,$(corner)))
+
+$(FLAT)/iqr_node_%.spef: $(FLAT_EXTRACTION)/iqr_node/parasitics/%.spef $(FLAT_NODE)/final.v scripts/spef_open_ports.py
+	@mkdir -p $(@D)
+	python3 scripts/spef_open_ports.py --netlist $(FLAT_NODE)/final.v --module iqr_node --spef $< --out $@
 FLAT_LEFS := $(LEF_FILES) $(SRAM_LEF)
 CLOCK_INSERTION := $(shell sed -n 's/^export CLOCK_INSERTION = *//p' flow/node/config.mk)
 INSERTION_TOLERANCE := 10
@@ -183,7 +191,7 @@ $(FLAT)/%.txt: export TIMING_LIBS = $(if $(filter ss_%,$*),$(LIB_FILES),$(FAST_L
 $(FLAT)/%.txt: export TILE_NETLIST = $(TILE)/final.v
 $(FLAT)/%.txt: export NODE_NETLIST = $(FLAT_NODE)/final.v
 $(FLAT)/%.txt: export TILE_SPEF = $(call flat_spef,iqr_tile,$(if $(filter ss_%,$*),SS,FF))
-$(FLAT)/%.txt: export NODE_SPEF = $(call flat_spef,iqr_node,$(if $(filter ss_%,$*),SS,FF))
+$(FLAT)/%.txt: export NODE_SPEF = $(call FLAT_NODE_SPEF,$(if $(filter ss_%,$*),SS,FF))
 
 FLAT_CHECK = python3 scripts/check_flat_timing.py --tiles 16 --insertion $(or $(CLOCK_INSERTION),missing) \
 	--insertion-tolerance $(INSERTION_TOLERANCE) --max-skew $(MAX_SKEW) --earliest $(or $(TILE_MIN_INPUT_DELAY),missing)
