@@ -71,9 +71,12 @@ export ECO_HOLD_MARGIN = 5
 export TILE_INPUT_MARGIN = 7
 
 # clock tree
-# The tile's own insertion (TILE_CLOCK_MIN to TILE_CLOCK_MAX, in ps) is the
-# late arrival at its registers at SS, from its clk pin, on the routed tile's
-# extracted wires.
+# The tile's own insertion (TILE_CLOCK_MIN to TILE_CLOCK_MAX, in ps) is what
+# the node's tree allows for behind each tile's clk pin, so that the tiles'
+# registers arrive with the top's. With release 1.3's 135 to 153 ps, flat
+# timing on sign-off's extraction put the grade's tiles 13.3 ps ahead of the
+# top's registers (580.8 against 594.1 ps) and the mean over every pin 11.8
+# ps under 595, so both move down by 13 ps.
 export CLOCK_INSERTION = 595
 # The routed tree comes out 27 to 50 ps faster on extracted wires than the
 # placement estimate gives, so the root delay aims 30 ps higher, and routing
@@ -90,8 +93,8 @@ export SRAM_CLOCK_WIRE = 0.3
 export SRAM_CLOCK_REACH = 40
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 60
-export TILE_CLOCK_MIN = 135
-export TILE_CLOCK_MAX = 153
+export TILE_CLOCK_MIN = 122
+export TILE_CLOCK_MAX = 140
 export CTS_SETUP_MARGIN = 10
 export HOLD_MARGIN = 10
 
