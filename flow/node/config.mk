@@ -73,10 +73,10 @@ export TILE_INPUT_MARGIN = 7
 # clock tree
 # The tile's own insertion (TILE_CLOCK_MIN to TILE_CLOCK_MAX, in ps) is what
 # the node's tree allows for behind each tile's clk pin, so that the tiles'
-# registers arrive with the top's. With release 1.3's 135 to 153 ps, flat
-# timing on sign-off's extraction put the grade's tiles 13.3 ps ahead of the
-# top's registers (580.8 against 594.1 ps) and the mean over every pin 11.8
-# ps under 595, so both move down by 13 ps.
+# registers arrive with the top's. The grade's tiles ran 13 ps ahead of the
+# top in flat timing with release 1.3's 135 to 153 ps, because their pin
+# buffers could not slow the pins enough; with more buffers allowed and 122
+# to 140 ps they came out 19 ps behind, so the figures are 141 to 159 ps.
 export CLOCK_INSERTION = 595
 # The routed tree comes out 27 to 50 ps faster on extracted wires than the
 # placement estimate gives, so the root delay aims 30 ps higher, and routing
@@ -93,8 +93,12 @@ export SRAM_CLOCK_WIRE = 0.3
 export SRAM_CLOCK_REACH = 40
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 60
-export TILE_CLOCK_MIN = 122
-export TILE_CLOCK_MAX = 140
+export TILE_CLOCK_MIN = 141
+export TILE_CLOCK_MAX = 159
+# A tile pin more than TILE_CLOCK_TOLERANCE ps early gets up to
+# TILE_CLOCK_BUFFERS more buffers in front of it.
+export TILE_CLOCK_TOLERANCE = 8
+export TILE_CLOCK_BUFFERS = 2
 export CTS_SETUP_MARGIN = 10
 export HOLD_MARGIN = 10
 

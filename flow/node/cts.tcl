@@ -214,8 +214,42 @@ foreach inst [$block getInsts] {
         if {$miss < $best_miss} { set best_miss $miss; set best_cell [$buffer getMaster] }
     }
     $buffer swapMaster $best_cell
-    puts [format "cts: %s by %s, %.1f ps from its target" [$inst getName] [$best_cell getName] $best_miss]
+
+    # A tile whose pin stays early with the slowest leaf buffer gets more
+    # buffers in front of its pin, each sized the same way. The grade's
+    # tile has 13 ps less insertion of its own than release 1.3's, and its
+    # pins came out up to 43 ps early with one buffer.
+    set added 0
+    while {$tile_target - [pin_arrival $tile_pin] > $::env(TILE_CLOCK_TOLERANCE) && $added < $::env(TILE_CLOCK_BUFFERS)} {
+        set name [string cat [$inst getName] _clock_delay_ $added]
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(CLOCK_DELAY_SIZES) 0]] $name]
+        set delayed [odb::dbNet_create $block ${name}_net]
+        $delayed setSigType CLOCK
+        set pin_term [$inst findITerm clk]
+        set feed [$pin_term getNet]
+        $pin_term disconnect
+        [$delay findITerm A] connect $feed
+        [$delay findITerm Y] connect $delayed
+        $pin_term connect $delayed
+        lassign [$pin_term getAvgXY] found x y
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        set best_cell [$delay getMaster]
+        estimate_parasitics -placement
+        set best_miss [expr {abs([pin_arrival $tile_pin] - $tile_target)}]
+        foreach cell $::env(CLOCK_DELAY_SIZES) {
+            $delay swapMaster [[ord::get_db] findMaster $cell]
+            estimate_parasitics -placement
+            set miss [expr {abs([pin_arrival $tile_pin] - $tile_target)}]
+            if {$miss < $best_miss} { set best_miss $miss; set best_cell [$delay getMaster] }
+        }
+        $delay swapMaster $best_cell
+        incr added
+    }
+    puts [format "cts: %s by %s and %d more, %.1f ps from its target" [$inst getName] [[$buffer getMaster] getName] \
+        $added [expr {[pin_arrival $tile_pin] - $tile_target}]]
 }
+detailed_placement
 
 estimate_parasitics -placement
 set summary [clock_arrivals]
