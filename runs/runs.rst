@@ -601,3 +601,83 @@ ones that the run read.
      - every touched net on M2 to M5, 30 nets rerouted, 0
        router violations; sign-off passed (setup +33.0 ps,
        hold +11.1 ps, 203.2 mW), recorded, :doc:`metal_eco`
+
+Speed grade runs
+================
+
+Runs of both levels at 0.909 ns for release 2.0, with the figures of the
+last stage they reached on the flow's own timing (ps; the node's runs
+before grade-node-4 used release 1.3's tile views). :doc:`speed_grade`
+gives the gap tables and the causes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - Hold WNS
+     - Area
+     - Note
+   * - grade-tile-1
+     - routed, ECO
+     - -1.1
+     - +8.3
+     - 3,501
+     - folded base, synthesis at 95.5%; placed -4.6, tree -11.7; worst
+       the stall into the F column's gates; sign-off -0.6 ps
+   * - grade-tile-2
+     - routed, ECO
+     - -4.3
+     - +8.1
+     - 3,504
+     - tree clusters of 40 and 64 sinks (one result): 415 gates in place
+       of 431; not kept
+   * - grade-tile-3
+     - routed, ECO
+     - +4.3
+     - +8.1
+     - 3,511
+     - F write selects, synthesis at 97.5%, scan inputs from 40 ps; tree
+       -3.9; sign-off +6.7 / +8.0 ps, 10.82 mW; recorded
+   * - grade-node-1
+     - clock tree
+     - -41.7
+     - +9.7
+     - 98,442
+     - folded base at 0.909 ns; stage 10 of the rotation unit
+   * - grade-node-2
+     - clock tree
+     - -34.0
+     -
+     - 98,514
+     - synthesis at 85%
+   * - grade-node-3
+     - clock tree
+     - -29.5
+     -
+     - 98,662
+     - copies of the rsqrt's result; worst the scan inputs into the far
+       tiles
+   * - grade-node-4
+     - routed, ECO
+     - +4.8
+     - +11.1
+     - 98,889
+     - both changes with grade-tile-3's views; tree 0.0; sign-off +6.7 /
+       +10.8 ps, 227.7 mW, passed; flat insertion 583.2 ps, not kept
+   * - grade-node-5
+     - routed, ECO
+     - +5.4
+     - +11.0
+     - 98,822
+     - buffers in front of early tile pins, tile insertion allowance 131
+       ps: tiles 19 ps late in flat timing (mean 610.6 ps), flat setup
+       -11.3 ps; not kept
+   * - grade-node-6
+     - routed, ECO
+     - +5.7
+     - +11.4
+     - 98,993
+     - allowance 150 ps: flat mean 597.3 ps on the router's extraction,
+       flat setup +2.8 ps; recorded

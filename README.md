@@ -1,104 +1,133 @@
 # SHIBATA-IQR node
 
 One node of a daisy-chained inverse-QR MIMO equalizer, in SystemVerilog for
-ASAP7 at 1.0 GHz. Eight nodes chain on an uplink chip for 64 antennas and 16
-users. Each node folds its eight channel rows into the inverse Cholesky
-factor of the regularized Gram matrix by Givens rotations and passes the
-factor on, so the last node's consumer reads the MMSE weights with no
-back-substitution. The node is a hardened tile placed 16 times (one per
-user) and a top with four SRAM macros, the rotation unit, the sequencer and
-the link ports.
+ASAP7, at 1.1 GHz from release 2.0 (1.0 GHz in releases 1.0 to 1.4). Eight
+nodes chain on an uplink chip for 64 antennas and 16 users. Each node
+folds its eight channel rows into the inverse Cholesky factor of the
+regularized Gram matrix by Givens rotations and passes the factor on, so
+the last node's consumer reads the MMSE weights with no back-substitution.
+The node is a hardened tile placed 16 times (one per user) and a top with
+four SRAM macros, the rotation unit, the sequencer and the link ports.
 
 ![Routed tile](runs/iqr_tile.png)
 
-The routed tile of release 1.3, 72.2 um square (`runs/iqr_tile.png`); the
+The routed tile of release 2.0, 72.2 um square (`runs/iqr_tile.png`); the
 routed node, 390.4 x 344.8 um, is in `runs/iqr_node.png`. Where the spare
 groups stand is drawn in `runs/iqr_tile_spares.png` and
-`runs/iqr_node_spares.png`. Release 1.4's metal-only ECO, with the spares
-in use and the rerouted nets, is in `runs/iqr_node_metal_eco.png` and, for
-the APB corner, `runs/iqr_node_metal_eco_apb.png`; release 1.2's node,
-with the cells of its functional ECO in red, is in `runs/iqr_node_eco.png`.
+`runs/iqr_node_spares.png` (release 1.3's plan, which the grade keeps).
+Release 1.4's metal-only ECO is in `runs/iqr_node_metal_eco.png` and
+`runs/iqr_node_metal_eco_apb.png`, release 1.2's functional ECO in
+`runs/iqr_node_eco.png`.
 
-**Status: release 1.4, signed off.** Release 1.4 refuses unprivileged
-configuration writes (`doc/interface.rst`, APB registers): a write with
-`apb_pprot[0]` low gets `apb_pslverr`, changes nothing, and sets
-`STATUS.write_refused`. It is a metal-only ECO of release 1.3's node,
-wired on the spare cells that release 1.3 placed: every cell stays as and
-where it was, fill included, and M6 to M9 keep their shapes but for
-`apb_pprot[0]`'s via on its pin (`runs/metal_eco.rst`). The tile is
-release 1.3's. `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout of the release commit 51a24d6, beside the working checkout,
-rebuilt release 1.3's tile and node from the RTL to GDS and signed them
-off, applied release 1.4's patch, ran the ECO on the node's final database
-and signed the ECO'd node off: SIGNOFF PASS for `iqr_tile`, `iqr_node` and
-`iqr_node_metal_eco` with the release bars (`--release`: nothing open, the
-locked limits, the frozen layers, the goals and the figures within 2% of
-`runs/signoff.csv` compared). Both nodes' proofs against their synthesized
-netlists, the hand-off views of both releases and every own check of both
-nodes, bad-input cases included, passed in the same run, and its layouts
-are byte-identical to the working tree's on which the figures were
-recorded (the GDS but for their date records). Every figure below is from that run (release-9 in
-`runs/release_signoff.rst`) unless its row names another.
+**Status: release 2.0, STATUS_LINE** Release 2.0 is the node's 1.1 GHz
+speed grade: `clk` at 0.909 ns at SS, 0.63 V, 100 C, with release 1.4's
+function, every port of the tile and the node the same as in release 1.4
+in every cycle (`doc/interface.rst`), and release 1.1's outlines, pins,
+layers and 595 ps insertion delay (`doc/integration.rst`, Release 2.0).
+Release 1.4's privileged writes are folded into the RTL and the bench.
+RELEASE_PARAGRAPH
 
 ## Targets and results
 
-Figures of release 1.4, from the release run (release-9 in
-`runs/release_signoff.rst`) unless the row names another run. The tile is
-release 1.3's, so its rows are release 1.3's tile, rebuilt and signed off
-again by the same run; the node rows are the ECO'd node's.
+Figures of release 2.0 from the release run (RELEASE_RUN in
+`runs/release_signoff.rst`) unless the row names another run, with
+release 1.4's beside them (release-9; its tile is release 1.3's).
 
-| Target | Specification | Measured | Run |
-| --- | --- | --- | --- |
-| Tile setup at SS, 5% OCV, extracted | slack >= 0 (goal +5 ps) | +6.8 ps | tile sign-off |
-| Tile hold at FF | slack >= 0 (goal +5 ps) | +7.5 ps | tile sign-off |
-| Node setup at SS, 5% OCV, extracted | slack >= 0 (goal +5 ps) | +33.0 ps | ECO sign-off |
-| Node hold at FF | slack >= 0 (goal +5 ps) | +11.1 ps | ECO sign-off |
-| ECO: cells added, removed, moved, resized (goal) | 0 each | 0, 0, 0, 0 | ECO sign-off |
-| ECO: nets rerouted (goal) | <= 200 | 30 | ECO sign-off |
-| ECO: masks M6 to M9 and V6 to V8 | unchanged, but for `apb_pprot[0]` on M6 | unchanged; M6 2 shapes of `apb_pprot[0]` at its pin | ECO sign-off `frozen`, `make eco-stages` |
-| ECO: patch against the patched RTL's synthesis | equivalent | EQUIVALENT | `make eco-equiv` |
-| Flat setup and hold across both levels, SS and FF, both modes | slack >= 0 | setup +5.1 ps at SS, hold +7.9 ps at FF | `make eco-flat-timing` |
-| DR-8 paths through the tiles' pins, flat, setup at SS | slack >= 0 | stall +164.5 ps, broadcasts +125.2 ps, gather +424.5 ps | `make eco-flat-timing` |
-| Earliest arrival at the tiles' broadcast and stall pins after the early clock at the capturing register, SS and FF | >= 40 ps (the tile's minimum input delay) | broadcasts +52.0 ps, stall +92.5 ps at FF | `make eco-flat-timing` |
-| Clock insertion, every register and SRAM pin, both levels, spare flops included | 595 ps | 591.9 ps mean at SS over 75,587 pins | `make eco-flat-timing` |
-| Clock skew across the hierarchy | <= 100 ps | 42.8 ps | `make eco-flat-timing` |
-| Tile outline | 5,215 to 5,216 um2 (72.219 um square) | 5,215.6 um2 | tile sign-off |
-| Node outline | 134,600 to 134,620 um2 (390.420 x 344.790 um) | 134,613 um2 | ECO sign-off |
-| Outline and pins against release 1.1 | equal | both abstracts: outline and every pin's shapes equal (426 and 1,035 pins) | `make compare-lef`, `make eco-compare-lef` |
-| Throughput | <= 512 cycles a group | 256 | bench run `workload`, ECO sign-off |
-| Cross-vector loop | <= 5 cycles | 4, by assertion | tile bench and node bench |
-| Stall holds every tile in the next cycle | required | by assertion and bench | tile bench `stalls` |
-| SLVT share of cells | <= 32% | tile 14.4%, top 9.0%, node with tiles 13.7%, final netlists | `make slvt-share`, `make eco-slvt-share` |
-| Static IR drop, tile | <= 1% | 0.62% | tile sign-off |
-| Static IR drop, node | <= 2% | 1.18% at the bumps | ECO sign-off |
-| Node power on its workload (goal) | <= 206 mW | 203.2 mW | ECO sign-off |
-| Top cell area (goal) | <= 10,500 um2 | 9,368.1 um2 | ECO sign-off |
-| Tile power on its workload (goal) | <= 9.7 mW | 9.60 mW (regular schedule) | tile sign-off |
-| Tile cell area (goal) | <= 3,520.9 um2 | 3,461.3 um2 | tile sign-off |
-| Spare cells, share of placed standard cells | 1% to 2% | tile 330 of 20,743 (1.59%), top 812 of 55,084 (1.47%); 14 of the top's in use after the ECO | `make check-spares`, `make eco-check-spares` |
-| Spare reach | tile: every cell within 20 um; top: every cell outside the channels within 30 um, groups <= 60 um apart along the strips | 9.1 um; 19.2 um, 32.9 um | `make check-spares` |
-| Tile utilization at start | 58% | 58.1% | `make check-floorplan` |
-| Channels between tiles | <= 10 um | 9.969 um (columns), 9.861 um (rows) | `make eco-check-node-floorplan` |
-| Tile cells | 24,000 planned, about 18,000 corrected | 17,809 synthesized, 20,743 final | tile sign-off, `make cell-account` |
-| Top cells | 17,000 planned, about 36,000 corrected (limit 34,000 x 1.5 at synthesis) | 36,759 synthesized (release 1.4's copy 36,812), 55,084 final | node sign-off, `make cell-account` |
-| Node cells with 16 tiles | about 400,000 | 321,703 synthesized, 386,972 final (412,515 in the flat run with taps) | node sign-off, flat timing |
-| Tile count | 12 to 16 | 16 | `doc/specification.rst`, Size and tile count |
-| Views against their blocks, worst difference of interface slack | <= 3 ps | 1.10 ps (node `chain_in`, SS shift setup); tile 0.54 ps | `make eco-check-timing-views`, `make check-timing-views` |
-| Node abstract against its DEF and GDS | every pin, the outline, obstructions | 1,035 pins, 1,140 shapes, M1 to M9 obstructed | `make eco-check-abstract` |
-| Scan chains, shift through every chain | all 17 | 17 pass; chains 0 to 15 4,723 or 4,724 flops, chain 16 130 | `make eco-netlist-checks` |
-| Coverage, lines and branches | >= 90% | node 99.9% / 99.6% (release 1.4's bench), tile 100% / 100% | sign-off `coverage` |
-| Mutants caught (all / control) | >= 85% / 70% | node 93% / 85% (release 1.4's bench), tile 97% / 95% (each on its own bench) | sign-off `mutants` |
+| Target | Specification | Release 2.0 | Release 1.4 | Run |
+| --- | --- | --- | --- | --- |
+| Core clock | 0.909 ns (1.0 ns to release 1.4) | 0.909 ns | 1.0 ns | both sign-offs |
+| Tile setup at SS, 5% OCV, extracted | slack >= 0 (goal +5 ps) | T_SETUP ps | +6.8 ps | tile sign-off |
+| Tile hold at FF | slack >= 0 (goal +5 ps) | T_HOLD ps | +7.5 ps | tile sign-off |
+| Node setup at SS, 5% OCV, extracted | slack >= 0 (goal +5 ps) | N_SETUP ps | +33.0 ps | node sign-off |
+| Node hold at FF | slack >= 0 (goal +5 ps) | N_HOLD ps | +11.1 ps | node sign-off |
+| Flat setup at SS and hold at FF, both levels, both modes | slack >= 0 | F_SETUP ps, F_HOLD ps | +5.1, +7.9 ps | `make flat-timing` |
+| DR-8 paths through the tiles' pins, flat, setup at SS | slack >= 0 | stall F_STALL, broadcasts F_BCAST, gather F_GATHER ps | +164.5, +125.2, +424.5 ps | `make flat-timing` |
+| Earliest arrival at the tiles' broadcast and stall pins, FF | >= 40 ps | broadcasts F_EBC, stall F_EST ps | +52.0, +92.5 ps | `make flat-timing` |
+| Clock insertion, every register and SRAM pin, both levels | 595 ps | F_INS ps mean at SS | 591.9 ps | `make flat-timing` |
+| Clock skew across the hierarchy | <= 100 ps | F_SKEW ps | 42.8 ps | `make flat-timing` |
+| Tile and node outlines, pins | release 1.1's | 5,215.6 and 134,613 um2; abstracts equal to release 1.1's | same | sign-off goals, `make compare-lef` |
+| Every port, every cycle | as release 1.4 | lockstep with release 1.4's RTL: 10^6 tile cycles, 152 node groups, every rsqrt mantissa | | `make lockstep` |
+| Throughput | <= 512 cycles a group | 256 | 256 | bench run `workload` |
+| SLVT share of cells | <= 32% | tile 14.6%, top S_TOP%, node with tiles S_ALL% | 14.4%, 9.0%, 13.7% | `make slvt-share` |
+| Static IR drop, tile | <= 1% | 0.78% | 0.62% | tile sign-off |
+| Static IR drop, node | <= 2% | N_IR% at the bumps | 1.18% | node sign-off |
+| Node power on its workload (goal) | <= 232 mW (206 at 1.0 GHz) | N_POWER mW | 203.2 mW | node sign-off |
+| Tile power on its workload (goal) | <= 11.0 mW (9.7 at 1.0 GHz) | 10.82 mW | 9.60 mW | tile sign-off |
+| Top cell area (goal) | <= 10,500 um2 | N_AREA um2 | 9,368.1 um2 | node sign-off |
+| Tile cell area (goal) | <= 3,700 um2 (3,520.9 before) | 3,487.9 um2 | 3,461.3 um2 | tile sign-off |
+| Tile utilization at start | 58% +- 1 on the fixed core | 58.7% | 58.1% | `make check-floorplan` |
+| Channels between tiles | <= 10 um | 9.969, 9.861 um | same | `make check-node-floorplan` |
+| Spare cells, share of placed standard cells | 1% to 2% | tile 1.58%, top 1.46% | 1.59%, 1.47% | `make check-spares` |
+| Spares keep dont_touch in the final databases | all | 330 of 330, 866 of 866 | not checked | `make check-spares-dont-touch` |
+| Tile cells | about 18,000 | 18,162 synthesized, 21,664 final | 17,809, 20,743 | tile sign-off |
+| Top cells | about 36,000 | 38,342 synthesized, N_CELLS final | 36,759, 55,084 | node sign-off |
+| Views against their blocks, worst slack difference | <= 3 ps | node V_NODE ps, tile 0.54 ps | 1.10, 0.54 ps | `make check-timing-views` |
+| Scan chains | all 17 shift | 17 pass; 4,753 or 4,754 flops, chain 16 133 | 4,723 or 4,724, 130 | `make netlist-checks` |
+| Coverage, lines and branches | >= 90% | node 99.9% / 99.6%, tile 100% / 100% | 99.9 / 99.6, 100 / 100 | sign-off `coverage` |
+| Mutants caught, all / control | >= 85% / 70% | node 90% / 80%, tile 100% / 95% | 93 / 85, 97 / 95 | sign-off `mutants` |
+
 
 Cell counts leave out taps, fill and macros. SRAM timing rests on the
 macro's typical-only view, derated by 10%, so every node timing figure
 that crosses an SRAM is an estimate.
 
+Releases and the commits that build them: release 1.0 c3f65dd, release
+1.1 438d360, release 1.2 ed10111, release 1.3 d731183, release 1.4
+51a24d6, release 2.0 RELEASE_COMMIT. Each builds from a checkout of its
+commit with `make signoff RELEASE_1_1_VIEWS=DIR` (1.3 on; release 1.4's
+also rebuilds and signs off release 1.3), where DIR holds the
+`iqr_tile.lef` and `iqr_node.lef` that `make handoff` builds from 438d360.
+
+## Release 2.0
+
+The grade's clock cut 91 ps from both levels. How it was closed, with the
+gap of every stage before repair, is in `runs/speed_grade.rst`:
+
+- Both floorplans take release 1.1's die and core as fixed coordinates;
+  the tile's start utilization is a checked figure (58.7% of the fixed
+  core, window 57% to 59%), no longer the one that sizes the die.
+- The tile keeps its port shares (0.20 ns broadcasts, 0.25 ns stall, 0.15
+  ns terms) and the top gives up the 91 ps: 0.709, 0.659 and 0.759 ns at
+  the tile, 459 and 559 ps for the top's stall and broadcasts
+  (`doc/specification.rst`, Port budgets at the tile boundary).
+- RTL, at fixed cycle behaviour: the tile decodes its F write selects in
+  stage 7, so that one AND stands between the stall and each F clock
+  gate; the rotation unit takes four copies of the rsqrt's result
+  register, one for each pair of mantissa products. `make lockstep` runs
+  the RTL beside release 1.4's folded RTL (commit 162b192) on the same
+  stimulus and compares every output in every cycle: 10^6 tile cycles,
+  152 node groups, every rsqrt mantissa, directed ties and saturations;
+  `make lockstep-bad` plants two one-bit tie changes that must be caught.
+- Synthesis aims at 97.5% of the period in the tile and 85% in the node.
+- The tile's scan inputs arrive no earlier than 40 ps, like its other
+  registered inputs: from 0 ps the tile put 155 ps of hold cells behind
+  them, and the node's scan paths into the far tiles missed setup.
+- Flat timing reads sign-off's extraction of each level (design review R2).
+  Spare cells keep `dont_touch` in both final databases, now checked (R3);
+  the node's spare clock buffers had none.
+- The node's second `stalls` seed runs again as an extra bench (R1), and
+  the node's drop estimate uses the tile's measured power (SG-9).
+- Release 1.4's configuration, patch and ECO targets left main; the ECO
+  scripts stay for any base, each with a bad case (`make eco-scripts-bad`).
+- The lockstep found that a first node idles with rows buffered when
+  `CONTROL`'s reset value reaches its core after rows complete (design
+  review LS-1). Every release does the same; the interface now states the
+  order that avoids it.
+
+RELEASE_20_TABLE
+
+The scan chains are longer by the added registers (`doc/integration.rst`,
+Release 2.0): tile chains 977, 977, 977 and 978 flops, node chains 0 to 15
+4,753 or 4,754, chain 16 133.
+
 ## Release 1.4
 
-Release 1.4 is commit 51a24d6. Its change is `eco/release_1_4.patch`
-(RTL and bench), applied by make to a copy under `build/`; `rtl/`, `tb/`,
-the constraints and the flow stay release 1.3's, so release 1.3 builds and
-signs off beside it in the same `make signoff`.
+Release 1.4 is commit 51a24d6. Its change was `eco/release_1_4.patch`
+(RTL and bench), applied by make to a copy under `build/`, so release 1.3
+built and signed off beside it in the same `make signoff`. From release
+2.0 the change is part of the RTL and the bench, and the patch, its
+sign-off configuration and the ECO targets named below have left main;
+they build from 51a24d6.
 
 - The patch is a rectification of release 1.3's routed netlist
   (`scripts/eco_points.py`): the nets that already compute the buffered
@@ -319,61 +348,59 @@ check. `doc/integration.rst` holds the integration notes: outline, pins,
 supplies, clock arrivals behind each interface, power and the bump plan,
 what each timing model contains and leaves out, and the scan chains.
 
-## RTL freeze and outline
+## RTL and outline
 
-The RTL was frozen as of commit 7f5c563, and its one change since is the
-fold of release 1.3: release 1.2's `GROUP_COUNT` in `rtl/`, `tb/` and the
-node's design description, as locked by the specification. The tile's RTL
-is unchanged, and so is its synthesized netlist.
+The RTL was frozen as of commit 7f5c563. Its changes since are the folds
+of release 1.2's `GROUP_COUNT` (release 1.3) and release 1.4's privileged
+writes (commit 162b192), both as locked by the specification, and the
+grade's two changes of logic between registers (Release 2.0 above), which
+`make lockstep` holds to release 1.4's behaviour at every port in every
+cycle.
 
-The outline is frozen with it, and the specification's locked limits hold
-it as a goal on the die area at each level. The tile's core holds its
-2,847 um2 of synthesized cells at the starting utilization of 58%, which
-gives a core of 4,898 um2 (rows of 70.038 x 69.930 um) and, with 1.08 um of
-margin, a die of 72.219 x 72.219 um. The node's 4 x 4 array keeps channels
-of 10 um at most on the placement grid (82.188 um and 82.080 um pitches, an
-array of 318.783 x 318.459 um). The SRAM column sets the core height, and
-the SRAM strip, the top's logic column (37.422 um, a frozen setting from
-release 1.3), the array and an east strip for the chain-out registers set
-its width: a core of 386.100 x 340.470 um and a die of 390.420 x 344.790
-um. `doc/specification.rst` (Levels and floorplan) gives the steps.
+The outlines are release 1.1's and are fixed by coordinates in
+`flow/tile/config.mk` and `flow/node/config.mk` (`DIE_AREA`, `CORE_AREA`):
+the tile's die is 72.219 um square with a core of 70.038 x 69.930 um from
+(1.08, 1.08), and the node's die is 390.420 x 344.790 um with a 2.16 um
+margin. The tile's core was sized in release 1.1 from its synthesized area
+at 58%, and that window (57% to 59%) now bounds the synthesized tile:
+2,792 to 2,890 um2. The node's floorplan still derives its array, strips
+and logic column from the views and stops if they no longer give the fixed
+core. `doc/specification.rst` (Levels and floorplan, Port budgets at the
+tile boundary) gives the sizes and budgets.
 
 ## Running
 
 `make ci` is the test command. It runs the model's tests, `signoff run
 --only lock,design,bench,coverage,mutants` for the tile and the node (the
-group counter's unit bench among the node's benches), the tile's flow
-through global placement with scan and spare cells, an equivalence proof
-of the placed tile against the RTL, `signoff run --early` on the placed
-tile and on the node's synthesized netlist, the floorplan check, the spare
-cell check of the placed tile, and the tile's scan shift and four-state
-reset checks. It also applies release 1.4's patch (`make eco-src`) and runs
-`signoff run --only lock,design,bench` of `signoff/iqr_node_metal_eco.toml`.
+group counter's unit bench and the second `stalls` seed among the node's
+benches), the tile's flow through global placement with scan and spare
+cells, an equivalence proof of the placed tile against the RTL, `signoff
+run --early` on the placed tile and on the node's synthesized netlist, the
+floorplan check, the spare cell check of the placed tile, the tile's scan
+shift and four-state reset checks, the lockstep with release 1.4's RTL and
+its planted ties (`make lockstep lockstep-bad`), and the ECO scripts on
+their cases with six bad cases (`make eco-scripts eco-scripts-bad`).
 `.ci/run` installs what it needs and calls it.
 
 `make signoff RELEASE_1_1_VIEWS=DIR` rebuilds both levels to GDS, through
 the ECO stage, and runs in turn the sign-off command on the tile and on the
 node, the node's equivalence proof against its synthesized netlist (`make
 node-equiv`), the hand-off views (`make handoff`) and the own checks (`make
-signoff-scripts`: flat timing, floorplan, SLVT share, cell account, the
-views against their blocks with a bad view and a bad abstract that must
-fail, a bad flat report that must fail, the spare cells of both final
-layouts with five bad layouts that must fail, the abstracts against
-release 1.1's with a moved pin that must fail, scan shift and four-state
-reset checks), then release 1.4: the ECO's stages on the node's final
-database (`make metal-eco`), its sign-off (`make metal-eco-signoff`), its
-proof against the patched copy's synthesis (`make eco-equiv`), its
-hand-off views and its own checks (`make metal-eco-checks`: the same checks
-on the ECO'd node, the spare check against the ECO's assignment with two
-bad cases, the derivation on a bad netlist and the reset check on a
-netlist whose `write_refused` never clears, which must fail). It runs
-every step even after a failure and lists the failures at the end. `SIGNOFF_FLAGS=--record` writes the figures to
+signoff-scripts`): flat timing on each level's sign-off extraction,
+floorplan, SLVT share, cell account, the views against their blocks with a
+bad view and a bad abstract that must fail, a bad flat report that must
+fail, the spare cells of both final layouts with five bad layouts, the
+spares' `dont_touch` in both final databases with a cleared copy, the
+abstracts against release 1.1's with a moved pin, the lockstep with its
+planted ties, the ECO scripts' cases, and scan shift and four-state reset
+checks. It runs every step even after a failure and lists the failures at
+the end. `SIGNOFF_FLAGS=--record` writes the figures to
 `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release
 bars. Other targets: `tile-route`, `tile-eco`, `node-route`, `node-eco`,
-`flat-timing`, `cell-account`, `check-timing-views`, `check-abstract`,
-`check-spares`, `compare-lef`, `netlist-checks`, `tile-routed-picture`,
-`node-routed-picture`, and for release 1.4 `eco-src`, `eco-synth`,
-`eco-patch`, `eco-map`, `eco-layout`, `eco-stages`, `eco-pictures`.
+`node-ir`, `flat-timing`, `gap-tables`, `cell-account`,
+`check-timing-views`, `check-abstract`, `check-spares`, `compare-lef`,
+`netlist-checks`, `lockstep-tile` (and `-node`, `-rsqrt`, `-rotation`,
+`-first_node`), `tile-routed-picture`, `node-routed-picture`.
 
 The project needs the installed `signoff` command, the project's sign-off.
 Only SIGNOFF PASS is signed off. The synthesis, place-and-route, simulation
@@ -382,102 +409,7 @@ and equivalence tools, their versions and which step each runs are listed in
 
 ## What is closed and what is open
 
-Nothing is open against the specification. `signoff/pending` is empty.
+CLOSED_OPEN
 
-Closed:
-
-- Specification, interface, integration notes and review table in `doc/`.
-- Bit-exact model and its vectors, full-size RTL of both levels, the node
-  bench written from the specification, and a tile bench.
-- Both levels synthesized, placed, clocked, routed, taken through the ECO
-  stage and signed off (SIGNOFF PASS, `--release`), from a clean checkout,
-  with GDS and the views for the chip.
-- The ECO stage at both levels (`runs/eco.rst`), the cell account by cause
-  (`runs/cell_account.rst`), and the views held to their blocks
-  (`runs/view_checks.rst`).
-- Flat timing across both levels with the DR-8 paths, clock insertion and
-  skew over every register and SRAM clock pin, the arrivals behind each
-  interface, and the earliest arrival at the tiles' stall and broadcast
-  pins.
-- Own scan-shift and four-state checks of both final netlists, floorplan
-  and SLVT checks.
-- Release 1.1: the area and power recovery (`runs/recovery.rst`).
-- Release 1.2: `GROUP_COUNT` as a functional ECO (`runs/functional_eco.rst`).
-- Release 1.3: the fold of `GROUP_COUNT` into the base, spare cells at
-  both levels with their checks, the abstracts equal to release 1.1's, the
-  goals of both levels (`runs/spare_cells.rst`).
-- Release 1.4: privileged configuration writes as a metal-only ECO of
-  release 1.3's node on its spares, with its own sign-off configuration,
-  frozen masks and goals, its proof, bench and own checks
-  (`runs/metal_eco.rst`); the flat setup path read (design review ME-6).
-
-Open, not checked, or checked only in part:
-
-- The node has no equivalence proof against its RTL: `make node-equiv`
-  proves the routed node equal to its own synthesized netlist, with the
-  settings of release 1.2's passing proof, because no run has yet decided
-  the node against its RTL (release 1.2: no answer within 30 minutes in
-  three settings). Sign-off's `equiv` (routed against synthesized) and
-  `rtl` (routed against the RTL, with points that rest on random
-  simulation) checks pass. The tile's placed netlist is proved against the
-  RTL, in CI too.
-- One control mutant survives the node bench: bit 11 of the stored group
-  count, which shows only after 2,048 groups (524,288 cycles, about a
-  minute of the node bench against its 40 s runs). The group counter's
-  unit bench, whose wrap run catches it, cannot kill a sign-off mutant,
-  since mutants are drawn in the node as a whole. Two more control
-  mutants (in the gather) and two of the whole draw survive, as in
-  release 1.2.
-- CI never places the top, so it cannot check the top's spare cells;
-  `make check-spares` checks them in `make signoff`.
-- Dont_touch is not in a DEF, so the spare check reads its effect (every
-  group's cells, masters, places and ties unchanged in the final layout),
-  not the attribute. The top cells in the channels are not within reach of
-  a spare group, by design.
-- Release 1.4: the ECO'd node has no proof against the patched RTL of its
-  own; `make eco-equiv` proves it against the patched copy's synthesized
-  netlist (the new register paired with its spare by name in a copy of
-  the golden), and sign-off's `equiv` and `rtl` pass. The points are found
-  by random simulation, and the proofs decide them. Six patch gates lie
-  30.9 to 44.6 um from their connections, over the 30 um the mapping aims
-  at. No mutant of the draw fell on the unprivileged-write term; the one
-  in the changed logic (the clear value of `write_refused`) is caught. The
-  `privilege` run took the place of the second `stalls` seed in release
-  1.4's bench. `make eco-xcheck-bad` (the reset check on a netlist whose
-  `write_refused` never clears, which must fail) came after the release
-  commit, so the release run did not run it; it failed as it must in the
-  working tree.
-- The scan checks are shift simulations without delays or a capture
-  cycle, so no stuck-at coverage is claimed.
-- The SRAM has a typical view only, so the node's timing across the SRAMs
-  is an estimate under a 10% derate.
-- The timing views are written without the model writer's margin for gate
-  inputs that a reset switches together, because neither the blocks' own
-  timing nor sign-off counts that effect. `doc/integration.rst` (Timing
-  models) gives what the margin would add.
-- The arrival at the tiles' broadcast and stall pins is held to 40 ps
-  after the early clock at the capturing register; against the late clock
-  the broadcasts have +8.8 ps at FF (release 1.2: -3.1 ps), reported and
-  not held. The tile's other registered inputs are not measured this way.
-- The cell account leaves 17 of the top's cells (9.2 um2) unclassified.
-- An explicit broadcast tree was tried in four forms in release 1.1 and
-  cost more area and power than the router's own buffering
-  (`runs/recovery.rst`, Broadcasts).
-- Sign-off checks with nothing to judge (N/A) in the release run: antenna
-  (the kit has no antenna rules), rebuilt (no rebuilt view is listed),
-  faults (no fault of the project's own is listed) at every level, frozen
-  at the tile and release 1.3's node (a base, not an ECO), and macros and
-  levels at the tile, which has no macro and no level below it.
-
-Met with a thin margin:
-
-- Flat setup across both levels is +5.1 ps at SS (release 1.2: +12.0 ps),
-  in release 1.3 and 1.4 alike. The path lies inside every tile (a carry
-  chain from `u_s3` into `u_s4`), and flat timing reads it on the router's
-  extraction, 7.4 ps worse than the tile's sign-off extraction
-  (`runs/metal_eco.rst`, Flat setup). A later base of the tile would have
-  to close it; no node change moves it. The +5 ps goals are held on each
-  level's sign-off.
-- Tile sign-off setup is +6.8 ps and hold +7.5 ps, 1.8 and 2.5 ps above the +5 ps goals; the tile's ECO stage aims at +5 ps (its own estimate +5.1 ps setup).
-
-Run records are in `runs/`, with `runs/runs.rst` as the table of runs.
+Run records are in `runs/`, with `runs/runs.rst` as the table of runs and
+`runs/speed_grade.rst` for the grade.
