@@ -12,7 +12,10 @@ LOCKSTEP_RUNS := tile node rsqrt rotation first_node
 # that lockstep-bad can point them at a changed copy.
 LOCKSTEP_RTL := rtl
 LOCKSTEP_OUT := $(LOCKSTEP)
-LOCKSTEP_BASE := $(LOCKSTEP)/base
+# The base is the committed copy that scripts/lockstep_base.py made from
+# LOCKSTEP_BASE_COMMIT, so that a checkout without that commit runs too;
+# lockstep-base makes it again wherever git has the commit and compares.
+LOCKSTEP_BASE := tests/cases/lockstep_base
 LOCKSTEP_MODELS := rtl/model/ICGx1_ASAP7_75t_R.v rtl/model/fakeram_256x128.v
 
 lockstep_new = $(patsubst rtl/%,$(LOCKSTEP_RTL)/%,$(call design_key,designs/$(1).json,files))
@@ -32,7 +35,15 @@ LOCKSTEP_rotation_ARGS = -I $(LOCKSTEP_RTL)/node +incdir+$(LOCKSTEP_BASE)/rtl/no
 .PHONY: lockstep lockstep-base lockstep-bad $(addprefix lockstep-,$(LOCKSTEP_RUNS))
 
 lockstep-base:
-	@python3 scripts/lockstep_base.py --commit $(LOCKSTEP_BASE_COMMIT) --out $(LOCKSTEP_BASE)
+	@if git cat-file -e $(LOCKSTEP_BASE_COMMIT)^{commit} 2> /dev/null; then \
+		rm -rf $(LOCKSTEP)/base_check; \
+		python3 scripts/lockstep_base.py --commit $(LOCKSTEP_BASE_COMMIT) --out $(LOCKSTEP)/base_check; \
+		sed 's|$(LOCKSTEP)/base_check|$(LOCKSTEP_BASE)|' $(LOCKSTEP)/base_check/base.f | cmp - $(LOCKSTEP_BASE)/base.f; \
+		diff -r -x base.f $(LOCKSTEP)/base_check $(LOCKSTEP_BASE); \
+		echo "lockstep-base: $(LOCKSTEP_BASE) is commit $(LOCKSTEP_BASE_COMMIT)'s RTL, renamed"; \
+	else \
+		echo "lockstep-base: commit $(LOCKSTEP_BASE_COMMIT) is not in this checkout; $(LOCKSTEP_BASE) is used without that comparison"; \
+	fi
 
 # A run passes on exit 0 with its pass line in the log.
 $(addprefix lockstep-,$(LOCKSTEP_RUNS)): lockstep-%: lockstep-base
