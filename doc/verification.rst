@@ -203,7 +203,11 @@ check this by simulating the working RTL beside the base RTL of commit
 162b192, the commit that folded release 1.4's change, on the same
 stimulus. ``scripts/lockstep_base.py`` takes the base copy from git and
 renames each of its modules (suffix ``_base``), so that both compile into
-one run; the SRAM and clock-gate models are shared. Every output is
+one run; the SRAM and clock-gate models are shared. The runs read the
+copy committed in ``tests/cases/lockstep_base``, so that a checkout
+without that commit runs too, and ``make lockstep-base`` makes the copy
+again from git wherever the commit is present and fails on any
+difference. Every output is
 compared in four states in every cycle, so an X on one side is a
 difference, and a run stops at the first difference with the port, the
 cycle and both values.
