@@ -376,7 +376,7 @@ A model leaves out the following:
 
 * Every path that starts and ends inside the node, the crossings between
   ``clk`` and ``pclk`` among them. No path from or to a port crosses
-  between the clocks, so the 1 ns bounds and the hold exceptions that the
+  between the clocks, so the 0.909 ns bounds and the hold exceptions that the
   constraints put on the crossings have nothing to act on in the models.
   The crossings are signed off with the node.
 * The shift mode. The models are written with ``scan_en`` held at 0, so

@@ -36,7 +36,7 @@ registers, as the timing constraints apply them.
      - 1
      - west
      -
-     - Core clock, 1.0 GHz
+     - Core clock, 1.1 GHz (1.0 GHz to release 1.4)
    * - ``rst_n``
      - in
      - 1

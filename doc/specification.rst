@@ -354,7 +354,7 @@ The crossing is the usual one for a counter: a Gray code changes one bit
 at a time and, here, at most once every 64 ``clk`` cycles, against a
 ``pclk`` of 10 cycles, so a two-flop synchronizer on each bit always takes
 either the old value or the new one. The timing constraints bound every
-``clk`` to ``pclk`` path to 1 ns, so the bits arrive within a fraction of a
+``clk`` to ``pclk`` path to 0.909 ns, so the bits arrive within a fraction of a
 ``pclk`` cycle of each other. A core reset clears the count in one step,
 which can change many bits at once. On the ``pclk`` side the synchronized
 value is therefore taken only when two samples in a row agree, and the
@@ -364,10 +364,10 @@ read path converts the held Gray value to binary. None of these registers
 has a reset on the ``pclk`` side, so an APB reset leaves the count alone.
 
 The latency from word 63 on ``chain_out`` to a read that includes it is
-one ``clk`` cycle to the Gray register, up to 1 ns of wire, up to one
+one ``clk`` cycle to the Gray register, up to 0.909 ns of wire, up to one
 ``pclk`` cycle to the first sampling edge, one more for metastability, two
 synchronizer stages and one cycle of the filter: 5 ``pclk`` plus 2 ``clk``
-cycles and 1 ns, under the 6 ``pclk`` cycles that the interface states.
+cycles and 0.909 ns, under the 6 ``pclk`` cycles that the interface states.
 In simulation, with no metastability, it is 4 ``pclk`` cycles at most.
 
 The counter and its crossing add 102 registers, 38 on ``clk`` and 64 on
