@@ -47,6 +47,7 @@ PHYSICAL = ("taps", "fill")
 NAMED = [
     (re.compile(r"^clock_delay_"), "root delay"),
     (re.compile(r"^sram_clock_buffer_"), "sram clock"),
+    (re.compile(r"^u_tile_\d+_clock_delay_\d+$"), "tree"),
     (re.compile(r"^port_buffer_"), "port buffers"),
     (re.compile(r"^(input|output)\d+$"), "port buffers"),
     (re.compile(r"^clkbuf_"), "tree"),
