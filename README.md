@@ -36,31 +36,31 @@ release 1.4's beside them (release-9; its tile is release 1.3's).
 | Target | Specification | Release 2.0 | Release 1.4 | Run |
 | --- | --- | --- | --- | --- |
 | Core clock | 0.909 ns (1.0 ns to release 1.4) | 0.909 ns | 1.0 ns | both sign-offs |
-| Tile setup at SS, 5% OCV, extracted | slack >= 0 (goal +5 ps) | T_SETUP ps | +6.8 ps | tile sign-off |
-| Tile hold at FF | slack >= 0 (goal +5 ps) | T_HOLD ps | +7.5 ps | tile sign-off |
-| Node setup at SS, 5% OCV, extracted | slack >= 0 (goal +5 ps) | N_SETUP ps | +33.0 ps | node sign-off |
-| Node hold at FF | slack >= 0 (goal +5 ps) | N_HOLD ps | +11.1 ps | node sign-off |
-| Flat setup at SS and hold at FF, both levels, both modes | slack >= 0 | F_SETUP ps, F_HOLD ps | +5.1, +7.9 ps | `make flat-timing` |
-| DR-8 paths through the tiles' pins, flat, setup at SS | slack >= 0 | stall F_STALL, broadcasts F_BCAST, gather F_GATHER ps | +164.5, +125.2, +424.5 ps | `make flat-timing` |
-| Earliest arrival at the tiles' broadcast and stall pins, FF | >= 40 ps | broadcasts F_EBC, stall F_EST ps | +52.0, +92.5 ps | `make flat-timing` |
-| Clock insertion, every register and SRAM pin, both levels | 595 ps | F_INS ps mean at SS | 591.9 ps | `make flat-timing` |
-| Clock skew across the hierarchy | <= 100 ps | F_SKEW ps | 42.8 ps | `make flat-timing` |
+| Tile setup at SS, 5% OCV, extracted | slack >= 0 (goal +5 ps) | +6.7 ps | +6.8 ps | tile sign-off |
+| Tile hold at FF | slack >= 0 (goal +5 ps) | +8.0 ps | +7.5 ps | tile sign-off |
+| Node setup at SS, 5% OCV, extracted | slack >= 0 (goal +5 ps) | +7.1 ps | +33.0 ps | node sign-off |
+| Node hold at FF | slack >= 0 (goal +5 ps) | +11.2 ps | +11.1 ps | node sign-off |
+| Flat setup at SS and hold at FF, both levels, both modes | slack >= 0 | +3.0 ps, +8.0 ps | +5.1, +7.9 ps | `make flat-timing` |
+| DR-8 paths through the tiles' pins, flat, setup at SS | slack >= 0 | stall +180.3, broadcasts +59.8, gather +418.2 ps | +164.5, +125.2, +424.5 ps | `make flat-timing` |
+| Earliest arrival at the tiles' broadcast and stall pins, FF | >= 40 ps | broadcasts +41.7, stall +97.6 ps | +52.0, +92.5 ps | `make flat-timing` |
+| Clock insertion, every register and SRAM pin, both levels | 595 ps | 599.0 ps mean at SS | 591.9 ps | `make flat-timing` |
+| Clock skew across the hierarchy | <= 100 ps | 56.8 ps | 42.8 ps | `make flat-timing` |
 | Tile and node outlines, pins | release 1.1's | 5,215.6 and 134,613 um2; abstracts equal to release 1.1's | same | sign-off goals, `make compare-lef` |
 | Every port, every cycle | as release 1.4 | lockstep with release 1.4's RTL: 10^6 tile cycles, 152 node groups, every rsqrt mantissa | | `make lockstep` |
 | Throughput | <= 512 cycles a group | 256 | 256 | bench run `workload` |
-| SLVT share of cells | <= 32% | tile 14.6%, top S_TOP%, node with tiles S_ALL% | 14.4%, 9.0%, 13.7% | `make slvt-share` |
+| SLVT share of cells | <= 32% | tile 14.6%, top 9.5%, node with tiles 13.8% | 14.4%, 9.0%, 13.7% | `make slvt-share` |
 | Static IR drop, tile | <= 1% | 0.78% | 0.62% | tile sign-off |
-| Static IR drop, node | <= 2% | N_IR% at the bumps | 1.18% | node sign-off |
-| Node power on its workload (goal) | <= 232 mW (206 at 1.0 GHz) | N_POWER mW | 203.2 mW | node sign-off |
+| Static IR drop, node | <= 2% | 1.33% at the bumps | 1.18% | node sign-off |
+| Node power on its workload (goal) | <= 232 mW (206 at 1.0 GHz) | 227.5 mW | 203.2 mW | node sign-off |
 | Tile power on its workload (goal) | <= 11.0 mW (9.7 at 1.0 GHz) | 10.82 mW | 9.60 mW | tile sign-off |
-| Top cell area (goal) | <= 10,500 um2 | N_AREA um2 | 9,368.1 um2 | node sign-off |
+| Top cell area (goal) | <= 10,500 um2 | 9,544.7 um2 | 9,368.1 um2 | node sign-off |
 | Tile cell area (goal) | <= 3,700 um2 (3,520.9 before) | 3,487.9 um2 | 3,461.3 um2 | tile sign-off |
 | Tile utilization at start | 58% +- 1 on the fixed core | 58.7% | 58.1% | `make check-floorplan` |
 | Channels between tiles | <= 10 um | 9.969, 9.861 um | same | `make check-node-floorplan` |
 | Spare cells, share of placed standard cells | 1% to 2% | tile 1.58%, top 1.46% | 1.59%, 1.47% | `make check-spares` |
 | Spares keep dont_touch in the final databases | all | 330 of 330, 866 of 866 | not checked | `make check-spares-dont-touch` |
 | Tile cells | about 18,000 | 18,162 synthesized, 21,664 final | 17,809, 20,743 | tile sign-off |
-| Top cells | about 36,000 | 38,342 synthesized, N_CELLS final | 36,759, 55,084 | node sign-off |
+| Top cells | about 36,000 | 38,342 synthesized, 56,790 final | 36,759, 55,084 | node sign-off |
 | Views against their blocks, worst slack difference | <= 3 ps | node V_NODE ps, tile 0.54 ps | 1.10, 0.54 ps | `make check-timing-views` |
 | Scan chains | all 17 shift | 17 pass; 4,753 or 4,754 flops, chain 16 133 | 4,723 or 4,724, 130 | `make netlist-checks` |
 | Coverage, lines and branches | >= 90% | node 99.9% / 99.6%, tile 100% / 100% | 99.9 / 99.6, 100 / 100 | sign-off `coverage` |
@@ -409,7 +409,91 @@ and equivalence tools, their versions and which step each runs are listed in
 
 ## What is closed and what is open
 
-CLOSED_OPEN
+Nothing is open against the specification. `signoff/pending` is empty,
+and no limit or goal is pending.
+
+Closed:
+
+- Specification, interface, integration notes and review table in `doc/`.
+- Bit-exact model and its vectors, full-size RTL of both levels, the node
+  bench written from the specification, and a tile bench.
+- Both levels synthesized, placed, clocked, routed, taken through the ECO
+  stage and signed off at 0.909 ns (SIGNOFF PASS, `--release`) from a
+  clean checkout, with GDS and the views for the chip.
+- Release 2.0: the 1.1 GHz grade at fixed cycle behaviour, checked by the
+  lockstep with release 1.4's RTL; outlines fixed by coordinates; the
+  tile's budgets re-derived; the gap read before repair
+  (`runs/speed_grade.rst`); flat timing on sign-off's extraction; spare
+  `dont_touch` checked; the second `stalls` seed back; the node's drop
+  estimate at the tile's measured power; release 1.4's configuration
+  retired and the ECO scripts kept for any base with their bad cases.
+- Flat timing across both levels with the DR-8 paths, clock insertion and
+  skew over every register and SRAM clock pin, the arrivals behind each
+  interface, and the earliest arrival at the tiles' stall and broadcast
+  pins.
+- Own scan-shift and four-state checks of both final netlists, floorplan
+  and SLVT checks.
+- Releases 1.1 to 1.4: area and power recovery (`runs/recovery.rst`),
+  `GROUP_COUNT` as a functional ECO (`runs/functional_eco.rst`), its fold
+  with spare cells (`runs/spare_cells.rst`), and privileged writes as a
+  metal-only ECO (`runs/metal_eco.rst`).
+
+Open, not checked, or checked only in part:
+
+- The node did not meet the -45 ps gate before repair: its broadcasts,
+  stall, gather, rotation unit and rsqrt rows miss by 100 to 270 ps there,
+  and the rows move by 30 to 50 ps from one placement to the next. It met
+  the gate after its tree (0.0 ps). The tile met the gate before repair
+  (-14.4 ps) and missed the one after its tree by 3.9 ps on the stall into
+  the F column's gates, on the flow's estimated wires; routing closed it.
+  We stopped changing the RTL once both levels closed at sign-off.
+- A first node idles with rows buffered when `CONTROL`'s reset value
+  reaches its core after rows complete (design review LS-1). Every release
+  behaves so, and the grade must match release 1.4, so the RTL is
+  unchanged; the interface states the order that avoids it.
+- The rsqrt's final rounding has a tie term that no legal mantissa reaches
+  in the lockstep's sweep, so a change there would pass; it was not proved
+  unreachable.
+- Power was measured for the released node only, not for each of its two
+  changes; the tile's were measured (10.677 mW without the write selects,
+  10.821 mW with them).
+- The node has no equivalence proof against its RTL: `make node-equiv`
+  proves the routed node equal to its own synthesized netlist. Sign-off's
+  `equiv` and `rtl` checks pass. The tile's placed netlist is proved
+  against the RTL, in CI too.
+- Control mutants that survive the node bench: bit 11 of the stored group
+  count (it shows only after 2,048 groups) and three in the gather; node
+  90% / 80% of the draw against bars of 85% / 70%.
+- The second `stalls` seed is an extra bench: sign-off runs it, but at a
+  release only the design's own bench binds coverage.
+- CI never places the top, so it cannot check the top's spare cells;
+  `make check-spares` and `check-spares-dont-touch` check them in `make
+  signoff`.
+- The scan checks are shift simulations without delays or a capture
+  cycle, so no stuck-at coverage is claimed.
+- The SRAM has a typical view only, so the node's timing across the SRAMs
+  is an estimate under a 10% derate.
+- The timing views are written without the model writer's margin for gate
+  inputs that a reset switches together (`doc/integration.rst`, Timing
+  models).
+- The cell account leaves some of the top's cells unclassified
+  (`make cell-account`).
+- Sign-off checks with nothing to judge (N/A): antenna (the kit has no
+  antenna rules), rebuilt and faults at both levels, frozen at both (a
+  base, not an ECO), and macros and levels at the tile.
+
+Met with a thin margin:
+
+- Flat setup across both levels is +3.0 ps at SS, on a path from
+  `fft_in_data` into the pass-through's first stage through two hold
+  cells, whose budget counts from the registers' mean arrival. The
+  earliest broadcast arrival at the tiles' pins is +41.7 ps at FF against
+  its 40 ps limit.
+- Setup at sign-off is +6.7 ps in the tile and +7.1 ps in the node,
+  against goals of +5 ps; the tile's stall into its F gates and the
+  node's port paths that count from the mean clock arrival are the
+  nearest.
+
 
 Run records are in `runs/`, with `runs/runs.rst` as the table of runs and
 `runs/speed_grade.rst` for the grade.
