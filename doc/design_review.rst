@@ -397,7 +397,7 @@ groups to both levels for later metal-only ECOs.
        the gate was -45 ps before repair and 0 ps after the tree. The tile
        met the first (-14.4 ps); the node did not (broadcasts -269.8 ps,
        rotation unit -197.4 ps) and met the second (0.0 ps, worst
-       endpoint +15.5 ps).
+       endpoint +12.9 ps).
      - ``runs/speed_grade.rst``; ``make gap-tables``
    * - SG-3
      - The tile's outline followed its synthesized area at 58%, so a

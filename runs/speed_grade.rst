@@ -239,7 +239,7 @@ Node:
 
 The node did not meet the gate before repair, and we stopped looking for
 RTL changes once it met timing after the clock tree (0.0 ps, worst
-endpoint +15.5 ps). Its rows before repair move by 30 to 50 ps from one
+endpoint +12.9 ps). Its rows before repair move by 30 to 50 ps from one
 placement to the next, because they are read with synthesis's own
 threshold flavours on unbuffered wires: the chain transmitter's -280.2
 ps is a single wire from the APB corner that the first buffering pass
