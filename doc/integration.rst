@@ -617,8 +617,8 @@ ns. Every view is new, from layouts built again from the RTL:
      - both levels rebuilt from the RTL
    * - Timing models (SS, TT, FF)
      - written again, each corner in a session of its own; they agree
-       with the netlists within 0.96 ps on all 56 node slacks (scan, setup
-       in shift mode at SS) and 0.54 ps on the tile's 32
+       with the netlists within 1.23 ps on all 56 node slacks (``fft``,
+       setup in shift mode at SS) and 0.54 ps on the tile's 32
    * - Abstracts
      - written again; the outline and every pin's shapes of both are
        equal to release 1.1's (``make compare-lef``, 0 differences)
@@ -627,7 +627,8 @@ ns. Every view is new, from layouts built again from the RTL:
        as before
 
 The view figures are from ``make check-timing-views`` and ``make
-compare-lef`` on the working tree's layouts of release 2.0.
+compare-lef`` in the release run of release 2.0 (release-10), whose
+layouts and views are byte-identical to the working tree's.
 
 The tile gained 27 registers (the F write selects), and the rotation unit
 48 (copies of the rsqrt's result), so every chain is longer. From the chain

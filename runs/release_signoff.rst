@@ -2,7 +2,7 @@ Clean-checkout sign-off of both levels
 ======================================
 
 ``make signoff`` ran nine times on a fresh clone with an empty build
-folder. The last run, release-9, is release 1.4 and is described at the
+folder. The last run, release-10, is release 2.0 and is described at the
 end; the paragraph below is release 1.0's. Each run rebuilt the tile from synthesis to GDS, signed it off,
 rebuilt the node on the tile's views, signed it off, wrote the hand-off
 views, and ran the project's own checks. The last run, release-5, is
@@ -78,6 +78,12 @@ only in their time stamps.
      - release 1.4: tile, node and ECO'd node SIGNOFF PASS with
        ``--release``, both nodes' proofs and every own check passed, in
        212 minutes
+     - release 2.0, the 1.1 GHz grade (:doc:`speed_grade`)
+   * - release-10
+     - fb0db7b
+     - release 2.0: tile and node SIGNOFF PASS at 0.909 ns with
+       ``--release``, the node's proof and every own check passed, in 112
+       minutes
      -
 
 .. code-block:: text
@@ -628,3 +634,46 @@ records.
 a clean clone of 1f9fa74 (records and documents, and ``make
 eco-xcheck-bad``, which came after the release commit) in 18.9 minutes.
 The commit of this section changes the README and this record only.
+
+Release 2.0 (release-10)
+------------------------
+
+Release-10 is release 2.0: commit fb0db7b, cloned beside the working
+checkout, ``make signoff SIGNOFF_FLAGS=--release RELEASE_1_1_VIEWS=DIR``
+from an empty build folder, 112 minutes (20:56 to 22:48) on 15 cores,
+with layout steps on 4 threads and sign-off on 8. It rebuilt both levels
+from the RTL to GDS at 0.909 ns and signed them off. Both gave SIGNOFF
+PASS with the release bars: nothing open, the locked limits, the goals
+(6 of 6 and 7 of 7) and the figures within 2% of ``runs/signoff.csv``
+(record 14 of 14 and 19 of 19). The node's proof against its synthesized
+netlist gave EQUIVALENT, and the hand-off views and every own check
+passed, bad-input cases included.
+
+.. code-block:: text
+
+   SIGNOFF PASS iqr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS iqr_node: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   eqcheck (node-equiv): Verdict: EQUIVALENT (exit 0)
+   check_flat_timing: 0 failed
+   check_floorplan: 0 failed (tile, node)
+   check_timing_views: iqr_tile, 32 slacks, 0 known differences, 0 failed
+   check_timing_views: iqr_node, 56 slacks, 0 known differences, 0 failed
+   check_abstract: iqr_node, 0 failed
+   check_spares: 0 failed (tile, node)
+   compare_lef: 0 differences (tile, node against release 1.1)
+   lockstep: passed: tile node rsqrt rotation first_node
+   lockstep-bad: every planted change was caught
+   eco-scripts-bad: all 6 bad cases failed as they must
+   iqr_node: 17 chains, 4882 shift cycles, every chain passes
+   iqr_node: every control output is known after reset
+
+The release run's DEFs, SPEF, netlists, abstracts, timing views of all
+corners, constraints and flat timing reports of both levels are
+byte-identical to the working tree's on which ``runs/signoff.csv`` was
+recorded. The GDS differ only in date records (197 of the tile's
+3,350,859 records and 291 of the node's 22,544,202), and sign-off's
+extraction only in its date line.
+
+``.ci/run`` passed from a clean clone of fb0db7b with an empty HOME in
+20.8 minutes, beside the release run.
+

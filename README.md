@@ -19,17 +19,30 @@ Release 1.4's metal-only ECO is in `runs/iqr_node_metal_eco.png` and
 `runs/iqr_node_metal_eco_apb.png`, release 1.2's functional ECO in
 `runs/iqr_node_eco.png`.
 
-**Status: release 2.0, STATUS_LINE** Release 2.0 is the node's 1.1 GHz
+**Status: release 2.0, signed off.** Release 2.0 is the node's 1.1 GHz
 speed grade: `clk` at 0.909 ns at SS, 0.63 V, 100 C, with release 1.4's
 function, every port of the tile and the node the same as in release 1.4
 in every cycle (`doc/interface.rst`), and release 1.1's outlines, pins,
 layers and 595 ps insertion delay (`doc/integration.rst`, Release 2.0).
 Release 1.4's privileged writes are folded into the RTL and the bench.
-RELEASE_PARAGRAPH
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the release
+commit fb0db7b, beside the working checkout, rebuilt both levels from the
+RTL to GDS and signed them off: SIGNOFF PASS for `iqr_tile` (28 passed)
+and `iqr_node` (30 passed) with the release bars (nothing open, the locked
+limits, the goals, and the figures within 2% of `runs/signoff.csv`:
+record 14 of 14 and 19 of 19). The node's proof against its synthesized
+netlist (EQUIVALENT), the hand-off views (`build/handoff/manifest.txt`
+names the commit) and every own check, bad-input cases included, passed
+in the same run (release-10 in `runs/release_signoff.rst`, 112 minutes).
+Its DEFs, SPEF, netlists, abstracts, timing views, constraints and flat
+timing reports are byte-identical to the working tree's on which the
+figures were recorded; the GDS differ only in date records, and sign-off's
+extraction only in its date line. Every figure below is from that run
+unless its row names another.
 
 ## Targets and results
 
-Figures of release 2.0 from the release run (RELEASE_RUN in
+Figures of release 2.0 from the release run (release-10 in
 `runs/release_signoff.rst`) unless the row names another run, with
 release 1.4's beside them (release-9; its tile is release 1.3's).
 
@@ -61,7 +74,7 @@ release 1.4's beside them (release-9; its tile is release 1.3's).
 | Spares keep dont_touch in the final databases | all | 330 of 330, 866 of 866 | not checked | `make check-spares-dont-touch` |
 | Tile cells | about 18,000 | 18,162 synthesized, 21,664 final | 17,809, 20,743 | tile sign-off |
 | Top cells | about 36,000 | 38,342 synthesized, 56,790 final | 36,759, 55,084 | node sign-off |
-| Views against their blocks, worst slack difference | <= 3 ps | node V_NODE ps, tile 0.54 ps | 1.10, 0.54 ps | `make check-timing-views` |
+| Views against their blocks, worst slack difference | <= 3 ps | node 1.23 ps, tile 0.54 ps | 1.10, 0.54 ps | `make check-timing-views` |
 | Scan chains | all 17 shift | 17 pass; 4,753 or 4,754 flops, chain 16 133 | 4,723 or 4,724, 130 | `make netlist-checks` |
 | Coverage, lines and branches | >= 90% | node 99.9% / 99.6%, tile 100% / 100% | 99.9 / 99.6, 100 / 100 | sign-off `coverage` |
 | Mutants caught, all / control | >= 85% / 70% | node 90% / 80%, tile 100% / 95% | 93 / 85, 97 / 95 | sign-off `mutants` |
@@ -73,7 +86,7 @@ that crosses an SRAM is an estimate.
 
 Releases and the commits that build them: release 1.0 c3f65dd, release
 1.1 438d360, release 1.2 ed10111, release 1.3 d731183, release 1.4
-51a24d6, release 2.0 RELEASE_COMMIT. Each builds from a checkout of its
+51a24d6, release 2.0 fb0db7b. Each builds from a checkout of its
 commit with `make signoff RELEASE_1_1_VIEWS=DIR` (1.3 on; release 1.4's
 also rebuilds and signs off release 1.3), where DIR holds the
 `iqr_tile.lef` and `iqr_node.lef` that `make handoff` builds from 438d360.
@@ -114,7 +127,21 @@ gap of every stage before repair, is in `runs/speed_grade.rst`:
   review LS-1). Every release does the same; the interface now states the
   order that avoids it.
 
-RELEASE_20_TABLE
+| Figure | Release 1.4 (51a24d6) | Release 2.0 (fb0db7b) |
+| --- | --- | --- |
+| Core clock | 1.0 ns | 0.909 ns |
+| Setup / hold, tile sign-off | +6.8 / +7.5 ps | +6.7 / +8.0 ps |
+| Setup / hold, node sign-off | +33.0 / +11.1 ps | +7.1 / +11.2 ps |
+| Tile power / cell area | 9.60 mW / 3,461.3 um2 | 10.82 mW / 3,487.9 um2 |
+| Node power on its workload | 203.2 mW | 227.5 mW |
+| Top cell area / cells, final | 9,368.1 um2 / 55,084 | 9,544.7 um2 / 56,790 |
+| Tile synthesized area, start utilization | 2,846.8 um2, 58.1% | 2,876.6 um2, 58.7% |
+| Static drop, tile / node | 0.62% / 1.18% | 0.78% / 1.33% |
+| Flat setup at SS / hold at FF | +5.1 / +7.9 ps | +3.0 / +8.0 ps |
+| Flat clock mean / skew at SS | 591.9 / 42.8 ps | 599.0 / 56.8 ps |
+| SLVT, tile / top / node with tiles | 14.4% / 9.0% / 13.7% | 14.6% / 9.5% / 13.8% |
+| Scan chains 0 to 15 / chain 16 | 4,723 or 4,724 / 130 flops | 4,753 or 4,754 / 133 flops |
+| Mutants caught, node / tile (all, control) | 93%, 85% / 97%, 95% | 90%, 80% / 100%, 95% |
 
 The scan chains are longer by the added registers (`doc/integration.rst`,
 Release 2.0): tile chains 977, 977, 977 and 978 flops, node chains 0 to 15
