@@ -609,7 +609,7 @@ every own check of both nodes passed, bad-input cases included.
    SIGNOFF PASS iqr_node_metal_eco: 31 passed; not applicable: antenna, rebuilt, faults
    PASS  frozen       15 of 15 items passed
    PASS  goals        12 of 12 items passed
-   eqcheck (node-equiv, eco-equiv): Verdict: EQUIVALENT (exit 0)
+   node-equiv, eco-equiv: EQUIVALENT
    check_flat_timing: 0 failed (release 1.3's node and the ECO'd node)
    check_floorplan: 0 failed (tile, node, ECO'd node)
    check_timing_views: iqr_node, 56 slacks, 0 known differences, 0 failed (both nodes)
@@ -653,7 +653,7 @@ passed, bad-input cases included.
 
    SIGNOFF PASS iqr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS iqr_node: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-   eqcheck (node-equiv): Verdict: EQUIVALENT (exit 0)
+   node-equiv: EQUIVALENT
    check_flat_timing: 0 failed
    check_floorplan: 0 failed (tile, node)
    check_timing_views: iqr_tile, 32 slacks, 0 known differences, 0 failed

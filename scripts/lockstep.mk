@@ -50,12 +50,12 @@ $(addprefix lockstep-,$(LOCKSTEP_RUNS)): lockstep-%: lockstep-base
 	@mkdir -p $(LOCKSTEP_OUT)
 	@rm -f $(LOCKSTEP_OUT)/$*.log
 	@start=$$(date +%s); \
-	poppy_status=0; \
+	sim_status=0; \
 	$(MAKE) --no-print-directory lockstep-simulate LOCKSTEP_TOP=$*_lockstep \
-		LOCKSTEP_ARGS="$(LOCKSTEP_$*_ARGS) +seed=$(LOCKSTEP_SEED)" LOCKSTEP_LOG=$(LOCKSTEP_OUT)/$*.log || poppy_status=$$?; \
+		LOCKSTEP_ARGS="$(LOCKSTEP_$*_ARGS) +seed=$(LOCKSTEP_SEED)" LOCKSTEP_LOG=$(LOCKSTEP_OUT)/$*.log || sim_status=$$?; \
 	echo "lockstep $*: $$(( $$(date +%s) - start )) s" | tee -a $(LOCKSTEP_OUT)/$*.log; \
 	grep -h "^LOCKSTEP" $(LOCKSTEP_OUT)/$*.log || true; \
-	[ $$poppy_status -eq 0 ] && grep -q "^LOCKSTEP PASS $*:" $(LOCKSTEP_OUT)/$*.log
+	[ $$sim_status -eq 0 ] && grep -q "^LOCKSTEP PASS $*:" $(LOCKSTEP_OUT)/$*.log
 
 .PHONY: lockstep-simulate
 lockstep-simulate:
