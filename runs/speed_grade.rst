@@ -334,7 +334,7 @@ At sign-off
      - +7.1 / +11.2 ps
    * - Tile cells, area, SLVT
      - 20,743 final, 3,461.3 um2, 14.4%
-     - 21,664 final, 3,487.9 um2, 14.6%
+     - 20,885 final, 3,487.9 um2, 14.6%
    * - Top cells, area, SLVT
      - 55,084 final, 9,368.1 um2, 9.0%
      - 56,790 final, 9,544.7 um2, 9.5%

@@ -72,7 +72,7 @@ release 1.4's beside them (release-9; its tile is release 1.3's).
 | Channels between tiles | <= 10 um | 9.969, 9.861 um | same | `make check-node-floorplan` |
 | Spare cells, share of placed standard cells | 1% to 2% | tile 1.58%, top 1.46% | 1.59%, 1.47% | `make check-spares` |
 | Spares keep dont_touch in the final databases | all | 330 of 330, 866 of 866 | not checked | `make check-spares-dont-touch` |
-| Tile cells | about 18,000 | 18,162 synthesized, 21,664 final | 17,809, 20,743 | tile sign-off |
+| Tile cells | about 18,000 | 18,162 synthesized, 20,885 final | 17,809, 20,743 | tile sign-off |
 | Top cells | about 36,000 | 38,342 synthesized, 56,790 final | 36,759, 55,084 | node sign-off |
 | Views against their blocks, worst slack difference | <= 3 ps | node 1.23 ps, tile 0.54 ps | 1.10, 0.54 ps | `make check-timing-views` |
 | Scan chains | all 17 shift | 17 pass; 4,753 or 4,754 flops, chain 16 133 | 4,723 or 4,724, 130 | `make netlist-checks` |
