@@ -196,6 +196,20 @@ global_connect
 # Each leaf buffer is sized so that the tile's registers come closest to the
 # top's mean arrival. Taking the buffer out was tried too, but the tile pin
 # then loaded the trunk net above it and doubled the top's own skew.
+# The size among CLOCK_DELAY_SIZES that brings a clock pin closest to a
+# target arrival, the present one kept on a tie
+proc size_for_arrival {buffer pin target} {
+    set best_cell [$buffer getMaster]
+    set best_miss [expr {abs([pin_arrival $pin] - $target)}]
+    foreach cell $::env(CLOCK_DELAY_SIZES) {
+        $buffer swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -placement
+        set miss [expr {abs([pin_arrival $pin] - $target)}]
+        if {$miss < $best_miss} { set best_miss $miss; set best_cell [$buffer getMaster] }
+    }
+    $buffer swapMaster $best_cell
+}
+
 estimate_parasitics -placement
 set tile_insertion [expr {($::env(TILE_CLOCK_MIN) + $::env(TILE_CLOCK_MAX)) / 2.0}]
 set tile_target [expr {[lindex [dict get [clock_arrivals] registers] 0] - $tile_insertion}]
@@ -205,20 +219,11 @@ foreach inst [$block getInsts] {
     set buffer [[$net getFirstOutput] getInst]
     if {[llength [$net getITerms]] != 2 || ![string match BUF* [[$buffer getMaster] getName]]} continue
     set tile_pin [get_pins [$inst getName]/clk]
-    set best_cell [$buffer getMaster]
-    set best_miss [expr {abs([pin_arrival $tile_pin] - $tile_target)}]
-    foreach cell $::env(CLOCK_DELAY_SIZES) {
-        $buffer swapMaster [[ord::get_db] findMaster $cell]
-        estimate_parasitics -placement
-        set miss [expr {abs([pin_arrival $tile_pin] - $tile_target)}]
-        if {$miss < $best_miss} { set best_miss $miss; set best_cell [$buffer getMaster] }
-    }
-    $buffer swapMaster $best_cell
+    size_for_arrival $buffer $tile_pin $tile_target
 
     # A tile whose pin stays early with the slowest leaf buffer gets more
-    # buffers in front of its pin, each sized the same way. The grade's
-    # tile has 13 ps less insertion of its own than release 1.3's, and its
-    # pins came out up to 43 ps early with one buffer.
+    # buffers in front of its pin, each sized the same way. With one buffer
+    # the grade's tile pins came out up to 43 ps early.
     set added 0
     while {$tile_target - [pin_arrival $tile_pin] > $::env(TILE_CLOCK_TOLERANCE) && $added < $::env(TILE_CLOCK_BUFFERS)} {
         set name [string cat [$inst getName] _clock_delay_ $added]
@@ -234,16 +239,8 @@ foreach inst [$block getInsts] {
         lassign [$pin_term getAvgXY] found x y
         $delay setLocation $x $y
         $delay setPlacementStatus PLACED
-        set best_cell [$delay getMaster]
         estimate_parasitics -placement
-        set best_miss [expr {abs([pin_arrival $tile_pin] - $tile_target)}]
-        foreach cell $::env(CLOCK_DELAY_SIZES) {
-            $delay swapMaster [[ord::get_db] findMaster $cell]
-            estimate_parasitics -placement
-            set miss [expr {abs([pin_arrival $tile_pin] - $tile_target)}]
-            if {$miss < $best_miss} { set best_miss $miss; set best_cell [$delay getMaster] }
-        }
-        $delay swapMaster $best_cell
+        size_for_arrival $delay $tile_pin $tile_target
         incr added
     }
     puts [format "cts: %s by %s and %d more, %.1f ps from its target" [$inst getName] [[$buffer getMaster] getName] \
