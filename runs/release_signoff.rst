@@ -675,5 +675,10 @@ recorded. The GDS differ only in date records (197 of the tile's
 extraction only in its date line.
 
 ``.ci/run`` passed from a clean clone of fb0db7b with an empty HOME in
-20.8 minutes, beside the release run.
+20.8 minutes, beside the release run, and from a clean clone of 0a54915
+in 19.0 minutes. The commits after fb0db7b change records and documents,
+rename one shell variable of the lockstep's make include, and fold the
+node tree's two copies of the tile pin sizing loop into one procedure
+(8c2304b); rerun from the placed node, that gave a byte-identical
+clock-tree database, so the layouts are those of the release run.
 
