@@ -48,7 +48,9 @@ registers, as the timing constraints apply them.
      - 1
      - west
      -
-     - APB clock, 100 MHz, asynchronous to ``clk``
+     - APB clock, 100 MHz, asynchronous to ``clk``. The figures in ``pclk``
+       cycles hold for ``clk`` from 1.0 to 1.1 GHz with ``pclk`` at
+       100 MHz.
    * - ``presetn``
      - in
      - 1
@@ -306,7 +308,8 @@ address above it are unmapped.
      - 0 ``enable``
      - RW
      - 0
-     - Start groups while set. Clearing it lets started groups finish.
+     - Start groups while set. Clearing it starts no further group; the
+       groups already started, at most three, finish and are sent.
    * -
      -
      - 1 ``first_node``
@@ -332,13 +335,17 @@ address above it are unmapped.
      - 0 ``framing_error``
      - RO
      - 0
-     - The chain receiver saw a misframed word (cleared by core reset)
+     - The chain receiver saw a misframed word (cleared by core reset). A
+       read whose access phase ends 5 ``pclk`` cycles or more after the
+       misframed word's credit returns it set. An APB reset leaves it as
+       the core has it.
    * -
      -
      - 1 ``core_ready``
      - RO
      - 0
-     - The core is out of reset and holds its configuration
+     - The core is out of reset and holds its configuration. An APB reset
+       leaves it as the core has it.
    * -
      -
      - 2 ``write_refused`` (release 1.4 on)
@@ -436,7 +443,7 @@ Resets
 ------
 
 Both reset inputs are synchronized inside the node, so they may rise and
-fall at any time. The clocks must run during a reset.
+fall at any time. Both clocks must run at all times, during a reset too.
 
 .. list-table::
    :header-rows: 1
@@ -463,11 +470,14 @@ fall at any time. The clocks must run during a reset.
 
 The synchronizers set the timing at the pins. ``channel_row_ready``,
 ``chain_in_credit`` and ``chain_out_valid`` are low from the sixth ``clk``
-edge after ``rst_n`` falls, and ``apb_pready`` is low from the fourth
-``pclk`` edge after ``presetn`` falls. After ``rst_n`` rises,
+edge after ``rst_n`` falls at the latest, and ``apb_pready`` is low from
+the fourth ``pclk`` edge after ``presetn`` falls at the latest. An access
+that completes before ``apb_pready`` falls meets the APB reset (see
+Outcomes). After ``rst_n`` rises,
 ``channel_row_ready`` is high within 12 ``pclk`` plus 4 ``clk`` cycles
 (the first snapshot), and ``STATUS.core_ready`` reads 1 within 15 ``pclk``
-cycles, three more for its own synchronizer.
+cycles, three more for its own synchronizer. It reads 0 from 5 ``pclk``
+cycles after ``rst_n`` falls.
 
 ``rst_n`` is a chain-wide reset. The chip must assert it on every node, the
 channel estimator and the consumer together, because credits and group
@@ -505,14 +515,15 @@ Outcomes where requests meet
    * - An APB reset during a configuration transfer
      - The core keeps either the previous snapshot or the new one.
    * - A framing error while a group is started
-     - Started groups finish; the misframed group and every later one are
+     - Started groups finish; every other group, complete or not, is
        dropped.
 
 Throughput
 ----------
 
-With both inputs supplied and the chain-out credits returned in time, the
-node completes one group every 256 cycles in steady state. The
+With both inputs supplied, ``CHAIN_CREDITS`` at 16 or more and each
+chain-out credit returned within 8 ``clk`` cycles of its word, the node
+completes one group every 256 cycles in steady state. The
 specification's limit is 512.
 
 Tile ports
