@@ -235,8 +235,7 @@ module apb_registers (
   end
 
   // The copies change at the edge that raises config_load, and config_valid follows a cycle
-  // later. So config_load && !config_valid marks the first snapshot after a reset while its
-  // values are already on the outputs.
+  // later. So config_load marks a snapshot while its values are already on the outputs.
   always_ff @(posedge clk) begin
     if (rst) begin
       config_load <= 1'b0;

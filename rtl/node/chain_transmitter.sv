@@ -1,7 +1,9 @@
 // Send end of the chain link. Unloaded words wait in a 16-entry FIFO and leave through the
 // east-edge registers whenever we hold a credit for the next node. The credit count is loaded
-// from CHAIN_CREDITS on the first snapshot after a core reset, and then counts down for every
-// word sent and up for every credit pulse, which is registered at the pin before it counts.
+// from CHAIN_CREDITS on every snapshot that arrives after a core reset and before the first
+// word is sent (no credit has been spent or returned by then), and from that word on counts
+// down for every word sent and up for every credit pulse, which is registered at the pin
+// before it counts.
 
 module chain_transmitter (
   input  logic         clk,
@@ -52,6 +54,7 @@ module chain_transmitter (
   logic       credit_returned;
   logic [5:0] credits;
   logic [5:0] credit_limit;
+  logic       word_sent;
 
   always_comb begin
     if (credit_init == 6'd0)
@@ -68,9 +71,13 @@ module chain_transmitter (
     if (rst) begin
       credit_returned <= 1'b0;
       credits <= 6'd0;
+      word_sent <= 1'b0;
     end else begin
       credit_returned <= chain_out_credit;
-      if (credit_load)
+      if (send)
+        word_sent <= 1'b1;
+      // A snapshot in the cycle of the first send or later is not loaded.
+      if (credit_load && !word_sent && !send)
         credits <= credit_limit;
       else if (credit_returned && !send)
         credits <= credits + 6'd1;

@@ -319,7 +319,7 @@ module iqr_node (
     .push_first      (push_first),
     .push_data       (push_data),
     .free_count      (free_count),
-    .credit_load     (config_load && !config_valid),
+    .credit_load     (config_load),
     .credit_init     (config_credits),
     .chain_out_data  (chain_out_data),
     .chain_out_first (chain_out_first),

@@ -149,6 +149,7 @@ module sequencer (
   logic        feed_allowed;
   logic        feed_available;
   logic        feed_deliver;
+  logic        feed_source_changed;
   logic [127:0] feed_word;
 
   // phase and start spacing
@@ -446,6 +447,10 @@ module sequencer (
         feed_word[32*lane +: 16] = feed_seed;
   end
 
+  // No word has gone out, so no load can issue in this cycle either.
+  assign feed_source_changed = feed_state == FEED_ARMED && feed_delivered == '0 && !feed_deliver
+                               && feed_from_seed != config_first_node && !stall;
+
   assign variance_group = feed_group[3:0];
   assign seed_request_noise_variance = variance;
   assign seed_request_valid = feed_state == FEED_IDLE
@@ -473,6 +478,11 @@ module sequencer (
             feed_state <= FEED_ARMED;
         end
         default: begin
+          // Until its first load word goes out, a group follows the core's
+          // first_node: when that changes, the group goes back to be armed
+          // again from the other source.
+          if (feed_source_changed)
+            feed_state <= FEED_IDLE;
           if (feed_deliver)
             feed_delivered <= feed_delivered + 1'b1;
           if (issue_loads) begin
