@@ -4,7 +4,7 @@ LOCKSTEP := $(BUILD)/lockstep
 LOCKSTEP_BASE_COMMIT := 162b192
 LOCKSTEP_SEED := 1
 LOCKSTEP_TILE_CYCLES := 1000000
-LOCKSTEP_NODE_GROUPS := 100
+LOCKSTEP_NODE_GROUPS := 400
 LOCKSTEP_ROTATION_ROWS := 4000
 LOCKSTEP_RUNS := tile node rsqrt rotation first_node
 
@@ -22,9 +22,9 @@ lockstep_new = $(patsubst rtl/%,$(LOCKSTEP_RTL)/%,$(call design_key,designs/$(1)
 
 LOCKSTEP_tile_ARGS = $(LOCKSTEP_MODELS) $(call lockstep_new,iqr_tile) -f $(LOCKSTEP_BASE)/base.f \
 	tests/lockstep/tile_lockstep.sv +cycles=$(LOCKSTEP_TILE_CYCLES)
-LOCKSTEP_node_ARGS = -I $(LOCKSTEP_RTL)/node $(LOCKSTEP_MODELS) $(call lockstep_new,iqr_node) -f $(LOCKSTEP_BASE)/base.f \
+LOCKSTEP_node_ARGS = -I $(LOCKSTEP_RTL)/node -I tests/lockstep $(LOCKSTEP_MODELS) $(call lockstep_new,iqr_node) -f $(LOCKSTEP_BASE)/base.f \
 	tests/lockstep/node_lockstep.sv +groups=$(LOCKSTEP_NODE_GROUPS)
-LOCKSTEP_first_node_ARGS = -I $(LOCKSTEP_RTL)/node $(LOCKSTEP_MODELS) $(call lockstep_new,iqr_node) \
+LOCKSTEP_first_node_ARGS = -I $(LOCKSTEP_RTL)/node -I tests/lockstep $(LOCKSTEP_MODELS) $(call lockstep_new,iqr_node) \
 	-f $(LOCKSTEP_BASE)/base.f tests/lockstep/first_node_lockstep.sv
 LOCKSTEP_rsqrt_ARGS = -I $(LOCKSTEP_RTL)/node +incdir+$(LOCKSTEP_BASE)/rtl/node $(LOCKSTEP_RTL)/node/rsqrt.sv \
 	$(LOCKSTEP_BASE)/rtl/node/rsqrt_base.sv tests/lockstep/rsqrt_lockstep.sv
@@ -68,17 +68,26 @@ lockstep: lockstep-base
 	if [ -n "$$failed" ]; then echo "lockstep: failed:$$failed"; exit 1; fi; \
 	echo "lockstep: passed: $(LOCKSTEP_RUNS)"
 
-# Planted changes, each a one-bit change of a tie's rounding in a copy of the
-# working RTL: ties to odd in the tile's round_saturate16, and ties rounded
-# up in the rounding of the product p of the reciprocal square root. Each must be caught
-# by the run named after the colon.
-LOCKSTEP_PLANTS := tile_tie:tile rsqrt_tie:rsqrt
+# Planted changes in a copy of the working RTL, each of which must be caught
+# by the run named after the colon: two one-bit changes of a tie's rounding
+# (ties to odd in the tile's round_saturate16, ties rounded up in the
+# rounding of the product p of the reciprocal square root), and the two
+# decisions in which the node differs from the base on purpose, each put back
+# as the base has it (a group stays armed for its first source, and only the
+# first snapshot after a core reset loads the credit count).
+LOCKSTEP_PLANTS := tile_tie:tile rsqrt_tie:rsqrt feed_rearm:first_node credit_reload:first_node
 LOCKSTEP_tile_tie_FILE := tile/iqr_tile.sv
 LOCKSTEP_tile_tie_FROM := up      = r.half & (r.sticky | r.quotient[0]);
 LOCKSTEP_tile_tie_TO := up      = r.half & (r.sticky | !r.quotient[0]);
 LOCKSTEP_rsqrt_tie_FILE := node/rsqrt.sv
 LOCKSTEP_rsqrt_tie_FROM := assign scaled_low = {scaled_sum[27:17], scaled_sum[16] & !scaled_tie};
 LOCKSTEP_rsqrt_tie_TO := assign scaled_low = {scaled_sum[27:17], scaled_sum[16] | scaled_tie};
+LOCKSTEP_feed_rearm_FILE := node/sequencer.sv
+LOCKSTEP_feed_rearm_FROM := if (feed_source_changed)
+LOCKSTEP_feed_rearm_TO := if (1'b0)
+LOCKSTEP_credit_reload_FILE := node/chain_transmitter.sv
+LOCKSTEP_credit_reload_FROM := if (credit_load && !word_sent && !send)
+LOCKSTEP_credit_reload_TO := if (credit_load && credits == 6'd0)
 
 # The copy is changed with a plain text replacement that must match once.
 define plant
@@ -94,6 +103,8 @@ endef
 lockstep-bad: lockstep-base
 	$(call plant,tile_tie)
 	$(call plant,rsqrt_tie)
+	$(call plant,feed_rearm)
+	$(call plant,credit_reload)
 	@missed=""; for entry in $(LOCKSTEP_PLANTS); do \
 		plant=$${entry%%:*}; expected=$${entry##*:}; caught=""; \
 		for run in $(LOCKSTEP_RUNS); do \

@@ -1,16 +1,16 @@
-// A first node whose core holds CONTROL's reset value when a group of rows completes
+// A first node whose core takes its configuration late or partly after a reset
 `timescale 1ns / 1ps
 
 module first_node_lockstep;
 
   localparam logic [11:0] CONTROL        = 12'h000;
   localparam logic [11:0] NOISE_VARIANCE = 12'h004;
+  localparam logic [11:0] CHAIN_CREDITS  = 12'h008;
   localparam logic [31:0] FIRST_NODE     = 32'h2;
   localparam logic [31:0] ENABLE         = 32'h1;
   localparam int ROW_WORDS    = 32;
   localparam int FACTOR_WORDS = 64;
   localparam int GROUP_LIMIT  = 3000;
-  localparam int IDLE_CYCLES  = 20000;
 
   string name = "first_node";
   longint cycle = 0;
@@ -102,6 +102,8 @@ module first_node_lockstep;
   always #5.015 pclk = ~pclk;
   always @(posedge clk) cycle++;
 
+  `include "accepted_differences.svh"
+
   // port comparison
   task automatic compare(input string edge_name);
     if (new_out !== base_out) begin
@@ -183,32 +185,9 @@ module first_node_lockstep;
     $display("lockstep %s: %s: group sent by cycle %0d", name, label, cycle);
   endtask
 
-  task automatic stays_idle(input string label);
-    longint start = words_out;
-    repeat (IDLE_CYCLES) @(posedge clk);
-    if (words_out != start)
-      $fatal(1, "lockstep %s: %s: %0d words sent, none expected", name, label, words_out - start);
-    $display("lockstep %s: %s: no word sent in %0d cycles, up to cycle %0d", name, label, IDLE_CYCLES, cycle);
-  endtask
-
-  // The feeder of the oldest group waits for factors from the chain input,
-  // which a first node discards, while everything else allows a start.
-  `define IDLE_STATE(node) \
-    $display("lockstep %s:   %s: enable %b, first_node %b, framing_error %b, start_rounds %b, next_group %0d, complete_groups %0d, feed_state %0d, feed_group %0d, feed_from_seed %b, feed_delivered %0d, factor_read_valid %b, coefficient_full %b%b", \
-             name, `"node`", node.u_sequencer.config_enable, node.u_sequencer.config_first_node, \
-             node.u_sequencer.framing_error, node.u_sequencer.start_rounds, node.u_sequencer.next_group, \
-             node.u_sequencer.row_complete_groups, node.u_sequencer.feed_state, node.u_sequencer.feed_group, \
-             node.u_sequencer.feed_from_seed, node.u_sequencer.feed_delivered, node.u_sequencer.factor_read_valid, \
-             node.u_sequencer.coefficient_full[1], node.u_sequencer.coefficient_full[0]); \
-    if (!(node.u_sequencer.config_enable === 1'b1 && node.u_sequencer.config_first_node === 1'b1 \
-          && node.u_sequencer.framing_error === 1'b0 && node.u_sequencer.start_rounds[6] === 1'b1 \
-          && node.u_sequencer.feed_state === 2'd2 && node.u_sequencer.feed_from_seed === 1'b0 \
-          && node.u_sequencer.feed_delivered === '0 && node.u_sequencer.feed_group === node.u_sequencer.next_group)) \
-      $fatal(1, "lockstep %s: %s idles in another state", name, `"node`");
-
-  task automatic idle_state();
-    `IDLE_STATE(dut)
-    `IDLE_STATE(base)
+  // Each order must reach the decision that it is written for.
+  task automatic expect_more(input string label, input string what, input longint previous, input longint now);
+    if (now <= previous) $fatal(1, "lockstep %s: %s: no %s", name, label, what);
   endtask
 
   // core configuration and feeder, for the log
@@ -248,6 +227,8 @@ module first_node_lockstep;
   endtask
 
   initial begin
+    longint previous;
+
     // usual order: first_node written while the core is held in reset
     both_resets(0);
     write(CONTROL, FIRST_NODE);
@@ -259,22 +240,24 @@ module first_node_lockstep;
     group_leaves("usual order");
 
     // rst_n rises before presetn, so the core takes CONTROL's reset value
-    // and the rows complete before software sets first_node again
+    // and the rows complete before software sets first_node
+    previous = groups_rearmed;
     both_resets(1);
     repeat (13) @(negedge pclk);
     send_group();
     repeat (20) @(posedge clk);
     $display("lockstep %s: core reset released first: rows taken by cycle %0d", name, cycle);
     write_taken(CONTROL, ENABLE | FIRST_NODE);
-    stays_idle("core reset released first");
-    idle_state();
+    group_leaves("core reset released first");
+    expect_more("core reset released first", "group re-armed", previous, groups_rearmed);
 
-    // a core reset alone brings the node back
+    // a core reset alone
     core_reset();
     send_group();
     group_leaves("core reset alone");
 
     // APB reset alone, rewritten from NOISE_VARIANCE while a group arrives
+    previous = groups_rearmed;
     @(negedge pclk);
     presetn = 1'b0;
     repeat (8) @(negedge pclk);
@@ -284,11 +267,21 @@ module first_node_lockstep;
     repeat (20) @(posedge clk);
     $display("lockstep %s: APB reset alone: rows taken by cycle %0d", name, cycle);
     write_taken(CONTROL, ENABLE | FIRST_NODE);
-    stays_idle("APB reset alone");
-    idle_state();
+    group_leaves("APB reset alone");
+    expect_more("APB reset alone", "group re-armed", previous, groups_rearmed);
 
-    $display("LOCKSTEP PASS %s: %0d clk cycles, sent after the usual order and a core reset, idle in both other orders",
-             name, cycle);
+    // both resets, rst_n first; CHAIN_CREDITS written after the first
+    // snapshot and before the first word
+    previous = credit_loads;
+    both_resets(1);
+    write_taken(CONTROL, ENABLE | FIRST_NODE);
+    write_taken(CHAIN_CREDITS, 32'd2);
+    send_group();
+    group_leaves("credits written after the first snapshot");
+    expect_more("credits written after the first snapshot", "credit load after the first", previous, credit_loads);
+
+    $display("lockstep %s: accepted decisions: %s", name, accepted_counts());
+    $display("LOCKSTEP PASS %s: %0d clk cycles, sent after every order", name, cycle);
     $finish;
   end
 

@@ -99,6 +99,8 @@ module node_lockstep;
       .scan_out          (base_out.scan_out)
   );
 
+  `include "accepted_differences.svh"
+
   // comparison, at every falling edge of either clock
   task automatic differ(input string port, input string edge_name, input logic [255:0] new_value,
                         input logic [255:0] base_value);
@@ -241,6 +243,30 @@ module node_lockstep;
     end
   end
 
+  // The interface counts on more than 500 cycles from the first row word
+  // taken after a core reset to the first chain-out word.
+  localparam int FIRST_WORD_LIMIT = 500;
+  longint first_row_cycle = -1;
+  bit     first_word_seen = 0;
+  longint first_word_least = -1;
+
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      first_row_cycle = -1;
+      first_word_seen = 0;
+    end else begin
+      if (first_row_cycle < 0 && channel_row_valid && new_out.channel_row_ready) first_row_cycle = cycle;
+      if (!first_word_seen && new_out.chain_out_valid) begin
+        first_word_seen = 1;
+        if (first_row_cycle < 0 || cycle - first_row_cycle <= FIRST_WORD_LIMIT)
+          $fatal(1, "lockstep %s: first chain-out word at cycle %0d, first row word at cycle %0d", name, cycle,
+                 first_row_cycle);
+        if (first_word_least < 0 || cycle - first_row_cycle < first_word_least)
+          first_word_least = cycle - first_row_cycle;
+      end
+    end
+  end
+
   always @(negedge clk) begin
     fft_in_valid <= 1'($urandom);
     fft_in_data  <= {8{$urandom}};
@@ -375,23 +401,10 @@ module node_lockstep;
   int segment_groups = 0;
   longint last_words = 0;
   longint last_progress = 0;
-  int idle_recoveries = 0;
+  int framing_stops = 0;
 
   function automatic longint groups_sent();
     return complete_groups;
-  endfunction
-
-  // An idle period is accepted only in the state of finding LS-1 of the design
-  // review, in both nodes. The core holds first_node, and either the oldest
-  // group waits for factors from the discarded chain input, or chain words
-  // taken while the core held CONTROL's reset value set the framing error.
-  `define LS1_STATE(node) \
-    (node.u_sequencer.config_first_node === 1'b1 \
-     && ((node.u_sequencer.feed_state === 2'd2 && node.u_sequencer.feed_from_seed === 1'b0) \
-         || node.u_sequencer.framing_error === 1'b1))
-
-  function automatic bit known_idle();
-    return `LS1_STATE(dut) && `LS1_STATE(base);
   endfunction
 
   task automatic segment(input int target);
@@ -413,14 +426,22 @@ module node_lockstep;
         last_words = out_words_total;
         last_progress = cycle;
       end
-      // A first node can sit idle with rows buffered when its core took
-      // CONTROL's reset value after a reset (finding LS-1). The chain-wide
-      // reset brings it back, and the run goes on, counting it.
       if (cycle - last_progress > STALL_LIMIT) begin
-        $display("lockstep %s: no chain output for %0d clk cycles at cycle %0d (rows %0d, first_node %b), core reset",
+        $display("lockstep %s: enable %b, first_node %b, framing_error %b, start_rounds %b, next_group %0d, complete_groups %0d, feed_state %0d, feed_group %0d, feed_from_seed %b, feed_delivered %0d, factor_read_valid %b, stall %b, credits %0d",
+                 name, dut.u_sequencer.config_enable, dut.u_sequencer.config_first_node,
+                 dut.u_sequencer.framing_error, dut.u_sequencer.start_rounds, dut.u_sequencer.next_group,
+                 dut.u_sequencer.row_complete_groups, dut.u_sequencer.feed_state, dut.u_sequencer.feed_group,
+                 dut.u_sequencer.feed_from_seed, dut.u_sequencer.feed_delivered, dut.u_sequencer.factor_read_valid,
+                 dut.u_sequencer.stall, dut.u_chain_transmitter.credits);
+        // The bench drives the chain input of a first node too. Words taken
+        // while its core held CONTROL's reset value are framed against a
+        // count that missed the discarded ones, and the framing error then
+        // stops both nodes until a core reset, as the interface states.
+        if (!(dut.u_sequencer.framing_error === 1'b1 && base.u_sequencer.framing_error === 1'b1 && first_node))
+          $fatal(1, "lockstep %s: no chain output for %0d clk cycles at cycle %0d (rows %0d, first_node %b)",
                  name, STALL_LIMIT, cycle, rows_taken, first_node);
-        if (!known_idle()) $fatal(1, "lockstep %s: idle at cycle %0d in a state other than LS-1", name, cycle);
-        if (++idle_recoveries > 5) $fatal(1, "lockstep %s: too many idle periods", name);
+        if (++framing_stops > 5) $fatal(1, "lockstep %s: too many framing stops", name);
+        $display("lockstep %s: framing stop of a first node at cycle %0d, core reset", name, cycle);
         core_reset();
         last_progress = cycle;
       end
@@ -475,8 +496,12 @@ module node_lockstep;
     @(negedge clk);
     $display("lockstep %s: %0d groups sent, %0d chain-in words, %0d rows taken in the last segment", name,
              groups_sent(), chain_words, rows_taken);
-    $display("lockstep %s: %0d APB accesses (%0d writes refused), %0d core resets, %0d APB resets, %0d idle periods", name,
-             accesses, refused_writes, core_resets, apb_resets, idle_recoveries);
+    $display("lockstep %s: %0d APB accesses (%0d writes refused), %0d core resets, %0d APB resets", name,
+             accesses, refused_writes, core_resets, apb_resets);
+    $display("lockstep %s: accepted decisions: %s; %0d framing stops of a first node", name, accepted_counts(),
+             framing_stops);
+    $display("lockstep %s: first chain-out word after a core reset at least %0d cycles after the first row word",
+             name, first_word_least);
     $display("LOCKSTEP PASS %s: %0d clk cycles, %0d groups", name, cycle, groups_sent());
     $finish;
   end
