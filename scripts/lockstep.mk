@@ -84,10 +84,10 @@ LOCKSTEP_rsqrt_tie_FROM := assign scaled_low = {scaled_sum[27:17], scaled_sum[16
 LOCKSTEP_rsqrt_tie_TO := assign scaled_low = {scaled_sum[27:17], scaled_sum[16] | scaled_tie};
 LOCKSTEP_feed_rearm_FILE := node/sequencer.sv
 LOCKSTEP_feed_rearm_FROM := if (feed_source_changed)
-LOCKSTEP_feed_rearm_TO := if (1'b0)
+LOCKSTEP_feed_rearm_TO := if (0)
 LOCKSTEP_credit_reload_FILE := node/chain_transmitter.sv
 LOCKSTEP_credit_reload_FROM := if (credit_load && !word_sent && !send)
-LOCKSTEP_credit_reload_TO := if (credit_load && credits == 6'd0)
+LOCKSTEP_credit_reload_TO := if (credit_load && credits == 0)
 
 # The copy is changed with a plain text replacement that must match once.
 define plant
