@@ -90,6 +90,16 @@ files = ["tb/row_source.sv", "tb/chain_source.sv", "tb/chain_sink.sv", "tb/apb_m
 timescale = "1ns/1ps"
 plusargs = ["+test=stalls +seed=5"]
 
+# Configuration after either reset, on a first node: the APB reset just
+# after rst_n rises, rst_n rising while presetn is low, an APB reset alone
+# rewritten from NOISE_VARIANCE, and CHAIN_CREDITS written again after the
+# first snapshot for a receiver of two entries.
+[[extra_bench]]
+top = "config_reset_tb"
+files = ["tb/row_source.sv", "tb/apb_master.sv", "tb/chain_sink.sv", "tb/config_reset_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=case_a +seed=1", "+test=case_b +seed=1", "+test=case_c +seed=1", "+test=credits +seed=1"]
+
 # Unit bench of the group counter and its crossing: random clock ratios and
 # a delay of its own on each Gray bit. The last run sends a word every cycle
 # until the count wraps.
