@@ -79,8 +79,8 @@ reason = "the widest register, the noise variance, has 17 bits, so the upper rea
 # APB inputs that the register map never reads
 [[allow]]
 what = "unread_input"
-names = ["apb_pprot", "apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "apb_pstrb[3]"]
-reason = "APB4 signals that the node ignores: no register checks protection, addresses are word aligned, and no register has bits above 16"
+names = ["apb_pprot[1]", "apb_pprot[2]", "apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "apb_pstrb[3]"]
+reason = "APB4 signals that the node ignores: protection bits 2 (instruction) and 1 (non-secure) are not read, since only bit 0 (privileged) decides whether a write is taken; addresses are word aligned; and no register has bits above 16"
 
 # The node bench's second stalls seed. The bench holds twelve runs, the
 # privilege run among them, so this run stands here with the same files.
