@@ -337,21 +337,38 @@ groups to both levels for later metal-only ECOs.
        that starts with ``NOISE_VARIANCE`` after an APB reset alone. A
        group that completes in that window is bound to the chain input
        (``feed_from_seed`` clear). Once ``first_node`` is set again the
-       chain input is discarded, so the group never gets its factor.
-       ``enable``, the credits and ``start_rounds[6]`` all allow a start,
-       but ``feed_delivered`` stays 0 and only a core reset leaves the
-       state. The interface gives no rule for a change of ``first_node``
-       with groups buffered, and by its words (``enable``, Channel-row
-       input) the group should be seeded and started.
-     - medium
-     - None in the RTL, because release 1.4 idles in the same cycles and
-       every port must match it. Software sets ``first_node`` while
-       ``rst_n`` is held low, in the order of the integration notes
-       (Credits), and writes ``CONTROL`` first after an APB reset. The
-       rule stands in :doc:`interface` under Configuration transfer.
-     - ``make lockstep-first_node``: both orders idle for 20,000 cycles in
-       both nodes, and the usual order and a core reset send. The node
-       lockstep run accepts an idle period only in this state
+       chain input is discarded, so the group never gets its factor, and
+       only a core reset leaves the state.
+     - high
+     - The sequencer chooses a group's source again whenever the core's
+       ``first_node`` changes before the group's first load word has gone
+       out (:doc:`interface`, Configuration transfer). The group is then
+       seeded from the noise variance held when its first row word was
+       taken, and started once ``enable`` is set.
+     - ``make lockstep-first_node``: both orders send their group, with
+       the decision written into the base node. Row CR-1
+   * - CR-1
+     - Configuration after a core reset, with either reset at any time
+       the interface allows. (A) ``presetn`` falls 0.04 to 0.9 ``pclk``
+       cycles after ``rst_n`` rises, and software then writes ``CONTROL``
+       and ``NOISE_VARIANCE``; (B) ``rst_n`` rises while ``presetn`` is
+       low; (C) an APB reset alone, rewritten from ``NOISE_VARIANCE``
+       while a group arrives. In each the core takes ``CONTROL``'s reset
+       value and a first node idles (LS-1). In (A) with ``CHAIN_CREDITS``
+       at 2, the count was loaded from the first snapshot only, which
+       carries the reset value 16, so the last node sent 16 words to a
+       receiver of two entries.
+     - high
+     - LS-1's fix for the idle. The chain-out credit count is loaded from
+       every snapshot until the node's first chain-out word after a core
+       reset, and no credit is spent or returned before that word. The
+       APB side still sends its registers, reset values included, after
+       every core reset, because ``channel_row_ready`` must rise within 12
+       ``pclk`` cycles of ``rst_n`` without a write.
+     - Extra bench ``config_reset_tb`` of the node's sign-off, runs
+       ``case_a``, ``case_b``, ``case_c`` and ``credits``, each of which
+       fails on release 2.0's RTL. The node lockstep run (93 later credit
+       loads written into the base)
    * - R1
      - Release 1.4's bench dropped the second ``stalls`` seed for the
        privilege run, because a bench holds twelve runs.

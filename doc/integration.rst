@@ -64,9 +64,12 @@ Credits
 
 Each node's receive FIFO has 16 entries, and ``CHAIN_CREDITS`` resets to
 16, so nodes need no programming to talk to each other. The last node's
-``CHAIN_CREDITS`` must be set to the consumer's FIFO depth (1 to 32) before
-the first group reaches it, and the value is taken at the end of the next
-core reset. The usual order is:
+``CHAIN_CREDITS`` must be set to the consumer's FIFO depth (1 to 32) 12
+``pclk`` cycles or more before the node sends its first word after a core
+reset. Until that word every snapshot loads the credit count, so a write
+made while ``rst_n`` is held low, or after either reset up to that point,
+takes effect. A write after that word takes effect at the next core reset.
+The usual order is:
 
 1. Hold ``rst_n`` low and release ``presetn``.
 2. Write ``CHAIN_CREDITS`` on the last node and ``NOISE_VARIANCE`` and

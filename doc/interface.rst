@@ -8,12 +8,20 @@ and row formats, the resets, and the outcome wherever two requests meet on
 one register or resource. The tile's own ports are at the end, because the
 node's integrators never see them.
 
-Release 2.0 is the node's 1.1 GHz speed grade (``clk`` at 0.909 ns). Every
-port of the node and of the tile behaves as in release 1.4 in every cycle:
-from either reset, under stall, backpressure and credits, with the same
+Release 2.1 is the node's 1.1 GHz speed grade (``clk`` at 0.909 ns). The
+tile's ports behave as in release 1.4 in every cycle, and so do the node's
+(from either reset, under stall, backpressure and credits, with the same
 latencies, the same throughput of 256 cycles a group and the same
-privileged configuration writes. Only logic between registers changed, and
-registers were added only as copies or decodes of existing ones.
+privileged configuration writes), except after two decisions of the core
+that release 1.4 and 2.0 take otherwise. Both are given under Configuration
+transfer:
+
+* A group whose first load word has not yet gone to the tiles follows a
+  change of the core's ``first_node``. Release 1.4 and 2.0 fix the group's
+  source when its rows complete.
+* Every snapshot that the core takes after a core reset and before the
+  node's first chain-out word loads the chain-out credit count. Release 1.4
+  and 2.0 load it from the first snapshot alone.
 
 Ports
 -----
@@ -238,11 +246,12 @@ drives ``credit`` high. ``first`` is high on word 0 of each group and low
 on words 1 to 63.
 
 The node's receive FIFO has 16 entries, so a node upstream of it must start
-with 16 credits. A node starts its own chain-out credit count from the
-``CHAIN_CREDITS`` register (reset value 16). A receiver downstream of the
-last node, such as the weight consumer, must provide at least as many
-entries as that register holds, and the register must be set to its depth
-before the first group is sent.
+with 16 credits. A node loads its own chain-out credit count from the
+``CHAIN_CREDITS`` register (reset value 16) until it sends its first word
+after a core reset (see Configuration transfer). A receiver downstream of
+the last node, such as the weight consumer, must provide at least as many
+entries as that register holds, and the register must be written with its
+depth 12 ``pclk`` cycles or more before the node's first chain-out word.
 
 The receiver checks framing as words leave its FIFO. It expects ``first``
 on the first word after a core reset and on every 64th word after that,
@@ -329,7 +338,8 @@ address above it are unmapped.
      - RW
      - 16
      - Initial chain-out credits, 1 to 32; 0 is used as 1 and larger
-       values as 32. Taken by the core after each core reset.
+       values as 32. Loaded into the credit count by each snapshot until
+       the first chain-out word after a core reset.
    * - 0x00C
      - ``STATUS``
      - 0 ``framing_error``
@@ -376,19 +386,30 @@ holds a mixture of two writes.
   after the access phase of the write.
 * After a core reset the core holds the reset values (``enable`` low)
   until the first snapshot arrives, at most 12 ``pclk`` cycles after
-  ``rst_n`` rises. ``STATUS.core_ready`` is then set.
-* The chain-out credit count is loaded from the first snapshot after each
-  core reset and counts from there. Later writes to ``CHAIN_CREDITS`` take
-  effect at the next core reset.
-* ``first_node`` must be set while ``rst_n`` is held low, and after an APB
-  reset ``CONTROL`` must be written first. A group whose rows complete
-  while the core holds ``first_node`` clear waits for its factor on the
-  chain input. On a first node that input is discarded once ``first_node``
-  is set, so the node stays idle with rows buffered until a core reset.
-  The snapshot taken at the end of a core reset carries ``CONTROL``'s
-  reset value if ``rst_n`` rises before the register is written, and so
-  does the snapshot of a ``NOISE_VARIANCE`` write that follows an APB
-  reset. Every release behaves this way.
+  ``rst_n`` rises. ``STATUS.core_ready`` is then set. If ``presetn`` is low
+  as ``rst_n`` rises, the APB side sends that snapshot when its own reset
+  ends, so the core holds it at most 12 ``pclk`` cycles after ``presetn``
+  rises, and it carries the registers' reset values. A snapshot that was
+  sent before the APB reset began may reach the core first.
+* The chain-out credit count is loaded from every snapshot that the core
+  takes after a core reset until the node sends its first chain-out word,
+  and from that word on it counts words and returned credits. A
+  ``CHAIN_CREDITS`` write whose access phase ends 12 ``pclk`` cycles or
+  more before that word therefore reaches the count, and a later one takes
+  effect at the next core reset. The first word leaves more than 500
+  ``clk`` cycles after the first channel-row word is taken, and no row is
+  taken before the first snapshot, so a write that completes in the 12
+  ``pclk`` cycles after ``rst_n`` rises always reaches the count.
+* A group's factor comes from the seed while the core holds ``first_node``
+  and from the chain input while it does not. The source is chosen when
+  the group's rows are complete, and chosen again whenever ``first_node``
+  changes in the core before the group's first load word goes to the
+  tiles. A group whose rows completed while the core held ``first_node``
+  clear, for example after a snapshot of ``CONTROL``'s reset value, is
+  therefore seeded once a snapshot sets ``first_node``, and sent once
+  ``enable`` is set. A seeded group's first load word goes out in the cycle
+  after its seed is formed, so clearing ``first_node`` changes only groups
+  that have not reached that point.
 
 Group count
 ~~~~~~~~~~~
@@ -514,6 +535,14 @@ Outcomes where requests meet
      - The transfer is repeated after the reset.
    * - An APB reset during a configuration transfer
      - The core keeps either the previous snapshot or the new one.
+   * - A snapshot that changes ``first_node`` while a group waits for its
+       factor
+     - The group's source is chosen again if none of its load words has
+       gone to the tiles (see Configuration transfer).
+   * - A snapshot and the first chain-out word after a core reset in one
+       cycle
+     - The word is sent and the snapshot's ``CHAIN_CREDITS`` is not
+       loaded.
    * - A framing error while a group is started
      - Started groups finish; every other group, complete or not, is
        dropped.

@@ -194,14 +194,60 @@ core reset that clears ``write_refused``, and with the flag set two
 cycles late. A flag set one cycle late passes, since the earliest read of
 ``STATUS`` ends two edges after the refused write.
 
+Configuration after resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/config_reset_tb.sv`` is a bench of its own beside the node bench and
+an extra bench of the node's sign-off, with four runs on a first node
+(chain input tied low, one credit back for each word unless a run says
+otherwise). Each run sweeps its reset times, starts every iteration from
+both resets, offers rows from the end of the core reset and checks every
+word of two or three groups against the first-node vectors of a noise
+variance that :doc:`interface` allows, given the write and reset times.
+A group that has not left after 20,000 ``clk`` cycles fails the iteration.
+
+* ``case_a``: ``CHAIN_CREDITS``, ``NOISE_VARIANCE`` and ``CONTROL`` (0x2,
+  then 0x3) written while ``rst_n`` is low; ``presetn`` falls 0.04 to
+  0.9 ``pclk`` cycles after ``rst_n`` rises and stays low 6 cycles; then
+  ``CONTROL`` = 0x3 and ``NOISE_VARIANCE``. 10 iterations.
+* ``case_b``: ``rst_n`` rises after 20 to 40 ``clk`` cycles while
+  ``presetn`` is low, which rises 1 to 5 ``pclk`` cycles later; rows are
+  taken from the snapshot of the reset values, no word may leave before
+  the ``CONTROL`` write, and the groups must then be seeded at 65,536.
+  ``STATUS`` must read ``core_ready`` 15 ``pclk`` cycles after ``presetn``
+  rises. 25 iterations.
+* ``case_c``: a running first node, an APB reset alone of 4 to 7
+  ``pclk`` cycles, ``NOISE_VARIANCE`` first, a group 13 ``pclk`` cycles
+  later and ``CONTROL`` = 0x3 0 to 300 ``clk`` cycles after its last row.
+  10 iterations.
+* ``credits``: as ``case_a`` with ``CHAIN_CREDITS`` = 2, written again
+  after the APB reset, and a receiver of two entries that returns no
+  credit for 3,000 cycles: at most two words may leave before the first
+  credit, and the group must then come out whole.
+
+All four runs pass on this RTL, in the simulator for seeds 1 to 4 and in
+Verilator for seed 1 (3 to 8 s each there). On release 2.0's RTL all four
+fail in sign-off's coverage check (Verilator, seed 1): ``case_a`` idles in
+4 of 10 iterations, ``case_b`` in 25 of 25 and ``case_c`` in 10 of 10
+after its first group, and ``credits`` sends 16 words to two entries in 5
+of 10. In the simulator, seed 1, a copy of this RTL without the re-arming
+fails ``case_a``, ``case_b`` and ``case_c`` and passes ``credits``, and one
+whose credit count is loaded only while it is zero fails ``credits``
+alone. ``case_a`` and
+``credits`` depend on the reset offsets that they draw, which is why they
+fail on release 2.0 in only part of their iterations. The bench sees a
+group that waits for the chain input only through its later output, and
+it runs no chain-mode group.
+
 Lockstep with the base RTL
 --------------------------
 
-The 1.1 GHz grade changes logic between registers, but every port of the
-tile and of the node must keep release 1.4's value in every cycle. We
-check this by simulating the working RTL beside the base RTL of commit
-162b192, the commit that folded release 1.4's change, on the same
-stimulus. ``scripts/lockstep_base.py`` takes the base copy from git and
+The 1.1 GHz grade changes logic between registers, and every port of the
+tile and of the node must keep release 1.4's value in every cycle, apart
+from the node's two decisions that :doc:`interface` gives as the
+differences from release 1.4. We check this by simulating the working RTL
+beside the base RTL of commit 162b192, the commit that folded release
+1.4's change, on the same stimulus. ``scripts/lockstep_base.py`` takes the base copy from git and
 renames each of its modules (suffix ``_base``), so that both compile into
 one run; the SRAM and clock-gate models are shared. The runs read the
 copy committed in ``tests/cases/lockstep_base``, so that a checkout
@@ -211,6 +257,16 @@ difference. Every output is
 compared in four states in every cycle, so an X on one side is a
 difference, and a run stops at the first difference with the port, the
 cycle and both values.
+
+The two decisions are accepted in ``tests/lockstep/accepted_differences.svh``,
+which both node runs include. Before each ``clk`` edge it applies the
+interface's rule to the base node's own state: a group armed with no load
+word out while the core's ``first_node`` differs from its source is armed
+again, and a snapshot that arrives after the first one since a core reset,
+before the first word and not in its cycle, loads the credit count. Where
+the rule holds, it writes that decision into the base 1 ps after the edge
+(the clocks keep every other edge at least 5 ps away). Nothing else of the
+base is changed, so any other difference still stops the run.
 
 .. list-table::
    :header-rows: 1
@@ -229,8 +285,8 @@ cycle and both values.
      - rows, chain input and withheld chain-out credits, APB reads and
        writes of every register at every ``pprot``, core and APB resets in
        mid-traffic, a framing error, both modes
-     - 152 groups
-     - 5 s
+     - 463 groups, 286,775 cycles
+     - 7 s
    * - rsqrt
      - every mantissa in [2^16, 2^18) at exponents 0 to 9, every operand
        from 64 to 65,535, the largest operands, stalls and resets
@@ -242,10 +298,11 @@ cycle and both values.
      - 4,000 rows
      - 1 s
    * - first node
-     - the orders of resets and ``CONTROL`` writes of design review LS-1,
-       with the chain input tied low
-     - 42,767 cycles
-     - 4 s
+     - the orders of resets and ``CONTROL`` writes of design review LS-1
+       and a ``CHAIN_CREDITS`` write after the first snapshot, with the
+       chain input tied low
+     - 4,842 cycles
+     - 2 s
 
 The tile run counts, in the base tile, the ties and saturations of
 ``round_saturate16``, ``to_link`` and ``round12`` and fails with fewer than
@@ -257,19 +314,29 @@ rsqrt's final rounding has a tie term that no legal mantissa reaches in
 the rsqrt run, so a change there would not be seen; we did not prove that
 it is unreachable.
 
-``make lockstep`` runs all five. ``make lockstep-bad`` plants two one-bit
-tie changes in copies of the RTL (ties to odd in the tile's
-``round_saturate16``, ties rounded up in the rsqrt's product p) and passes
-only when each is caught by its own run: the tile change by the tile, node
-and first-node runs, the rsqrt change by the rsqrt and rotation unit runs.
-Both targets are part of CI and of ``make signoff``. On the released RTL
-every run passes. While the rotation unit's copies of the mantissa were
-written, the run caught a product that had lost its sign (a concatenation
-made it unsigned) at cycle 18, before any other check ran.
+``make lockstep`` runs all five. ``make lockstep-bad`` plants four changes
+in copies of the RTL and passes only when each is caught by its own run:
+two one-bit tie changes (ties to odd in the tile's ``round_saturate16``,
+caught by the tile, node and first-node runs; ties rounded up in the
+rsqrt's product p, caught by the node, rsqrt and rotation unit runs), and
+each of the node's two decisions put back as release 1.4 takes it (caught
+by the node and first-node runs). Both targets are part of CI and of
+``make signoff``. On the released RTL every run passes. While the rotation
+unit's copies of the mantissa were written, the run caught a product that
+had lost its sign (a concatenation made it unsigned) at cycle 18, before
+any other check ran.
 
-The node run accepts one kind of idle period, after 50,000 quiet cycles,
-only if both nodes are in the state of design review LS-1, and fails after
-more than five.
+The node run drives the chain input of a first node too. Words taken
+while its core holds ``CONTROL``'s reset value are framed against a count
+that missed the discarded ones, so the framing error may stop both nodes.
+After 50,000 quiet cycles the run accepts that state only (both nodes with
+the framing error, the bench in first-node mode), resets the cores and
+goes on, and fails after more than five such stops (the last run had
+one). It also checks that the first chain-out word after each core reset
+leaves more than 500 cycles after the first row word is taken, the figure
+that the interface gives for ``CHAIN_CREDITS`` writes (least seen: 572).
+The first-node run requires each of its orders to send its group and to
+reach the decision that it is written for.
 
 Tile bench
 ----------
