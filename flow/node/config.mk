@@ -69,6 +69,12 @@ export ECO_HOLD_MARGIN = 5
 # the tile's minimum input delay after the clock at its registers. The ECO's
 # estimate reads up to 1.5 ps over flat timing, so 7 ps leaves 5.
 export TILE_INPUT_MARGIN = 7
+# The node's view of a tile leaves out the on-chip variation of the tile's
+# own clock and input buffer behind each pin, which flat timing counts (5.9
+# ps at a core scan input's first register). The ECO times the core scan
+# inputs this much later than their budget, in every mode that it reads.
+export ECO_CONSTRAINTS_TCL = flow/node/eco_constraints.tcl
+export TILE_SCAN_SETUP_MARGIN = 8
 
 # clock tree
 # The tile's own insertion (TILE_CLOCK_MIN to TILE_CLOCK_MAX, in ps) is what

@@ -7,8 +7,16 @@ source flow/common/report.tcl
 source flow/common/eco.tcl
 source flow/node/tile_nets.tcl
 
+# Each mode's constraints are followed by the node's ECO-only ones.
+rename read_mode read_sdc_mode
+proc read_mode {mode} {
+    read_sdc_mode $mode
+    source $::env(ECO_CONSTRAINTS_TCL)
+}
+
 set ::clock_tree_built 1
 open_stage_corners routed
+source $::env(ECO_CONSTRAINTS_TCL)
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 foreach corner {ss ff} { read_spef -corner $corner $out/routed.spef }

@@ -69,7 +69,7 @@ $(NODE)/final.odb: export TILE_INPUTS_FILE = $(TILE_INPUTS)
 $(NODE)/final.odb: export TILE_MIN_INPUT_DELAY_PS = $(TILE_MIN_INPUT_DELAY)
 
 $(NODE)/eco.hash: $(NODE)/routed.odb $(TILE_INPUTS) FORCE
-	$(call stamp,$@,$< $(NODE)/routed.spef $(NODE_COMMON) flow/common/eco.tcl flow/node/eco.tcl flow/node/tile_nets.tcl \
+	$(call stamp,$@,$< $(NODE)/routed.spef $(NODE_COMMON) flow/common/eco.tcl flow/node/eco.tcl flow/node/eco_constraints.tcl flow/node/tile_nets.tcl \
 		$(NET_LAYERS_TCL) scripts/eco_changes.py $(TILE_INPUTS),$(FAST_LIB_FILES) $(HOLD_CELLS) $(TILE_MIN_INPUT_DELAY))
 $(NODE)/final.odb: $(NODE)/eco.hash
 	$(call layout,iqr_node,flow/node/eco.tcl,eco)
