@@ -457,12 +457,12 @@ scan chains. With ``scan_en`` high every flop takes its scan input and
 every clock gate is open. Chains 0 to 15 shift on ``clk`` and chain 16 on
 ``pclk``, both with a 10 ns period (``constraints/iqr_node.shift.sdc``).
 Chain ``k`` enters at ``scan_in[k]``, runs through the four chains of
-``u_tile_k`` (977, 977, 977 and 978 flops) and then through 844 or 845 of
+``u_tile_k`` (977, 977, 977 and 978 flops) and then through 845 or 846 of
 the top's registers, and leaves at ``scan_out[k]``. Chain 16 holds the APB
 registers.
 
 The lengths come from the chain trace of the scan check
-(``scripts/scan_chains.py`` on the final netlists of release 2.0):
+(``scripts/scan_chains.py`` on the final netlists of release 2.1):
 
 .. list-table::
    :header-rows: 1
@@ -471,23 +471,23 @@ The lengths come from the chain trace of the scan check
      - Clock
      - Flops
      - Output
-   * - 0 to 15, but 5, 10 and 15
+   * - 1 to 7 and 9 to 15
      - ``clk``
      - 4,754
      - true
-   * - 5, 10 and 15
+   * - 0 and 8
      - ``clk``
-     - 4,753
+     - 4,755
      - inverted
    * - 16
      - ``pclk``
-     - 133
+     - 129
      - inverted
 
 An inverted chain has an odd number of inversions along it and delivers
 the complement of what was shifted in, which the chip's patterns must
 allow for. A full load takes as many shift cycles as the longest chain,
-4,754.
+4,755.
 
 The project's scan check (``make netlist-checks``) is a shift simulation of
 the final netlists without cell delays. It shifts patterns through every
@@ -655,6 +655,29 @@ trace of the scan check on the final netlists of release 2.0:
 
 A full load now takes 4,754 shift cycles.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with the node's configuration after a core
+reset repaired (:doc:`interface`, Configuration transfer). It changes
+nothing at the chip's top but two decisions of the core and the scan
+chain lengths. A first node whose core held ``CONTROL``'s reset value when
+a group's rows completed now seeds that group once ``first_node`` is set,
+and ``CHAIN_CREDITS`` written after either reset reaches the credit count
+until the node's first chain-out word (Credits above). The tile is release
+2.0's, rebuilt byte for byte. The node's outline, pins and their order,
+routing layers, power grid pins and insertion delay are unchanged, and its
+abstract again equals release 1.1's (``make compare-lef``, 0 differences).
+Its timing models agree with its netlist within 1.64 ps on all 56 slacks
+(``chain_out``, setup in shift mode at SS), the tile's within 0.54 ps on
+its 32. These figures are from the working tree on which
+``runs/signoff.csv`` was recorded. The scan chains are in the table under
+Test. Against release 2.0, chain 16 holds 129 flops instead of 133 and
+chains 0 and 8 hold 4,755 (now the inverted ones), since the APB registers
+of the new placement lie nearest to two spare groups (10 and 12) instead
+of four, and the other two groups' flops are on ``clk``. A full load takes
+4,755 shift cycles.
+
 Open items
 ----------
 
@@ -676,10 +699,11 @@ only in part or met with a thin margin:
    * - The timing views are written without the model writer's margin for
        gate inputs that a reset switches together.
      - Timing models
-   * - Flat setup across both levels is +5.1 ps at SS (release 1.2:
-       +12.0 ps), in releases 1.3 and 1.4; flat hold is +7.9 ps at FF. The
-       path lies inside every tile and is read on the router's extraction
-       (``runs/metal_eco.rst``, Flat setup).
+   * - Flat setup across both levels is +3.4 ps at SS, on a path from
+       ``fft_in_data`` into the pass-through's first stage, whose budget
+       counts from the registers' mean arrival; flat hold is +8.0 ps at
+       FF. The earliest broadcast arrival at the tiles' pins is +46.7 ps
+       at FF against a limit of 40 ps.
      - ``make flat-timing``
    * - The node's routed netlist is proved equal to its synthesized
        netlist, not to its RTL; sign-off's ``rtl`` check compares it with

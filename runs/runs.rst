@@ -681,3 +681,37 @@ gives the gap tables and the causes.
      - 98,993
      - allowance 150 ps: flat mean 597.3 ps on the router's extraction,
        flat setup +2.8 ps; recorded
+
+Configuration repair runs
+=========================
+
+Runs of the node for release 2.1, from synthesis of the repaired RTL with
+the tile of release 2.0 (figures as above). :doc:`config_repair` gives the
+causes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - Hold WNS
+     - Area
+     - Note
+   * - cfg-node-1
+     - routed, ECO
+     - +5.0
+     - +10.8
+     - 98,782
+     - sign-off passed (+5.3 / +10.5 ps, 226.3 mW); flat setup -0.9 ps
+       from ``scan_in[0]`` into ``u_tile_0``'s first chain register, which
+       the ECO read at +5.0 ps through the tile's view; not kept
+   * - cfg-node-2
+     - routed, ECO
+     - +5.2
+     - +10.8
+     - 98,782
+     - the same routed database; the ECO times the core scan inputs 8 ps
+       later (-3.0 before its repairs); sign-off +9.3 / +10.5 ps, 226.3 mW;
+       flat setup +3.4 ps (``fft_in_data`` into the pass-through);
+       recorded
