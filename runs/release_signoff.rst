@@ -1,8 +1,8 @@
 Clean-checkout sign-off of both levels
 ======================================
 
-``make signoff`` ran nine times on a fresh clone with an empty build
-folder. The last run, release-10, is release 2.0 and is described at the
+``make signoff`` ran on a fresh clone with an empty build folder for each
+release. The last run, release-11, is release 2.1 and is described at the
 end; the paragraph below is release 1.0's. Each run rebuilt the tile from synthesis to GDS, signed it off,
 rebuilt the node on the tile's views, signed it off, wrote the hand-off
 views, and ran the project's own checks. The last run, release-5, is
@@ -682,3 +682,48 @@ node tree's two copies of the tile pin sizing loop into one procedure
 (8c2304b); rerun from the placed node, that gave a byte-identical
 clock-tree database, so the layouts are those of the release run.
 
+Release 2.1 (release-11)
+------------------------
+
+Release-11 is release 2.1: commit aba948b, cloned beside the working
+checkout, ``make signoff SIGNOFF_FLAGS=--release RELEASE_1_1_VIEWS=DIR``
+from an empty build folder, 73 minutes (09:08 to 10:22) on 15 cores, with
+layout steps on 4 threads and sign-off on 8, beside ``.ci/run`` from
+another clean clone. It rebuilt both levels from the RTL to GDS and signed
+them off. Both gave SIGNOFF PASS with the release bars: nothing open, the
+locked limits, the goals (6 of 6 and 7 of 7) and the figures within 2% of
+``runs/signoff.csv`` (record 14 of 14 and 19 of 19). The node's proof
+against its synthesized netlist gave EQUIVALENT, and the hand-off views
+(manifest: commit aba948b, work tree clean) and every own check passed,
+bad-input cases included.
+
+.. code-block:: text
+
+   SIGNOFF PASS iqr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS iqr_node: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   node-equiv: Verdict: EQUIVALENT (exit 0)
+   check_flat_timing: 0 failed
+   check_floorplan: 0 failed (tile, node)
+   check_timing_views: iqr_tile, 32 slacks, 0 known differences, 0 failed
+   check_timing_views: iqr_node, 56 slacks, 0 known differences, 0 failed
+   check_abstract: iqr_node, 0 failed
+   check_spares: 0 failed (tile, node); dont_touch 330 of 330, 868 of 868
+   compare_lef: 0 differences (tile, node against release 1.1)
+   lockstep: passed: tile node rsqrt rotation first_node
+   lockstep-bad: every planted change was caught
+   eco-scripts-bad: all 6 bad cases failed as they must
+   iqr_node: 17 chains, 4883 shift cycles, every chain passes
+   iqr_node: every control output is known after reset
+
+The release run's DEFs, SPEF, synthesized and final netlists, abstracts,
+the SS and FF timing views and constraints of both levels, the tile's TT
+view, the flat timing reports and the cell account are byte-identical to
+the working tree's on which ``runs/signoff.csv`` was recorded; the working
+tree built no TT view of the node, so that one was not compared. The GDS
+differ only in date records (197 of the tile's 3,350,859 records and 282
+of the node's 21,897,447). The tile's layout and views are those of release 2.0's release
+run, rebuilt, and its sign-off figures equal release 2.0's.
+
+``.ci/run`` passed from a clean clone of aba948b with an empty HOME in 17
+minutes, beside the release run. The commits after aba948b change the
+README and records only.

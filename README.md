@@ -11,85 +11,144 @@ four SRAM macros, the rotation unit, the sequencer and the link ports.
 
 ![Routed tile](runs/iqr_tile.png)
 
-The routed tile of release 2.0, 72.2 um square (`runs/iqr_tile.png`); the
-routed node, 390.4 x 344.8 um, is in `runs/iqr_node.png`. Where the spare
+The routed tile of releases 2.0 and 2.1 (one layout), 72.2 um square
+(`runs/iqr_tile.png`); the routed node of release 2.1, 390.4 x 344.8 um, is
+in `runs/iqr_node.png`. Where the spare
 groups stand is drawn in `runs/iqr_tile_spares.png` and
 `runs/iqr_node_spares.png` (release 1.3's plan, which the grade keeps).
 Release 1.4's metal-only ECO is in `runs/iqr_node_metal_eco.png` and
 `runs/iqr_node_metal_eco_apb.png`, release 1.2's functional ECO in
 `runs/iqr_node_eco.png`.
 
-**Status: release 2.0, signed off.** Release 2.0 is the node's 1.1 GHz
-speed grade: `clk` at 0.909 ns at SS, 0.63 V, 100 C, with release 1.4's
-function, every port of the tile and the node the same as in release 1.4
-in every cycle (`doc/interface.rst`), and release 1.1's outlines, pins,
-layers and 595 ps insertion delay (`doc/integration.rst`, Release 2.0).
-Release 1.4's privileged writes are folded into the RTL and the bench.
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the release
-commit fb0db7b, beside the working checkout, rebuilt both levels from the
-RTL to GDS and signed them off: SIGNOFF PASS for `iqr_tile` (28 passed)
-and `iqr_node` (30 passed) with the release bars (nothing open, the locked
-limits, the goals, and the figures within 2% of `runs/signoff.csv`:
-record 14 of 14 and 19 of 19). The node's proof against its synthesized
-netlist (EQUIVALENT), the hand-off views (`build/handoff/manifest.txt`
-names the commit) and every own check, bad-input cases included, passed
-in the same run (release-10 in `runs/release_signoff.rst`, 112 minutes).
-Its DEFs, SPEF, netlists, abstracts, timing views, constraints and flat
-timing reports are byte-identical to the working tree's on which the
-figures were recorded; the GDS differ only in date records, and sign-off's
-extraction only in its date line. Every figure below is from that run
-unless its row names another.
+**Status: release 2.1, signed off.** Release 2.1 is the node's 1.1 GHz
+speed grade (`clk` at 0.909 ns at SS, 0.63 V, 100 C) with its
+configuration after a core reset repaired (Release 2.1 below). Every port
+of the tile and the node behaves as in release 1.4 in every cycle except
+in the two decisions of the repair (`doc/interface.rst`), and the outlines,
+pins, layers and 595 ps insertion delay are release 1.1's
+(`doc/integration.rst`, Release 2.1). `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of the release commit aba948b, beside the working
+checkout, rebuilt both levels from the RTL to GDS and signed them off:
+SIGNOFF PASS for `iqr_tile` (28 passed) and `iqr_node` (30 passed) with
+the release bars (nothing open, the locked limits, the goals, and the
+figures within 2% of `runs/signoff.csv`: record 14 of 14 and 19 of 19).
+The node's proof against its synthesized netlist (EQUIVALENT), the
+hand-off views (`build/handoff/manifest.txt` names the commit) and every
+own check, bad-input cases included, passed in the same run (release-11
+in `runs/release_signoff.rst`, 73 minutes). Its DEFs, SPEF, netlists,
+abstracts, timing views, constraints and flat timing reports are
+byte-identical to the working tree's on which the figures were recorded,
+and the GDS differ only in date records. `.ci/run` passed from a clean
+clone of aba948b with an empty HOME in 17 minutes. Every figure below is
+from the release run unless its row names another.
 
 ## Targets and results
 
-Figures of release 2.0 from the release run (release-10 in
+Figures of release 2.1 from the release run (release-11 in
 `runs/release_signoff.rst`) unless the row names another run, with
-release 1.4's beside them (release-9; its tile is release 1.3's).
+release 2.0's beside them (release-10; the tile is the same).
 
-| Target | Specification | Release 2.0 | Release 1.4 | Run |
+| Target | Specification | Release 2.1 | Release 2.0 | Run |
 | --- | --- | --- | --- | --- |
-| Core clock | 0.909 ns (1.0 ns to release 1.4) | 0.909 ns | 1.0 ns | both sign-offs |
-| Tile setup at SS, 5% OCV, extracted | slack >= 0 (goal +5 ps) | +6.7 ps | +6.8 ps | tile sign-off |
-| Tile hold at FF | slack >= 0 (goal +5 ps) | +8.0 ps | +7.5 ps | tile sign-off |
-| Node setup at SS, 5% OCV, extracted | slack >= 0 (goal +5 ps) | +7.1 ps | +33.0 ps | node sign-off |
-| Node hold at FF | slack >= 0 (goal +5 ps) | +11.2 ps | +11.1 ps | node sign-off |
-| Flat setup at SS and hold at FF, both levels, both modes | slack >= 0 | +3.0 ps, +8.0 ps | +5.1, +7.9 ps | `make flat-timing` |
-| DR-8 paths through the tiles' pins, flat, setup at SS | slack >= 0 | stall +180.3, broadcasts +59.8, gather +418.2 ps | +164.5, +125.2, +424.5 ps | `make flat-timing` |
-| Earliest arrival at the tiles' broadcast and stall pins, FF | >= 40 ps | broadcasts +41.7, stall +97.6 ps | +52.0, +92.5 ps | `make flat-timing` |
-| Clock insertion, every register and SRAM pin, both levels | 595 ps | 599.0 ps mean at SS | 591.9 ps | `make flat-timing` |
-| Clock skew across the hierarchy | <= 100 ps | 56.8 ps | 42.8 ps | `make flat-timing` |
+| Core clock | 0.909 ns (1.0 ns to release 1.4) | 0.909 ns | 0.909 ns | both sign-offs |
+| Tile setup at SS, 5% OCV, extracted | slack >= 0 (goal +5 ps) | +6.7 ps | +6.7 ps | tile sign-off |
+| Tile hold at FF | slack >= 0 (goal +5 ps) | +8.0 ps | +8.0 ps | tile sign-off |
+| Node setup at SS, 5% OCV, extracted | slack >= 0 (goal +5 ps) | +9.3 ps | +7.1 ps | node sign-off |
+| Node hold at FF | slack >= 0 (goal +5 ps) | +10.5 ps | +11.2 ps | node sign-off |
+| Flat setup at SS and hold at FF, both levels, both modes | slack >= 0 | +3.4 ps, +8.0 ps | +3.0, +8.0 ps | `make flat-timing` |
+| DR-8 paths through the tiles' pins, flat, setup at SS | slack >= 0 | stall +121.9, broadcasts +109.3, gather +358.2 ps | +180.3, +59.8, +418.2 ps | `make flat-timing` |
+| Earliest arrival at the tiles' broadcast and stall pins, FF | >= 40 ps | broadcasts +46.7, stall +64.1 ps | +41.7, +97.6 ps | `make flat-timing` |
+| Clock insertion, every register and SRAM pin, both levels | 595 ps | 599.9 ps mean at SS | 599.0 ps | `make flat-timing` |
+| Clock skew across the hierarchy | <= 100 ps | 59.7 ps | 56.8 ps | `make flat-timing` |
 | Tile and node outlines, pins | release 1.1's | 5,215.6 and 134,613 um2; abstracts equal to release 1.1's | same | sign-off goals, `make compare-lef` |
-| Every port, every cycle | as release 1.4 | lockstep with release 1.4's RTL: 10^6 tile cycles, 152 node groups, every rsqrt mantissa | | `make lockstep` |
+| Every port, every cycle | as release 1.4, apart from the repair's two decisions | lockstep with release 1.4's RTL, the two decisions written into it: 10^6 tile cycles, 463 node groups, every rsqrt mantissa | 152 node groups, no decision apart | `make lockstep` |
 | Throughput | <= 512 cycles a group | 256 | 256 | bench run `workload` |
-| SLVT share of cells | <= 32% | tile 14.6%, top 9.5%, node with tiles 13.8% | 14.4%, 9.0%, 13.7% | `make slvt-share` |
-| Static IR drop, tile | <= 1% | 0.78% | 0.62% | tile sign-off |
-| Static IR drop, node | <= 2% | 1.33% at the bumps | 1.18% | node sign-off |
-| Node power on its workload (goal) | <= 232 mW (206 at 1.0 GHz) | 227.5 mW | 203.2 mW | node sign-off |
-| Tile power on its workload (goal) | <= 11.0 mW (9.7 at 1.0 GHz) | 10.82 mW | 9.60 mW | tile sign-off |
-| Top cell area (goal) | <= 10,500 um2 | 9,544.7 um2 | 9,368.1 um2 | node sign-off |
-| Tile cell area (goal) | <= 3,700 um2 (3,520.9 before) | 3,487.9 um2 | 3,461.3 um2 | tile sign-off |
-| Tile utilization at start | 58% +- 1 on the fixed core | 58.7% | 58.1% | `make check-floorplan` |
+| SLVT share of cells | <= 32% | tile 14.6%, top 11.5%, node with tiles 14.1% | 14.6%, 9.5%, 13.8% | `make slvt-share` |
+| Static IR drop, tile | <= 1% | 0.78% | 0.78% | tile sign-off |
+| Static IR drop, node | <= 2% | 1.33% at the bumps | 1.33% | node sign-off |
+| Node power on its workload (goal) | <= 232 mW (206 at 1.0 GHz) | 226.3 mW | 227.5 mW | node sign-off |
+| Tile power on its workload (goal) | <= 11.0 mW (9.7 at 1.0 GHz) | 10.82 mW | 10.82 mW | tile sign-off |
+| Top cell area (goal) | <= 10,500 um2 | 9,333.0 um2 | 9,544.7 um2 | node sign-off |
+| Tile cell area (goal) | <= 3,700 um2 (3,520.9 before) | 3,487.9 um2 | 3,487.9 um2 | tile sign-off |
+| Tile utilization at start | 58% +- 1 on the fixed core | 58.7% | 58.7% | `make check-floorplan` |
 | Channels between tiles | <= 10 um | 9.969, 9.861 um | same | `make check-node-floorplan` |
-| Spare cells, share of placed standard cells | 1% to 2% | tile 1.58%, top 1.46% | 1.59%, 1.47% | `make check-spares` |
-| Spares keep dont_touch in the final databases | all | 330 of 330, 866 of 866 | not checked | `make check-spares-dont-touch` |
-| Tile cells | about 18,000 | 18,162 synthesized, 20,885 final | 17,809, 20,743 | tile sign-off |
-| Top cells | about 36,000 | 38,342 synthesized, 56,790 final | 36,759, 55,084 | node sign-off |
-| Views against their blocks, worst slack difference | <= 3 ps | node 1.23 ps, tile 0.54 ps | 1.10, 0.54 ps | `make check-timing-views` |
-| Scan chains | all 17 shift | 17 pass; 4,753 or 4,754 flops, chain 16 133 | 4,723 or 4,724, 130 | `make netlist-checks` |
-| Coverage, lines and branches | >= 90% | node 99.9% / 99.6%, tile 100% / 100% | 99.9 / 99.6, 100 / 100 | sign-off `coverage` |
-| Mutants caught, all / control | >= 85% / 70% | node 90% / 80%, tile 100% / 95% | 93 / 85, 97 / 95 | sign-off `mutants` |
+| Spare cells, share of placed standard cells | 1% to 2% | tile 1.58%, top 1.47% | 1.58%, 1.46% | `make check-spares` |
+| Spares keep dont_touch in the final databases | all | 330 of 330, 868 of 868 | 330 of 330, 866 of 866 | `make check-spares-dont-touch` |
+| Tile cells | about 18,000 | 18,162 synthesized, 20,885 final | same | tile sign-off |
+| Top cells | about 36,000 | 38,358 synthesized, 55,180 final | 38,342, 56,790 | node sign-off |
+| Views against their blocks, worst slack difference | <= 3 ps | node 1.64 ps, tile 0.54 ps | 1.23, 0.54 ps | `make check-timing-views` |
+| Scan chains | all 17 shift | 17 pass; 4,754 or 4,755 flops, chain 16 129 | 4,753 or 4,754, 133 | `make netlist-checks` |
+| Coverage, lines and branches | >= 90% | node 99.9% / 99.7%, tile 100% / 100% | 99.9 / 99.6, 100 / 100 | sign-off `coverage` |
+| Mutants caught, all / control | >= 85% / 70% | node 90% / 80%, tile 100% / 95% | same | sign-off `mutants` |
 
 
-Cell counts leave out taps, fill and macros. SRAM timing rests on the
+Cell counts leave out taps, fill and macros. The final counts are
+sign-off's (its `placed_cells`); release 2.0's top figure of 56,790 was
+counted otherwise, and its spare share of 1.46% of sign-off's count puts
+that count near 55,600. SRAM timing rests on the
 macro's typical-only view, derated by 10%, so every node timing figure
 that crosses an SRAM is an estimate.
 
 Releases and the commits that build them: release 1.0 c3f65dd, release
 1.1 438d360, release 1.2 ed10111, release 1.3 d731183, release 1.4
-51a24d6, release 2.0 fb0db7b. Each builds from a checkout of its
+51a24d6, release 2.0 fb0db7b, release 2.1 aba948b. Each builds from a checkout of its
 commit with `make signoff RELEASE_1_1_VIEWS=DIR` (1.3 on; release 1.4's
 also rebuilds and signs off release 1.3), where DIR holds the
 `iqr_tile.lef` and `iqr_node.lef` that `make handoff` builds from 438d360.
+
+## Release 2.1
+
+Release 2.1 repairs how the core takes its configuration after a core
+reset (`runs/config_repair.rst`; design review LS-1 and CR-1). The tile is
+release 2.0's, rebuilt byte for byte, and only the node's top changed.
+
+- A first node no longer idles with rows buffered when its core holds
+  `CONTROL`'s reset value as a group's rows complete (an APB reset just
+  after `rst_n` rises, `rst_n` rising while `presetn` is low, or an APB
+  reset alone rewritten from `NOISE_VARIANCE`). The sequencer chooses the
+  group's source again whenever `first_node` changes before the group's
+  first load word has gone out, so the group is seeded once `CONTROL` is
+  written.
+- A last node no longer overruns its consumer after an APB reset. Every
+  snapshot loads the chain-out credit count until the node's first word
+  after a core reset, so `CHAIN_CREDITS` written after either reset takes
+  effect (`doc/interface.rst`, Configuration transfer; `doc/integration.rst`,
+  Credits).
+- The APB side still sends its registers, reset values included, after
+  every core reset, since `channel_row_ready` must rise within 12 `pclk`
+  cycles of `rst_n` with no write.
+- These two decisions are the only port differences from release 1.4
+  (`doc/interface.rst`). `make lockstep` writes them into the base node by
+  the interface's rules and requires every port to match in every cycle;
+  `make lockstep-bad` puts each back as release 1.4 has it and both are
+  caught.
+- `tb/config_reset_tb.sv`, an extra bench of the node's sign-off, runs the
+  three orders and the credit case. On release 2.0's RTL all four runs
+  fail in sign-off's coverage check; here they pass.
+- The node's sign-off waives only `apb_pprot[1]` and `apb_pprot[2]` as
+  unread inputs (it waived the whole bus), and its structure check passes.
+- The node's ECO times the core scan inputs 8 ps later than their budget
+  (`flow/node/eco_constraints.tcl`), because the node's view of a tile
+  leaves out the on-chip variation of the tile's own clock and input
+  buffer behind the pin, which flat timing counts: the first layout of
+  the repaired node passed its sign-off and read -0.9 ps in flat timing
+  from `scan_in[0]` into `u_tile_0`.
+
+| Figure | Release 2.0 (fb0db7b) | Release 2.1 (aba948b) |
+| --- | --- | --- |
+| Setup / hold, node sign-off | +7.1 / +11.2 ps | +9.3 / +10.5 ps |
+| Node power on its workload | 227.5 mW | 226.3 mW |
+| Top cell area / cells synthesized | 9,544.7 um2 / 38,342 | 9,333.0 um2 / 38,358 |
+| Flat setup at SS / hold at FF | +3.0 / +8.0 ps | +3.4 / +8.0 ps |
+| Flat clock mean / skew at SS | 599.0 / 56.8 ps | 599.9 / 59.7 ps |
+| SLVT, top / node with tiles | 9.5% / 13.8% | 11.5% / 14.1% |
+| Scan chains 0 to 15 / chain 16 | 4,753 or 4,754 / 133 flops | 4,754 or 4,755 / 129 flops |
+| Lockstep, node run | 152 groups, idle in LS-1 accepted | 463 groups, 3 groups re-armed and 93 credit loads written into the base |
+
+The tile's layout, views and sign-off figures are release 2.0's. Chain 16
+is shorter and chains 0 and 8 longer because the APB registers of the new
+placement lie nearest to two spare groups instead of four
+(`doc/integration.rst`, Release 2.1).
 
 ## Release 2.0
 
@@ -124,8 +183,7 @@ gap of every stage before repair, is in `runs/speed_grade.rst`:
   scripts stay for any base, each with a bad case (`make eco-scripts-bad`).
 - The lockstep found that a first node idles with rows buffered when
   `CONTROL`'s reset value reaches its core after rows complete (design
-  review LS-1). Every release does the same; the interface now states the
-  order that avoids it.
+  review LS-1); release 2.1 mends it.
 
 | Figure | Release 1.4 (51a24d6) | Release 2.0 (fb0db7b) |
 | --- | --- | --- |
@@ -379,10 +437,12 @@ what each timing model contains and leaves out, and the scan chains.
 
 The RTL was frozen as of commit 7f5c563. Its changes since are the folds
 of release 1.2's `GROUP_COUNT` (release 1.3) and release 1.4's privileged
-writes (commit 162b192), both as locked by the specification, and the
-grade's two changes of logic between registers (Release 2.0 above), which
-`make lockstep` holds to release 1.4's behaviour at every port in every
-cycle.
+writes (commit 162b192), both as locked by the specification, the
+grade's two changes of logic between registers (Release 2.0 above), and
+the configuration repair of release 2.1 in the sequencer and the chain
+transmitter. `make lockstep` holds the RTL to release 1.4's behaviour at
+every port in every cycle, apart from the repair's two decisions, which it
+writes into release 1.4's node by the interface's rules.
 
 The outlines are release 1.1's and are fixed by coordinates in
 `flow/tile/config.mk` and `flow/node/config.mk` (`DIE_AREA`, `CORE_AREA`):
@@ -399,13 +459,13 @@ tile boundary) gives the sizes and budgets.
 
 `make ci` is the test command. It runs the model's tests, `signoff run
 --only lock,design,bench,coverage,mutants` for the tile and the node (the
-group counter's unit bench and the second `stalls` seed among the node's
-benches), the tile's flow through global placement with scan and spare
+group counter's unit bench, the configuration bench and the second
+`stalls` seed among the node's extra benches), the tile's flow through global placement with scan and spare
 cells, an equivalence proof of the placed tile against the RTL, `signoff
 run --early` on the placed tile and on the node's synthesized netlist, the
 floorplan check, the spare cell check of the placed tile, the tile's scan
 shift and four-state reset checks, the lockstep with release 1.4's RTL and
-its planted ties (`make lockstep lockstep-bad`), and the ECO scripts on
+its four planted changes (`make lockstep lockstep-bad`), and the ECO scripts on
 their cases with six bad cases (`make eco-scripts eco-scripts-bad`).
 `.ci/run` installs what it needs and calls it.
 
@@ -419,7 +479,7 @@ bad view and a bad abstract that must fail, a bad flat report that must
 fail, the spare cells of both final layouts with five bad layouts, the
 spares' `dont_touch` in both final databases with a cleared copy, the
 abstracts against release 1.1's with a moved pin, the lockstep with its
-planted ties, the ECO scripts' cases, and scan shift and four-state reset
+planted changes, the ECO scripts' cases, and scan shift and four-state reset
 checks. It runs every step even after a failure and lists the failures at
 the end. `SIGNOFF_FLAGS=--record` writes the figures to
 `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release
@@ -454,6 +514,13 @@ Closed:
   `dont_touch` checked; the second `stalls` seed back; the node's drop
   estimate at the tile's measured power; release 1.4's configuration
   retired and the ECO scripts kept for any base with their bad cases.
+- Release 2.1: a first node seeds a group whose rows completed while its
+  core held `first_node` clear, and every snapshot before the first
+  chain-out word loads the credit count (design review LS-1 and CR-1),
+  with a bench of its own that fails on release 2.0's RTL, the lockstep's
+  accepted decisions and their plants; the node's sign-off waives only
+  `apb_pprot[2:1]` as unread; the node's ECO keeps a margin on the core
+  scan inputs for flat timing.
 - Flat timing across both levels with the DR-8 paths, clock insertion and
   skew over every register and SRAM clock pin, the arrivals behind each
   interface, and the earliest arrival at the tiles' stall and broadcast
@@ -474,10 +541,20 @@ Open, not checked, or checked only in part:
   (-14.4 ps) and missed the one after its tree by 3.9 ps on the stall into
   the F column's gates, on the flow's estimated wires; routing closed it.
   We stopped changing the RTL once both levels closed at sign-off.
-- A first node idles with rows buffered when `CONTROL`'s reset value
-  reaches its core after rows complete (design review LS-1). Every release
-  behaves so, and the grade must match release 1.4, so the RTL is
-  unchanged; the interface states the order that avoids it.
+- The configuration bench runs a first node only, with the chain input
+  tied low; it sees a group that waits for the chain input only through
+  its later output, and in `case_a` the noise variance allowed is often
+  either of two values. Its runs pass in sign-off's coverage and mutants
+  checks, which use extra benches, but sign-off's bench check and a
+  release's figures use the node bench alone.
+- The lockstep accepts the repair's two decisions wherever the
+  interface's rule holds in release 1.4's node and writes them into it, so
+  a fault that shows only after such a decision is compared from the
+  written state on, not against an independent model.
+- The node's ECO margin for the core scan inputs (8 ps) comes from one
+  layout's flat-versus-view gap (5.9 ps); the view still leaves out the
+  tile's internal on-chip variation, and no check compares each scan path
+  of the view with flat timing.
 - The rsqrt's final rounding has a tie term that no legal mantissa reaches
   in the lockstep's sweep, so a change there would pass; it was not proved
   unreachable.
@@ -511,16 +588,14 @@ Open, not checked, or checked only in part:
 
 Met with a thin margin:
 
-- Flat setup across both levels is +3.0 ps at SS, on a path from
-  `fft_in_data` into the pass-through's first stage through two hold
-  cells, whose budget counts from the registers' mean arrival. The
-  earliest broadcast arrival at the tiles' pins is +41.7 ps at FF against
-  its 40 ps limit.
-- Setup at sign-off is +6.7 ps in the tile and +7.1 ps in the node,
-  against goals of +5 ps; the tile's stall into its F gates and the
-  node's port paths that count from the mean clock arrival are the
-  nearest.
+- Flat setup across both levels is +3.4 ps at SS, on a path from
+  `fft_in_data[97]` into the pass-through's first stage, whose budget
+  counts from the registers' mean arrival. The earliest broadcast arrival
+  at the tiles' pins is +46.7 ps at FF against its 40 ps limit.
+- Setup at sign-off is +6.7 ps in the tile and +9.3 ps in the node,
+  against goals of +5 ps; hold is +8.0 and +10.5 ps.
 
 
-Run records are in `runs/`, with `runs/runs.rst` as the table of runs and
-`runs/speed_grade.rst` for the grade.
+Run records are in `runs/`, with `runs/runs.rst` as the table of runs,
+`runs/speed_grade.rst` for the grade and `runs/config_repair.rst` for
+release 2.1.
