@@ -407,9 +407,9 @@ holds a mixture of two writes.
   tiles. A group whose rows completed while the core held ``first_node``
   clear, for example after a snapshot of ``CONTROL``'s reset value, is
   therefore seeded once a snapshot sets ``first_node``, and sent once
-  ``enable`` is set. A seeded group's first load word goes out in the cycle
-  after its seed is formed, so clearing ``first_node`` changes only groups
-  that have not reached that point.
+  ``enable`` is set. A group armed for its seed sends its first load word
+  in its first cycle without a stall, so clearing ``first_node`` changes
+  only groups whose source is not yet chosen.
 
 Group count
 ~~~~~~~~~~~
