@@ -593,18 +593,11 @@ module config_reset_tb;
     report_iteration();
   endtask
 
-  task automatic run_case_a();
+  task automatic sweep_apb_reset_after_core(input string name, input int credits);
     real         offsets[5] = '{0.04, 0.1, 0.3, 0.6, 0.9};
     logic [31:0] controls[2] = '{FIRST_NODE, ENABLE | FIRST_NODE};
     foreach (controls[c])
-      foreach (offsets[o]) apb_reset_after_core("case_a", controls[c], offsets[o], 16);
-  endtask
-
-  task automatic run_credits();
-    real         offsets[5] = '{0.04, 0.1, 0.3, 0.6, 0.9};
-    logic [31:0] controls[2] = '{FIRST_NODE, ENABLE | FIRST_NODE};
-    foreach (controls[c])
-      foreach (offsets[o]) apb_reset_after_core("credits", controls[c], offsets[o], 2);
+      foreach (offsets[o]) apb_reset_after_core(name, controls[c], offsets[o], credits);
   endtask
 
   // Case B: the core reset ends while the APB side is still in reset. The core takes the reset
@@ -707,10 +700,10 @@ module config_reset_tb;
     load_vectors();
 
     case (test)
-      "case_a":  run_case_a();
+      "case_a":  sweep_apb_reset_after_core("case_a", 16);
       "case_b":  run_case_b();
       "case_c":  run_case_c();
-      "credits": run_credits();
+      "credits": sweep_apb_reset_after_core("credits", 2);
       default:   fail($sformatf("no run named '%s'", test));
     endcase
     finish_run();
