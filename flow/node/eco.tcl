@@ -16,7 +16,6 @@ proc read_mode {mode} {
 
 set ::clock_tree_built 1
 open_stage_corners routed
-source $::env(ECO_CONSTRAINTS_TCL)
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 foreach corner {ss ff} { read_spef -corner $corner $out/routed.spef }
