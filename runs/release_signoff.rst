@@ -726,4 +726,9 @@ run, rebuilt, and its sign-off figures equal release 2.0's.
 
 ``.ci/run`` passed from a clean clone of aba948b with an empty HOME in 17
 minutes, beside the release run. The commits after aba948b change the
-README and records only.
+README, records and documents, fold the configuration bench's two sweeps
+into one task (seed 1 prints the same lines in the simulator, and all four
+runs pass in sign-off's coverage check), and drop the node ECO's first
+reading of its own constraints, which nothing before its mode reads used;
+rerun from the same routed database, the ECO gave a byte-identical final
+DEF, netlist, SPEF and ECO report.

@@ -39,8 +39,12 @@ in `runs/release_signoff.rst`, 73 minutes). Its DEFs, SPEF, netlists,
 abstracts, timing views, constraints and flat timing reports are
 byte-identical to the working tree's on which the figures were recorded,
 and the GDS differ only in date records. `.ci/run` passed from a clean
-clone of aba948b with an empty HOME in 17 minutes. Every figure below is
-from the release run unless its row names another.
+clone of aba948b with an empty HOME in 17 minutes. The commits after
+aba948b change the README, records and documents, fold the configuration
+bench's two sweeps into one task (same draws, same output), and drop a
+redundant reading of the node ECO's own constraints, which rerun gave a
+byte-identical final DEF, netlist and SPEF. Every figure below is from the
+release run unless its row names another.
 
 ## Targets and results
 
