@@ -14,6 +14,13 @@
 // apb_pslverr, changes no register and sends no snapshot. STATUS bit 2,
 // write_refused, records that some write was refused since the last APB
 // reset. apb_pprot[2:1] are not read.
+//
+// Each snapshot also carries whether CHAIN_CREDITS has been written since the
+// last APB reset. The core's chain output takes its credit count from the
+// first snapshot after a core reset and, until its first word, from each later
+// snapshot that carries a written CHAIN_CREDITS (config_credits_load). So the
+// reset value that the registers hold after an APB reset alone never replaces
+// a count that software wrote.
 
 module apb_registers (
   input  logic        pclk,
@@ -31,11 +38,11 @@ module apb_registers (
   input  logic        clk,
   input  logic        rst,
   output logic        config_valid,
-  output logic        config_load,
   output logic        config_enable,
   output logic        config_first_node,
   output logic [16:0] config_noise_variance,
   output logic [5:0]  config_credits,
+  output logic        config_credits_load,
   input  logic        status_framing_error,
   input  logic [15:0] groups_sent_gray
 );
@@ -135,6 +142,7 @@ module apb_registers (
   logic        control_first_node;
   logic [16:0] noise_variance;
   logic [5:0]  chain_credits;
+  logic        chain_credits_written;
 
   always_ff @(posedge pclk) begin
     if (!apb_active) begin
@@ -142,6 +150,7 @@ module apb_registers (
       control_first_node <= 1'b0;
       noise_variance <= NOISE_VARIANCE_RESET;
       chain_credits <= CHAIN_CREDITS_RESET;
+      chain_credits_written <= 1'b0;
     end else if (register_write) begin
       case (offset)
         CONTROL_OFFSET: begin
@@ -159,8 +168,10 @@ module apb_registers (
             noise_variance[16] <= apb_pwdata[16];
         end
         CHAIN_CREDITS_OFFSET: begin
-          if (apb_pstrb[0])
+          if (apb_pstrb[0]) begin
             chain_credits <= apb_pwdata[5:0];
+            chain_credits_written <= 1'b1;
+          end
         end
         default: ;
       endcase
@@ -189,7 +200,7 @@ module apb_registers (
   logic        request;
   logic        write_pending;
   logic        start_transfer;
-  logic [24:0] snapshot;
+  logic [25:0] snapshot;
 
   assign start_transfer = apb_active && !request && !acknowledge_pclk && (write_pending || !core_ready_pclk);
 
@@ -212,12 +223,14 @@ module apb_registers (
 
   always_ff @(posedge pclk) begin
     if (start_transfer)
-      snapshot <= {control_enable, control_first_node, noise_variance, chain_credits};
+      snapshot <= {control_enable, control_first_node, noise_variance, chain_credits, chain_credits_written};
   end
 
   // Core side
   logic request_clk;
   logic take_snapshot;
+  logic config_load;
+  logic config_credits_written;
 
   synchronizer u_request_sync (
     .clk      (clk),
@@ -244,13 +257,17 @@ module apb_registers (
       config_first_node <= 1'b0;
       config_noise_variance <= NOISE_VARIANCE_RESET;
       config_credits <= CHAIN_CREDITS_RESET;
+      config_credits_written <= 1'b0;
     end else begin
       config_load <= take_snapshot;
       if (config_load)
         config_valid <= 1'b1;
       if (take_snapshot)
-        {config_enable, config_first_node, config_noise_variance, config_credits} <= snapshot;
+        {config_enable, config_first_node, config_noise_variance, config_credits, config_credits_written} <= snapshot;
     end
   end
+
+  // config_valid is still low at the first config_load after a core reset.
+  assign config_credits_load = config_load && (!config_valid || config_credits_written);
 
 endmodule

@@ -1,9 +1,10 @@
 // Send end of the chain link. Unloaded words wait in a 16-entry FIFO and leave through the
 // east-edge registers whenever we hold a credit for the next node. The credit count is loaded
-// from CHAIN_CREDITS on every snapshot that arrives after a core reset and before the first
+// from CHAIN_CREDITS on each credit_load that arrives after a core reset and before the first
 // word is sent (no credit has been spent or returned by then), and from that word on counts
 // down for every word sent and up for every credit pulse, which is registered at the pin
-// before it counts.
+// before it counts. The APB registers raise credit_load for the first snapshot after a core
+// reset and for each later one that carries a CHAIN_CREDITS written since the last APB reset.
 
 module chain_transmitter (
   input  logic         clk,

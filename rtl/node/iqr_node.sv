@@ -46,11 +46,11 @@ module iqr_node (
   logic tile_rst;
 
   logic        config_valid;
-  logic        config_load;
   logic        config_enable;
   logic        config_first_node;
   logic [16:0] config_noise_variance;
   logic [5:0]  config_credits;
+  logic        config_credits_load;
   logic        framing_error;
   logic [15:0] groups_sent_gray;
 
@@ -151,11 +151,11 @@ module iqr_node (
     .clk                  (clk),
     .rst                  (rst),
     .config_valid         (config_valid),
-    .config_load          (config_load),
     .config_enable        (config_enable),
     .config_first_node    (config_first_node),
     .config_noise_variance(config_noise_variance),
     .config_credits       (config_credits),
+    .config_credits_load  (config_credits_load),
     .status_framing_error (framing_error),
     .groups_sent_gray     (groups_sent_gray)
   );
@@ -319,7 +319,7 @@ module iqr_node (
     .push_first      (push_first),
     .push_data       (push_data),
     .free_count      (free_count),
-    .credit_load     (config_load),
+    .credit_load     (config_credits_load),
     .credit_init     (config_credits),
     .chain_out_data  (chain_out_data),
     .chain_out_first (chain_out_first),
