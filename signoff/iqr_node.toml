@@ -90,15 +90,17 @@ files = ["tb/row_source.sv", "tb/chain_source.sv", "tb/chain_sink.sv", "tb/apb_m
 timescale = "1ns/1ps"
 plusargs = ["+test=stalls +seed=5"]
 
-# Configuration after either reset, on a first node: the APB reset just
+# Configuration after either reset. On a first node: the APB reset just
 # after rst_n rises, rst_n rising while presetn is low, an APB reset alone
 # rewritten from NOISE_VARIANCE, and CHAIN_CREDITS written again after the
-# first snapshot for a receiver of two entries.
+# first snapshot for a receiver of two entries. On a first and a last node:
+# an APB reset alone shortly before the first chain-out word, whose rewrite
+# must not raise the credit count above that receiver's two entries.
 [[extra_bench]]
 top = "config_reset_tb"
 files = ["tb/row_source.sv", "tb/apb_master.sv", "tb/chain_sink.sv", "tb/config_reset_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=case_a +seed=1", "+test=case_b +seed=1", "+test=case_c +seed=1", "+test=credits +seed=1"]
+plusargs = ["+test=case_a +seed=1", "+test=case_b +seed=1", "+test=case_c +seed=1", "+test=credits +seed=1", "+test=credits_apb_reset +seed=1"]
 
 # Unit bench of the group counter and its crossing: random clock ratios and
 # a delay of its own on each Gray bit. The last run sends a word every cycle

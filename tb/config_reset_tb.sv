@@ -14,12 +14,17 @@ module config_reset_tb;
   localparam logic [31:0] CORE_READY           = 32'h2;
   localparam logic [31:0] NOISE_VARIANCE_RESET = 32'h10000;
 
-  localparam int GROUPS        = 8;
-  localparam int ROW_WORDS     = 32;
-  localparam int FACTOR_WORDS  = 64;
-  localparam int SILENCE_LIMIT = 20000;
-  localparam int ERROR_LIMIT   = 200;
-  localparam real NEVER        = 1.0e12;
+  localparam int GROUPS          = 8;
+  localparam int WORKLOAD_GROUPS = 40;
+  localparam int ROW_WORDS       = 32;
+  localparam int FACTOR_WORDS    = 64;
+  localparam int SILENCE_LIMIT   = 20000;
+  localparam int ERROR_LIMIT     = 200;
+  localparam real NEVER          = 1.0e12;
+
+  // group kinds, as the row source carries them
+  localparam int SEEDED  = 0;
+  localparam int CHAINED = 1;
 
   // noise variances with vectors, as mask bits
   localparam int NOISE_64    = 1;
@@ -43,6 +48,9 @@ module config_reset_tb;
   logic [127:0] channel_row_data;
   logic         channel_row_valid;
   logic         channel_row_ready;
+  logic [127:0] chain_in_data = '0;
+  logic         chain_in_first = 1'b0;
+  logic         chain_in_valid = 1'b0;
   logic         chain_in_credit;
   logic [127:0] chain_out_data;
   logic         chain_out_first;
@@ -70,9 +78,9 @@ module config_reset_tb;
       .channel_row_data  (channel_row_data),
       .channel_row_valid (channel_row_valid),
       .channel_row_ready (channel_row_ready),
-      .chain_in_data     (128'd0),
-      .chain_in_first    (1'b0),
-      .chain_in_valid    (1'b0),
+      .chain_in_data     (chain_in_data),
+      .chain_in_first    (chain_in_first),
+      .chain_in_valid    (chain_in_valid),
       .chain_in_credit   (chain_in_credit),
       .chain_out_data    (chain_out_data),
       .chain_out_first   (chain_out_first),
@@ -141,6 +149,9 @@ module config_reset_tb;
   logic [127:0] factors_64[GROUPS * FACTOR_WORDS];
   logic [127:0] factors_1000[GROUPS * FACTOR_WORDS];
   logic [127:0] factors_65536[GROUPS * FACTOR_WORDS];
+  logic [127:0] workload_rows[WORKLOAD_GROUPS * ROW_WORDS];
+  logic [127:0] workload_in[WORKLOAD_GROUPS * FACTOR_WORDS];
+  logic [127:0] workload_out[WORKLOAD_GROUPS * FACTOR_WORDS];
 
   function automatic int total_errors();
     return errors + rows.errors + downstream.errors + apb.errors;
@@ -181,12 +192,18 @@ module config_reset_tb;
     check_file({cases, "/first_node/out_nv64.hex"}, GROUPS * FACTOR_WORDS);
     check_file({cases, "/first_node/out_nv1000.hex"}, GROUPS * FACTOR_WORDS);
     check_file({cases, "/first_node/out_nv65536.hex"}, GROUPS * FACTOR_WORDS);
+    check_file({cases, "/workload/rows.hex"}, WORKLOAD_GROUPS * ROW_WORDS);
+    check_file({cases, "/workload/factor_in.hex"}, WORKLOAD_GROUPS * FACTOR_WORDS);
+    check_file({cases, "/workload/factor_out.hex"}, WORKLOAD_GROUPS * FACTOR_WORDS);
     if (errors > 0) finish_run();
 
     $readmemh({cases, "/first_node/rows.hex"}, row_vectors);
     $readmemh({cases, "/first_node/out_nv64.hex"}, factors_64);
     $readmemh({cases, "/first_node/out_nv1000.hex"}, factors_1000);
     $readmemh({cases, "/first_node/out_nv65536.hex"}, factors_65536);
+    $readmemh({cases, "/workload/rows.hex"}, workload_rows);
+    $readmemh({cases, "/workload/factor_in.hex"}, workload_in);
+    $readmemh({cases, "/workload/factor_out.hex"}, workload_out);
   endtask
 
   function automatic logic [127:0] factor_word(input int noise, input int index, input int word);
@@ -212,6 +229,7 @@ module config_reset_tb;
   string   label = "";
   string   outcome = "";
   int      next_rows = 0;
+  int      next_chained = 0;
   int      groups_offered = 0;
   realtime released = 0;
 
@@ -279,11 +297,11 @@ module config_reset_tb;
   realtime last_write_time = 0;
   realtime control_written = 0;
 
-  task automatic reg_write(input logic [11:0] address, input logic [31:0] value);
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] value, input bit back_to_back = 0);
     logic [31:0] unused;
     bit          error;
 
-    apb.access(1'b1, address, value, 4'hF, unused, error);
+    apb.access(1'b1, address, value, 4'hF, unused, error, -1, back_to_back);
     if (error) begin
       fail($sformatf("%s: privileged write of 0x%08h to 0x%03h refused", label, value, address));
       return;
@@ -315,22 +333,66 @@ module config_reset_tb;
 
   typedef logic [127:0] words_t[$];
 
-  // a variable bound, so that the simulator copies in a loop rather than unrolled
+  // variable bounds, so that the simulator copies in a loop rather than unrolled
   int row_words = ROW_WORDS;
+  int factor_words = FACTOR_WORDS;
 
-  function automatic words_t row_group(input int index);
+  function automatic words_t row_group(input int kind, input int index);
     words_t words;
-    for (int w = 0; w < row_words; w++) words.push_back(row_vectors[index * row_words + w]);
+    for (int w = 0; w < row_words; w++)
+      words.push_back(kind == CHAINED ? workload_rows[index * row_words + w] : row_vectors[index * row_words + w]);
     return words;
   endfunction
 
   function automatic void offer_group();
-    rows.push_group(0, next_rows, row_group(next_rows));
+    rows.push_group(SEEDED, next_rows, row_group(SEEDED, next_rows));
     next_rows = (next_rows + 1) % GROUPS;
     groups_offered++;
   endfunction
 
+  // a group for a last node, its rows and its factor from upstream
+  logic [127:0] chain_in_words[$];
+
+  function automatic void offer_chained_group();
+    rows.push_group(CHAINED, next_chained, row_group(CHAINED, next_chained));
+    for (int w = 0; w < factor_words; w++) chain_in_words.push_back(workload_in[next_chained * factor_words + w]);
+    next_chained = (next_chained + 1) % WORKLOAD_GROUPS;
+    groups_offered++;
+  endfunction
+
+  // Upstream node with a receive FIFO of 16 entries. The node ignores chain-in words for up to
+  // four cycles after rst_n rises, so we start on the sixth.
+  localparam int UPSTREAM_CREDITS = 16;
+
+  int chain_in_credits = UPSTREAM_CREDITS;
+  int chain_in_sent = 0;
+  int chain_in_released = 0;
+
+  always @(posedge clk) begin
+    chain_in_valid <= 1'b0;
+    if (!rst_n) begin
+      chain_in_credits  = UPSTREAM_CREDITS;
+      chain_in_sent     = 0;
+      chain_in_released = 0;
+    end else begin
+      chain_in_released++;
+      if (chain_in_credit === 1'b1) chain_in_credits++;
+      if (chain_in_credits > UPSTREAM_CREDITS) begin
+        fail($sformatf("%s: chain-in credit returned with no word outstanding", label));
+        chain_in_credits = UPSTREAM_CREDITS;
+      end
+      if (chain_in_released > 5 && chain_in_credits > 0 && chain_in_words.size() > 0) begin
+        chain_in_valid <= 1'b1;
+        chain_in_first <= chain_in_sent % FACTOR_WORDS == 0;
+        chain_in_data  <= chain_in_words.pop_front();
+        chain_in_credits--;
+        chain_in_sent++;
+      end
+    end
+  end
+
   // chain-out scoreboard
+  int           expected_kind[$];
   int           expected_index[$];
   int           expected_mask[$];
   logic [127:0] group_words[$];
@@ -340,8 +402,24 @@ module config_reset_tb;
   int           receiver_entries = 16;
   int           in_flight = 0;
   int           most_in_flight = 0;
+  realtime      first_row_taken = NEVER;
+  realtime      first_word_time = NEVER;
+
+  // a last node's group is judged against the workload vectors
+  function automatic void judge_chained_group(input int index);
+    int bad = -1;
+    for (int w = 0; w < FACTOR_WORDS && bad < 0; w++)
+      if (group_words[w] !== workload_out[index * FACTOR_WORDS + w]) bad = w;
+    if (bad >= 0)
+      fail($sformatf("%s: group %0d (workload %0d) word %0d: expected %032h, seen %032h", label, groups_received,
+                     index, bad, workload_out[index * FACTOR_WORDS + bad], group_words[bad]));
+    outcome = {outcome, $sformatf("%sgroup %0d (workload %0d) %s", outcome.len() > 0 ? ", " : "", groups_received,
+                                  index, bad < 0 ? "matches" : "MISMATCH")};
+    groups_received++;
+  endfunction
 
   function automatic void judge_group();
+    int kind;
     int index;
     int mask;
     int matched = 0;
@@ -353,8 +431,13 @@ module config_reset_tb;
       fail($sformatf("%s: a chain-out group arrived with no group of rows taken for it", label));
       return;
     end
+    kind  = expected_kind.pop_front();
     index = expected_index.pop_front();
     mask  = expected_mask.pop_front();
+    if (kind == CHAINED) begin
+      judge_chained_group(index);
+      return;
+    end
 
     for (int noise = NOISE_64; noise <= NOISE_65536; noise = noise << 1) begin
       int bad = -1;
@@ -389,12 +472,14 @@ module config_reset_tb;
   // cycle decides its noise variance.
   always @(posedge clk) begin
     while (rows.taken_index.size() > 0) begin
+      automatic int      kind = rows.taken_kind.pop_front();
       automatic int      index = rows.taken_index.pop_front();
       automatic realtime taken = rows.taken_time.pop_front();
-      automatic int      mask = noise_candidates(taken);
-      void'(rows.taken_kind.pop_front());
+      automatic int      mask = kind == SEEDED ? noise_candidates(taken) : 0;
       if ((mask & NOISE_OTHER) != 0)
         fail($sformatf("%s: rows %0d may be seeded from a noise variance with no vectors", label, index));
+      if (first_row_taken == NEVER) first_row_taken = taken;
+      expected_kind.push_back(kind);
       expected_index.push_back(index);
       expected_mask.push_back(mask);
     end
@@ -403,6 +488,7 @@ module config_reset_tb;
   always @(posedge clk) begin
     if (rst_n && chain_out_credit) in_flight--;
     if (rst_n && chain_out_valid === 1'b1) begin
+      if (words_received == 0) first_word_time = $realtime;
       in_flight++;
       if (in_flight > most_in_flight) most_in_flight = in_flight;
       if (chain_out_first !== (group_words.size() == 0))
@@ -446,9 +532,11 @@ module config_reset_tb;
     register_noise     = NOISE_VARIANCE_RESET;
     rows_from          = NEVER;
     first_snapshot_due = NEVER;
+    expected_kind.delete();
     expected_index.delete();
     expected_mask.delete();
     group_words.delete();
+    chain_in_words.delete();
     groups_received     = 0;
     groups_offered      = 0;
     words_received      = 0;
@@ -457,6 +545,8 @@ module config_reset_tb;
     receiver_entries    = 16;
     in_flight           = 0;
     most_in_flight      = 0;
+    first_row_taken     = NEVER;
+    first_word_time     = NEVER;
     downstream.withhold = 0;
   endtask
 
@@ -533,6 +623,8 @@ module config_reset_tb;
     if (words_received != groups_offered * FACTOR_WORDS)
       fail($sformatf("%s: %0d chain-out words for %0d groups", label, words_received, groups_offered));
     if (downstream.occupancy != 0) fail($sformatf("%s: receiver not empty at the end", label));
+    if (chain_in_credits != UPSTREAM_CREDITS)
+      fail($sformatf("%s: %0d chain-in credits not returned", label, UPSTREAM_CREDITS - chain_in_credits));
     status_check(CORE_READY);
   endtask
 
@@ -680,6 +772,130 @@ module config_reset_tb;
     foreach (delays[d]) noise_before_control(4 + d % 4, delays[d]);
   endtask
 
+  // Credit run: CHAIN_CREDITS holds the receiver's depth from before the core reset, and an APB
+  // reset alone falls shortly before the first chain-out word. Until CHAIN_CREDITS is written again
+  // the rewrite's snapshots carry its reset value of 16, and none of them may raise the count.
+  localparam int RECEIVER_DEPTH = 2;
+  localparam int CONTROL_FIRST  = 0;
+  localparam int NOISE_FIRST    = 1;
+  localparam int TAKEN_TO_RESET = 400;
+
+  // The first chain-out word follows the first row word by a time that varies over some 30 ns
+  // with the phases of the two clocks, so we place the APB reset from the mean of a few
+  // undisturbed passes.
+  localparam int LATENCY_PASSES = 4;
+
+  realtime latency_sum[2] = '{0, 0};
+  int      latency_count[2] = '{0, 0};
+
+  function automatic string kind_name(input int kind);
+    return kind == SEEDED ? "first node" : "last node";
+  endfunction
+
+  // An access that is not back to back already leaves one idle pclk cycle before its setup phase.
+  task automatic rewrite_registers(input int order, input logic [31:0] control, input int idle[2]);
+    logic [11:0] addresses[3];
+    logic [31:0] values[3];
+
+    if (order == CONTROL_FIRST) begin
+      addresses = '{CONTROL, NOISE_VARIANCE, CHAIN_CREDITS};
+      values    = '{control, 1000, RECEIVER_DEPTH};
+    end else begin
+      addresses = '{NOISE_VARIANCE, CONTROL, CHAIN_CREDITS};
+      values    = '{1000, control, RECEIVER_DEPTH};
+    end
+    reg_write(addresses[0], values[0]);
+    for (int i = 1; i < 3; i++) begin
+      if (idle[i-1] > 1) repeat (idle[i-1] - 1) @(posedge pclk);
+      reg_write(addresses[i], values[i], idle[i-1] == 0);
+    end
+  endtask
+
+  // presetn falls the given number of pclk cycles before the expected first chain-out word. At 0
+  // there is no APB reset, and the pass adds to the latency's mean. Each gap between the three
+  // writes is 0 to 3 idle pclk cycles, drawn from the seed.
+  task automatic credits_after_apb_reset(input int kind, input int order, input real lead);
+    logic [31:0] node = kind == SEEDED ? FIRST_NODE : 32'h0;
+    int          idle[2];
+    realtime     falls = NEVER;
+
+    power_down();
+    foreach (idle[i]) idle[i] = $urandom_range(3);
+    if (lead > 0)
+      label = $sformatf("credits_apb_reset %s, %s first, %0d and %0d idle pclk, presetn down %0.1f pclk before the first chain-out word",
+                        kind_name(kind), order == CONTROL_FIRST ? "CONTROL" : "NOISE_VARIANCE", idle[0], idle[1],
+                        lead);
+    else
+      label = $sformatf("credits_apb_reset %s, no APB reset", kind_name(kind));
+
+    // configured during the core reset
+    #(pclk_period + pclk_fraction());
+    release_apb();
+    receiver_entries    = RECEIVER_DEPTH;
+    downstream.withhold = 1;
+    reg_write(CHAIN_CREDITS, RECEIVER_DEPTH);
+    reg_write(NOISE_VARIANCE, 1000);
+    reg_write(CONTROL, node);
+    #($urandom_range(60, 2) * clk_period + clk_fraction());
+
+    release_core();
+    if (kind == SEEDED) offer_group();
+    else offer_chained_group();
+    reg_write(CONTROL, ENABLE | node);
+    wait_rows_taken(1);
+    if (rows.words_taken == 0) return;
+    repeat (2) @(posedge clk);
+
+    // APB reset and rewrite
+    if (lead > 0) begin
+      falls = first_row_taken + latency_sum[kind] / latency_count[kind] - lead * pclk_period;
+      if (falls < $realtime) begin
+        fail($sformatf("%s: presetn should have fallen %0.1f ns ago", label, $realtime - falls));
+      end else begin
+        #(falls - $realtime);
+        apb_reset(5.5);
+        rewrite_registers(order, ENABLE | node, idle);
+      end
+    end
+
+    // A late write's snapshot may land 12 pclk cycles after it, so we count the words for 15.
+    for (int cycles = 0; first_word_time == NEVER && cycles < SILENCE_LIMIT; cycles++) @(posedge clk);
+    repeat (15) @(posedge pclk);
+    if (first_word_time == NEVER)
+      fail($sformatf("%s: no chain-out word %0d clk cycles after the first row word", label, SILENCE_LIMIT));
+    else if (words_received > RECEIVER_DEPTH)
+      fail($sformatf("%s: %0d words sent with no credit returned, at most %0d allowed", label, words_received,
+                     RECEIVER_DEPTH));
+    if (lead == 0 && first_word_time != NEVER) begin
+      latency_sum[kind] += first_word_time - first_row_taken;
+      latency_count[kind]++;
+    end
+
+    outcome = $sformatf("%0d words before the first credit", words_received);
+    if (falls != NEVER && first_word_time != NEVER)
+      outcome = {outcome, $sformatf(" (presetn down %0.1f pclk before the first)", (first_word_time - falls) / pclk_period)};
+    else if (first_word_time != NEVER)
+      outcome = {outcome, $sformatf(" (the first %0.1f ns after the first row word)", first_word_time - first_row_taken)};
+    downstream.withhold = 0;
+
+    wait_groups();
+    report_iteration();
+  endtask
+
+  // The first placement is 400 clk cycles after the first row word, the others are whole pclk cycles.
+  task automatic run_credits_apb_reset();
+    int kinds[2] = '{CHAINED, SEEDED};
+    foreach (kinds[k]) begin
+      repeat (LATENCY_PASSES) credits_after_apb_reset(kinds[k], CONTROL_FIRST, 0);
+      if (latency_count[kinds[k]] == 0) finish_run();
+      credits_after_apb_reset(kinds[k], CONTROL_FIRST,
+                              latency_sum[kinds[k]] / latency_count[kinds[k]] / pclk_period
+                              - TAKEN_TO_RESET * clk_period / pclk_period);
+      for (int order = CONTROL_FIRST; order <= NOISE_FIRST; order++)
+        for (int lead = 12; lead <= 26; lead++) credits_after_apb_reset(kinds[k], order, lead);
+    end
+  endtask
+
   // clocks
   initial begin
     if ($value$plusargs("period_ns=%f", clk_period)) ;
@@ -704,6 +920,7 @@ module config_reset_tb;
       "case_b":  run_case_b();
       "case_c":  run_case_c();
       "credits": sweep_apb_reset_after_core("credits", 2);
+      "credits_apb_reset": run_credits_apb_reset();
       default:   fail($sformatf("no run named '%s'", test));
     endcase
     finish_run();
