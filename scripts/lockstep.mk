@@ -74,8 +74,10 @@ lockstep: lockstep-base
 # rounding of the product p of the reciprocal square root), and the two
 # decisions in which the node differs from the base on purpose, each put back
 # as the base has it (a group stays armed for its first source, and only the
-# first snapshot after a core reset loads the credit count).
-LOCKSTEP_PLANTS := tile_tie:tile rsqrt_tie:rsqrt feed_rearm:first_node credit_reload:first_node
+# first snapshot after a core reset loads the credit count), and every
+# snapshot before the first word loading the count, written or not.
+LOCKSTEP_PLANTS := tile_tie:tile rsqrt_tie:rsqrt feed_rearm:first_node credit_reload:first_node \
+	credit_written:first_node
 LOCKSTEP_tile_tie_FILE := tile/iqr_tile.sv
 LOCKSTEP_tile_tie_FROM := up      = r.half & (r.sticky | r.quotient[0]);
 LOCKSTEP_tile_tie_TO := up      = r.half & (r.sticky | !r.quotient[0]);
@@ -88,6 +90,9 @@ LOCKSTEP_feed_rearm_TO := if (0)
 LOCKSTEP_credit_reload_FILE := node/chain_transmitter.sv
 LOCKSTEP_credit_reload_FROM := if (credit_load && !word_sent && !send)
 LOCKSTEP_credit_reload_TO := if (credit_load && credits == 0)
+LOCKSTEP_credit_written_FILE := node/apb_registers.sv
+LOCKSTEP_credit_written_FROM := assign config_credits_load = config_load && (!config_valid || config_credits_written);
+LOCKSTEP_credit_written_TO := assign config_credits_load = config_load;
 
 # The copy is changed with a plain text replacement that must match once.
 define plant
@@ -105,6 +110,7 @@ lockstep-bad: lockstep-base
 	$(call plant,rsqrt_tie)
 	$(call plant,feed_rearm)
 	$(call plant,credit_reload)
+	$(call plant,credit_written)
 	@missed=""; for entry in $(LOCKSTEP_PLANTS); do \
 		plant=$${entry%%:*}; expected=$${entry##*:}; caught=""; \
 		for run in $(LOCKSTEP_RUNS); do \

@@ -26,18 +26,40 @@ always @(posedge clk) begin
   end
 end
 
-// Chain output: every snapshot before the first word sent after a core reset
-// loads the credit count. The base loads the first one itself.
+// Chain output: the first snapshot after a core reset loads the credit
+// count, as in the base, and so does each later one before the first word
+// sent after that reset whose CHAIN_CREDITS was written since the last APB
+// reset. We follow that bit through the base's own registers and transfer.
 bit base_word_sent = 1'b0;
+bit base_credits_written = 1'b0;
+bit base_snapshot_written = 1'b0;
+bit base_core_written = 1'b0;
+longint credit_snapshots_kept = 0;
+
+always @(posedge pclk) begin
+  if (base.u_apb_registers.start_transfer === 1'b1) base_snapshot_written <= base_credits_written;
+  if (base.u_apb_registers.apb_active !== 1'b1) base_credits_written <= 1'b0;
+  else if (base.u_apb_registers.register_write === 1'b1 && base.u_apb_registers.offset === 2'd2
+           && base.u_apb_registers.apb_pstrb[0] === 1'b1)
+    base_credits_written <= 1'b1;
+end
 
 always @(posedge clk) begin
+  if (base.u_apb_registers.rst !== 1'b0) base_core_written <= 1'b0;
+  else if (base.u_apb_registers.take_snapshot === 1'b1) base_core_written <= base_snapshot_written;
+end
+
+always @(posedge clk) begin
+  bit later;
   bit reload;
   logic [5:0] limit;
-  reload = base.u_chain_transmitter.rst === 1'b0
-           && base.u_apb_registers.config_load === 1'b1
-           && base.u_apb_registers.config_valid === 1'b1
-           && !base_word_sent
-           && base.u_chain_transmitter.send === 1'b0;
+  later = base.u_chain_transmitter.rst === 1'b0
+          && base.u_apb_registers.config_load === 1'b1
+          && base.u_apb_registers.config_valid === 1'b1
+          && !base_word_sent
+          && base.u_chain_transmitter.send === 1'b0;
+  reload = later && base_core_written;
+  if (later && !base_core_written) credit_snapshots_kept++;
   limit = base.u_chain_transmitter.credit_limit;
   if (base.u_chain_transmitter.rst !== 1'b0) base_word_sent = 1'b0;
   else if (base.u_chain_transmitter.send === 1'b1) base_word_sent = 1'b1;
@@ -50,5 +72,6 @@ always @(posedge clk) begin
 end
 
 function automatic string accepted_counts();
-  return $sformatf("%0d groups re-armed, %0d credit loads after the first", groups_rearmed, credit_loads);
+  return $sformatf("%0d groups re-armed, %0d credit loads after the first, %0d later snapshots kept from the count",
+                   groups_rearmed, credit_loads, credit_snapshots_kept);
 endfunction

@@ -280,6 +280,26 @@ module first_node_lockstep;
     group_leaves("credits written after the first snapshot");
     expect_more("credits written after the first snapshot", "credit load after the first", previous, credit_loads);
 
+    // CHAIN_CREDITS written while the core is held, then an APB reset alone
+    // after the first snapshot, rewritten from CONTROL; the group that
+    // follows is sent on the count of 2
+    previous = credit_snapshots_kept;
+    both_resets(0);
+    write(CHAIN_CREDITS, 32'd2);
+    write(CONTROL, ENABLE | FIRST_NODE);
+    repeat (20) @(posedge clk);
+    rst_n = 1'b1;
+    repeat (13) @(negedge pclk);
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (6) @(negedge pclk);
+    presetn = 1'b1;
+    write_taken(CONTROL, ENABLE | FIRST_NODE);
+    send_group();
+    group_leaves("APB reset alone before the first word");
+    expect_more("APB reset alone before the first word", "later snapshot kept from the count", previous,
+                credit_snapshots_kept);
+
     $display("lockstep %s: accepted decisions: %s", name, accepted_counts());
     $display("LOCKSTEP PASS %s: %0d clk cycles, sent after every order", name, cycle);
     $finish;
