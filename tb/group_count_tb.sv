@@ -39,7 +39,7 @@ module group_count_tb;
   logic        apb_pready;
   logic        apb_pslverr;
   logic        config_valid;
-  logic        config_credits_load;
+  logic        config_load;
   logic        config_enable;
   logic        config_first_node;
   logic [16:0] config_noise_variance;
@@ -76,11 +76,11 @@ module group_count_tb;
       .clk                   (clk),
       .rst                   (rst),
       .config_valid          (config_valid),
+      .config_load           (config_load),
       .config_enable         (config_enable),
       .config_first_node     (config_first_node),
       .config_noise_variance (config_noise_variance),
       .config_credits        (config_credits),
-      .config_credits_load   (config_credits_load),
       .status_framing_error  (1'b0),
       .groups_sent_gray      (gray_late)
   );

@@ -38,6 +38,7 @@ module apb_registers (
   input  logic        clk,
   input  logic        rst,
   output logic        config_valid,
+  output logic        config_load,
   output logic        config_enable,
   output logic        config_first_node,
   output logic [16:0] config_noise_variance,
@@ -229,7 +230,6 @@ module apb_registers (
   // Core side
   logic request_clk;
   logic take_snapshot;
-  logic config_load;
   logic config_credits_written;
 
   synchronizer u_request_sync (

@@ -151,6 +151,7 @@ module iqr_node (
     .clk                  (clk),
     .rst                  (rst),
     .config_valid         (config_valid),
+    .config_load          (),
     .config_enable        (config_enable),
     .config_first_node    (config_first_node),
     .config_noise_variance(config_noise_variance),
