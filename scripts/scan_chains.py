@@ -10,7 +10,9 @@ from gate_netlist import Connectivity, NetlistError, cell_directions, module_pin
 
 SCAN_FLOP = re.compile(r"^SDF")
 BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+# The clock inverters (CKINVDC) serve as inverters on data nets too, where
+# repair may place them.
+INVERTER = re.compile(r"^(INV|CKINVDC)")
 
 
 class ChainError(Exception):
