@@ -75,6 +75,11 @@ export TILE_INPUT_MARGIN = 7
 # inputs this much later than their budget, in every mode that it reads.
 export ECO_CONSTRAINTS_TCL = flow/node/eco_constraints.tcl
 export TILE_SCAN_SETUP_MARGIN = 8
+# Flat timing counts the core's input budgets from the mean arrival over all
+# registers, and the tiles' registers came out 5.2 ps (release 2.1) and 9.3
+# ps (release 2.2) after the top's, so the ECO times the other core inputs
+# this much later too.
+export CORE_INPUT_SETUP_MARGIN = 10
 
 # clock tree
 # The tile's own insertion (TILE_CLOCK_MIN to TILE_CLOCK_MAX, in ps) is what
