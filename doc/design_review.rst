@@ -357,18 +357,27 @@ groups to both levels for later metal-only ECOs.
        value and a first node idles (LS-1). In (A) with ``CHAIN_CREDITS``
        at 2, the count was loaded from the first snapshot only, which
        carries the reset value 16, so the last node sent 16 words to a
-       receiver of two entries.
+       receiver of two entries. (D) Loading the count from every snapshot
+       before the first chain-out word mended (A) but let an APB reset
+       alone shortly before that word do the same: the rewrite's first
+       snapshot carries the reset value 16 until ``CHAIN_CREDITS`` is
+       written again.
      - high
      - LS-1's fix for the idle. The chain-out credit count is loaded from
-       every snapshot until the node's first chain-out word after a core
-       reset, and no credit is spent or returned before that word. The
+       the first snapshot after a core reset and, until the first
+       chain-out word, from each snapshot that carries a
+       ``CHAIN_CREDITS`` written since the last APB reset (a bit of the
+       snapshot). No credit is spent or returned before that word. The
        APB side still sends its registers, reset values included, after
        every core reset, because ``channel_row_ready`` must rise within 12
        ``pclk`` cycles of ``rst_n`` without a write.
-     - Extra bench ``config_reset_tb`` of the node's sign-off, runs
-       ``case_a``, ``case_b``, ``case_c`` and ``credits``, each of which
-       fails on release 2.0's RTL. The node lockstep run (93 later credit
-       loads written into the base)
+     - Extra bench ``config_reset_tb`` of the node's sign-off: runs
+       ``case_a``, ``case_b``, ``case_c`` and ``credits`` fail on release
+       2.0's RTL, ``credits_apb_reset`` (D) on release 2.1's (33 of 70
+       iterations). The node lockstep run (80 later credit loads written
+       into the base, 7 later snapshots kept from the count) and the
+       first-node run's APB reset before the first word; ``make
+       lockstep-bad`` plants release 2.1's rule
    * - R1
      - Release 1.4's bench dropped the second ``stalls`` seed for the
        privilege run, because a bench holds twelve runs.

@@ -66,9 +66,14 @@ Each node's receive FIFO has 16 entries, and ``CHAIN_CREDITS`` resets to
 16, so nodes need no programming to talk to each other. The last node's
 ``CHAIN_CREDITS`` must be set to the consumer's FIFO depth (1 to 32) 12
 ``pclk`` cycles or more before the node sends its first word after a core
-reset. Until that word every snapshot loads the credit count, so a write
-made while ``rst_n`` is held low, or after either reset up to that point,
-takes effect. A write after that word takes effect at the next core reset.
+reset. The first snapshot after a core reset loads the credit count, and
+until that word so does each snapshot that follows a write of
+``CHAIN_CREDITS``, so a write made while ``rst_n`` is held low, or after
+either reset up to that point, takes effect. Once the core has taken its
+first snapshot, an APB reset alone leaves the count as it is: the reset
+value that the register then holds is not loaded, in whatever order
+software writes the registers again. A write after the first word takes
+effect at the next core reset.
 The usual order is:
 
 1. Hold ``rst_n`` low and release ``presetn``.
@@ -462,7 +467,7 @@ the top's registers, and leaves at ``scan_out[k]``. Chain 16 holds the APB
 registers.
 
 The lengths come from the chain trace of the scan check
-(``scripts/scan_chains.py`` on the final netlists of release 2.1):
+(``scripts/scan_chains.py`` on the final netlists of release 2.2):
 
 .. list-table::
    :header-rows: 1
@@ -471,11 +476,11 @@ The lengths come from the chain trace of the scan check
      - Clock
      - Flops
      - Output
-   * - 1 to 7 and 9 to 15
+   * - 1, 2, 4, 5, 7, 8, 10, 11 and 13 to 15
      - ``clk``
      - 4,754
      - true
-   * - 0 and 8
+   * - 0, 3, 6, 9 and 12
      - ``clk``
      - 4,755
      - inverted
@@ -678,6 +683,27 @@ of the new placement lie nearest to two spare groups (10 and 12) instead
 of four, and the other two groups' flops are on ``clk``. A full load takes
 4,755 shift cycles.
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with one rule of the chain-out credit count
+changed (:doc:`interface`, Configuration transfer). The count is loaded
+from the first snapshot after a core reset and, until the node's first
+chain-out word, from each snapshot that carries a ``CHAIN_CREDITS``
+written since the last APB reset (Credits above). In release 2.1 every
+snapshot before that word loaded it, so an APB reset alone shortly before
+the first word could load the reset value 16 and overrun a consumer
+shallower than that. Nothing else changes at the chip's top but the scan
+chain lengths. The tile is release 2.0's, rebuilt byte for byte. The
+node's outline, pins and their order, routing layers, power grid pins and
+insertion delay are unchanged, and its abstract equals release 1.1's
+(``make compare-lef``, 0 differences). Its timing models agree with its
+netlist within 1.13 ps on all 56 slacks (``fft``, setup in shift mode at
+SS), the tile's within 0.54 ps on its 32. These figures are from the
+working tree on which ``runs/signoff.csv`` was recorded. Chains 0, 3, 6, 9
+and 12 now hold 4,755 flops and are the inverted ones, and chain 16 still
+holds 129 (table under Test). A full load takes 4,755 shift cycles.
+
 Open items
 ----------
 
@@ -699,11 +725,12 @@ only in part or met with a thin margin:
    * - The timing views are written without the model writer's margin for
        gate inputs that a reset switches together.
      - Timing models
-   * - Flat setup across both levels is +3.4 ps at SS, on a path from
-       ``fft_in_data`` into the pass-through's first stage, whose budget
-       counts from the registers' mean arrival; flat hold is +8.0 ps at
-       FF. The earliest broadcast arrival at the tiles' pins is +46.7 ps
-       at FF against a limit of 40 ps.
+   * - Flat setup across both levels is +6.9 ps at SS, with the node's ECO
+       timing the core inputs 10 ps later than their budget, since flat
+       timing counts the budgets from the mean arrival over all
+       registers; flat hold is +6.0 ps at FF. The earliest broadcast
+       arrival at the tiles' pins is +41.8 ps at FF against a limit of
+       40 ps.
      - ``make flat-timing``
    * - The node's routed netlist is proved equal to its synthesized
        netlist, not to its RTL; sign-off's ``rtl`` check compares it with

@@ -8,7 +8,7 @@ and row formats, the resets, and the outcome wherever two requests meet on
 one register or resource. The tile's own ports are at the end, because the
 node's integrators never see them.
 
-Release 2.1 is the node's 1.1 GHz speed grade (``clk`` at 0.909 ns). The
+Release 2.2 is the node's 1.1 GHz speed grade (``clk`` at 0.909 ns). The
 tile's ports behave as in release 1.4 in every cycle, and so do the node's
 (from either reset, under stall, backpressure and credits, with the same
 latencies, the same throughput of 256 cycles a group and the same
@@ -19,9 +19,10 @@ transfer:
 * A group whose first load word has not yet gone to the tiles follows a
   change of the core's ``first_node``. Release 1.4 and 2.0 fix the group's
   source when its rows complete.
-* Every snapshot that the core takes after a core reset and before the
-  node's first chain-out word loads the chain-out credit count. Release 1.4
-  and 2.0 load it from the first snapshot alone.
+* The chain-out credit count is loaded from the first snapshot after a
+  core reset and, until the node's first chain-out word, from each later
+  snapshot that carries a ``CHAIN_CREDITS`` written since the last APB
+  reset. Release 1.4 and 2.0 load it from the first snapshot alone.
 
 Ports
 -----
@@ -247,8 +248,9 @@ on words 1 to 63.
 
 The node's receive FIFO has 16 entries, so a node upstream of it must start
 with 16 credits. A node loads its own chain-out credit count from the
-``CHAIN_CREDITS`` register (reset value 16) until it sends its first word
-after a core reset (see Configuration transfer). A receiver downstream of
+``CHAIN_CREDITS`` register (reset value 16) at the first snapshot after a
+core reset, and again after each write of the register until it sends its
+first word (see Configuration transfer). A receiver downstream of
 the last node, such as the weight consumer, must provide at least as many
 entries as that register holds, and the register must be written with its
 depth 12 ``pclk`` cycles or more before the node's first chain-out word.
@@ -338,8 +340,9 @@ address above it are unmapped.
      - RW
      - 16
      - Initial chain-out credits, 1 to 32; 0 is used as 1 and larger
-       values as 32. Loaded into the credit count by each snapshot until
-       the first chain-out word after a core reset.
+       values as 32. Loaded into the credit count by the first snapshot
+       after a core reset and, until the first chain-out word, by each
+       snapshot after a write of this register.
    * - 0x00C
      - ``STATUS``
      - 0 ``framing_error``
@@ -391,12 +394,17 @@ holds a mixture of two writes.
   ends, so the core holds it at most 12 ``pclk`` cycles after ``presetn``
   rises, and it carries the registers' reset values. A snapshot that was
   sent before the APB reset began may reach the core first.
-* The chain-out credit count is loaded from every snapshot that the core
-  takes after a core reset until the node sends its first chain-out word,
-  and from that word on it counts words and returned credits. A
+* The chain-out credit count is loaded from the first snapshot that the
+  core takes after a core reset. Until the node sends its first chain-out
+  word it is loaded again from each snapshot that carries a
+  ``CHAIN_CREDITS`` written since the last APB reset, and from that word on
+  it counts words and returned credits. Each snapshot carries a bit that
+  says so. After an APB reset the register holds its reset value until
+  software writes it, and the snapshots of other writes leave the count
+  as it is, so the order of the rewrite does not matter. A
   ``CHAIN_CREDITS`` write whose access phase ends 12 ``pclk`` cycles or
-  more before that word therefore reaches the count, and a later one takes
-  effect at the next core reset. The first word leaves more than 500
+  more before the first word therefore reaches the count, and a later one
+  takes effect at the next core reset. The first word leaves more than 500
   ``clk`` cycles after the first channel-row word is taken, and no row is
   taken before the first snapshot, so a write that completes in the 12
   ``pclk`` cycles after ``rst_n`` rises always reaches the count.
@@ -539,6 +547,11 @@ Outcomes where requests meet
        factor
      - The group's source is chosen again if none of its load words has
        gone to the tiles (see Configuration transfer).
+   * - An APB reset alone after the core's first snapshot, before the
+       first chain-out word
+     - The credit count keeps its value until ``CHAIN_CREDITS`` is written
+       again. The reset value 16 in the snapshots of other writes is not
+       loaded.
    * - A snapshot and the first chain-out word after a core reset in one
        cycle
      - The word is sent and the snapshot's ``CHAIN_CREDITS`` is not

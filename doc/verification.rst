@@ -198,12 +198,14 @@ Configuration after resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``tb/config_reset_tb.sv`` is a bench of its own beside the node bench and
-an extra bench of the node's sign-off, with four runs on a first node
-(chain input tied low, one credit back for each word unless a run says
-otherwise). Each run sweeps its reset times, starts every iteration from
-both resets, offers rows from the end of the core reset and checks every
-word of two or three groups against the first-node vectors of a noise
-variance that :doc:`interface` allows, given the write and reset times.
+an extra bench of the node's sign-off, with five runs. The first four run
+a first node (chain input tied low, one credit back for each word unless a
+run says otherwise), the fifth a first and a last node. Each run sweeps its
+reset times, starts every iteration from both resets, offers rows from the
+end of the core reset and checks every word of each group, a first node's
+against the first-node vectors of a noise variance that :doc:`interface`
+allows given the write and reset times, a last node's against the
+workload vectors.
 A group that has not left after 20,000 ``clk`` cycles fails the iteration.
 
 * ``case_a``: ``CHAIN_CREDITS``, ``NOISE_VARIANCE`` and ``CONTROL`` (0x2,
@@ -224,9 +226,26 @@ A group that has not left after 20,000 ``clk`` cycles fails the iteration.
   after the APB reset, and a receiver of two entries that returns no
   credit for 3,000 cycles: at most two words may leave before the first
   credit, and the group must then come out whole.
+* ``credits_apb_reset``: ``CHAIN_CREDITS`` = 2 written while ``rst_n`` is
+  low, one group, and a receiver of two entries that returns no credit
+  until 15 ``pclk`` cycles after both the rewrite and the first word; an
+  APB reset alone of 5.5 ``pclk`` cycles falls 12 to 26 ``pclk`` cycles
+  before the first chain-out word (placed from the mean of four
+  undisturbed passes, so 10 to 28 are seen) and once 400 ``clk`` cycles
+  after the first row word. The rewrite starts with ``CONTROL`` or with
+  ``NOISE_VARIANCE`` and ends with ``CHAIN_CREDITS`` = 2, with 0 to 3 idle
+  ``pclk`` cycles between writes drawn from the seed. A last node gets its
+  factors from a 16-credit upstream model on its chain input. At most two
+  words may leave before the first credit. 70 iterations, 8 of them
+  undisturbed.
 
-All four runs pass on this RTL, in the simulator for seeds 1 to 4 and in
-Verilator for seed 1 (3 to 8 s each there). On release 2.0's RTL all four
+All five runs pass on this RTL, in the simulator (the first four for
+seeds 1 to 4, ``credits_apb_reset`` for seeds 1 to 3) and in Verilator for
+seed 1 (4 to 9 s each there, 22 s for ``credits_apb_reset``). On release
+2.1's RTL ``credits_apb_reset`` fails in 33 of 70 iterations for seed 1,
+each with 16 words sent to two entries (15 of a last node, 18 of a first
+node, from 10 to 22 ``pclk`` cycles before the first word), and in 33 and
+35 for seeds 2 and 3. On release 2.0's RTL the first four
 fail in sign-off's coverage check (Verilator, seed 1): ``case_a`` idles in
 4 of 10 iterations, ``case_b`` in 25 of 25 and ``case_c`` in 10 of 10
 after its first group, and ``credits`` sends 16 words to two entries in 5
@@ -235,9 +254,12 @@ fails ``case_a``, ``case_b`` and ``case_c`` and passes ``credits``, and one
 whose credit count is loaded only while it is zero fails ``credits``
 alone. ``case_a`` and
 ``credits`` depend on the reset offsets that they draw, which is why they
-fail on release 2.0 in only part of their iterations. The bench sees a
-group that waits for the chain input only through its later output, and
-it runs no chain-mode group.
+fail on release 2.0 in only part of their iterations. The first four
+runs see a group that waits for the chain input only through its later
+output. ``credits_apb_reset`` rewrites ``CHAIN_CREDITS`` with the value it
+held, so it cannot tell a loaded write from an ignored one (``credits``
+can), and it has no APB reset after the first word and no repeated APB
+resets.
 
 Lockstep with the base RTL
 --------------------------
@@ -263,7 +285,9 @@ which both node runs include. Before each ``clk`` edge it applies the
 interface's rule to the base node's own state: a group armed with no load
 word out while the core's ``first_node`` differs from its source is armed
 again, and a snapshot that arrives after the first one since a core reset,
-before the first word and not in its cycle, loads the credit count. Where
+before the first word and not in its cycle, loads the credit count if its
+``CHAIN_CREDITS`` was written since the last APB reset. The bench follows
+that bit through the base's own APB registers, snapshot and core copy. Where
 the rule holds, it writes that decision into the base 1 ps after the edge
 (the clocks keep every other edge at least 5 ps away). Nothing else of the
 base is changed, so any other difference still stops the run.
@@ -285,8 +309,8 @@ base is changed, so any other difference still stops the run.
      - rows, chain input and withheld chain-out credits, APB reads and
        writes of every register at every ``pprot``, core and APB resets in
        mid-traffic, a framing error, both modes
-     - 463 groups, 286,775 cycles
-     - 7 s
+     - 432 groups, 227,140 cycles
+     - 8 s
    * - rsqrt
      - every mantissa in [2^16, 2^18) at exponents 0 to 9, every operand
        from 64 to 65,535, the largest operands, stalls and resets
@@ -298,11 +322,12 @@ base is changed, so any other difference still stops the run.
      - 4,000 rows
      - 1 s
    * - first node
-     - the orders of resets and ``CONTROL`` writes of design review LS-1
-       and a ``CHAIN_CREDITS`` write after the first snapshot, with the
-       chain input tied low
-     - 4,842 cycles
-     - 2 s
+     - the orders of resets and ``CONTROL`` writes of design review LS-1,
+       a ``CHAIN_CREDITS`` write after the first snapshot, and an APB
+       reset alone after it rewritten from ``CONTROL``, with the chain
+       input tied low
+     - 6,023 cycles
+     - 3 s
 
 The tile run counts, in the base tile, the ties and saturations of
 ``round_saturate16``, ``to_link`` and ``round12`` and fails with fewer than
@@ -314,13 +339,14 @@ rsqrt's final rounding has a tie term that no legal mantissa reaches in
 the rsqrt run, so a change there would not be seen; we did not prove that
 it is unreachable.
 
-``make lockstep`` runs all five. ``make lockstep-bad`` plants four changes
+``make lockstep`` runs all five. ``make lockstep-bad`` plants five changes
 in copies of the RTL and passes only when each is caught by its own run:
 two one-bit tie changes (ties to odd in the tile's ``round_saturate16``,
 caught by the tile, node and first-node runs; ties rounded up in the
-rsqrt's product p, caught by the node, rsqrt and rotation unit runs), and
-each of the node's two decisions put back as release 1.4 takes it (caught
-by the node and first-node runs). Both targets are part of CI and of
+rsqrt's product p, caught by the rsqrt and rotation unit runs), each of
+the node's two decisions put back as release 1.4 takes it (caught by the
+node and first-node runs), and a credit count loaded from every snapshot
+before the first word, written or not (caught by the first-node run). Both targets are part of CI and of
 ``make signoff``. On the released RTL every run passes. While the rotation
 unit's copies of the mantissa were written, the run caught a product that
 had lost its sign (a concatenation made it unsigned) at cycle 18, before
