@@ -715,3 +715,37 @@ causes.
        later (-3.0 before its repairs); sign-off +9.3 / +10.5 ps, 226.3 mW;
        flat setup +3.4 ps (``fft_in_data`` into the pass-through);
        recorded
+
+Credit repair runs
+------------------
+
+Runs of the node for release 2.2, from synthesis of the repaired RTL with
+the tile of release 2.0 (figures as above, WNS and hold after the ECO on
+its own constraints). :doc:`credit_reload` gives the causes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - Hold WNS
+     - Area
+     - Note
+   * - cred-node-1
+     - routed, ECO
+     - +5.3
+     - +11.0
+     -
+     - sign-off passed (+9.3 / +10.9 ps, 226.8 mW); flat setup -0.4 ps
+       from ``fft_in_data[90]`` into the pass-through, and the scan trace
+       stopped at a ``CKINVDCx20`` on the way to ``scan_out[6]``; its
+       stage report was overwritten by the next run; not kept
+   * - cred-node-2
+     - routed, ECO
+     - +7.6
+     - +11.0
+     - 98,872
+     - the same routed database; the ECO times the core inputs 10 ps
+       later (-4.7 before its repairs, with the margins); sign-off +16.0 /
+       +10.9 ps, 226.8 mW; flat setup +6.9 ps; recorded

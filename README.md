@@ -11,8 +11,8 @@ four SRAM macros, the rotation unit, the sequencer and the link ports.
 
 ![Routed tile](runs/iqr_tile.png)
 
-The routed tile of releases 2.0 and 2.1 (one layout), 72.2 um square
-(`runs/iqr_tile.png`); the routed node of release 2.1, 390.4 x 344.8 um, is
+The routed tile of releases 2.0 to 2.2 (one layout), 72.2 um square
+(`runs/iqr_tile.png`); the routed node of release 2.2, 390.4 x 344.8 um, is
 in `runs/iqr_node.png`. Where the spare
 groups stand is drawn in `runs/iqr_tile_spares.png` and
 `runs/iqr_node_spares.png` (release 1.3's plan, which the grade keeps).
@@ -20,76 +20,63 @@ Release 1.4's metal-only ECO is in `runs/iqr_node_metal_eco.png` and
 `runs/iqr_node_metal_eco_apb.png`, release 1.2's functional ECO in
 `runs/iqr_node_eco.png`.
 
-**Status: release 2.1, signed off.** Release 2.1 is the node's 1.1 GHz
-speed grade (`clk` at 0.909 ns at SS, 0.63 V, 100 C) with its
-configuration after a core reset repaired (Release 2.1 below). Every port
-of the tile and the node behaves as in release 1.4 in every cycle except
-in the two decisions of the repair (`doc/interface.rst`), and the outlines,
-pins, layers and 595 ps insertion delay are release 1.1's
-(`doc/integration.rst`, Release 2.1). `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout of the release commit aba948b, beside the working
-checkout, rebuilt both levels from the RTL to GDS and signed them off:
-SIGNOFF PASS for `iqr_tile` (28 passed) and `iqr_node` (30 passed) with
-the release bars (nothing open, the locked limits, the goals, and the
-figures within 2% of `runs/signoff.csv`: record 14 of 14 and 19 of 19).
-The node's proof against its synthesized netlist (EQUIVALENT), the
-hand-off views (`build/handoff/manifest.txt` names the commit) and every
-own check, bad-input cases included, passed in the same run (release-11
-in `runs/release_signoff.rst`, 73 minutes). Its DEFs, SPEF, netlists,
-abstracts, timing views, constraints and flat timing reports are
-byte-identical to the working tree's on which the figures were recorded,
-and the GDS differ only in date records. `.ci/run` passed from a clean
-clone of aba948b with an empty HOME in 17 minutes. The commits after
-aba948b change the README, records and documents, fold the configuration
-bench's two sweeps into one task (same draws, same output), and drop a
-redundant reading of the node ECO's own constraints, which rerun gave a
-byte-identical final DEF, netlist and SPEF. Every figure below is from the
-release run unless its row names another.
+**Status: release 2.2, recorded; its release run follows.** Release 2.2
+is the node's 1.1 GHz speed grade (`clk` at 0.909 ns at SS, 0.63 V, 100
+C) with its configuration after either reset repaired (Release 2.2 and
+2.1 below). Every port of the tile and the node behaves as in release 1.4
+in every cycle except in the two decisions of the repair
+(`doc/interface.rst`), and the outlines, pins, layers and 595 ps
+insertion delay are release 1.1's (`doc/integration.rst`, Release 2.2).
+The figures below were recorded with `make signoff SIGNOFF_FLAGS=--record`
+on the working tree's layouts (cred-node-2 in `runs/runs.rst`): SIGNOFF
+PASS for `iqr_tile` (27 passed) and `iqr_node` (29 passed), the node's
+proof against its synthesized netlist EQUIVALENT, and every own check,
+bad-input cases included, passed. The release run from a clean checkout
+of the release commit has not run yet at this commit.
 
 ## Targets and results
 
-Figures of release 2.1 from the release run (release-11 in
-`runs/release_signoff.rst`) unless the row names another run, with
-release 2.0's beside them (release-10; the tile is the same).
+Figures of release 2.2 from the recorded working tree (cred-node-2)
+unless the row names another run, with release 2.1's beside them from its
+release run (release-11 in `runs/release_signoff.rst`; the tile is the
+same).
 
-| Target | Specification | Release 2.1 | Release 2.0 | Run |
+| Target | Specification | Release 2.2 | Release 2.1 | Run |
 | --- | --- | --- | --- | --- |
 | Core clock | 0.909 ns (1.0 ns to release 1.4) | 0.909 ns | 0.909 ns | both sign-offs |
 | Tile setup at SS, 5% OCV, extracted | slack >= 0 (goal +5 ps) | +6.7 ps | +6.7 ps | tile sign-off |
 | Tile hold at FF | slack >= 0 (goal +5 ps) | +8.0 ps | +8.0 ps | tile sign-off |
-| Node setup at SS, 5% OCV, extracted | slack >= 0 (goal +5 ps) | +9.3 ps | +7.1 ps | node sign-off |
-| Node hold at FF | slack >= 0 (goal +5 ps) | +10.5 ps | +11.2 ps | node sign-off |
-| Flat setup at SS and hold at FF, both levels, both modes | slack >= 0 | +3.4 ps, +8.0 ps | +3.0, +8.0 ps | `make flat-timing` |
-| DR-8 paths through the tiles' pins, flat, setup at SS | slack >= 0 | stall +121.9, broadcasts +109.3, gather +358.2 ps | +180.3, +59.8, +418.2 ps | `make flat-timing` |
-| Earliest arrival at the tiles' broadcast and stall pins, FF | >= 40 ps | broadcasts +46.7, stall +64.1 ps | +41.7, +97.6 ps | `make flat-timing` |
-| Clock insertion, every register and SRAM pin, both levels | 595 ps | 599.9 ps mean at SS | 599.0 ps | `make flat-timing` |
-| Clock skew across the hierarchy | <= 100 ps | 59.7 ps | 56.8 ps | `make flat-timing` |
+| Node setup at SS, 5% OCV, extracted | slack >= 0 (goal +5 ps) | +16.0 ps | +9.3 ps | node sign-off |
+| Node hold at FF | slack >= 0 (goal +5 ps) | +10.9 ps | +10.5 ps | node sign-off |
+| Flat setup at SS and hold at FF, both levels, both modes | slack >= 0 | +6.9 ps, +6.0 ps | +3.4, +8.0 ps | `make flat-timing` |
+| DR-8 paths through the tiles' pins, flat, setup at SS | slack >= 0 | stall +231.5, broadcasts +126.7, gather +362.4 ps | +121.9, +109.3, +358.2 ps | `make flat-timing` |
+| Earliest arrival at the tiles' broadcast and stall pins, FF | >= 40 ps | broadcasts +41.8, stall +89.9 ps | +46.7, +64.1 ps | `make flat-timing` |
+| Clock insertion, every register and SRAM pin, both levels | 595 ps | 604.4 ps mean at SS | 599.9 ps | `make flat-timing` |
+| Clock skew across the hierarchy | <= 100 ps | 73.7 ps | 59.7 ps | `make flat-timing` |
 | Tile and node outlines, pins | release 1.1's | 5,215.6 and 134,613 um2; abstracts equal to release 1.1's | same | sign-off goals, `make compare-lef` |
-| Every port, every cycle | as release 1.4, apart from the repair's two decisions | lockstep with release 1.4's RTL, the two decisions written into it: 10^6 tile cycles, 463 node groups, every rsqrt mantissa | 152 node groups, no decision apart | `make lockstep` |
+| Every port, every cycle | as release 1.4, apart from the repair's two decisions | lockstep with release 1.4's RTL, the two decisions written into it: 10^6 tile cycles, 432 node groups, every rsqrt mantissa | 463 node groups | `make lockstep` |
 | Throughput | <= 512 cycles a group | 256 | 256 | bench run `workload` |
-| SLVT share of cells | <= 32% | tile 14.6%, top 11.5%, node with tiles 14.1% | 14.6%, 9.5%, 13.8% | `make slvt-share` |
+| SLVT share of cells | <= 32% | tile 14.6%, top 12.1%, node with tiles 14.2% | 14.6%, 11.5%, 14.1% | `make slvt-share` |
 | Static IR drop, tile | <= 1% | 0.78% | 0.78% | tile sign-off |
 | Static IR drop, node | <= 2% | 1.33% at the bumps | 1.33% | node sign-off |
-| Node power on its workload (goal) | <= 232 mW (206 at 1.0 GHz) | 226.3 mW | 227.5 mW | node sign-off |
+| Node power on its workload (goal) | <= 232 mW (206 at 1.0 GHz) | 226.8 mW | 226.3 mW | node sign-off |
 | Tile power on its workload (goal) | <= 11.0 mW (9.7 at 1.0 GHz) | 10.82 mW | 10.82 mW | tile sign-off |
-| Top cell area (goal) | <= 10,500 um2 | 9,333.0 um2 | 9,544.7 um2 | node sign-off |
+| Top cell area (goal) | <= 10,500 um2 | 9,423.4 um2 | 9,333.0 um2 | node sign-off |
 | Tile cell area (goal) | <= 3,700 um2 (3,520.9 before) | 3,487.9 um2 | 3,487.9 um2 | tile sign-off |
 | Tile utilization at start | 58% +- 1 on the fixed core | 58.7% | 58.7% | `make check-floorplan` |
 | Channels between tiles | <= 10 um | 9.969, 9.861 um | same | `make check-node-floorplan` |
-| Spare cells, share of placed standard cells | 1% to 2% | tile 1.58%, top 1.47% | 1.58%, 1.46% | `make check-spares` |
-| Spares keep dont_touch in the final databases | all | 330 of 330, 868 of 868 | 330 of 330, 866 of 866 | `make check-spares-dont-touch` |
+| Spare cells, share of placed standard cells | 1% to 2% | tile 1.58%, top 1.46% | 1.58%, 1.47% | `make check-spares` |
+| Spares keep dont_touch in the final databases | all | 330 of 330, 869 of 869 | 330 of 330, 868 of 868 | `make check-spares-dont-touch` |
 | Tile cells | about 18,000 | 18,162 synthesized, 20,885 final | same | tile sign-off |
-| Top cells | about 36,000 | 38,358 synthesized, 55,180 final | 38,342, 56,790 | node sign-off |
-| Views against their blocks, worst slack difference | <= 3 ps | node 1.64 ps, tile 0.54 ps | 1.23, 0.54 ps | `make check-timing-views` |
-| Scan chains | all 17 shift | 17 pass; 4,754 or 4,755 flops, chain 16 129 | 4,753 or 4,754, 133 | `make netlist-checks` |
-| Coverage, lines and branches | >= 90% | node 99.9% / 99.7%, tile 100% / 100% | 99.9 / 99.6, 100 / 100 | sign-off `coverage` |
+| Top cells | about 36,000 | 38,238 synthesized, 55,487 final | 38,358, 55,180 | node sign-off |
+| Views against their blocks, worst slack difference | <= 3 ps | node 1.13 ps, tile 0.54 ps | 1.64, 0.54 ps | `make check-timing-views` |
+| Scan chains | all 17 shift | 17 pass; 4,754 or 4,755 flops, chain 16 129 | same | `make netlist-checks` |
+| Coverage, lines and branches | >= 90% | node 99.9% / 99.7%, tile 100% / 100% | same | sign-off `coverage` |
 | Mutants caught, all / control | >= 85% / 70% | node 90% / 80%, tile 100% / 95% | same | sign-off `mutants` |
 
 
 Cell counts leave out taps, fill and macros. The final counts are
-sign-off's (its `placed_cells`); release 2.0's top figure of 56,790 was
-counted otherwise, and its spare share of 1.46% of sign-off's count puts
-that count near 55,600. SRAM timing rests on the
+sign-off's (its `placed_cells`). SRAM timing rests on the
 macro's typical-only view, derated by 10%, so every node timing figure
 that crosses an SRAM is an estimate.
 
@@ -99,6 +86,50 @@ Releases and the commits that build them: release 1.0 c3f65dd, release
 commit with `make signoff RELEASE_1_1_VIEWS=DIR` (1.3 on; release 1.4's
 also rebuilds and signs off release 1.3), where DIR holds the
 `iqr_tile.lef` and `iqr_node.lef` that `make handoff` builds from 438d360.
+
+## Release 2.2
+
+Release 2.2 mends the chain-out credit count after an APB reset alone
+(`runs/credit_reload.rst`; design review CR-1). The tile is release 2.0's,
+rebuilt byte for byte, and only the node's top changed.
+
+- A last node no longer overruns its consumer after an APB reset. Each
+  snapshot carries a bit that says whether `CHAIN_CREDITS` has been
+  written since the last APB reset. The count is loaded from the first
+  snapshot after a core reset and, until the node's first chain-out word,
+  from each later snapshot with that bit set. In release 2.1 every
+  snapshot before that word loaded it, so an APB reset alone shortly
+  before the first word, rewritten from another register first, loaded
+  the reset value 16 and a last node sent 16 words to a consumer of two
+  entries (`doc/interface.rst`, Configuration transfer;
+  `doc/integration.rst`, Credits).
+- `tb/config_reset_tb.sv` has a fifth run, `credits_apb_reset`, on a first
+  and a last node, which fails on release 2.1's RTL in 33 of 70
+  iterations and passes here.
+- The lockstep follows the written bit through release 1.4's node and
+  accepts only the interface's rule; `make lockstep-bad` plants release
+  2.1's rule, and the first-node run catches it.
+- The node's ECO times the core inputs into the top 10 ps later than their
+  budget, because flat timing counts the budgets from the mean arrival
+  over all registers, most of them in the tiles, which came out 9.3 ps
+  after the top's: the first layout passed its sign-off and read -0.4 ps
+  in flat timing from `fft_in_data[90]`.
+- The scan check's trace follows clock inverters (`CKINVDC`) on data
+  nets, where repair placed one on the way to `scan_out[6]`.
+- No ECO or metal-only script became unneeded by this change; it is a new
+  run of the node.
+
+| Figure | Release 2.1 (aba948b) | Release 2.2 (cred-node-2) |
+| --- | --- | --- |
+| Setup / hold, node sign-off | +9.3 / +10.5 ps | +16.0 / +10.9 ps |
+| Node power on its workload | 226.3 mW | 226.8 mW |
+| Top cell area / cells synthesized | 9,333.0 um2 / 38,358 | 9,423.4 um2 / 38,238 |
+| Flat setup at SS / hold at FF | +3.4 / +8.0 ps | +6.9 / +6.0 ps |
+| Earliest broadcast at FF | +46.7 ps | +41.8 ps |
+| Flat clock mean / skew at SS | 599.9 / 59.7 ps | 604.4 / 73.7 ps |
+| SLVT, top / node with tiles | 11.5% / 14.1% | 12.1% / 14.2% |
+| Scan chains 0 to 15 / chain 16 | 4,754 or 4,755 / 129 flops | 4,754 or 4,755 / 129 flops |
+| Lockstep, node run | 463 groups, 93 credit loads written into the base | 432 groups, 80 loads written, 7 snapshots kept from the count |
 
 ## Release 2.1
 
@@ -113,11 +144,12 @@ release 2.0's, rebuilt byte for byte, and only the node's top changed.
   group's source again whenever `first_node` changes before the group's
   first load word has gone out, so the group is seeded once `CONTROL` is
   written.
-- A last node no longer overruns its consumer after an APB reset. Every
-  snapshot loads the chain-out credit count until the node's first word
-  after a core reset, so `CHAIN_CREDITS` written after either reset takes
-  effect (`doc/interface.rst`, Configuration transfer; `doc/integration.rst`,
-  Credits).
+- A last node no longer overran its consumer when an APB reset cut off
+  the first snapshot after a core reset: every snapshot loaded the
+  chain-out credit count until the node's first word, so `CHAIN_CREDITS`
+  written after either reset took effect. That rule let an APB reset
+  alone before the first word load the reset value, which release 2.2
+  mends.
 - The APB side still sends its registers, reset values included, after
   every core reset, since `channel_row_ready` must rise within 12 `pclk`
   cycles of `rst_n` with no write.
@@ -128,7 +160,7 @@ release 2.0's, rebuilt byte for byte, and only the node's top changed.
   caught.
 - `tb/config_reset_tb.sv`, an extra bench of the node's sign-off, runs the
   three orders and the credit case. On release 2.0's RTL all four runs
-  fail in sign-off's coverage check; here they pass.
+  fail in sign-off's coverage check; on release 2.1's they pass.
 - The node's sign-off waives only `apb_pprot[1]` and `apb_pprot[2]` as
   unread inputs (it waived the whole bus), and its structure check passes.
 - The node's ECO times the core scan inputs 8 ps later than their budget
@@ -443,8 +475,8 @@ The RTL was frozen as of commit 7f5c563. Its changes since are the folds
 of release 1.2's `GROUP_COUNT` (release 1.3) and release 1.4's privileged
 writes (commit 162b192), both as locked by the specification, the
 grade's two changes of logic between registers (Release 2.0 above), and
-the configuration repair of release 2.1 in the sequencer and the chain
-transmitter. `make lockstep` holds the RTL to release 1.4's behaviour at
+the configuration repairs of releases 2.1 and 2.2 in the sequencer, the
+chain transmitter and the APB registers. `make lockstep` holds the RTL to release 1.4's behaviour at
 every port in every cycle, apart from the repair's two decisions, which it
 writes into release 1.4's node by the interface's rules.
 
@@ -469,7 +501,7 @@ cells, an equivalence proof of the placed tile against the RTL, `signoff
 run --early` on the placed tile and on the node's synthesized netlist, the
 floorplan check, the spare cell check of the placed tile, the tile's scan
 shift and four-state reset checks, the lockstep with release 1.4's RTL and
-its four planted changes (`make lockstep lockstep-bad`), and the ECO scripts on
+its five planted changes (`make lockstep lockstep-bad`), and the ECO scripts on
 their cases with six bad cases (`make eco-scripts eco-scripts-bad`).
 `.ci/run` installs what it needs and calls it.
 
@@ -518,10 +550,16 @@ Closed:
   `dont_touch` checked; the second `stalls` seed back; the node's drop
   estimate at the tile's measured power; release 1.4's configuration
   retired and the ECO scripts kept for any base with their bad cases.
+- Release 2.2: the chain-out credit count is loaded from the first
+  snapshot after a core reset and, until the first word, from each
+  snapshot that carries a `CHAIN_CREDITS` written since the last APB
+  reset, so a last node never sends more words than `CHAIN_CREDITS` said
+  after either reset (design review CR-1), with a bench run that fails on
+  release 2.1's RTL, the lockstep's rule and its plant; the node's ECO
+  keeps a margin on the core inputs for flat timing.
 - Release 2.1: a first node seeds a group whose rows completed while its
-  core held `first_node` clear, and every snapshot before the first
-  chain-out word loads the credit count (design review LS-1 and CR-1),
-  with a bench of its own that fails on release 2.0's RTL, the lockstep's
+  core held `first_node` clear (design review LS-1 and CR-1), with a
+  bench of its own that fails on release 2.0's RTL, the lockstep's
   accepted decisions and their plants; the node's sign-off waives only
   `apb_pprot[2:1]` as unread; the node's ECO keeps a margin on the core
   scan inputs for flat timing.
@@ -545,24 +583,31 @@ Open, not checked, or checked only in part:
   (-14.4 ps) and missed the one after its tree by 3.9 ps on the stall into
   the F column's gates, on the flow's estimated wires; routing closed it.
   We stopped changing the RTL once both levels closed at sign-off.
-- The configuration bench runs a first node only, with the chain input
-  tied low; it sees a group that waits for the chain input only through
-  its later output, and in `case_a` the noise variance allowed is often
-  either of two values. Its runs pass in sign-off's coverage and mutants
-  checks, which use extra benches, but sign-off's bench check and a
-  release's figures use the node bench alone.
+- The configuration bench's first four runs drive a first node only,
+  with the chain input tied low; they see a group that waits for the
+  chain input only through its later output, and in `case_a` the noise
+  variance allowed is often either of two values. `credits_apb_reset`
+  also drives a last node, but it rewrites `CHAIN_CREDITS` with the value
+  it held, so it cannot tell a loaded write from an ignored one, it places
+  the APB reset to within about 2 `pclk` cycles, and it has no APB reset
+  after the first word and none repeated. The bench's runs pass in
+  sign-off's coverage and mutants checks, which use extra benches, but
+  sign-off's bench check and a release's figures use the node bench
+  alone; `credits_apb_reset` takes 22 s in Verilator, so the bench's five
+  runs take about 48 s.
 - The lockstep accepts the repair's two decisions wherever the
   interface's rule holds in release 1.4's node and writes them into it, so
   a fault that shows only after such a decision is compared from the
   written state on, not against an independent model.
-- The node's ECO margin for the core scan inputs (8 ps) comes from one
-  layout's flat-versus-view gap (5.9 ps); the view still leaves out the
-  tile's internal on-chip variation, and no check compares each scan path
-  of the view with flat timing.
+- The node's ECO margins for the core scan inputs (8 ps) and the other
+  core inputs (10 ps) come from two layouts' flat-versus-view gaps (5.9
+  ps on a scan path; tiles' registers 5.2 and 9.3 ps after the top's);
+  the view still leaves out the tile's internal on-chip variation, and no
+  check compares each port path of the view with flat timing.
 - The rsqrt's final rounding has a tie term that no legal mantissa reaches
   in the lockstep's sweep, so a change there would pass; it was not proved
   unreachable.
-- Power was measured for the released node only, not for each of its two
+- Power was measured for the released node only, not for each of its
   changes; the tile's were measured (10.677 mW without the write selects,
   10.821 mW with them).
 - The node has no equivalence proof against its RTL: `make node-equiv`
@@ -592,14 +637,15 @@ Open, not checked, or checked only in part:
 
 Met with a thin margin:
 
-- Flat setup across both levels is +3.4 ps at SS, on a path from
-  `fft_in_data[97]` into the pass-through's first stage, whose budget
-  counts from the registers' mean arrival. The earliest broadcast arrival
-  at the tiles' pins is +46.7 ps at FF against its 40 ps limit.
-- Setup at sign-off is +6.7 ps in the tile and +9.3 ps in the node,
-  against goals of +5 ps; hold is +8.0 and +10.5 ps.
+- Flat setup across both levels is +6.9 ps at SS, on a path from
+  `fft_in_data[110]` into the pass-through's first stage, whose budget
+  counts from the registers' mean arrival; flat hold is +6.0 ps at FF.
+  The earliest broadcast arrival at the tiles' pins is +41.8 ps at FF
+  against its 40 ps limit.
+- Setup at sign-off is +6.7 ps in the tile and +16.0 ps in the node,
+  against goals of +5 ps; hold is +8.0 and +10.9 ps.
 
 
 Run records are in `runs/`, with `runs/runs.rst` as the table of runs,
-`runs/speed_grade.rst` for the grade and `runs/config_repair.rst` for
-release 2.1.
+`runs/speed_grade.rst` for the grade, `runs/config_repair.rst` for
+release 2.1 and `runs/credit_reload.rst` for release 2.2.
