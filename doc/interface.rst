@@ -400,8 +400,9 @@ holds a mixture of two writes.
   ``CHAIN_CREDITS`` written since the last APB reset, and from that word on
   it counts words and returned credits. Each snapshot carries a bit that
   says so. After an APB reset the register holds its reset value until
-  software writes it, and the snapshots of other writes leave the count
-  as it is, so the order of the rewrite does not matter. A
+  software writes it. Once the core has taken its first snapshot, the
+  snapshots of other writes leave the count as it is, so the order of the
+  rewrite does not matter. A
   ``CHAIN_CREDITS`` write whose access phase ends 12 ``pclk`` cycles or
   more before the first word therefore reaches the count, and a later one
   takes effect at the next core reset. The first word leaves more than 500

@@ -245,7 +245,8 @@ seed 1 (4 to 9 s each there, 22 s for ``credits_apb_reset``). On release
 2.1's RTL ``credits_apb_reset`` fails in 33 of 70 iterations for seed 1,
 each with 16 words sent to two entries (15 of a last node, 18 of a first
 node, from 10 to 22 ``pclk`` cycles before the first word), and in 33 and
-35 for seeds 2 and 3. On release 2.0's RTL the first four
+35 for seeds 2 and 3, and in Verilator in 32 of 70 for seed 1. On
+release 2.0's RTL the first four
 fail in sign-off's coverage check (Verilator, seed 1): ``case_a`` idles in
 4 of 10 iterations, ``case_b`` in 25 of 25 and ``case_c`` in 10 of 10
 after its first group, and ``credits`` sends 16 words to two entries in 5

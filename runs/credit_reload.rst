@@ -57,7 +57,8 @@ in the simulator, seed 1:
      presetn down 12.0 pclk before the first chain-out word: 16 words sent with no credit returned, at most 2 allowed
    BENCH FAIL: 66 errors in run credits_apb_reset
 
-33 of its 70 iterations sent 16 words (33 and 35 for seeds 2 and 3), from
+33 of its 70 iterations sent 16 words (33 and 35 for seeds 2 and 3; 32
+for seed 1 in Verilator, ``BENCH FAIL: 64 errors``), from
 10 to 22 ``pclk`` cycles before the first word, for both node kinds and
 both orders. On the repaired RTL it passes for seeds 1 to 3 in the
 simulator and for seed 1 in Verilator (22 s), and the four earlier runs

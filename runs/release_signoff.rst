@@ -2,7 +2,7 @@ Clean-checkout sign-off of both levels
 ======================================
 
 ``make signoff`` ran on a fresh clone with an empty build folder for each
-release. The last run, release-11, is release 2.1 and is described at the
+release. The last run, release-12, is release 2.2 and is described at the
 end; the paragraph below is release 1.0's. Each run rebuilt the tile from synthesis to GDS, signed it off,
 rebuilt the node on the tile's views, signed it off, wrote the hand-off
 views, and ran the project's own checks. The last run, release-5, is
@@ -732,3 +732,49 @@ runs pass in sign-off's coverage check), and drop the node ECO's first
 reading of its own constraints, which nothing before its mode reads used;
 rerun from the same routed database, the ECO gave a byte-identical final
 DEF, netlist, SPEF and ECO report.
+
+Release 2.2 (release-12)
+------------------------
+
+Release-12 is release 2.2: commit 0dec3bc, cloned beside the working
+checkout, ``make signoff SIGNOFF_FLAGS=--release RELEASE_1_1_VIEWS=DIR``
+from an empty build folder, 61 minutes (15:16 to 16:17) on 15 cores, with
+layout steps on 4 threads and sign-off on 8, beside ``.ci/run`` from
+another clean clone. It rebuilt both levels from the RTL to GDS and signed
+them off. Both gave SIGNOFF PASS with the release bars: nothing open, the
+locked limits, the goals (6 of 6 and 7 of 7) and the figures within 2% of
+``runs/signoff.csv`` (record 14 of 14 and 19 of 19). The node's proof
+against its synthesized netlist gave EQUIVALENT, and the hand-off views
+(manifest: commit 0dec3bc, work tree clean) and every own check passed,
+bad-input cases included.
+
+.. code-block:: text
+
+   SIGNOFF PASS iqr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS iqr_node: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   node-equiv: Verdict: EQUIVALENT (exit 0)
+   check_flat_timing: 0 failed
+   check_floorplan: 0 failed (tile, node)
+   check_timing_views: iqr_tile, 32 slacks, 0 known differences, 0 failed
+   check_timing_views: iqr_node, 56 slacks, 0 known differences, 0 failed
+   check_abstract: iqr_node, 0 failed
+   check_spares: 0 failed (tile, node); dont_touch 330 of 330, 869 of 869
+   compare_lef: 0 differences (tile, node against release 1.1)
+   lockstep: passed: tile node rsqrt rotation first_node
+   lockstep-bad: every planted change was caught
+   eco-scripts-bad: all 6 bad cases failed as they must
+   iqr_node: 17 chains, 4883 shift cycles, every chain passes
+   iqr_node: every control output is known after reset
+
+The release run's DEFs, SPEF, synthesized and final netlists, abstracts,
+the SS, TT and FF timing views and constraints of both levels, the flat
+timing reports and the cell account are byte-identical to the working
+tree's on which ``runs/signoff.csv`` was recorded; sign-off's own
+extraction differs only in its date line. The GDS differ only in date
+records (197 of the tile's 3,350,859 records and 291 of the node's
+22,020,960). The tile's layout and views are those of release 2.0's
+release run, rebuilt.
+
+``.ci/run`` passed from a clean clone of 0dec3bc with an empty HOME in 15
+minutes, beside the release run. The commits after 0dec3bc change the
+README, records and documents only.

@@ -20,26 +20,36 @@ Release 1.4's metal-only ECO is in `runs/iqr_node_metal_eco.png` and
 `runs/iqr_node_metal_eco_apb.png`, release 1.2's functional ECO in
 `runs/iqr_node_eco.png`.
 
-**Status: release 2.2, recorded; its release run follows.** Release 2.2
-is the node's 1.1 GHz speed grade (`clk` at 0.909 ns at SS, 0.63 V, 100
-C) with its configuration after either reset repaired (Release 2.2 and
-2.1 below). Every port of the tile and the node behaves as in release 1.4
-in every cycle except in the two decisions of the repair
-(`doc/interface.rst`), and the outlines, pins, layers and 595 ps
-insertion delay are release 1.1's (`doc/integration.rst`, Release 2.2).
-The figures below were recorded with `make signoff SIGNOFF_FLAGS=--record`
-on the working tree's layouts (cred-node-2 in `runs/runs.rst`): SIGNOFF
-PASS for `iqr_tile` (27 passed) and `iqr_node` (29 passed), the node's
-proof against its synthesized netlist EQUIVALENT, and every own check,
-bad-input cases included, passed. The release run from a clean checkout
-of the release commit has not run yet at this commit.
+**Status: release 2.2, signed off.** Release 2.2 is the node's 1.1 GHz
+speed grade (`clk` at 0.909 ns at SS, 0.63 V, 100 C) with its
+configuration after either reset repaired (Release 2.2 and 2.1 below).
+Every port of the tile and the node behaves as in release 1.4 in every
+cycle except in the two decisions of the repair (`doc/interface.rst`), and
+the outlines, pins, layers and 595 ps insertion delay are release 1.1's
+(`doc/integration.rst`, Release 2.2). `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of the release commit
+0dec3bc, beside the working checkout, rebuilt both levels from the RTL to
+GDS and signed them off: SIGNOFF PASS for `iqr_tile` (28 passed) and
+`iqr_node` (30 passed) with the release bars (nothing open, the locked
+limits, the goals, and the figures within 2% of `runs/signoff.csv`: record
+14 of 14 and 19 of 19). The node's proof against its synthesized netlist
+(EQUIVALENT), the hand-off views (`build/handoff/manifest.txt` names the
+commit) and every own check, bad-input cases included, passed in the same
+run (release-12 in `runs/release_signoff.rst`, 61 minutes). Its DEFs,
+SPEF, netlists, abstracts, timing views, constraints and flat timing
+reports are byte-identical to the working tree's on which the figures were
+recorded (cred-node-2 in `runs/runs.rst`), and the GDS differ only in date
+records. `.ci/run` passed from a clean clone of 0dec3bc with an empty HOME
+in 15 minutes. The commits after 0dec3bc change the README, records and
+documents only. Every figure below is from the release run unless its row
+names another.
 
 ## Targets and results
 
-Figures of release 2.2 from the recorded working tree (cred-node-2)
-unless the row names another run, with release 2.1's beside them from its
-release run (release-11 in `runs/release_signoff.rst`; the tile is the
-same).
+Figures of release 2.2 from the release run (release-12 in
+`runs/release_signoff.rst`, byte-identical to the recorded working tree,
+cred-node-2) unless the row names another run, with release 2.1's beside
+them (release-11; the tile is the same).
 
 | Target | Specification | Release 2.2 | Release 2.1 | Run |
 | --- | --- | --- | --- | --- |
@@ -82,7 +92,7 @@ that crosses an SRAM is an estimate.
 
 Releases and the commits that build them: release 1.0 c3f65dd, release
 1.1 438d360, release 1.2 ed10111, release 1.3 d731183, release 1.4
-51a24d6, release 2.0 fb0db7b, release 2.1 aba948b. Each builds from a checkout of its
+51a24d6, release 2.0 fb0db7b, release 2.1 aba948b, release 2.2 0dec3bc. Each builds from a checkout of its
 commit with `make signoff RELEASE_1_1_VIEWS=DIR` (1.3 on; release 1.4's
 also rebuilds and signs off release 1.3), where DIR holds the
 `iqr_tile.lef` and `iqr_node.lef` that `make handoff` builds from 438d360.
@@ -119,7 +129,7 @@ rebuilt byte for byte, and only the node's top changed.
 - No ECO or metal-only script became unneeded by this change; it is a new
   run of the node.
 
-| Figure | Release 2.1 (aba948b) | Release 2.2 (cred-node-2) |
+| Figure | Release 2.1 (aba948b) | Release 2.2 (0dec3bc) |
 | --- | --- | --- |
 | Setup / hold, node sign-off | +9.3 / +10.5 ps | +16.0 / +10.9 ps |
 | Node power on its workload | 226.3 mW | 226.8 mW |
