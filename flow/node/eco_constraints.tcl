@@ -6,12 +6,7 @@ set core_scan_in [get_ports -quiet {scan_in[0] scan_in[1] scan_in[2] scan_in[3] 
 if {[llength $core_scan_in] != 16} { error "eco constraints: [llength $core_scan_in] core scan inputs, 16 expected" }
 set_input_delay {*}[at_mean_arrival clk] -max [expr {500 + $::env(TILE_SCAN_SETUP_MARGIN)}] $core_scan_in
 
-# core inputs into the top's registers
-# Flat timing counts these budgets from the mean clock arrival over all the
-# node's registers, most of them in the tiles, which this session sees only
-# through their views. The tree aims tiles and top at one insertion, but the
-# tiles' registers come out a few ps later than the top's, so the ECO times
-# these inputs CORE_INPUT_SETUP_MARGIN later than their budget.
+# other core inputs, at the functional budgets
 set core_budgets {
     {channel_row_data* channel_row_valid} 400
     {chain_in_data* chain_in_first chain_in_valid chain_out_credit rst_n} 500
