@@ -28,9 +28,18 @@ word, as before. Release 1.4 loaded from the first snapshot alone, release
 2.1 from every snapshot before the first word.
 
 The first version also removed the APB registers' ``config_load`` output,
-which nothing in the node reads any more, and changed the group counter's
-unit bench to match. Sign-off's lock check failed on it, because that bench
-is one of the specification's files:
+which nothing in the node reads any more. The node's first sign-off of the
+layout was stopped after its coverage check failed, because the group
+counter's unit bench still connected that output:
+
+.. code-block:: text
+
+   ERROR coverage     1 of 2 items passed, 368 s
+           error run: the bench does not build: %Error: tb/group_count_tb.sv:79:8: Instance attempts to connect to 'config_load', but it is a variable
+
+The bench was changed to match, and the second sign-off was stopped after
+its lock check failed, because that bench is one of the specification's
+files:
 
 .. code-block:: text
 

@@ -777,4 +777,7 @@ release run, rebuilt.
 
 ``.ci/run`` passed from a clean clone of 0dec3bc with an empty HOME in 15
 minutes, beside the release run. The commits after 0dec3bc change the
-README, records and documents only.
+README, records and documents, and trim a comment of
+``flow/node/eco_constraints.tcl``; rerun from the same routed database, the
+ECO gave a byte-identical final DEF, netlist, SPEF, ECO report, abstract,
+views and constraints, and a GDS equal but for date records.

@@ -41,7 +41,8 @@ reports are byte-identical to the working tree's on which the figures were
 recorded (cred-node-2 in `runs/runs.rst`), and the GDS differ only in date
 records. `.ci/run` passed from a clean clone of 0dec3bc with an empty HOME
 in 15 minutes. The commits after 0dec3bc change the README, records and
-documents only. Every figure below is from the release run unless its row
+documents, and trim a comment of the node ECO's constraints, whose rerun
+gave a byte-identical final DEF, netlist, SPEF and views. Every figure below is from the release run unless its row
 names another.
 
 ## Targets and results
@@ -614,6 +615,9 @@ Open, not checked, or checked only in part:
   ps on a scan path; tiles' registers 5.2 and 9.3 ps after the top's);
   the view still leaves out the tile's internal on-chip variation, and no
   check compares each port path of the view with flat timing.
+  `flow/node/eco_constraints.tcl` repeats the functional constraints'
+  input budgets (400, 500 and 450 ps), so a budget changed there must be
+  changed in the ECO too; sign-off reads only the constraints.
 - The rsqrt's final rounding has a tie term that no legal mantissa reaches
   in the lockstep's sweep, so a change there would pass; it was not proved
   unreachable.
