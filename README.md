@@ -617,7 +617,9 @@ Open, not checked, or checked only in part:
   check compares each port path of the view with flat timing.
   `flow/node/eco_constraints.tcl` repeats the functional constraints'
   input budgets (400, 500 and 450 ps), so a budget changed there must be
-  changed in the ECO too; sign-off reads only the constraints.
+  changed in the ECO too; sign-off reads only the constraints. Like the
+  scan margin before it, the ECO applies these functional budgets in the
+  shift mode too, where the constraints allow 4 ns.
 - The rsqrt's final rounding has a tie term that no legal mantissa reaches
   in the lockstep's sweep, so a change there would pass; it was not proved
   unreachable.
