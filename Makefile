@@ -19,8 +19,9 @@ SIGNOFF_FLAGS :=
 
 # compare-lef, part of make signoff, reads release 1.1's abstracts
 # (iqr_tile.lef and iqr_node.lef, as make handoff builds them from commit
-# 438d360) from this folder, which must be given.
-RELEASE_1_1_VIEWS ?=
+# 438d360) from this folder: by default the copies that make
+# release-1-1-lefs wrote under tests/cases (scripts/spares.mk).
+RELEASE_1_1_VIEWS ?= tests/cases/release_1_1
 
 # kit
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
