@@ -116,7 +116,7 @@ lockstep-bad: lockstep-base
 		for run in $(LOCKSTEP_RUNS); do \
 			$(MAKE) --no-print-directory lockstep-$$run LOCKSTEP_RTL=$(LOCKSTEP)/bad/$$plant/rtl \
 				LOCKSTEP_OUT=$(LOCKSTEP)/bad/$$plant > /dev/null 2>&1 || caught="$$caught $$run"; \
-			grep -h "^LOCKSTEP FAIL" $(LOCKSTEP)/bad/$$plant/$$run.log || true; done; \
+			grep -h "^LOCKSTEP FAIL" $(LOCKSTEP)/bad/$$plant/$$run.log | sed "s/^/lockstep-bad: $$plant, $$run: /" || true; done; \
 		echo "lockstep-bad: $$plant caught by:$${caught:- none}"; \
 		case " $$caught " in *" $$expected "*) ;; *) missed="$$missed $$plant";; esac; done; \
 	if [ -n "$$missed" ]; then echo "lockstep-bad: not caught by their own run:$$missed"; exit 1; fi; \

@@ -64,13 +64,16 @@ $(SPARE_BAD)/crossed_tie.def: $(SPARE_TILE_FINAL)
 	sed -e 's/ ( spare_g004_03_nor2x1 A )//' -e 's/^\( *- spare_g005_low\) /\1 ( spare_g004_03_nor2x1 A ) /' $< > $@
 
 # Each bad layout passes only if the check ran to its report and failed on
-# the item that the edit breaks.
+# the item that the edit breaks. The check's own output goes to a log beside
+# the report, shown only when the case does not fail as it must.
 $(SPARE_BAD)/%.txt: $(SPARE_BAD)/%.def $(SPARE_SCRIPTS) flow/tile/config.mk
-	@rm -f $@ $@.new
-	! $(call check_spares,tile,$<,$@.new)
-	grep -q "^FAIL  $(spare_bad_item_$*):" $@.new
+	@rm -f $@ $@.new $(SPARE_BAD)/$*.log
+	@if $(call check_spares,tile,$<,$@.new) > $(SPARE_BAD)/$*.log 2>&1; then \
+		cat $(SPARE_BAD)/$*.log; echo "check-spares-bad: $* passed"; exit 1; fi
+	@grep -q "^FAIL  $(spare_bad_item_$*):" $@.new \
+		|| { cat $(SPARE_BAD)/$*.log; echo "check-spares-bad: $* failed, but not on $(spare_bad_item_$*)"; exit 1; }
 	@mv $@.new $@
-	@echo "check-spares-bad: $* failed on $(spare_bad_item_$*), as it must"
+	@echo "check-spares-bad: $* failed as it must: $$(grep -m1 "^FAIL  $(spare_bad_item_$*):" $@)"
 
 # A bad node layout: group 42 of the north strip moved 30 um south, over
 # the tile array's top row.
@@ -80,11 +83,13 @@ $(SPARE_BAD)/node_moved_group.def: $(SPARE_NODE_FINAL)
 	@mkdir -p $(@D)
 	awk -v group=spare_g042_ '$(MOVE_GROUP_SOUTH)' $< > $@
 $(SPARE_BAD)/node_moved_group.txt: $(SPARE_BAD)/node_moved_group.def $(SPARE_TILE_LEF) $(SPARE_SCRIPTS) flow/node/config.mk
-	@rm -f $@ $@.new
-	! $(call check_spares,node,$<,$@.new)
-	grep -q "^FAIL  groups in the strips around the array, none in a channel:" $@.new
+	@rm -f $@ $@.new $(SPARE_BAD)/node_moved_group.log
+	@if $(call check_spares,node,$<,$@.new) > $(SPARE_BAD)/node_moved_group.log 2>&1; then \
+		cat $(SPARE_BAD)/node_moved_group.log; echo "check-spares-bad: node_moved_group passed"; exit 1; fi
+	@grep -q "^FAIL  groups in the strips around the array, none in a channel:" $@.new \
+		|| { cat $(SPARE_BAD)/node_moved_group.log; echo "check-spares-bad: node_moved_group failed, but not on the strips"; exit 1; }
 	@mv $@.new $@
-	@echo "check-spares-bad: node_moved_group failed on the strips, as it must"
+	@echo "check-spares-bad: node_moved_group failed as it must: $$(grep -m1 "^FAIL  groups in the strips" $@)"
 
 check-spares-bad: $(foreach case,$(SPARE_BAD_CASES),$(SPARE_BAD)/$(case).txt) $(SPARE_BAD)/node_moved_group.txt
 
@@ -143,8 +148,10 @@ $(LEF_COMPARE)/moved_pin.lef: $(COMPARE_TILE_LEF)
 	awk -v pin=clk '$(MOVE_PIN)' $< > $@
 
 compare-lef-bad: $(LEF_COMPARE)/moved_pin.lef $(COMPARE_TILE_LEF) scripts/compare_lef.py
-	! python3 scripts/compare_lef.py $(COMPARE_TILE_LEF) $< > $(LEF_COMPARE)/moved_pin.txt
-	grep -q "^FAIL  pin clk of iqr_tile: shapes" $(LEF_COMPARE)/moved_pin.txt
+	@if python3 scripts/compare_lef.py $(COMPARE_TILE_LEF) $< > $(LEF_COMPARE)/moved_pin.txt 2>&1; then \
+		cat $(LEF_COMPARE)/moved_pin.txt; echo "compare-lef-bad: the comparison passed the moved pin"; exit 1; fi
+	@grep -q "^FAIL  pin clk of iqr_tile: shapes" $(LEF_COMPARE)/moved_pin.txt \
+		|| { cat $(LEF_COMPARE)/moved_pin.txt; echo "compare-lef-bad: failed, but not on the moved pin"; exit 1; }
 	@echo "compare-lef-bad: the comparison failed on the moved pin, as it must"
 
 # Pictures of where the spare groups stand, for runs/ (spare groups red,
@@ -179,10 +186,10 @@ check-spares-dont-touch: $(SPARE_TILE_DATABASE) $(SPARE_NODE_DATABASE) $(DONT_TO
 check-spares-dont-touch-bad: $(SPARE_TILE_DATABASE) $(DONT_TOUCH_SCRIPT)
 	@mkdir -p $(SPARE_BAD)
 	@rm -f $(SPARE_BAD)/cleared.odb $(SPARE_BAD)/dont_touch_bad.log
-	$(call odb_session,$(DONT_TOUCH_SCRIPT),DATABASE=$(SPARE_TILE_DATABASE) CLEAR_ONE=spare_g004_03_nor2x1 \
+	@$(call odb_session,$(DONT_TOUCH_SCRIPT),DATABASE=$(SPARE_TILE_DATABASE) CLEAR_ONE=spare_g004_03_nor2x1 \
 		COPY=$(SPARE_BAD)/cleared.odb,$(SPARE_BAD)/dont_touch_copy.log)
 	@if $(call odb_session,$(DONT_TOUCH_SCRIPT),DATABASE=$(SPARE_BAD)/cleared.odb,$(SPARE_BAD)/dont_touch_bad.log); then \
 		echo "check-spares-dont-touch-bad: the check passed a spare without dont_touch"; exit 1; fi
-	@grep "^FAIL  spares with dont_touch: [0-9]* of [0-9]*" $(SPARE_BAD)/dont_touch_bad.log || \
+	@grep -q "^FAIL  spares with dont_touch: [0-9]* of [0-9]*" $(SPARE_BAD)/dont_touch_bad.log || \
 		{ echo "check-spares-dont-touch-bad: failed, but not on dont_touch"; exit 1; }
-	@echo "check-spares-dont-touch-bad: the check failed on the cleared spare, as it must"
+	@echo "check-spares-dont-touch-bad: the check failed on the cleared spare, as it must: $$(grep -m1 "^FAIL  spares with dont_touch" $(SPARE_BAD)/dont_touch_bad.log)"
