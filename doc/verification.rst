@@ -566,8 +566,12 @@ the README.
    * - Abstracts of both levels against release 1.1's: outline (SIZE,
        ORIGIN, CLASS, FOREIGN), every pin's name, direction, use and
        shapes by layer. Obstructions may differ
-     - ``compare-lef`` (``RELEASE_1_1_VIEWS`` names the folder of release
-       1.1's LEFs)
+     - ``compare-lef``, against the copies of release 1.1's LEFs in
+       ``tests/cases/release_1_1`` (``RELEASE_1_1_VIEWS`` can name
+       another folder). ``release-1-1-lefs`` builds those copies again
+       from commit 438d360 and compares them byte for byte: equal in two
+       builds (the first wrote them), and seen to fail on a copy with the
+       tile's ``clk`` 0.096 um north. It is not part of ``make signoff``
      - tile: outline and 426 pins with 438 shapes alike; node: outline and
        1,035 pins with 1,140 shapes alike. An earlier node layout failed
        it: the logic column's width followed the synthesized area, and the

@@ -781,3 +781,58 @@ README, records and documents, and trim a comment of
 ``flow/node/eco_constraints.tcl``; rerun from the same routed database, the
 ECO gave a byte-identical final DEF, netlist, SPEF, ECO report, abstract,
 views and constraints, and a GDS equal but for date records.
+
+Clean-checkout sign-off (clean-1, clean-2)
+------------------------------------------
+
+Two runs of plain ``make signoff`` (no flags, no ``RELEASE_1_1_VIEWS``),
+each from a clean clone beside the working checkout with an empty build
+folder of its own, layout steps on 4 threads and sign-off on 8.
+
+Clean-1 is commit e27846a, 80 minutes (beside two builds of commit
+438d360's abstracts). It rebuilt both levels and gave SIGNOFF PASS for
+``iqr_tile`` (28 passed) and ``iqr_node`` (30 passed), EQUIVALENT for the
+node's proof and the hand-off views, and every own check and bad-input
+case passed but one: ``compare-lef`` stopped with ``compare-lef: set
+RELEASE_1_1_VIEWS to the folder of release 1.1's LEFs``, so ``make
+signoff`` failed (``signoff: failed: signoff-scripts``).
+
+Clean-2 is commit 4f7fe27, 82 minutes (beside the end of clean-1 and
+``.ci/run`` from another clean clone), where ``compare-lef`` reads the
+copies in ``tests/cases/release_1_1``. Every step passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS iqr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS iqr_node: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   node-equiv: Verdict: EQUIVALENT (exit 0)
+   check_flat_timing: 0 failed
+   check_floorplan: 0 failed (tile, node)
+   check_timing_views: iqr_tile, 32 slacks, 0 known differences, 0 failed
+   check_timing_views: iqr_node, 56 slacks, 0 known differences, 0 failed
+   check_abstract: iqr_node, 0 failed
+   check_spares: 0 failed (tile, node)
+   compare-lef: against release 1.1's abstracts in tests/cases/release_1_1
+   compare_lef: 0 differences (tile, node)
+   compare-lef-bad: the comparison failed on the moved pin, as it must
+   check-spares-bad: removed_gate failed as it must: FAIL  group composition: 11 cells a group (...); 1 groups differ: g005 lacks NAND2x1_ASAP7_75t_R
+   lockstep: passed: tile node rsqrt rotation first_node
+   lockstep-bad: every planted change was caught
+   eco-scripts-bad: all 6 bad cases failed as they must
+   iqr_node: 17 chains, 4883 shift cycles, every chain passes
+   iqr_node: every control output is known after reset
+
+Clean-2's DEFs, SPEF, synthesized and final netlists, abstracts, timing
+views and the flat timing, spare and view check reports are byte-identical
+to clean-1's; the GDS differ only in date records, and every figure
+of the two sign-off reports (198 for the tile, 238 for the node) equals
+clean-1's: node setup +16.0 ps, hold +10.9 ps, 226.8 mW, as release-12
+recorded. ``.ci/run`` passed from a
+clean clone of 4f7fe27 with an empty HOME in 17 minutes.
+
+``make release-1-1-lefs`` ran three times in the working checkout (about 5
+minutes each): it wrote ``tests/cases/release_1_1``, then found a second
+build byte-identical to it, and failed on a copy with the tile's ``clk``
+0.096 um north (``release-1-1-lefs: differ from ...: iqr_tile.lef``). The
+copies equal, but for the comment line, the LEFs that a separate clone of
+438d360 built.

@@ -41,9 +41,15 @@ reports are byte-identical to the working tree's on which the figures were
 recorded (cred-node-2 in `runs/runs.rst`), and the GDS differ only in date
 records. `.ci/run` passed from a clean clone of 0dec3bc with an empty HOME
 in 15 minutes. The commits after 0dec3bc change the README, records and
-documents, and trim a comment of the node ECO's constraints, whose rerun
-gave a byte-identical final DEF, netlist, SPEF and views. Every figure below is from the release run unless its row
-names another.
+documents, trim a comment of the node ECO's constraints, whose rerun
+gave a byte-identical final DEF, netlist, SPEF and views, and change the
+flow's checks: `compare-lef` reads release 1.1's abstracts from
+`tests/cases/release_1_1`, and bad-input cases print one line each. Plain
+`make signoff` from a clean checkout of 4f7fe27 (clean-2 in
+`runs/release_signoff.rst`, 82 minutes) passed every step, with the same
+sign-off figures as the release run, and `.ci/run` passed from a clean
+clone of 4f7fe27 with an empty HOME in 17 minutes. Every figure below is
+from the release run unless its row names another.
 
 ## Targets and results
 
@@ -93,10 +99,13 @@ that crosses an SRAM is an estimate.
 
 Releases and the commits that build them: release 1.0 c3f65dd, release
 1.1 438d360, release 1.2 ed10111, release 1.3 d731183, release 1.4
-51a24d6, release 2.0 fb0db7b, release 2.1 aba948b, release 2.2 0dec3bc. Each builds from a checkout of its
-commit with `make signoff RELEASE_1_1_VIEWS=DIR` (1.3 on; release 1.4's
-also rebuilds and signs off release 1.3), where DIR holds the
-`iqr_tile.lef` and `iqr_node.lef` that `make handoff` builds from 438d360.
+51a24d6, release 2.0 fb0db7b, release 2.1 aba948b, release 2.2 0dec3bc.
+Each builds from a checkout of its commit with `make signoff`. Releases
+1.3 to 2.2 also need `RELEASE_1_1_VIEWS=DIR` (release 1.4's also
+rebuilds and signs off release 1.3), where DIR holds the `iqr_tile.lef`
+and `iqr_node.lef` that `make handoff` builds from 438d360; the
+copies in `tests/cases/release_1_1` serve. On main, `compare-lef` reads
+those copies by default.
 
 ## Release 2.2
 
@@ -400,7 +409,7 @@ Releases and the commits that build them: release 1.0 c3f65dd, release
 release 1.4's also rebuilds and signs off release 1.3. Release 1.3's `make signoff`
 compares its abstracts with release 1.1's, so it needs
 `RELEASE_1_1_VIEWS`, a folder with the `iqr_tile.lef` and `iqr_node.lef`
-that `make handoff` builds from 438d360.
+that `make handoff` builds from 438d360, such as `tests/cases/release_1_1`.
 
 ## Release 1.2
 
@@ -516,7 +525,7 @@ its five planted changes (`make lockstep lockstep-bad`), and the ECO scripts on
 their cases with six bad cases (`make eco-scripts eco-scripts-bad`).
 `.ci/run` installs what it needs and calls it.
 
-`make signoff RELEASE_1_1_VIEWS=DIR` rebuilds both levels to GDS, through
+`make signoff` rebuilds both levels to GDS, through
 the ECO stage, and runs in turn the sign-off command on the tile and on the
 node, the node's equivalence proof against its synthesized netlist (`make
 node-equiv`), the hand-off views (`make handoff`) and the own checks (`make
@@ -528,7 +537,15 @@ spares' `dont_touch` in both final databases with a cleared copy, the
 abstracts against release 1.1's with a moved pin, the lockstep with its
 planted changes, the ECO scripts' cases, and scan shift and four-state reset
 checks. It runs every step even after a failure and lists the failures at
-the end. `SIGNOFF_FLAGS=--record` writes the figures to
+the end. A bad-input case keeps its check's output in a log beside its
+report and prints one line, with the failure it must show; the check's
+output is printed only when the case does not fail as it must. Release
+1.1's abstracts, against which `compare-lef` compares, are committed in
+`tests/cases/release_1_1`, with their comment lines dropped and a header
+of ours; `make release-1-1-lefs` builds them again from an archive of
+commit 438d360 (about 5 minutes) and fails unless they equal the copies
+byte for byte (`RELEASE_1_1_UPDATE=1` writes them). It is not part of
+`make signoff`, and it fails in a checkout without that commit. `SIGNOFF_FLAGS=--record` writes the figures to
 `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release
 bars. Other targets: `tile-route`, `tile-eco`, `node-route`, `node-eco`,
 `node-ir`, `flat-timing`, `gap-tables`, `cell-account`,
@@ -580,6 +597,9 @@ Closed:
   pins.
 - Own scan-shift and four-state checks of both final netlists, floorplan
   and SLVT checks.
+- `make signoff` needs nothing outside the checkout: `compare-lef` reads
+  release 1.1's abstracts from `tests/cases/release_1_1`, and each
+  bad-input case prints one line with the failure it must show.
 - Releases 1.1 to 1.4: area and power recovery (`runs/recovery.rst`),
   `GROUP_COUNT` as a functional ECO (`runs/functional_eco.rst`), its fold
   with spare cells (`runs/spare_cells.rst`), and privileged writes as a
@@ -620,6 +640,11 @@ Open, not checked, or checked only in part:
   changed in the ECO too; sign-off reads only the constraints. Like the
   scan margin before it, the ECO applies these functional budgets in the
   shift mode too, where the constraints allow 4 ns.
+- `make signoff` compares the abstracts with the committed copies of
+  release 1.1's; that the copies are what commit 438d360 builds rests on
+  `make release-1-1-lefs`, which is not part of `make signoff` and was
+  run twice here (equal in the second build), and fails in a checkout
+  without that commit.
 - The rsqrt's final rounding has a tie term that no legal mantissa reaches
   in the lockstep's sweep, so a change there would pass; it was not proved
   unreachable.
