@@ -642,9 +642,10 @@ Open, not checked, or checked only in part:
   shift mode too, where the constraints allow 4 ns.
 - `make signoff` compares the abstracts with the committed copies of
   release 1.1's; that the copies are what commit 438d360 builds rests on
-  `make release-1-1-lefs`, which is not part of `make signoff` and was
-  run twice here (equal in the second build), and fails in a checkout
-  without that commit.
+  `make release-1-1-lefs`, which is not part of `make signoff` (it ran
+  three times: it wrote the copies, found a second build equal to them,
+  and failed on a copy with a pin moved) and fails in a checkout without
+  that commit.
 - The rsqrt's final rounding has a tie term that no legal mantissa reaches
   in the lockstep's sweep, so a change there would pass; it was not proved
   unreachable.
