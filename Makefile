@@ -17,12 +17,6 @@ EQUIV_WALL_S := 1800
 SIGNOFF_THREADS := 8
 SIGNOFF_FLAGS :=
 
-# compare-lef, part of make signoff, reads release 1.1's abstracts
-# (iqr_tile.lef and iqr_node.lef, as make handoff builds them from commit
-# 438d360) from this folder: by default the copies that make
-# release-1-1-lefs wrote under tests/cases (scripts/spares.mk).
-RELEASE_1_1_VIEWS ?= tests/cases/release_1_1
-
 # kit
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 VT := RVT LVT SLVT
@@ -50,6 +44,14 @@ export PLATFORM_DIR LEF_FILES LIB_FILES DONT_USE HOLD_CELLS THREADS
 # sources, from each level's design description
 design_key = $(shell python3 -c 'import json, os, sys; design = json.load(open(sys.argv[1])) if os.path.exists(sys.argv[1]) else {}; print(" ".join(design.get(sys.argv[2]) or []))' $(1) $(2))
 not_models = $(filter-out rtl/model/%,$(1))
+
+# A bad-input case, as one recipe line: $(call must_fail,NAME,COMMAND,LOG,REPORT,PATTERN).
+# COMMAND must exit non-zero and leave a line matching PATTERN in REPORT.
+# Its output goes to LOG, printed only when the case does not fail so; the
+# case prints the matching line. A PATTERN with a comma is passed in a variable.
+must_fail = if $(2) > $(3) 2>&1; then cat $(3); echo "$(1): the check passed"; exit 1; fi; \
+	grep -q "$(5)" $(4) || { cat $(3); echo "$(1): the check failed, but not on \"$(5)\""; exit 1; }; \
+	echo "$(1): failed as it must: $$(grep -m1 "$(5)" $(4))"
 
 iqr_tile_FLOW := flow/tile
 # Until a level has its design description, its sources are taken from rtl/.

@@ -64,37 +64,32 @@ $(SPARE_BAD)/crossed_tie.def: $(SPARE_TILE_FINAL)
 	sed -e 's/ ( spare_g004_03_nor2x1 A )//' -e 's/^\( *- spare_g005_low\) /\1 ( spare_g004_03_nor2x1 A ) /' $< > $@
 
 # Each bad layout passes only if the check ran to its report and failed on
-# the item that the edit breaks. The check's own output goes to a log beside
-# the report, shown only when the case does not fail as it must.
+# the item that the edit breaks.
 $(SPARE_BAD)/%.txt: $(SPARE_BAD)/%.def $(SPARE_SCRIPTS) flow/tile/config.mk
-	@rm -f $@ $@.new $(SPARE_BAD)/$*.log
-	@if $(call check_spares,tile,$<,$@.new) > $(SPARE_BAD)/$*.log 2>&1; then \
-		cat $(SPARE_BAD)/$*.log; echo "check-spares-bad: $* passed"; exit 1; fi
-	@grep -q "^FAIL  $(spare_bad_item_$*):" $@.new \
-		|| { cat $(SPARE_BAD)/$*.log; echo "check-spares-bad: $* failed, but not on $(spare_bad_item_$*)"; exit 1; }
+	@rm -f $@ $@.new
+	@$(call must_fail,check-spares-bad: $*,$(call check_spares,tile,$<,$@.new),$(SPARE_BAD)/$*.log,$@.new,^FAIL  $(spare_bad_item_$*):)
 	@mv $@.new $@
-	@echo "check-spares-bad: $* failed as it must: $$(grep -m1 "^FAIL  $(spare_bad_item_$*):" $@)"
 
 # A bad node layout: group 42 of the north strip moved 30 um south, over
 # the tile array's top row.
+NODE_MOVED_GROUP_ITEM := ^FAIL  groups in the strips around the array, none in a channel:
 MOVE_GROUP_SOUTH = /^COMPONENTS / { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
 	inside && $$1 == "-" && index($$2, group) == 1 { $$8 -= 30000 } { print }
 $(SPARE_BAD)/node_moved_group.def: $(SPARE_NODE_FINAL)
 	@mkdir -p $(@D)
 	awk -v group=spare_g042_ '$(MOVE_GROUP_SOUTH)' $< > $@
 $(SPARE_BAD)/node_moved_group.txt: $(SPARE_BAD)/node_moved_group.def $(SPARE_TILE_LEF) $(SPARE_SCRIPTS) flow/node/config.mk
-	@rm -f $@ $@.new $(SPARE_BAD)/node_moved_group.log
-	@if $(call check_spares,node,$<,$@.new) > $(SPARE_BAD)/node_moved_group.log 2>&1; then \
-		cat $(SPARE_BAD)/node_moved_group.log; echo "check-spares-bad: node_moved_group passed"; exit 1; fi
-	@grep -q "^FAIL  groups in the strips around the array, none in a channel:" $@.new \
-		|| { cat $(SPARE_BAD)/node_moved_group.log; echo "check-spares-bad: node_moved_group failed, but not on the strips"; exit 1; }
+	@rm -f $@ $@.new
+	@$(call must_fail,check-spares-bad: node_moved_group,$(call check_spares,node,$<,$@.new),$(SPARE_BAD)/node_moved_group.log,$@.new,$(NODE_MOVED_GROUP_ITEM))
 	@mv $@.new $@
-	@echo "check-spares-bad: node_moved_group failed as it must: $$(grep -m1 "^FAIL  groups in the strips" $@)"
 
 check-spares-bad: $(foreach case,$(SPARE_BAD_CASES),$(SPARE_BAD)/$(case).txt) $(SPARE_BAD)/node_moved_group.txt
 
-# abstracts of this release against release 1.1's, from RELEASE_1_1_VIEWS
+# Abstracts of this release against release 1.1's, from RELEASE_1_1_VIEWS:
+# by default the copies that release-1-1-lefs writes (below).
 LEF_COMPARE := $(BUILD)/checks/compare_lef
+RELEASE_1_1_CASES := tests/cases/release_1_1
+RELEASE_1_1_VIEWS ?= $(RELEASE_1_1_CASES)
 
 compare-lef: $(COMPARE_TILE_LEF) $(COMPARE_NODE_LEF) scripts/compare_lef.py
 	@for lef in iqr_tile.lef iqr_node.lef; do \
@@ -112,7 +107,6 @@ compare-lef: $(COMPARE_TILE_LEF) $(COMPARE_NODE_LEF) scripts/compare_lef.py
 # and fails unless they equal the committed copies byte for byte;
 # RELEASE_1_1_UPDATE=1 writes them instead. It fails where git lacks the commit.
 RELEASE_1_1_COMMIT := 438d360
-RELEASE_1_1_CASES := tests/cases/release_1_1
 RELEASE_1_1_BUILD := $(BUILD)/release_1_1
 RELEASE_1_1_UPDATE :=
 
@@ -148,11 +142,7 @@ $(LEF_COMPARE)/moved_pin.lef: $(COMPARE_TILE_LEF)
 	awk -v pin=clk '$(MOVE_PIN)' $< > $@
 
 compare-lef-bad: $(LEF_COMPARE)/moved_pin.lef $(COMPARE_TILE_LEF) scripts/compare_lef.py
-	@if python3 scripts/compare_lef.py $(COMPARE_TILE_LEF) $< > $(LEF_COMPARE)/moved_pin.txt 2>&1; then \
-		cat $(LEF_COMPARE)/moved_pin.txt; echo "compare-lef-bad: the comparison passed the moved pin"; exit 1; fi
-	@grep -q "^FAIL  pin clk of iqr_tile: shapes" $(LEF_COMPARE)/moved_pin.txt \
-		|| { cat $(LEF_COMPARE)/moved_pin.txt; echo "compare-lef-bad: failed, but not on the moved pin"; exit 1; }
-	@echo "compare-lef-bad: the comparison failed on the moved pin, as it must"
+	@$(call must_fail,compare-lef-bad,python3 scripts/compare_lef.py $(COMPARE_TILE_LEF) $<,$(LEF_COMPARE)/moved_pin.txt,$(LEF_COMPARE)/moved_pin.txt,^FAIL  pin clk of iqr_tile: shapes)
 
 # Pictures of where the spare groups stand, for runs/ (spare groups red,
 # their clock buffers yellow)

@@ -108,26 +108,19 @@ check-timing-views: $(foreach level,$(VIEW_LEVELS),$(VIEW_CHECKS)/$(level)/timin
 
 # The bad inputs pass only if the check ran to its report and failed there.
 check-timing-views-bad: $(VIEW_CHECKS)/bad/view_ss_func.txt $(VIEW_CHECKS)/$(BAD_VIEW_LEVEL)/netlist_ss_func.txt
-	@rm -f $(VIEW_CHECKS)/bad/timing.txt $(VIEW_CHECKS)/bad/timing.log
-	@if python3 scripts/check_timing_views.py compare --level $(BAD_VIEW_LEVEL) --known $(VIEW_KNOWN) --runs ss_func \
-			--tolerance $(VIEW_TOLERANCE) --out $(VIEW_CHECKS)/bad/timing.txt $^ > $(VIEW_CHECKS)/bad/timing.log 2>&1; then \
-		cat $(VIEW_CHECKS)/bad/timing.log; echo "check-timing-views-bad: the check passed the moved arc"; exit 1; fi
-	@grep -q "^$(BAD_VIEW_LEVEL)  $(BAD_VIEW_INTERFACE) .* setup .* FAIL" $(VIEW_CHECKS)/bad/timing.txt \
-		|| { cat $(VIEW_CHECKS)/bad/timing.log; echo "check-timing-views-bad: failed, but not on the moved arc"; exit 1; }
-	@echo "check-timing-views-bad: the check failed on the moved arc, as it must"
+	@rm -f $(VIEW_CHECKS)/bad/timing.txt
+	@$(call must_fail,check-timing-views-bad,python3 scripts/check_timing_views.py compare --level $(BAD_VIEW_LEVEL) \
+		--known $(VIEW_KNOWN) --runs ss_func --tolerance $(VIEW_TOLERANCE) --out $(VIEW_CHECKS)/bad/timing.txt $^,\
+		$(VIEW_CHECKS)/bad/timing.log,$(VIEW_CHECKS)/bad/timing.txt,^$(BAD_VIEW_LEVEL)  $(BAD_VIEW_INTERFACE) .* setup .* FAIL)
 
 check-abstract: $(VIEW_CHECKS)/abstract.txt
 	@cat $<
 
 check-abstract-bad: $(VIEW_CHECKS)/bad/iqr_node.lef $(VIEW_NODE)/final.def $(VIEW_NODE)/iqr_node.gds
-	@rm -f $(VIEW_CHECKS)/bad/abstract.txt $(VIEW_CHECKS)/bad/abstract.log
-	@if $(GDS_PYTHON) scripts/check_abstract.py --lef $< --def $(VIEW_NODE)/final.def --gds $(VIEW_NODE)/iqr_node.gds \
-			--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --macro iqr_node --out $(VIEW_CHECKS)/bad/abstract.txt \
-			> $(VIEW_CHECKS)/bad/abstract.log 2>&1; then \
-		cat $(VIEW_CHECKS)/bad/abstract.log; echo "check-abstract-bad: the check passed the moved pin"; exit 1; fi
-	@grep -q "^FAIL  pin shapes" $(VIEW_CHECKS)/bad/abstract.txt \
-		|| { cat $(VIEW_CHECKS)/bad/abstract.log; echo "check-abstract-bad: failed, but not on the moved pin"; exit 1; }
-	@echo "check-abstract-bad: the check failed on the moved pin, as it must: $$(grep -m1 "^FAIL  pin shapes" $(VIEW_CHECKS)/bad/abstract.txt)"
+	@rm -f $(VIEW_CHECKS)/bad/abstract.txt
+	@$(call must_fail,check-abstract-bad,$(GDS_PYTHON) scripts/check_abstract.py --lef $< --def $(VIEW_NODE)/final.def \
+		--gds $(VIEW_NODE)/iqr_node.gds --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --macro iqr_node \
+		--out $(VIEW_CHECKS)/bad/abstract.txt,$(VIEW_CHECKS)/bad/abstract.log,$(VIEW_CHECKS)/bad/abstract.txt,^FAIL  pin shapes)
 
 # manifest of the hand-off, each file with the stage log beside it
 handoff: handoff-manifest

@@ -214,12 +214,9 @@ $(FLAT_BAD)/ff_func.txt: $(FLAT)/ff_func.txt
 flat-timing: $(FLAT)/result.txt
 
 check-flat-timing-bad: $(FLAT_BAD)/ff_func.txt $(foreach run,$(filter-out ff_func,$(FLAT_RUNS)),$(FLAT)/$(run).txt)
-	@rm -f $(FLAT_BAD)/result.txt $(FLAT_BAD)/result.log
-	@if $(FLAT_CHECK) $^ --out $(FLAT_BAD)/result.txt > $(FLAT_BAD)/result.log 2>&1; then \
-		cat $(FLAT_BAD)/result.log; echo "check-flat-timing-bad: the check passed the early broadcast"; exit 1; fi
-	@grep -q "^FAIL  ff_func earliest arrival at the tile's broadcast pins" $(FLAT_BAD)/result.txt \
-		|| { cat $(FLAT_BAD)/result.log; echo "check-flat-timing-bad: failed, but not on the early broadcast"; exit 1; }
-	@echo "check-flat-timing-bad: the check failed on the early broadcast, as it must: $$(grep -m1 "^FAIL  ff_func earliest arrival" $(FLAT_BAD)/result.txt)"
+	@rm -f $(FLAT_BAD)/result.txt
+	@$(call must_fail,check-flat-timing-bad,$(FLAT_CHECK) $^ --out $(FLAT_BAD)/result.txt,$(FLAT_BAD)/result.log,\
+		$(FLAT_BAD)/result.txt,^FAIL  ff_func earliest arrival at the tile's broadcast pins)
 
 # Views for the chip, one session a corner. The SRAM has a typical view
 # only, which serves every corner.
