@@ -782,10 +782,10 @@ README, records and documents, and trim a comment of
 ECO gave a byte-identical final DEF, netlist, SPEF, ECO report, abstract,
 views and constraints, and a GDS equal but for date records.
 
-Clean-checkout sign-off (clean-1, clean-2)
-------------------------------------------
+Clean-checkout sign-off (clean-1 to clean-3)
+--------------------------------------------
 
-Two runs of plain ``make signoff`` (no flags, no ``RELEASE_1_1_VIEWS``),
+Three runs of plain ``make signoff`` (no flags, no ``RELEASE_1_1_VIEWS``),
 each from a clean clone beside the working checkout with an empty build
 folder of its own, layout steps on 4 threads and sign-off on 8.
 
@@ -829,6 +829,16 @@ of the two sign-off reports (198 for the tile, 238 for the node) equals
 clean-1's: node setup +16.0 ps, hold +10.9 ps, 226.8 mW, as release-12
 recorded. ``.ci/run`` passed from a
 clean clone of 4f7fe27 with an empty HOME in 17 minutes.
+
+Clean-3 is commit badd080, 85 minutes (beside ``.ci/run`` from another
+clean clone for its first 18), where the bad-input cases call one make
+function (``must_fail``) in place of clean-2's six written-out recipes.
+Every step passed; each bad-input case printed its line (``compare-lef-bad:
+failed as it must: FAIL  pin clk of iqr_tile: shapes: ...``). Its DEFs,
+SPEF, netlists, abstracts, views and flat report are byte-identical to
+clean-2's, the GDS equal but for date records, and every figure of the two
+sign-off reports equals clean-2's. ``.ci/run`` passed from a clean clone of
+badd080 with an empty HOME in 18 minutes.
 
 ``make release-1-1-lefs`` ran three times in the working checkout (about 5
 minutes each): it wrote ``tests/cases/release_1_1``, then found a second

@@ -45,10 +45,12 @@ documents, trim a comment of the node ECO's constraints, whose rerun
 gave a byte-identical final DEF, netlist, SPEF and views, and change the
 flow's checks: `compare-lef` reads release 1.1's abstracts from
 `tests/cases/release_1_1`, and bad-input cases print one line each. Plain
-`make signoff` from a clean checkout of 4f7fe27 (clean-2 in
-`runs/release_signoff.rst`, 82 minutes) passed every step, with the same
-sign-off figures as the release run, and `.ci/run` passed from a clean
-clone of 4f7fe27 with an empty HOME in 17 minutes. Every figure below is
+`make signoff` from a clean checkout of badd080 (clean-3 in
+`runs/release_signoff.rst`, 85 minutes) passed every step, with layouts
+byte-identical (GDS but for dates) to an earlier clean run and the
+setup, hold and power of both levels that `runs/signoff.csv` records for
+the release, and `.ci/run` passed from a clean
+clone of badd080 with an empty HOME in 18 minutes. Every figure below is
 from the release run unless its row names another.
 
 ## Targets and results
